@@ -1,0 +1,526 @@
+Elblag-PRS specification
+========================
+
+Elblag-PRS is the ingress packet parser of one four-port pipe of a 12.8 Tb/s
+switch. Each of four 200GbE ports sends the first 128 bytes of every packet to
+its own lane. A lane walks a per-tenant parse graph over the packet's headers,
+one header per transition, and writes 32-bit containers into a 512-bit header
+vector. A merge partition collects the finished vectors of the four lanes,
+reorders their containers per tenant and sends one vector per cycle to the
+first match-action stage. The block runs at 1.2 GHz on ASAP7 and is hardened
+in three levels: the lane (``prs_lane``, placed four times), the merge
+(``prs_merge``) and the top (``prs_top``).
+
+The ports and registers seen by software and by the neighbouring blocks are
+given in the interface specification (doc/interface.rst). This document gives
+the data formats, the parse algorithm, the pipelines and the physical plan.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - SRAMs
+     - layers
+   * - lane
+     - ``prs_lane``
+     - ingress, context store, parse pipeline, tree, vector store, link out
+     - 14 + ``TREE_LEVELS``
+     - M1-M6
+   * - merge
+     - ``prs_merge``
+     - link buffers, arbiter, per-tenant crossbar, vector link out
+     - none
+     - M1-M6
+   * - top
+     - ``prs_top``
+     - APB slave, clock crossing, table-access distribution, reset
+       synchronizers, four lanes and the merge
+     - 76 in the lanes
+     - M1-M7, power M8-M9
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - domain
+   * - ``clk``
+     - 833.3 ps
+     - 10 ns
+     - lanes, merge, core side of the top
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB slave and its registers
+
+``clk`` and ``pclk`` are asynchronous. The only crossings are the command and
+answer of the table-access handshake in the top, and the core reset's status
+into the APB domain. In mode ``shift`` the scan enable is 1 and both clocks run
+at 100 MHz from the tester. Capture is not a timing mode.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``TREE_LEVELS``
+     - 5 (4 to 6 allowed)
+     - tree levels, one 256x64 bank each; the last level holds the leaves
+   * - ``CONTEXTS``
+     - 32
+     - packet contexts per lane
+   * - ``LINK_CREDITS``
+     - 3
+     - vectors a lane may send before a credit returns; merge buffer entries
+       per lane
+   * - ``LOOP_CYCLES``
+     - 2 x ``TREE_LEVELS`` + 6
+     - cycles from a transition's pick to its write-back (16 at five levels)
+
+``TREE_LEVELS`` stands in the lane package. It is the sizing parameter: each
+level adds one 256x64 bank and two loop cycles, and throughput does not depend
+on it.
+
+Packets and ports
+-----------------
+
+A port sends a packet as one to four 32-byte beats on a valid/ready stream.
+Beat ``k`` carries bytes ``32k`` to ``32k+31``, byte 0 of a beat in data bits
+7:0. The last beat has ``last`` set and ``bytes`` gives its valid bytes (0
+means 32). The tenant is taken from the first beat. The received byte count is
+``32 x (beats - 1) + bytes``, from 1 to 128. A packet of more than four beats
+breaks the port rule. The lane then takes the extra beats and drops them, and
+the received byte count is 128.
+
+Lane
+----
+
+Contexts
+~~~~~~~~
+
+A lane holds 32 packet contexts. A context is taken from a free list at a
+packet's first beat and becomes ready once its last beat is written. The
+contexts retire in allocation order, so a lane's vectors leave in its port's
+packet order. Each context has these flops, used only at allocation and at
+retirement: tenant, received byte count, and the result of the parse (status,
+final state, end offset, transition count, L3 and L4 offsets, overrun flag
+and container valid mask).
+
+The context RAM (1R1W 32x46) holds the loop state of each context between
+transitions. It is read once at each pick and written once at each write-back
+that continues the parse. A context's first transition does not read it and
+takes all fields as zero.
+
+.. list-table:: Context word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - state
+   * - 10:4
+     - offset
+   * - 14:11
+     - transitions done
+   * - 21:15
+     - L3 offset
+   * - 28:22
+     - L4 offset
+   * - 29
+     - length overrun
+   * - 45:30
+     - container valid mask
+
+Header store
+~~~~~~~~~~~~
+
+Eight 1R1W 64x64 banks hold the headers. Context ``c`` owns rows ``2c``
+(bytes 0 to 63) and ``2c+1`` (bytes 64 to 127). Bank ``b`` holds bytes ``8b``
+to ``8b+7`` of a row, the lowest byte in bits 7:0. A beat fills half a row, so
+each beat writes four banks with a full mask.
+
+A transition reads the window at its offset ``o``. Each bank has its own read
+address, and bank ``b`` reads the 8-byte group ``g`` in ``o/8`` to ``o/8+7``
+with ``g mod 8 = b``, from row ``2c + g/8``. A row past ``2c+1`` is clamped to
+``2c+1``. The eight groups are then rotated into byte order from
+``8 x (o/8)``. Every byte at or past the received byte count reads as zero, so
+a window never shows another context's bytes or an older packet.
+
+Window byte ``i`` is packet byte ``o + i``. Fields must lie in window bytes 0
+to 55. Table entries that place a field past that are reserved: the content of
+such a field is not specified, but the parse still ends normally.
+
+Field table
+~~~~~~~~~~~
+
+One 256x128 entry per tenant and state, at index ``{tenant, state}`` (tenant
+in bits 7:4).
+
+.. list-table:: Field table entry
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 9k+0
+     - ``ext_valid[k]``
+     - extractor ``k`` (0 to 3) writes a container
+   * - 9k+2 : 9k+1
+     - ``ext_slot[k]``
+     - container number is ``4 x slot + k``
+   * - 9k+8 : 9k+3
+     - ``ext_offset[k]``
+     - first window byte of the container, 0 to 52
+   * - 41:36
+     - ``key_offset``
+     - first window byte of the key, 0 to 40
+   * - 47:42
+     - ``len_offset``
+     - window byte that holds the length field, 0 to 55
+   * - 50:48
+     - ``len_shift``
+     - right shift of that byte
+   * - 58:51
+     - ``len_mask``
+     - mask after the shift; 0 gives a constant length
+   * - 60:59
+     - ``len_scale``
+     - left shift after the mask (x1, x2, x4, x8)
+   * - 67:61
+     - ``len_add``
+     - constant added
+   * - 68
+     - ``mark_l3``
+     - record the current offset as the L3 offset
+   * - 69
+     - ``mark_l4``
+     - record the current offset as the L4 offset
+   * - 127:70
+     -
+     - reserved, written as zero, ignored
+
+The header length is
+``((win[len_offset] >> len_shift) & len_mask) << len_scale) + len_add`` and
+the next offset is ``o`` plus that length. A container holds four window bytes
+big-endian: the byte at ``ext_offset`` lands in bits 31:24.
+
+Key and tree
+~~~~~~~~~~~~
+
+The key is window bytes ``key_offset`` to ``key_offset + 15``, the first byte
+in key bits 127:120. Key bit number ``n`` (0 to 127) is ``key[127 - n]``, so
+number 0 is the top bit of the first key byte.
+
+The tree has ``TREE_LEVELS`` levels with one 256x64 bank each. Levels 1 to
+``TREE_LEVELS - 1`` hold internal nodes and the last level holds leaves. The
+level-1 address is ``tenant_base[tenant] + state``, modulo 256.
+
+.. list-table:: Internal node
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 6:0
+     - key bit number
+   * - 15:8
+     - child address in the next level when the bit is 0
+   * - 23:16
+     - child address in the next level when the bit is 1
+   * - 63:24
+     - reserved
+
+.. list-table:: Leaf
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - value
+   * - 31:16
+     - mask
+   * - 35:32
+     - slice position ``p``, 0 to 14; the slice is key bytes ``p`` and
+       ``p+1``, byte ``p`` in slice bits 15:8
+   * - 39:36
+     - next state on a match
+   * - 40
+     - end the parse on a match
+   * - 44:41
+     - next state on a miss
+   * - 45
+     - end the parse on a miss
+   * - 63:46
+     - reserved
+
+The leaf matches when ``((slice ^ value) & mask) == 0``.
+
+Transition
+~~~~~~~~~~
+
+A transition of a context in state ``s`` at offset ``o``, with ``n``
+transitions done, does the following.
+
+#. Reads field table entry ``{tenant, s}`` and the window at ``o``.
+#. Writes each valid extractor's container and sets its bit in the valid
+   mask. A later transition that writes the same container overwrites it.
+#. Computes the header length and the next offset ``o2``.
+#. Sets the length overrun flag when ``len_mask`` is not zero and ``o2`` is
+   past the received byte count.
+#. Records ``o`` as the L3 or L4 offset where the entry marks it.
+#. Walks the tree with the key and takes the next state and end flag from the
+   leaf.
+#. Ends the parse, or writes back state, ``o2``, ``n + 1`` and the flags.
+
+The transition limit is reached when ``n + 1`` is equal to or greater than
+the limit register, so a limit of 0 or 1 ends every parse after one
+transition.
+
+The parse ends, with the first status in this list that applies:
+
+.. list-table:: Parse status
+   :header-rows: 1
+
+   * - code
+     - name
+     - condition
+   * - 4
+     - ``TRUNC``
+     - reserved for the lane ECO: a length field reaches past the received
+       bytes
+   * - 1
+     - ``DONE``
+     - the leaf ends the parse
+   * - 2
+     - ``OFFSET``
+     - ``o2`` is past 127
+   * - 3
+     - ``LIMIT``
+     - ``n + 1`` reaches the transition limit (lane register, reset value 8)
+
+The base revision never reports ``TRUNC``. Code 0 never appears on the link.
+The final state is the state in which the last transition ran, and the end
+offset is ``o2``, held at 255 when it is larger.
+
+Cycle table
+~~~~~~~~~~~
+
+A lane starts one transition per cycle while a context is ready. Every SRAM's
+read data goes straight into a flop. The loop's SRAM addresses, and the read
+enables that go with them, are formed by logic in the cycle before the SRAM's
+edge, so that the macro's own input register is the stage boundary. Cycle ``n`` below ends with the edge that
+captures its work.
+
+.. list-table:: Transition pipeline, ``TREE_LEVELS`` = 5
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - pick a ready context (round robin), context RAM read address
+   * - 1
+     - context word out of the RAM; tenant, received count and first flag
+       from the context flops
+   * - 2
+     - field table address, eight header bank addresses, level-1 address
+       from tenant base and state
+   * - 3
+     - field table, header banks and level 1 read; zero mask of the 64
+       bytes from the received count
+   * - 4
+     - rotate by 8-byte groups and zero the bytes past the received count;
+       length byte taken from the unrotated banks; key and extractor
+       positions, ``o + len_add`` and the room left to the received count
+       prepared
+   * - 5
+     - key cut, four extractors, length rule, next offset, end checks
+       (offset, limit, overrun); container data registered
+   * - 6
+     - container writes; level-1 select (key bit) and level-2 address
+   * - 7, 9, 11
+     - levels 2 to 4 read
+   * - 8, 10, 12
+     - levels 2 to 4 select and next address
+   * - 13
+     - level 5 (leaf) read
+   * - 14
+     - leaf masked compare, next state, status by priority
+   * - 15
+     - context RAM write-back, or the context's result flops and done flag;
+       the context is ready for a pick in cycle 16
+
+Each added tree level inserts one read and one select cycle before the leaf
+read, so the loop is ``2 x TREE_LEVELS + 6`` cycles. The lane asserts this
+latency for every transition, and that the context RAM gets at most one read
+and one write in any cycle.
+
+Table access by bubble
+~~~~~~~~~~~~~~~~~~~~~~
+
+The field table and the tree banks are single-port. A table read or write from
+the top takes a bubble: the scheduler skips one start, and the command travels
+down the pipeline in that slot, reading or writing its bank in the cycle where
+a transition would have read it. The answer (``tbl_ack`` and ``tbl_rdata``)
+is returned ``2 x TREE_LEVELS + 8`` cycles after ``tbl_valid``, when the slot
+leaves the pipeline. The register targets answer two cycles after
+``tbl_valid``. A lane takes one command at a time. A packet in flight sees either the old or the new entry, and an
+entry is never torn. The tenant base and limit registers are written directly.
+
+The top leaves at least 256 ``clk`` cycles between two bubbles taken from a
+lane while parsing is enabled. The lane then loses at most one start in 256,
+and still parses four-header packets at 298.8 Mpps, above the 297.6 Mpps
+minimum-frame rate.
+
+Vector store and retirement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four 1R1W 64x64 banks with 32-bit half masks hold the vectors. Container ``n``
+sits in bank ``n mod 4``, row ``2c + n/8``, half ``(n/4) mod 2``, so extractor
+``k`` writes only bank ``k`` and the four writes of a cycle never collide. The
+valid mask marks the written containers, so the banks are never cleared.
+
+The oldest context retires once its parse is done and the lane holds a link
+credit. Its two rows are read in two cycles, and the vector (container 0 in
+bits 31:0) and the metadata are sent on the link. The context then returns to
+the free list.
+
+.. list-table:: Metadata
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - tenant
+   * - 5:4
+     - lane
+   * - 21:6
+     - container valid mask
+   * - 24:22
+     - parse status
+   * - 28:25
+     - final state
+   * - 36:29
+     - end offset
+   * - 44:37
+     - received byte count
+   * - 48:45
+     - transitions
+   * - 55:49
+     - L3 offset (0 when not marked)
+   * - 62:56
+     - L4 offset (0 when not marked)
+   * - 63
+     - length overrun
+
+Lane link
+~~~~~~~~~
+
+The link carries ``link_valid`` (one cycle per vector), ``link_vector``,
+``link_meta`` and ``link_backlog``, the count of finished vectors waiting in
+the lane, held at 7. The merge returns one ``link_credit`` pulse per vector
+that leaves its buffer. The lane starts with ``LINK_CREDITS`` credits after a
+core reset. Both ends of the link are registered and the top adds no register.
+
+Merge
+-----
+
+The merge captures each link in a register and writes the vector into that
+lane's buffer of ``LINK_CREDITS`` entries.
+
+The arbiter grants round robin among the lanes whose buffer holds a vector,
+while the downstream credit count is not zero and parsing is enabled. A grant
+counts against the lane's buffer and the downstream credits in the cycle it is
+made, so a vector is never granted twice. The grant is registered and drives
+the 576-bit select in the next cycle. The entry then leaves the buffer and its
+credit returns to the lane.
+
+The crossbar holds sixteen 4-bit source numbers per tenant. Output container
+``j`` is input container ``sel[tenant][j]``, and so is its valid bit. A
+container whose valid bit is clear is sent as zero. The tenant's select word is
+read in one stage and the 16:1 container multiplexers act in the next. The
+vector is registered at the east edge.
+
+The downstream credit count is zero after a core reset. It is loaded from the
+credit register (reset value 8) when the parse enable is first set after the
+reset. ``vec_credit`` pulses that come earlier are ignored. A later write of
+the credit register takes effect after the next core reset.
+
+The merge registers each lane's backlog and keeps the largest value seen per
+lane in a status register.
+
+Credit loop
+~~~~~~~~~~~
+
+.. list-table:: Lane-to-merge credit loop
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - lane link register loaded, lane credit count decremented
+   * - 1
+     - merge link register captures the vector
+   * - 2
+     - vector written into the lane's buffer
+   * - 3
+     - earliest grant (registered)
+   * - 4
+     - entry read into the select stage, credit pulse registered
+   * - 5
+     - lane credit count incremented
+   * - 6
+     - earliest reuse of the credit
+
+Round robin can hold a lane's grant for three more cycles, so a credit comes
+back within 9 cycles. Three credits carry 3 vectors per 9 cycles, above the one
+vector per four cycles that a lane produces.
+
+Top
+---
+
+The APB slave and its registers run on ``pclk``. A table access crosses to
+``clk`` by a four-phase request and acknowledge handshake. The command is held
+stable while the request is high, and the core side captures it when it sees
+the request. The answer is held stable while the acknowledge is high.
+
+On the core side, table-access distribution sends lane commands to the lanes
+in the lane mask and merge commands to the merge, and returns the answer of
+one selected lane. The buses to the partitions are retimed by two register
+stages each way. The parse enable register is on the core side and is
+distributed to all partitions.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low. Each is synchronized to
+its clock by two plain flops. Only the synchronizer's output is distributed,
+through one more register per partition, and it acts as a synchronous reset,
+so both edges are timed as ordinary logic. ``rst_n`` is also synchronized into
+the ``pclk`` domain for the APB slave. In test mode the synchronizers are
+bypassed so that the tester controls the reset.
+
+A core reset clears every context, pipeline, buffer and credit, the core side
+of the handshake, the configuration registers and the parse enable. SRAM
+contents are kept. An APB reset clears the APB slave and the APB side of the
+handshake. The minimum lengths and the behaviour at the ports are given in
+the interface specification.
+
+Timing plan
+-----------
+
+To be completed with the constraints: the port budgets of the top, their
+share per partition, and the clock plan.
+
+Floorplan
+---------
+
+To be completed with the floorplan scripts.
