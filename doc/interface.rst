@@ -211,7 +211,8 @@ with ``apb_pslverr`` and read as zero.
 
 A write to ``CMD`` holds ``apb_pready`` low until the access is done in the
 core, then ends the transfer. It ends at once with ``apb_pslverr`` when the
-core is in reset or the target is not defined, and nothing is done.
+core is in reset or the target is not defined. Nothing is then done, and the
+``CMD`` register keeps its old value. The core itself never reports an error.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -304,7 +305,9 @@ packet is parsed from that beat on, with that beat's tenant.
 
 An APB reset alone ends any transfer. A command that the core has already
 taken completes there, and its answer is discarded. A command that it has
-not taken is never done.
+not taken is never done. After an APB reset the next command waits until the
+core has finished the old one, so its answer is never taken for the new
+one's.
 
 Where requests meet
 -------------------

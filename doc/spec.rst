@@ -29,7 +29,7 @@ Levels, clocks and modes
    * - lane
      - ``prs_lane``
      - ingress, context store, parse pipeline, tree, vector store, link out
-     - 14 + ``TREE_LEVELS``
+     - 14 + ``TREE_LEVELS`` (18)
      - M1-M6
    * - merge
      - ``prs_merge``
@@ -40,7 +40,7 @@ Levels, clocks and modes
      - ``prs_top``
      - APB slave, clock crossing, table-access distribution, reset
        synchronizers, four lanes and the merge
-     - 76 in the lanes
+     - 72 in the lanes
      - M1-M7, power M8-M9
 
 .. list-table::
@@ -74,7 +74,7 @@ Parameters
      - value
      - meaning
    * - ``TREE_LEVELS``
-     - 5 (4 to 6 allowed)
+     - 4 (4 to 6 allowed)
      - tree levels, one 256x64 bank each; the last level holds the leaves
    * - ``CONTEXTS``
      - 32
@@ -85,11 +85,11 @@ Parameters
        per lane
    * - ``LOOP_CYCLES``
      - 2 x ``TREE_LEVELS`` + 6
-     - cycles from a transition's pick to its write-back (16 at five levels)
+     - cycles from a transition's pick to its write-back (14 at four levels)
 
 ``TREE_LEVELS`` stands in the lane package. It is the sizing parameter: each
 level adds one 256x64 bank and two loop cycles, and throughput does not depend
-on it.
+on it. It was set after the first synthesis (see Size below).
 
 Packets and ports
 -----------------
@@ -320,13 +320,14 @@ enables that go with them, are formed by logic in the cycle before the SRAM's
 edge, so that the macro's own input register is the stage boundary. Cycle ``n`` below ends with the edge that
 captures its work.
 
-.. list-table:: Transition pipeline, ``TREE_LEVELS`` = 5
+.. list-table:: Transition pipeline, ``TREE_LEVELS`` = 4
    :header-rows: 1
 
    * - cycle
      - work
    * - 0
-     - pick a ready context (round robin), context RAM read address
+     - pick a ready context (round robin), context RAM read address and
+       enable
    * - 1
      - context word out of the RAM; tenant, received count and first flag
        from the context flops
@@ -346,17 +347,17 @@ captures its work.
        (offset, limit, overrun); container data registered
    * - 6
      - container writes; level-1 select (key bit) and level-2 address
-   * - 7, 9, 11
-     - levels 2 to 4 read
-   * - 8, 10, 12
-     - levels 2 to 4 select and next address
-   * - 13
-     - level 5 (leaf) read
-   * - 14
+   * - 7, 9
+     - levels 2 and 3 read
+   * - 8, 10
+     - levels 2 and 3 select and next address
+   * - 11
+     - level 4 (leaf) read
+   * - 12
      - leaf masked compare, next state, status by priority
-   * - 15
+   * - 13
      - context RAM write-back, or the context's result flops and done flag;
-       the context is ready for a pick in cycle 16
+       the context is ready for a pick in cycle 14
 
 Each added tree level inserts one read and one select cycle before the leaf
 read, so the loop is ``2 x TREE_LEVELS + 6`` cycles. The lane asserts this

@@ -2,7 +2,7 @@
 package prs_pkg;
 
   // SIZING
-  localparam int TREE_LEVELS = 5;          // 4 to 6; one 256x64 bank and two loop cycles each
+  localparam int TREE_LEVELS = 4;          // 4 to 6; one 256x64 bank and two loop cycles each
   localparam int CONTEXTS = 32;
   localparam int LINK_CREDITS = 3;
   localparam int LOOP_CYCLES = 2 * TREE_LEVELS + 6;

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who took no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it and reported the faults they could show. A second review of the plan
+followed later. Each row gives the failing case, its severity, the fix now in
+the specification, and the bench run or flow run that covers it. Bench runs
+are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Four-header packets at full rate keep both ports of the 1R1W context
+       RAM busy, so an extra write at allocation and read at retirement give
+       5 cycles a packet, 240 Mpps.
+     - high
+     - Allocation and retirement fields live in per-context flops. A first
+       transition takes its loop state as zero.
+     - ``workload`` (``FIGURE port_mpps``), and the lane's assertion of at
+       most one read and one write of the context RAM in a cycle.
+   * - R2
+     - Two credits against a lane-to-merge loop of 8 to 10 cycles give 240 to
+       300 M vectors/s before any round-robin wait.
+     - high
+     - No retiming on the link or credit path. The loop is counted register
+       by register (specification, Credit loop) and the lane holds three
+       credits.
+     - ``workload``, and ``credits`` (credits withheld and then flooded, with
+       the merge's overflow assertion).
+   * - R3
+     - With a flop before every SRAM input and after every output, a tree
+       level takes three cycles and the loop 20 or 21.
+     - high
+     - Loop SRAM addresses are formed by logic in the cycle before the
+       macro's edge. The level-1 read overlaps the rotate. The loop is
+       ``2 x TREE_LEVELS + 6`` cycles.
+     - The lane's loop latency assertion in every run, and the lane's placed
+       timing.
+   * - R4
+     - A registered grant seen against an occupancy and a credit count that
+       change one cycle later grants one vector twice.
+     - high
+     - A grant counts against the buffer and the downstream credits in the
+       cycle it is made.
+     - ``credits`` (one active port, downstream credit count of 1), and the
+       merge's assertions on underflow and empty grants.
+   * - R5
+     - A core reset alone lets a MAC's mid-packet beat in as a first beat,
+       with configuration registers back at reset values and the downstream
+       credit count at 8.
+     - high
+     - The core reset clears the parse enable. Ready and vector valid stay
+       low until software has rewritten the configuration. The outcome of a
+       MAC that resumes mid-packet is specified.
+     - ``core_reset``.
+   * - R6
+     - At offset 126 the header window reads rows of the next context.
+     - high
+     - Each bank's row is clamped to the context, and bytes past the received
+       count read as zero.
+     - ``windows``.
+   * - R7
+     - A looping parse graph never reaches a final leaf, fills all contexts
+       and hangs the port.
+     - high
+     - A parse ends at an offset past 127 or at the transition limit, each
+       with its own status.
+     - ``ends``.
+   * - R8
+     - The lane ECO needs new flops and a per-context byte count of 224
+       flops in a frozen tree.
+     - medium
+     - The base carries the end flags to the write-back and the received
+       count into the offset-update stage.
+     - The lane ECO's cell count and frozen check (not yet run).
+   * - R9
+     - Clock insertion was counted against the east port budget.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the port registers.
+       Insertion is published in the timing model.
+     - The top's clock and constraint checks (not yet run).
+   * - R10
+     - 578 vector pins do not fit on a 40 um merge edge.
+     - medium
+     - The middle row is about 60 um tall and the pins use M4 and M6.
+     - The floorplan check and the top's global route (not yet run).
+   * - R11
+     - The kit's SRAM clock energy gives about three times the planned SRAM
+       current.
+     - medium
+     - The drop analysis uses the specification's SRAM budget, with the kit
+       figure beside it as an estimate. Every SRAM clock is gated when idle.
+     - The lane's power and drop checks (not yet run).
+   * - R12
+     - The SRAM hold of 50 ps against a flop's clock-to-output at FF needs
+       one to two thousand hold buffers per lane.
+     - medium
+     - SRAM clock pins sit on the register tree ahead of their flops, and
+       channels beside the pin edges leave room for buffers.
+     - The lane's clock tree and hold repair (not yet run).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An asynchronously asserted APB reset reaches the address flops before
+       a pclk edge and the request flop after it, so the core takes a write
+       of entry 0.
+     - high
+     - Both edges of each reset pass through plain flops in their clock
+       domain, only the registered output is distributed, and the core
+       captures the command when it sees the request.
+     - ``reset_sweep``.
+   * - S2
+     - The initial-credit register could never change the vector credit
+       count.
+     - high
+     - The count is loaded from the register when the parse enable is first
+       set after a core reset.
+     - ``credit_init``.
+   * - S3
+     - Table accesses at one every 84 clk cycles take a lane below the
+       minimum-frame rate.
+     - medium
+     - Bubbles on a lane are at least 256 clk cycles apart while parsing is
+       enabled.
+     - ``table_traffic``.
+   * - S4
+     - The status is not defined when two end conditions meet in one
+       transition.
+     - medium
+     - One priority: truncation, done, offset past 127, transition limit.
+     - ``ends`` (each pair in one transition).
+   * - S5
+     - The received byte count does not reach the offset-update stage, so
+       the lane ECO needs about 168 cells of selection.
+     - medium
+     - The base carries the received count into the offset-update stage and
+       uses it for the length overrun flag in the metadata.
+     - ``windows`` and ``ends`` (overrun flag), and the lane ECO's cell
+       count (not yet run).
