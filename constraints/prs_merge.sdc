@@ -1,0 +1,66 @@
+set mode func
+if {[info exists ::env(SDC_MODE)]} { set mode $::env(SDC_MODE) }
+
+# CLOCK
+if {$mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 833.3 [get_ports clk]
+}
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST MODE
+# The scan enable is held at its mode's value, so mode shift times only the chains.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# LOADS AND DRIVERS
+# A top repeater and 20 um of wire hang on each output.
+set_load 5 [all_outputs]
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set link_in [get_ports {link*_valid link*_vector* link*_meta* link*_backlog*}]
+set_input_delay {*}$outside -max 475 $link_in
+set_input_delay {*}$outside -min 0 $link_in
+set_output_delay {*}$outside -max 475 [get_ports link*_credit]
+set_output_delay {*}$outside -min 0 [get_ports link*_credit]
+
+set vector_out [get_ports {vec_valid vec_data* vec_meta*}]
+set_output_delay {*}$outside -max 400 $vector_out
+set_output_delay {*}$outside -min 0 $vector_out
+set_input_delay {*}$outside -max 400 [get_ports vec_credit]
+set_input_delay {*}$outside -min 0 [get_ports vec_credit]
+
+set config_in [get_ports {cfg_enable cfg_valid cfg_write cfg_target* cfg_index* cfg_wdata* rst_n}]
+set_input_delay {*}$outside -max 400 $config_in
+set_input_delay {*}$outside -min 0 $config_in
+set config_out [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$outside -max 400 $config_out
+set_output_delay {*}$outside -min 0 $config_out
+
+# SCAN
+if {$mode eq "shift"} {
+  set scan_budget 2000
+} else {
+  set scan_budget 400
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

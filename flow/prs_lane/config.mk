@@ -1,0 +1,46 @@
+PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR := $(PROJECT)/flow
+include $(FLOW_DIR)/outline.mk
+
+export DESIGN_NAME = prs_lane
+export DESIGN_NICKNAME = prs_lane
+export PLATFORM = asap7
+export WORK_HOME = $(PROJECT)/build/prs_lane
+export SDC_FILE = $(PROJECT)/constraints/prs_lane.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# LIBRARIES
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+MACROS = fakeregfile_64x64 fakeregfile_32x46 fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo "$(LANE_WIDTH) - 1.08" | bc) $(shell echo "$(LANE_HEIGHT) - 1.08" | bc)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prs_lane/macros.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/prs_lane/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+# Signal pins on the west edge keep to M4 alone: lanes 2 and 3 are mirrored about x, and no offset
+# puts mirrored M4 and M6 pins on the top's tracks at once.
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_PLACE_HALO = 2 2
+
+# PLACEMENT
+export SCAN_CHAINS = clk {0 1 2 3}
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,38 @@
+PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR := $(PROJECT)/flow
+include $(FLOW_DIR)/outline.mk
+
+export DESIGN_NAME = prs_merge
+export DESIGN_NICKNAME = prs_merge
+export PLATFORM = asap7
+export WORK_HOME = $(PROJECT)/build/prs_merge
+export SDC_FILE = $(PROJECT)/constraints/prs_merge.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# LIBRARIES
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+export DIE_AREA = 0 0 $(MERGE_WIDTH) $(MERGE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo "$(MERGE_WIDTH) - 1.08" | bc) $(shell echo "$(MERGE_HEIGHT) - 1.08" | bc)
+export IO_CONSTRAINTS = $(FLOW_DIR)/prs_merge/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export SCAN_CHAINS = clk {0 1 2 3}
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

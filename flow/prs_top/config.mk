@@ -1,0 +1,52 @@
+PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR := $(PROJECT)/flow
+include $(FLOW_DIR)/outline.mk
+
+export DESIGN_NAME = prs_top
+export DESIGN_NICKNAME = prs_top
+export PLATFORM = asap7
+export WORK_HOME = $(PROJECT)/build/prs_top
+export SDC_FILE = $(PROJECT)/constraints/prs_top.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# The lanes and the merge come as LEF abstracts with one timing view a corner.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+BLOCK_VIEWS = $(PROJECT)/build/prs_lane/views $(PROJECT)/build/prs_merge/views
+export ADDITIONAL_LEFS = $(PROJECT)/build/prs_lane/views/prs_lane.lef $(PROJECT)/build/prs_merge/views/prs_merge.lef
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*_WC.lib))
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*_BC.lib))
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*_TC.lib))
+export ADDITIONAL_LIBS = $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*_WC.lib))
+
+# FLOORPLAN
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo "$(TOP_WIDTH) - 1.08" | bc) $(shell echo "$(TOP_HEIGHT) - 1.08" | bc)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prs_top/macros.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/prs_top/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/prs_top/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# PLACEMENT
+# Chains 0 to 3 come out of the merge and end in the top's own clk flops; chain 4 is the pclk domain.
+export SCAN_CHAINS = clk {0 1 2 3} pclk {4}
+export SCAN_NOT_LAST = *meta_q*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Timing-driven placement buffers the nets between partitions before their cells have rows to go to,
+# and its buffers then wander round the blocks; the buffers are placed after global placement instead.
+export GPL_TIMING_DRIVEN = 0
+# The top's cells live in strips and channels about 10 um wide, mostly port and repeater buffers that
+# must stay beside their pins: a high density keeps the placer from pushing them out of the strips.
+export PLACE_DENSITY = 0.85
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
