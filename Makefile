@@ -151,3 +151,13 @@ ci-early: build/prs_lane/place_gp.def build/prs_merge/synth.v build/prs_top/synt
 .PHONY: ci-equivalence
 ci-equivalence: build/prs_lane/place_gp.v
 	$(call equivalence,prs_lane,$(realpath build)/prs_lane/equivalence,build/prs_lane/place_gp.v,build/prs_lane/stages,$(RTL_prs_lane))
+
+# ============================================================================
+# TEST
+# ============================================================================
+
+# The CI checks: sign-off's function checks, the flow of every level through placement with the
+# floorplan check and the equivalence check, and the early sign-off of every level.
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -76,7 +76,9 @@
     "fakeregfile_64x64",
     "fakeregfile_32x46",
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "prs_lane",
+    "prs_merge"
   ],
   "flow": {
     "config": "flow/prs_top/config.mk",

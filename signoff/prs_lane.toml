@@ -2,9 +2,9 @@ include = "signoff/prs_lane.limits.toml"
 design = "designs/prs_lane.json"
 
 [files]
-synth = "build/prs_lane/results/1_synth.v"
-def = "build/prs_lane/results/6_final.def"
-gds = "build/prs_lane/results/6_final.gds"
+synth = "build/prs_lane/synth.v"
+def = "build/prs_lane/final.def"
+gds = "build/prs_lane/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +31,46 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.325]
+output_ns = [0.0, 0.325]
+
+[[timing.port]]
+name = "link_*"
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "tbl_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "lane_id*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 [[inserted]]
 hold = { scan_en = 0 }

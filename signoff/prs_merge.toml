@@ -2,9 +2,9 @@ include = "signoff/prs_merge.limits.toml"
 design = "designs/prs_merge.json"
 
 [files]
-synth = "build/prs_merge/results/1_synth.v"
-def = "build/prs_merge/results/6_final.def"
-gds = "build/prs_merge/results/6_final.gds"
+synth = "build/prs_merge/synth.v"
+def = "build/prs_merge/final.def"
+gds = "build/prs_merge/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +31,42 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+
+[[timing.port]]
+name = "link*"
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "vec_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 [[inserted]]
 hold = { scan_en = 0 }

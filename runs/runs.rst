@@ -1,0 +1,102 @@
+Runs
+====
+
+Each run is named by its key and the commit it ran on. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty; before
+the clock tree it uses ideal clocks and wires estimated from placement. Hold
+is at the fast corner. The top's figures cover its own logic, with the lanes
+and merge as placement-stage timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - S1
+     - ``7b0c151``
+     - lane
+     - synthesis
+     - estimate met
+     -
+     -
+     -
+     -
+     -
+     - 25,938
+     - 10,792
+   * - S1
+     - ``7b0c151``
+     - merge
+     - synthesis
+     - estimate met
+     -
+     -
+     -
+     -
+     -
+     - 26,016
+     - 4,951
+   * - S1
+     - ``7b0c151``
+     - top
+     - synthesis
+     - estimate met
+     -
+     -
+     -
+     -
+     -
+     - 6,258
+     - 1,105
+   * - P1
+     - ``7b0c151``
+     - lane
+     - detailed placement
+     - +85.3
+     - 0
+     - -4.8
+     - not routed
+     - not routed
+     - 29,383
+     - 4,609
+   * - P1
+     - ``7b0c151``
+     - merge
+     - detailed placement
+     - +80.7
+     - 0
+     - +5.1
+     - not routed
+     - not routed
+     - 30,506
+     - 6,194
+   * - P1
+     - ``7b0c151``
+     - top
+     - detailed placement
+     - +75.2
+     - 0
+     - +9.7
+     - not routed
+     - not routed
+     - 11,884
+     - 1,924
+
+Synthesis cell counts include the clock gates and the flops that become scan
+flops; the synthesis area counts flops before the scan swap. Placed cell
+area excludes macros and taps.
+
+Records
+-------
+
+- sizing.rst: the tree depth chosen from the first synthesis (S1)
+- placement_first.rst: the first placement of every level (P1)

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Runs the CI checks, several side by side, and ends with one line of counts.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+: > build/ci/results.txt
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    echo "PASS $name $((SECONDS - start)) s" | tee -a build/ci/results.txt
+  else
+    echo "FAIL $name $((SECONDS - start)) s (log: $log)" | tee -a build/ci/results.txt
+    tail -n 25 "$log" | sed "s/^/  $name: /"
+  fi
+}
+
+signoff_only() {
+  local level=$1 checks=$2
+  signoff run "signoff/$level.toml" --only "$checks" -j 4 --out "build/ci/signoff_$level"
+}
+
+signoff_early() {
+  local level=$1 database=$2
+  signoff run "signoff/$level.toml" --early "$database" -j 2 --out "build/ci/early_$level"
+}
+
+# FUNCTION
+# The three levels share one bench, so they run one after another on four cores each,
+# beside the flow.
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench}
+(
+  for level in prs_lane prs_merge prs_top; do
+    step "function_$level" signoff_only "$level" "$function_checks"
+  done
+) &
+function_job=$!
+
+# FLOW
+# Every level through detailed placement, the floorplan check and the lane's equivalence.
+step flow make flow
+step floorplan make check-floorplan
+step equivalence make ci-equivalence
+
+# EARLY SIGN-OFF
+step early_prs_lane signoff_early prs_lane build/prs_lane/place_gp.def &
+step early_prs_merge signoff_early prs_merge build/prs_merge/synth.v &
+step early_prs_top signoff_early prs_top build/prs_top/synth.v &
+wait
+
+passed=$(grep -c '^PASS' build/ci/results.txt)
+failed=$(grep -c '^FAIL' build/ci/results.txt)
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
