@@ -515,13 +515,126 @@ contents are kept. An APB reset clears the APB slave and the APB side of the
 handshake. The minimum lengths and the behaviour at the ports are given in
 the interface specification.
 
+Size
+----
+
+At the first synthesis (slow corner, scan-ready flops and clock gates in,
+registers kept by name) a lane came to 25,434 cells at four tree levels,
+26,499 at five and 27,511 at six, the merge to 26,016 and the top's own logic
+to 6,258. Every depth gives more than the 114,000 cells estimated for the
+block, so the depth is four, the smallest allowed: 133,993 cells and 72
+SRAMs. The run record on sizing gives the counts and their causes.
+
 Timing plan
 -----------
 
-To be completed with the constraints: the port budgets of the top, their
-share per partition, and the clock plan.
+Setup is closed at SS (0.63 V, 100 C) with 25 ps of uncertainty and 5% OCV
+on cells and nets, and 10% on the SRAMs, whose views are typical only. Hold
+is closed at SS and FF with 8 ps. Every port budget counts from the mean clock
+arrival at the port registers, so the clock insertion of each level is
+published in its timing view and balanced by the level above.
+
+Every level registers its ports. A path between two levels is therefore one
+flop to one flop, shared out as the sending level's output budget, the top's
+wire and the receiving level's input budget.
+
+.. list-table:: Partition port budgets (ps, input and output)
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - derivation
+   * - lane ``in_*``
+     - 325
+     - the top's 300 plus 25 for the top's port buffer and at most 12 um of
+       west strip; pins face the top's pins one for one
+   * - merge ``vec_*``
+     - 400
+     - the top's 375 plus 25 for the same reasons on the east strip
+   * - lane ``link_*``, merge ``link*_``
+     - 475 each side
+     - 833 - 25 leaves 808; each side keeps about 333 for its own flop and
+       buffers, the top's wire (lane 0 over lane 1, about 110 um of M7 with
+       one repeater) takes 100 and the skew between partitions 50
+   * - lane ``tbl_*``, merge ``cfg_*``, ``rst_n``, ``lane_id``
+     - 400
+     - the table-access and reset buses are retimed in the top; the last
+       stage to lane 0 or lane 3 is about 200 um of buffered wire, 250 ps at
+       worst
+   * - scan ports, ``func``
+     - 400 (partitions), 200 (top)
+     - scan paths are timed in ``func`` only so that they stay short
+   * - scan ports, ``shift``
+     - 2,000 (partitions), 4,000 (top)
+     - a fifth and two fifths of the 10 ns shift clock
+
+Inputs are driven by a ``BUFx4`` cell. Outputs carry 5 fF at a partition and
+10 fF at the top.
+
+The clock crossing is timed by ``set_max_delay`` of one ``clk`` period with
+the clock latencies ignored, and its hold is not checked. It covers the
+command and answer buses, which are held stable around the handshake, and the
+raw resets into their synchronizers.
+
+The offset-update stage of the lane keeps 10% of the period (83 ps) as slack
+for the lane ECO, and the merge arbiter's path to its grant register does the
+same for the merge ECO.
 
 Floorplan
 ---------
 
-To be completed with the floorplan scripts.
+The outline's height is 1.5 times its width. The levels are stacked from
+north to south, so that every lane touches the west edge and every lane link
+runs north-south, the direction of M7.
+
+.. list-table:: Rows of the top, north to south
+   :header-rows: 1
+
+   * - row
+     - content
+     - lower edge y (um)
+   * - north strip
+     - APB and test pins
+     - 462.96
+   * - lane 0
+     - ``prs_lane``, R0
+     - 374.40
+   * - lane 1
+     - ``prs_lane``, R0
+     - 275.04
+   * - middle row
+     - top logic (west), merge (east, from x = 105.41)
+     - 201.02
+   * - lane 2
+     - ``prs_lane``, MX
+     - 101.54
+   * - lane 3
+     - ``prs_lane``, MX
+     - 2.18
+
+- The lane is 301.32 x 88.56 um. Its height is set by the 84 um field table.
+  Its 18 macros take 7,124 um2 and its placed cells and taps about 4,610 um2,
+  so 46% utilization needs a core of 25,846 um2 and a width of 299.16 um.
+- The merge is 206.66 x 63.18 um, from about 6,240 um2 of placed cells at
+  50%. Its east edge carries the 578 vector pins, and its north and south
+  edges the links of lanes 0 and 1 and of lanes 2 and 3.
+- The top is 322.92 x 484.38 um. The channels between rows and the west and
+  east strips are 10.8 to 10.9 um.
+- The lane's macros stand in columns from west to east in the order of the
+  data flow: header banks by the port pins, then the field table and context
+  RAM, the tree banks with the key pipeline beside them, and the vector banks
+  by the link pins. Macros keep R0 or MY so that their M4 pins stay
+  horizontal, and every pin edge faces a logic channel with room for hold
+  buffers.
+- Lane link pins are on the lane's south edge under the merge's x range.
+  Lanes 2 and 3 are mirrored about x, so the same edge faces north. Lane 0's
+  link crosses lane 1 on M7, and lane 3's crosses lane 2. Because a mirrored
+  lane puts M4 and M6 pins on different tracks, the lane's signal pins are on
+  M4 only.
+- One third of the M7 tracks (33.4%) is kept free by ten routing blockages
+  10.8 um wide, west of the table-access pins and away from the link
+  corridors.
+- Partitions have M1 rails and M5/M6 straps, with their supply pins on M6.
+  The top has M8/M9 straps that reach the partitions' pins through M7 outside
+  the reserved bands.
+
