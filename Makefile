@@ -156,6 +156,8 @@ ci-equivalence: build/prs_lane/place_gp.v
 # TEST
 # ============================================================================
 
+include scripts/checks.mk
+
 # The CI checks: sign-off's function checks, the flow of every level through placement with the
 # floorplan check and the equivalence check, and the early sign-off of every level.
 .PHONY: ci
