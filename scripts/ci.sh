@@ -46,6 +46,13 @@ step flow make flow
 step floorplan make check-floorplan
 step equivalence make ci-equivalence
 
+# OWN CHECKS
+# Scan shift through every chain, no unknown control output after reset, and each check
+# refusing its planted bad input.
+step scan_sim make scan-sim
+step xcheck make xcheck
+step checks_selftest make checks-selftest
+
 # EARLY SIGN-OFF
 step early_prs_lane signoff_early prs_lane build/prs_lane/place_gp.def &
 step early_prs_merge signoff_early prs_merge build/prs_merge/synth.v &

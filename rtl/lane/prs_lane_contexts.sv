@@ -189,15 +189,15 @@ module prs_lane_contexts
   assign meta_result = result[meta_ctx];
 
   // CHECKS
-  a_free_list: assert property (@(posedge clk) disable iff (reset)
+  a_free_list: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     allocate |-> free_count != '0)
     else $error("lane free list underflow");
 
-  a_write_back_in_flight: assert property (@(posedge clk) disable iff (reset)
+  a_write_back_in_flight: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     wb_valid |-> !ready[wb_ctx] && !done[wb_ctx])
     else $error("write-back of context %0d that is not in flight", wb_ctx);
 
-  a_retire_done: assert property (@(posedge clk) disable iff (reset)
+  a_retire_done: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     retire_start |-> done[retire_pointer])
     else $error("retirement of context %0d before its parse ended", retire_pointer);
 

@@ -154,15 +154,15 @@ module prs_lane_retire
   end
 
   // CHECKS
-  a_send_credit: assert property (@(posedge clk) disable iff (reset)
+  a_send_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     link_valid |-> $past(credits) != '0 || $past(credit_in))
     else $error("lane link send without a credit");
 
-  a_credit_count: assert property (@(posedge clk) disable iff (reset)
+  a_credit_count: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     credits <= CREDIT_W'(LINK_CREDITS))
     else $error("lane credit count %0d above %0d", credits, LINK_CREDITS);
 
-  a_link_overwrite: assert property (@(posedge clk) disable iff (reset)
+  a_link_overwrite: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     row1_read |-> !link_full)
     else $error("lane link register overwritten before its send");
 

@@ -157,7 +157,7 @@ module prs_lane_table
   end
 
   // CHECKS
-  a_one_command: assert property (@(posedge clk) disable iff (reset)
+  a_one_command: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     port_valid |-> !bubble_start && !bubble_active)
     else $error("lane table command while another is in progress");
 

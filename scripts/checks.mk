@@ -1,0 +1,217 @@
+# ============================================================================
+# PROJECT CHECKS
+# ============================================================================
+
+include tools/sim.mk
+
+CHECKS := build/checks
+SRAM_MODELS := $(sort $(wildcard models/*.sv))
+
+# SCAN SHIFT
+# Each level's netlist is written from its latest stage database, and its chains are walked and then
+# shifted in simulation. The top's chains run through the lanes and the merge, so its run walks and
+# simulates their netlists too.
+SCAN_STAGES := 6_final 5_route 4_cts 3_place
+scan_stage = $(firstword $(wildcard $(foreach stage,$(SCAN_STAGES),build/$(1)/results/asap7/$(1)/base/$(stage).odb)) \
+  build/$(1)/results/asap7/$(1)/base/3_place.odb)
+SCAN_BLOCKS_prs_top := prs_lane prs_merge
+
+# $(call scan_walk,LEVEL,NETLIST,FOLDER,BLOCK FOLDERS)
+scan_walk = python3 scripts/scan_chains.py --level $(1) --netlist $(2) --config flow/$(1)/config.mk \
+  --cells $(KIT_VERILOG) --models $(SRAM_MODELS) $(foreach block,$(4),--block $(notdir $(block))=$(block)) --out $(3)
+
+define scan_rules
+$(CHECKS)/scan/$(1)/netlist.v: $(call scan_stage,$(1)) scripts/write_stage_netlist.tcl
+	@mkdir -p $$(@D)
+	@STAGE_ODB=$$< STAGE_NETLIST=$$@ $$(call check_pnr,scripts/write_stage_netlist.tcl,$$(@D)/netlist.log) \
+	  || { tail -20 $$(@D)/netlist.log; exit 1; }
+	@echo "scan netlist: $(1) from $$<"
+
+.PHONY: scan-sim-$(1)
+scan-sim-$(1): $(CHECKS)/scan/$(1)/netlist.v $(foreach block,$(SCAN_BLOCKS_$(1)),$(CHECKS)/scan/$(block)/netlist.v)
+	@rm -rf $(CHECKS)/scan/$(1)/walk
+	@status=0; \
+	$(foreach block,$(SCAN_BLOCKS_$(1)),$(call scan_walk,$(block),$(CHECKS)/scan/$(block)/netlist.v,$(CHECKS)/scan/$(1)/walk/$(block)) \
+	  || status=1;) \
+	$(call scan_walk,$(1),$(CHECKS)/scan/$(1)/netlist.v,$(CHECKS)/scan/$(1)/walk/$(1),$(foreach block,$(SCAN_BLOCKS_$(1)),$(CHECKS)/scan/$(1)/walk/$(block))) \
+	  || status=1; \
+	test -f $(CHECKS)/scan/$(1)/walk/$(1)/shift_tb.sv || exit 1; \
+	$$(call simulate_gates,shift_tb,$(CHECKS)/scan/$(1)/shift.log,$(CHECKS)/scan/$(1)/walk/$(1)/cell_aliases.v $(SRAM_MODELS) \
+	  $(foreach block,$(SCAN_BLOCKS_$(1)),$(CHECKS)/scan/$(block)/netlist.v) $(CHECKS)/scan/$(1)/netlist.v \
+	  $(CHECKS)/scan/$(1)/walk/$(1)/shift_tb.sv) || status=1; \
+	grep -E '^(scan shift|FATAL|ERROR|.*error:)' $(CHECKS)/scan/$(1)/shift.log; \
+	exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+.PHONY: scan-sim
+scan-sim: $(foreach level,$(LEVELS),scan-sim-$(level))
+
+# A lane netlist with two links of chain 0 exchanged, which scan-sim-swapped must fail.
+$(CHECKS)/scan/swapped/netlist.v: $(CHECKS)/scan/prs_lane/netlist.v tests/cases/swap_scan_links.py
+	@mkdir -p $(@D)
+	$(call scan_walk,prs_lane,$<,$(@D)/original)
+	python3 tests/cases/swap_scan_links.py $< $(@D)/original/chains.json prs_lane 0 $@
+
+.PHONY: scan-sim-swapped
+scan-sim-swapped: $(CHECKS)/scan/swapped/netlist.v
+	@status=0; \
+	$(call scan_walk,prs_lane,$<,$(CHECKS)/scan/swapped/walk) || status=1; \
+	$(call simulate_gates,shift_tb,$(CHECKS)/scan/swapped/shift.log,$(CHECKS)/scan/swapped/walk/cell_aliases.v $(SRAM_MODELS) \
+	  $< $(CHECKS)/scan/swapped/walk/shift_tb.sv) || status=1; \
+	grep -E '^(scan shift|FATAL|ERROR|.*error:)' $(CHECKS)/scan/swapped/shift.log; \
+	exit $$status
+
+# UNKNOWN OUTPUTS
+# The top's RTL from power-up, with both resets held for their minimum time. XCHECK_ARGS passes plusargs,
+# such as +reset_ns=2 for a reset that ends too early.
+XCHECK_ARGS ?=
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(CHECKS)/xcheck
+	@$(call simulate,xcheck_tb,$(CHECKS)/xcheck/xcheck.log,-v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(SRAM_MODELS) $(RTL_prs_top) tests/cases/xcheck_tb.sv,$(XCHECK_ARGS)); status=$$?; \
+	grep -E '^(xcheck|FATAL|ERROR|.*error:)' $(CHECKS)/xcheck/xcheck.log; exit $$status
+
+# TIMING SESSIONS
+# Flat timing and the clock report read what a whole signoff run of each level leaves: its final netlist
+# and its parasitics at SS and FF. CHECK_RUNS can name other folders of the same layout.
+CHECK_RUNS ?= prs_lane build/signoff/prs_lane prs_merge build/signoff/prs_merge prs_top build/signoff/prs_top
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_LIBERTY := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64,$(KIT_LIBERTY)/$(macro).lib)
+
+# The kit's clock gate has a falling arc whose condition, once scan_en is held at 1, also blocks the rising
+# edge in OpenSTA. A run-time copy of the sequential Liberty drops that condition, so that mode shift times
+# the gated registers.
+$(CHECKS)/liberty/%.lib: $(KIT_LIBERTY)/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+	@test $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $@) -eq 0
+
+corner_liberty = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,R L SL,\
+  $(wildcard $(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2[12]*.lib.gz))) \
+  $(foreach vt,R L SL,$(CHECKS)/liberty/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) $(SRAM_LIBERTY)
+TIMING_LIBERTY := $(call corner_liberty,SS) $(call corner_liberty,FF)
+timing_env = CHECK_RUNS="$(1)" CHECK_OUT=$(2) CHECK_LIBS_SS="$(call corner_liberty,SS)" \
+  CHECK_LIBS_FF="$(call corner_liberty,FF)"
+
+# A SPEF whose names the timer cannot find leaves those wires out, which only makes timing look better.
+# $(call parasitics_fit,LOG,NAME): fails the recipe's status on any such line.
+parasitics_fit = lost=$$(grep -c '\.spef line [0-9]*, .*not found' $(1)); \
+  if [ "$$lost" -gt 0 ]; then echo "$(2): FAIL, $$lost names of the parasitics are not in the netlist ($(1))"; status=1; fi
+
+# FLAT TIMING
+# Each mode and corner is a session of its own, two at a time: setup at SS and hold at FF.
+# $(call flat_timing,RUNS,FOLDER,IDEAL)
+define flat_timing
+@mkdir -p $(2)
+@status=0; sessions=; \
+for mode in func shift; do \
+  for corner in SS FF; do \
+    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_IDEAL_CLOCKS=$(3) $(call timing_env,$(1),$(2)) \
+      $(call timer,scripts/flat_timing.tcl,$(2)/$${mode}_$$corner.log) & \
+    sessions="$$sessions $$!"; \
+  done; \
+  for session in $$sessions; do wait $$session || status=1; done; \
+  sessions=; \
+  grep -h '^flat timing' $(2)/$${mode}_SS.log $(2)/$${mode}_FF.log; \
+  for corner in SS FF; do $(call parasitics_fit,$(2)/$${mode}_$$corner.log,flat timing $$mode $$corner); done; \
+done; \
+exit $$status
+endef
+
+.PHONY: flat-timing
+flat-timing: $(TIMING_LIBERTY)
+	$(call flat_timing,$(CHECK_RUNS),$(CHECKS)/flat,0)
+
+# Stand-ins for the routed runs, from each level's latest stage: its netlist and wire estimates from the
+# placement. They test the script before routing; their clocks are ideal.
+define standin_rules
+$(CHECKS)/standin/$(1)/layout/final.v: $(call scan_stage,$(1)) scripts/estimate_stage.tcl
+	@mkdir -p $$(@D) $(CHECKS)/standin/$(1)/parasitics
+	@STAGE_ODB=$$< STAGE_OUT=$(CHECKS)/standin/$(1) STAGE_LIBS="$(call corner_liberty,SS)" \
+	  $$(call check_pnr,scripts/estimate_stage.tcl,$(CHECKS)/standin/$(1)/estimate.log) \
+	  || { tail -20 $(CHECKS)/standin/$(1)/estimate.log; exit 1; }
+	@echo "stand-in: $(1) from $$<"
+endef
+$(foreach level,$(LEVELS),$(eval $(call standin_rules,$(level))))
+STANDIN_RUNS := $(foreach level,$(LEVELS),$(level) $(CHECKS)/standin/$(level))
+
+.PHONY: flat-timing-standin
+flat-timing-standin: $(TIMING_LIBERTY) $(foreach level,$(LEVELS),$(CHECKS)/standin/$(level)/layout/final.v)
+	$(call flat_timing,$(STANDIN_RUNS),$(CHECKS)/standin/flat,1)
+
+# CLOCK REPORT
+# Insertion delay and skew of each level alone, and of the top with its partitions flat.
+# $(call clock_report,RUNS,FOLDER)
+define clock_report
+@mkdir -p $(2)
+@status=0; sessions=; \
+for level in $(LEVELS); do \
+  for corner in SS FF; do \
+    CLOCK_LEVEL=$$level CHECK_CORNER=$$corner $(call timing_env,$(1),$(2)) \
+      $(call timer,scripts/clock_report.tcl,$(2)/clock_$${level}_$$corner.log) & \
+    sessions="$$sessions $$!"; \
+  done; \
+  for session in $$sessions; do wait $$session || status=1; done; \
+  sessions=; \
+  grep -h '^clock report' $(2)/clock_$${level}_SS.log $(2)/clock_$${level}_FF.log; \
+  for corner in SS FF; do $(call parasitics_fit,$(2)/clock_$${level}_$$corner.log,clock report $$level $$corner); done; \
+done; \
+exit $$status
+endef
+
+.PHONY: clock-report clock-report-standin
+clock-report: $(TIMING_LIBERTY)
+	$(call clock_report,$(CHECK_RUNS),$(CHECKS)/clocks)
+
+clock-report-standin: $(TIMING_LIBERTY) $(foreach level,$(LEVELS),$(CHECKS)/standin/$(level)/layout/final.v)
+	$(call clock_report,$(STANDIN_RUNS),$(CHECKS)/standin/clocks)
+
+# SRAM POWER
+# Every SRAM of the lane's layout against its budget, from the power table of the lane's run.
+.PHONY: sram-power
+sram-power:
+	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --out $(CHECKS)/sram_power.txt
+
+# BAD INPUTS
+# Each check on an input that it must refuse: a lane netlist with two chain links exchanged, a reset that
+# ends before either synchronizer sees it, RTL whose APB ready register has lost its reset, run folders
+# that are empty, and an SRAM power table with a missing row and one over budget. The target passes only
+# when every one of them fails.
+XCHECK_MUTANT := $(CHECKS)/xcheck/mutant
+EMPTY_RUNS := prs_lane $(CHECKS)/empty prs_merge $(CHECKS)/empty prs_top $(CHECKS)/empty
+
+.PHONY: xcheck-mutant
+xcheck-mutant:
+	@rm -rf $(XCHECK_MUTANT) && mkdir -p $(XCHECK_MUTANT)
+	@sed "s/^\( *\)apb_pready <= 1'b0;/\1\/\/ no reset/" rtl/top/prs_top_apb.sv > $(XCHECK_MUTANT)/prs_top_apb.sv
+	@! cmp -s rtl/top/prs_top_apb.sv $(XCHECK_MUTANT)/prs_top_apb.sv || { echo "xcheck mutant: the reset was not found"; exit 2; }
+	@$(call simulate,xcheck_tb,$(XCHECK_MUTANT)/xcheck.log,-v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(SRAM_MODELS) $(filter-out rtl/top/prs_top_apb.sv,$(RTL_prs_top)) $(XCHECK_MUTANT)/prs_top_apb.sv \
+	  tests/cases/xcheck_tb.sv,); status=$$?; \
+	grep -E '^(xcheck|FATAL|ERROR|.*error:)' $(XCHECK_MUTANT)/xcheck.log; exit $$status
+
+.PHONY: checks-selftest
+checks-selftest: $(TIMING_LIBERTY)
+	@mkdir -p $(CHECKS)/selftest $(CHECKS)/empty
+	@status=0; \
+	refused() { \
+	  local name=$$1 pattern=$$2; shift 2; \
+	  if "$$@" > $(CHECKS)/selftest/$$name.log 2>&1; then \
+	    echo "selftest: FAIL $$name passed on its bad input"; status=1; \
+	  elif ! grep -q -E "$$pattern" $(CHECKS)/selftest/$$name.log; then \
+	    echo "selftest: FAIL $$name failed without the expected message ($$pattern)"; status=1; \
+	  else \
+	    echo "selftest: $$name refused: $$(grep -m1 -E "$$pattern" $(CHECKS)/selftest/$$name.log)"; \
+	  fi; \
+	}; \
+	checks="$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))"; \
+	refused scan-sim-swapped 'the chain shows a delay' $$checks scan-sim-swapped; \
+	refused xcheck-short-reset 'xcheck: FAIL' $$checks xcheck XCHECK_ARGS=+reset_ns=2; \
+	refused xcheck-mutant 'xcheck: FAIL' $$checks xcheck-mutant; \
+	refused flat-timing-missing 'missing .*final.v' $$checks flat-timing CHECK_RUNS="$(EMPTY_RUNS)"; \
+	refused clock-report-missing 'missing .*SS.spef' $$checks clock-report CHECK_RUNS="$(EMPTY_RUNS)"; \
+	refused sram-power-over 'over its budget' $$checks sram-power CHECK_RUNS="prs_lane tests/cases/sram_power/over/prs_lane"; \
+	exit $$status

@@ -1,0 +1,57 @@
+set block_instances {prs_lane {u_lane0 u_lane1 u_lane2 u_lane3} prs_merge {u_merge}}
+
+# INPUTS
+# Any missing input ends the session with exit status 1, naming the file.
+set missing {}
+foreach level $levels {
+  if {![dict exists $runs $level]} {
+    lappend missing "no run folder for $level"
+    continue
+  }
+  set folder [dict get $runs $level]
+  foreach file [list $folder/layout/final.v $folder/parasitics/$corner.spef] {
+    if {![file readable $file]} { lappend missing $file }
+  }
+}
+if {![info exists ::env(CHECK_LIBS_$corner)] || ![llength $::env(CHECK_LIBS_$corner)]} {
+  lappend missing "Liberty of corner $corner"
+} else {
+  foreach lib $::env(CHECK_LIBS_$corner) {
+    if {![file readable $lib]} { lappend missing $lib }
+  }
+}
+if {[llength $missing]} {
+  foreach item $missing { puts "$check_name: FAIL, missing $item" }
+  exit 1
+}
+
+# LIBRARIES AND NETLISTS
+# A session holds one corner. With a second corner loaded, OpenSTA maps each cell's arcs onto the first
+# corner's, and the kit's FF and SS views of some XOR and half-adder cells differ in their arcs.
+foreach lib $::env(CHECK_LIBS_$corner) { read_liberty $lib }
+foreach level $levels {
+  read_verilog [dict get $runs $level]/layout/final.v
+}
+link_design $top
+
+# PARASITICS
+# A block's file is read once for each of its instances, with the divider that its header gives.
+foreach level $levels {
+  set spef [dict get $runs $level]/parasitics/$corner.spef
+  set header [open $spef]
+  set divider /
+  while {[gets $header line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match {\*D_NET*} $line]} break
+  }
+  close $header
+  set paths [expr {$level eq $top ? {{}} : [dict get $block_instances $level]}]
+  foreach path $paths {
+    sta::set_path_divider $divider
+    if {$path eq ""} {
+      read_spef $spef
+    } else {
+      read_spef -path $path $spef
+    }
+    sta::set_path_divider /
+  }
+}
