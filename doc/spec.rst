@@ -638,3 +638,13 @@ runs north-south, the direction of M7.
   The top has M8/M9 straps that reach the partitions' pins through M7 outside
   the reserved bands.
 
+Power
+-----
+
+The static IR drop is at most 2.5% of the supply on each rail, shared as
+1.0% within a partition and 1.5% in the top's grid, because the drops of the
+levels add. The grid and its drop analysis take each 256-word SRAM at 2.0 mW
+and each smaller one at 0.8 mW. The kit's SRAM views give about 3.2 mW per
+clock pin at 1.2 GHz, which is a placeholder, so that figure is reported
+beside the budget as an estimate. Every SRAM clock is gated by a clock gate
+while its port is idle.
