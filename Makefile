@@ -18,12 +18,8 @@ RTL_prs_lane = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
 RTL_prs_merge = $(COMMON_RTL) $(sort $(wildcard rtl/merge/*.sv))
 RTL_prs_top = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv rtl/merge/*.sv rtl/top/*.sv))
 BLACKBOXES_prs_top = prs_lane prs_merge
-# The top is placed against the partitions' placement views (TOP_VIEWS = views_place), and made final
-# against their routed views (views), which final-prs_top passes.
-TOP_VIEWS ?= views_place
-export TOP_VIEWS
-VIEWS_prs_top = build/prs_lane/$(TOP_VIEWS)/list.txt build/prs_merge/$(TOP_VIEWS)/list.txt
-IMAGE_LEFS_prs_top = build/prs_lane/$(TOP_VIEWS)/prs_lane.lef build/prs_merge/$(TOP_VIEWS)/prs_merge.lef
+VIEWS_prs_top = build/prs_lane/views/list.txt build/prs_merge/views/list.txt
+IMAGE_LEFS_prs_top = build/prs_lane/views/prs_lane.lef build/prs_merge/views/prs_merge.lef
 
 # Each stage runs again when the content of its inputs changes, not their dates. A stamp holds the sums
 # of the inputs and is rewritten only when they differ.
@@ -36,11 +32,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
-FLOW_SCRIPTS = $(wildcard flow/$*/*) flow/outline.mk tools/tools.mk flow/report_stage.tcl flow/stage_summary.tcl flow/write_def.tcl
+FLOW_SCRIPTS = flow/$*/config.mk flow/outline.mk tools/tools.mk flow/report_stage.tcl flow/write_def.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk $(FLOW_TOOL_ARGS)
 RESULTS = build/$*/results/asap7/$*/base
 REPORTS = build/$*/reports/asap7/$*/base
-LOGS = build/$*/logs/asap7/$*/base
 MACRO_LEFS = $(foreach macro,fakeregfile_64x64 fakeregfile_32x46 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # $(call stage_outputs,STAGE_ODB,NAME): DEF for exchange and a picture
@@ -61,7 +56,7 @@ build/%/synth.v: build/%/stamps/synth.sha
 
 # FLOORPLAN
 build/%/stamps/floorplan.sha: build/%/synth.v FORCE
-	$(call refresh_stamp,build/$*/synth.v constraints/$*.sdc $(FLOW_SCRIPTS) \
+	$(call refresh_stamp,build/$*/synth.v constraints/$*.sdc $(FLOW_SCRIPTS) $(wildcard flow/$*/*.tcl) \
 	  flow/partition_pdn.tcl flow/edge_pins.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/ci_checks.tcl $(VIEWS_$*) \
 	  $$(cat /dev/null $(VIEWS_$*)))
 
@@ -102,105 +97,30 @@ build/%/place.def: build/%/stamps/place.sha
 	$(call stage_outputs,3_place.odb,place)
 	@cat $(REPORTS)/3_place_summary.txt
 
-# CLOCK TREE
-# The tree, then setup repair at the slow corner and hold repair at the fast one, with the SDC read again.
-build/%/stamps/cts.sha: build/%/place.def FORCE
-	$(call refresh_stamp,build/$*/place.def constraints/$*.sdc $(FLOW_SCRIPTS) flow/cts_setup.tcl flow/cts_repair.tcl)
-
-build/%/cts.def: build/%/stamps/cts.sha
-	$(ORFS) do-4_1_cts do-4_cts > build/$*/cts.log 2>&1 || { tail -20 build/$*/cts.log; exit 1; }
-	STAGE=4_cts $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl > build/$*/cts_report.log 2>&1 \
-	  || { tail -20 build/$*/cts_report.log; exit 1; }
-	$(call stage_outputs,4_cts.odb,cts)
-	@cat $(REPORTS)/4_cts_repair.txt $(REPORTS)/4_cts_summary.txt
-
-# GLOBAL ROUTE
-# Repair on global-route wires and antenna repair. The summary comes from the step's own session, which
-# holds the routes.
-build/%/stamps/grt.sha: build/%/cts.def FORCE
-	$(call refresh_stamp,build/$*/cts.def $(FLOW_SCRIPTS) flow/grt_report.tcl)
-
-build/%/grt.def: build/%/stamps/grt.sha
-	$(ORFS) do-5_1_grt > build/$*/grt.log 2>&1 || { tail -20 build/$*/grt.log; exit 1; }
-	$(call stage_outputs,5_1_grt.odb,grt)
-	@cat $(REPORTS)/5_1_grt_summary.txt
-
-# DETAILED ROUTE
-# Detailed routing with antenna repair, then filler cells.
-build/%/stamps/route.sha: build/%/grt.def FORCE
-	$(call refresh_stamp,build/$*/grt.def $(FLOW_SCRIPTS))
-
-build/%/route.def: build/%/stamps/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/$*/route.log 2>&1 \
-	  || { tail -20 build/$*/route.log; exit 1; }
-	$(call stage_outputs,5_route.odb,route)
-	@grep -E 'Total number of violations|Number of violations' $(LOGS)/5_2_route.log | tail -1
-
-# FINAL
-# The final database and DEF, the GDS streamed with the platform's layer map and the cells kept as
-# instances, and the summary on extracted wires, read into each corner.
-build/%/stamps/final.sha: build/%/route.def FORCE
-	$(call refresh_stamp,build/$*/route.def $(FLOW_SCRIPTS))
-
-build/%/final.def: build/%/stamps/final.sha
-	$(ORFS) do-finish do-gds > build/$*/final.log 2>&1 || { tail -20 build/$*/final.log; exit 1; }
-	cp $(RESULTS)/6_final.gds build/$*/final.gds
-	STAGE=6_final STAGE_EXTRACT=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl > build/$*/final_report.log 2>&1 \
-	  || { tail -20 build/$*/final_report.log; exit 1; }
-	$(call stage_outputs,6_final.odb,final)
-	@cat $(REPORTS)/6_final_summary.txt
-
-build/%/final.gds: build/%/final.def ;
-
 # PARTITION VIEWS
-# LEF abstract and one timing view a corner, for the top. The placement views let the top be placed
-# without routed partitions; the final top is made against the views of the routed ones.
-build/%/stamps/views_place.sha: build/%/place.def FORCE
+# LEF abstract and one timing view a corner, for the top.
+build/%/stamps/views.sha: build/%/place.def FORCE
 	$(call refresh_stamp,build/$*/place.def constraints/$*.sdc $(FLOW_SCRIPTS) flow/write_views.tcl)
 
-build/%/stamps/views.sha: build/%/final.def FORCE
-	$(call refresh_stamp,build/$*/final.def constraints/$*.sdc $(FLOW_SCRIPTS) flow/write_views.tcl)
-
-# $(call write_views,SOURCE,FOLDER,EXTRACT)
-define write_views
-@mkdir -p build/$*/$(2)
-for corner in WC TC BC; do \
-  VIEW_SOURCE=$(1) VIEW_DIR=$(CURDIR)/build/$*/$(2) $(if $(3),VIEW_EXTRACT=1) $(ORFS) CORNERS=$$corner run \
-    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > build/$*/$(2)_$$corner.log 2>&1 \
-    || { tail -20 build/$*/$(2)_$$corner.log; exit 1; }; \
-done
-ls build/$*/$(2)/*.lef build/$*/$(2)/*.lib > $@
-endef
-
-build/%/views_place/list.txt: build/%/stamps/views_place.sha
-	$(call write_views,3_place,views_place)
-
 build/%/views/list.txt: build/%/stamps/views.sha
-	$(call write_views,6_final,views,extract)
+	@mkdir -p build/$*/views
+	for corner in WC TC BC; do \
+	  VIEW_SOURCE=3_place VIEW_DIR=$(CURDIR)/build/$*/views $(ORFS) CORNERS=$$corner run \
+	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > build/$*/views_$$corner.log 2>&1 \
+	    || { tail -20 build/$*/views_$$corner.log; exit 1; }; \
+	done
+	ls build/$*/views/*.lef build/$*/views/*.lib > $@
 
 # LEVEL TARGETS
-STAGES := synth floorplan place cts grt route
-.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views final signoff,$(stage)-$(level)))
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) views-$(level))
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
-$(foreach stage,floorplan place cts grt route,$(foreach level,$(LEVELS),$(eval $(stage)-$(level): build/$(level)/$(stage).def)))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): build/$(level)/floorplan.def))
+$(foreach level,$(LEVELS),$(eval place-$(level): build/$(level)/place.def))
 $(foreach level,$(LEVELS),$(eval views-$(level): build/$(level)/views/list.txt))
-final-prs_lane: build/prs_lane/final.def
-final-prs_merge: build/prs_merge/final.def
-final-prs_top: final-prs_lane final-prs_merge
-	$(MAKE) --no-print-directory TOP_VIEWS=views build/prs_top/final.def
 
-.PHONY: flow final check-floorplan
+.PHONY: flow check-floorplan
 flow: $(foreach level,$(LEVELS),place-$(level))
-final: views-prs_lane views-prs_merge final-prs_top
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
-
-# SIGN-OFF
-# The whole sign-off of a level on its final layout. A run takes many GB, so levels run one at a time.
-SIGNOFF_JOBS ?= 8
-signoff-prs_lane signoff-prs_merge: signoff-%: final-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
-signoff-prs_top: final-prs_top
-	signoff run signoff/prs_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/prs_top
 
 # FLOORPLAN AND SCAN CHECK
 define check_floorplan_rule
