@@ -87,7 +87,7 @@ SRAM_LIBERTY := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_32x46
 $(CHECKS)/liberty/%.lib: $(KIT_LIBERTY)/%.lib
 	@mkdir -p $(@D)
 	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
-	@test $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $@) -eq 0
+	@! grep -A1 'timing_type : combinational_fall;' $@ | grep -q 'when : "(ENA) + (!ENA \* SE)"'
 
 corner_liberty = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,R L SL,\
   $(wildcard $(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2[12]*.lib.gz))) \
