@@ -210,8 +210,8 @@ with ``apb_pslverr`` and read as zero.
      - 1 writes ``DATA``, 0 reads into ``RDATA``
 
 A write to ``CMD`` holds ``apb_pready`` low until the access is done in the
-core, then ends the transfer. It ends at once with ``apb_pslverr`` when the
-core is in reset or the target is not defined. Nothing is then done, and the
+core, then ends the transfer. It ends without waiting for the core, with
+``apb_pslverr``, when the core is in reset or the target is not defined. Nothing is then done, and the
 ``CMD`` register keeps its old value. The core itself never reports an error.
 
 .. list-table:: Targets
@@ -264,8 +264,18 @@ core is in reset or the target is not defined. Nothing is then done, and the
      - 0
      - bit 0: parse enable, reset 0
 
-Register data is right-aligned in ``DATA0`` and ``RDATA0``. Unused index
-values of a register target read as zero and ignore writes.
+Register data is right-aligned in ``DATA0`` and ``RDATA0``, and the other
+``RDATA`` bits read zero after a register read. Unused index values of a
+register target (for example a tenant index of 16 or more) read as zero and
+ignore writes. Writes to ``ID``, ``STATUS`` and ``RDATA0`` to ``RDATA3`` are
+ignored and end without an error. A write with a lane mask of zero completes
+and changes nothing.
+
+The downstream credit count is loaded from ``MERGE_CTRL`` index 0 when the
+parse enable is first set after a core reset. A later write of the register
+changes the count only after the next core reset and enable. Because a core
+reset also returns the register to 8, software writes it after each core
+reset, before it sets the parse enable.
 
 Resets
 ------
@@ -284,7 +294,10 @@ Resets
      - 4 ``pclk`` and 4 ``clk`` cycles
      - the APB slave, its registers and the APB side of the handshake
 
-Both clocks must run during a reset. A reset is applied through a two-flop
+Both clocks must run during a reset. An APB transfer that starts while the
+APB slave is still in reset, up to three ``pclk`` cycles after ``presetn``
+rises, is held with ``apb_pready`` low and completes once the slave leaves
+reset. A reset is applied through a two-flop
 synchronizer, a distribution register and the reset register of the logic,
 so the logic is in reset from 3 to 5 cycles after the reset falls until 3 to
 5 cycles after it rises.

@@ -453,7 +453,8 @@ vector is registered at the east edge.
 The downstream credit count is zero after a core reset. It is loaded from the
 credit register (reset value 8) when the parse enable is first set after the
 reset. ``vec_credit`` pulses that come earlier are ignored. A later write of
-the credit register takes effect after the next core reset.
+the credit register changes the count only after the next core reset and
+enable.
 
 The merge registers each lane's backlog and keeps the largest value seen per
 lane in a status register.
