@@ -21,7 +21,7 @@ step() {
 
 signoff_only() {
   local level=$1 checks=$2
-  signoff run "signoff/$level.toml" --only "$checks" -j 4 --out "build/ci/signoff_$level"
+  signoff run "signoff/$level.toml" --only "$checks" -j 3 --out "build/ci/signoff_$level"
 }
 
 signoff_early() {
@@ -30,15 +30,11 @@ signoff_early() {
 }
 
 # FUNCTION
-# The three levels share one bench, so they run one after another on four cores each,
-# beside the flow.
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench}
-(
-  for level in prs_lane prs_merge prs_top; do
-    step "function_$level" signoff_only "$level" "$function_checks"
-  done
-) &
-function_job=$!
+# The three levels run side by side on three cores each, beside the flow on six.
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+for level in prs_lane prs_merge prs_top; do
+  step "function_$level" signoff_only "$level" "$function_checks" &
+done
 
 # FLOW
 # Every level through detailed placement, the floorplan check and the lane's equivalence.
