@@ -31,7 +31,7 @@ signoff_early() {
 
 # FUNCTION
 # The three levels run side by side on three cores each, beside the flow on six.
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 for level in prs_lane prs_merge prs_top; do
   step "function_$level" signoff_only "$level" "$function_checks" &
 done
