@@ -15,9 +15,12 @@ synthesize = NUM_CORES=$(NUM_CORES) $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) 
 
 # PLACE AND ROUTE
 # The flow's own DONT_USE_CELLS is set by the platform after the design's configuration, so it goes on
-# the command line. DFFHQx4 has no scan twin.
+# the command line. DFFHQx4 has no scan twin. The tree builder's own options bound the skew of every tree
+# to 30 ps and build the latencies set on SRAM clock pins into the tree as skew.
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*'
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*' \
+  PNR_SETTINGS_TCL=$(CURDIR)/tools/pnr_settings.tcl PNR_PROCS_TCL=$(CURDIR)/tools/pnr_procs.tcl \
+  CTS_TOOL_ARGS='-max_skew 30 -latency_as_skew'
 
 # $(call pnr_script,SCRIPT,LOG)
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
