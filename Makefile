@@ -18,8 +18,17 @@ RTL_prs_lane = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
 RTL_prs_merge = $(COMMON_RTL) $(sort $(wildcard rtl/merge/*.sv))
 RTL_prs_top = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv rtl/merge/*.sv rtl/top/*.sv))
 BLACKBOXES_prs_top = prs_lane prs_merge
-VIEWS_prs_top = build/prs_lane/views/list.txt build/prs_merge/views/list.txt
-IMAGE_LEFS_prs_top = build/prs_lane/views/prs_lane.lef build/prs_merge/views/prs_merge.lef
+# The top is placed against the partitions' placement views, so that it needs no routed partition. It is
+# made final against their routed views in a variant of its own (prs_top/final, in build/prs_top/final),
+# whose final DEF and GDS are then copied to build/prs_top.
+VIEWS_prs_top = build/prs_lane/views_place/list.txt build/prs_merge/views_place/list.txt
+IMAGE_LEFS_prs_top = build/prs_lane/views_place/prs_lane.lef build/prs_merge/views_place/prs_merge.lef
+VIEWS_prs_top/final = build/prs_lane/views/list.txt build/prs_merge/views/list.txt
+IMAGE_LEFS_prs_top/final = build/prs_lane/views/prs_lane.lef build/prs_merge/views/prs_merge.lef
+GDS_prs_top/final = build/prs_lane/final.gds build/prs_merge/final.gds
+
+# $(call level,STEM): the level of a stem such as prs_top/final
+level = $(firstword $(subst /, ,$(1)))
 
 # Each stage runs again when the content of its inputs changes, not their dates. A stamp holds the sums
 # of the inputs and is rewritten only when they differ.
@@ -32,10 +41,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
-FLOW_SCRIPTS = flow/$*/config.mk flow/outline.mk tools/tools.mk flow/report_stage.tcl flow/write_def.tcl
+FLOW_SCRIPTS = $(sort $(wildcard flow/$(call level,$*)/*.tcl flow/$(call level,$*)/*.mk flow/$*/*.mk)) flow/outline.mk tools/tools.mk flow/report_stage.tcl flow/stage_summary.tcl flow/write_def.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk $(FLOW_TOOL_ARGS)
-RESULTS = build/$*/results/asap7/$*/base
-REPORTS = build/$*/reports/asap7/$*/base
+RESULTS = build/$*/results/asap7/$(call level,$*)/base
+REPORTS = build/$*/reports/asap7/$(call level,$*)/base
+LOGS = build/$*/logs/asap7/$(call level,$*)/base
 MACRO_LEFS = $(foreach macro,fakeregfile_64x64 fakeregfile_32x46 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # $(call stage_outputs,STAGE_ODB,NAME): DEF for exchange and a picture
@@ -56,16 +66,21 @@ build/%/synth.v: build/%/stamps/synth.sha
 
 # FLOORPLAN
 build/%/stamps/floorplan.sha: build/%/synth.v FORCE
-	$(call refresh_stamp,build/$*/synth.v constraints/$*.sdc $(FLOW_SCRIPTS) $(wildcard flow/$*/*.tcl) \
+	$(call refresh_stamp,build/$*/synth.v constraints/$(call level,$*).sdc $(FLOW_SCRIPTS) \
 	  flow/partition_pdn.tcl flow/edge_pins.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/ci_checks.tcl $(VIEWS_$*) \
 	  $$(cat /dev/null $(VIEWS_$*)))
 
 build/prs_top/stamps/floorplan.sha: $(VIEWS_prs_top)
+build/prs_top/final/stamps/floorplan.sha: $(VIEWS_prs_top/final)
+
+build/prs_top/final/synth.v: build/prs_top/synth.v
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 build/%/floorplan.def: build/%/stamps/floorplan.sha
 	@mkdir -p $(RESULTS)
 	cp build/$*/synth.v $(RESULTS)/1_2_yosys.v
-	cp constraints/$*.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/$(call level,$*).sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan > build/$*/floorplan.log 2>&1 || { tail -20 build/$*/floorplan.log; exit 1; }
 	CHECK_STAGE=floorplan CHECK_ODB=2_floorplan.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl \
 	  > build/$*/floorplan_check.log 2>&1 || { grep -E 'FAIL|Error' build/$*/floorplan_check.log; exit 1; }
@@ -97,30 +112,107 @@ build/%/place.def: build/%/stamps/place.sha
 	$(call stage_outputs,3_place.odb,place)
 	@cat $(REPORTS)/3_place_summary.txt
 
+# CLOCK TREE
+# The tree, then setup repair at the slow corner and hold repair at the fast one, with the SDC read again.
+build/%/stamps/cts.sha: build/%/place.def FORCE
+	$(call refresh_stamp,build/$*/place.def constraints/$(call level,$*).sdc $(FLOW_SCRIPTS) flow/cts_setup.tcl flow/cts_repair.tcl)
+
+build/%/cts.def: build/%/stamps/cts.sha
+	$(ORFS) do-4_1_cts do-4_cts > build/$*/cts.log 2>&1 || { tail -20 build/$*/cts.log; exit 1; }
+	STAGE=4_cts $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl > build/$*/cts_report.log 2>&1 \
+	  || { tail -20 build/$*/cts_report.log; exit 1; }
+	$(call stage_outputs,4_cts.odb,cts)
+	@cat $(REPORTS)/4_cts_repair.txt $(REPORTS)/4_cts_summary.txt
+
+# GLOBAL ROUTE
+# Repair on global-route wires and antenna repair. The summary comes from the step's own session, which
+# holds the routes.
+build/%/stamps/grt.sha: build/%/cts.def FORCE
+	$(call refresh_stamp,build/$*/cts.def $(FLOW_SCRIPTS) flow/grt_report.tcl)
+
+build/%/grt.def: build/%/stamps/grt.sha
+	$(ORFS) do-5_1_grt > build/$*/grt.log 2>&1 || { tail -20 build/$*/grt.log; exit 1; }
+	$(call stage_outputs,5_1_grt.odb,grt)
+	@cat $(REPORTS)/5_1_grt_summary.txt
+
+# DETAILED ROUTE
+# Detailed routing with antenna repair, then filler cells.
+build/%/stamps/route.sha: build/%/grt.def FORCE
+	$(call refresh_stamp,build/$*/grt.def $(FLOW_SCRIPTS))
+
+build/%/route.def: build/%/stamps/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/$*/route.log 2>&1 \
+	  || { tail -20 build/$*/route.log; exit 1; }
+	$(call stage_outputs,5_route.odb,route)
+	@grep -E 'Total number of violations|Number of violations' $(LOGS)/5_2_route.log | tail -1
+
+# FINAL
+# The final database and DEF, the GDS streamed with the platform's layer map and the cells kept as
+# instances, and the summary on extracted wires, read into each corner.
+build/%/stamps/final.sha: build/%/route.def FORCE
+	$(call refresh_stamp,build/$*/route.def $(FLOW_SCRIPTS) $(GDS_$*))
+
+build/%/final.def: build/%/stamps/final.sha
+	$(ORFS) do-finish do-gds > build/$*/final.log 2>&1 || { tail -20 build/$*/final.log; exit 1; }
+	cp $(RESULTS)/6_final.gds build/$*/final.gds
+	STAGE=6_final STAGE_EXTRACT=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl > build/$*/final_report.log 2>&1 \
+	  || { tail -20 build/$*/final_report.log; exit 1; }
+	$(call stage_outputs,6_final.odb,final)
+	@cat $(REPORTS)/6_final_summary.txt
+
+build/%/final.gds: build/%/final.def ;
+
 # PARTITION VIEWS
-# LEF abstract and one timing view a corner, for the top.
-build/%/stamps/views.sha: build/%/place.def FORCE
+# LEF abstract and one timing view a corner, for the top. The placement views let the top be placed
+# without routed partitions; the final top is made against the views of the routed ones.
+build/%/stamps/views_place.sha: build/%/place.def FORCE
 	$(call refresh_stamp,build/$*/place.def constraints/$*.sdc $(FLOW_SCRIPTS) flow/write_views.tcl)
 
+build/%/stamps/views.sha: build/%/final.def FORCE
+	$(call refresh_stamp,build/$*/final.def constraints/$*.sdc $(FLOW_SCRIPTS) flow/write_views.tcl)
+
+# $(call write_views,SOURCE,FOLDER,EXTRACT)
+define write_views
+@mkdir -p build/$*/$(2)
+for corner in WC TC BC; do \
+  VIEW_SOURCE=$(1) VIEW_DIR=$(CURDIR)/build/$*/$(2) $(if $(3),VIEW_EXTRACT=1) $(ORFS) CORNERS=$$corner run \
+    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > build/$*/$(2)_$$corner.log 2>&1 \
+    || { tail -20 build/$*/$(2)_$$corner.log; exit 1; }; \
+done
+ls build/$*/$(2)/*.lef build/$*/$(2)/*.lib > $@
+endef
+
+build/%/views_place/list.txt: build/%/stamps/views_place.sha
+	$(call write_views,3_place,views_place)
+
 build/%/views/list.txt: build/%/stamps/views.sha
-	@mkdir -p build/$*/views
-	for corner in WC TC BC; do \
-	  VIEW_SOURCE=3_place VIEW_DIR=$(CURDIR)/build/$*/views $(ORFS) CORNERS=$$corner run \
-	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > build/$*/views_$$corner.log 2>&1 \
-	    || { tail -20 build/$*/views_$$corner.log; exit 1; }; \
-	done
-	ls build/$*/views/*.lef build/$*/views/*.lib > $@
+	$(call write_views,6_final,views,extract)
 
 # LEVEL TARGETS
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) views-$(level))
+STAGES := synth floorplan place cts grt route
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views final signoff,$(stage)-$(level)))
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
-$(foreach level,$(LEVELS),$(eval floorplan-$(level): build/$(level)/floorplan.def))
-$(foreach level,$(LEVELS),$(eval place-$(level): build/$(level)/place.def))
+$(foreach stage,floorplan place cts grt route,$(foreach level,$(LEVELS),$(eval $(stage)-$(level): build/$(level)/$(stage).def)))
 $(foreach level,$(LEVELS),$(eval views-$(level): build/$(level)/views/list.txt))
+final-prs_lane: build/prs_lane/final.def
+final-prs_merge: build/prs_merge/final.def
+final-prs_top: build/prs_top/final.def
 
-.PHONY: flow check-floorplan
+build/prs_top/final.def: build/prs_top/final/final.def
+	cp build/prs_top/final/final.def build/prs_top/final/final.gds build/prs_top/final/final.png build/prs_top/
+
+.PHONY: flow final check-floorplan
 flow: $(foreach level,$(LEVELS),place-$(level))
+final: views-prs_lane views-prs_merge final-prs_top
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# SIGN-OFF
+# The whole sign-off of a level on its final layout. A run takes many GB, so levels run one at a time.
+SIGNOFF_JOBS ?= 8
+signoff-prs_lane signoff-prs_merge: signoff-%: final-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
+signoff-prs_top: final-prs_top
+	signoff run signoff/prs_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/prs_top
 
 # FLOORPLAN AND SCAN CHECK
 define check_floorplan_rule

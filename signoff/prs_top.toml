@@ -84,3 +84,161 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after the first global placement"
+
+[power]
+# Each rail is fed from bumps on a 50 um pitch, VSS bumps staggered half a pitch from VDD in x and y.
+# Each bump is a 16 um pad over one M9 strap of its rail, taken as three feed points along the strap.
+sources.VDD = [
+  ["M9", 9.28, 19.0], ["M9", 9.28, 25.0], ["M9", 9.28, 31.0],
+  ["M9", 9.28, 69.0], ["M9", 9.28, 75.0], ["M9", 9.28, 81.0],
+  ["M9", 9.28, 119.0], ["M9", 9.28, 125.0], ["M9", 9.28, 131.0],
+  ["M9", 9.28, 169.0], ["M9", 9.28, 175.0], ["M9", 9.28, 181.0],
+  ["M9", 9.28, 219.0], ["M9", 9.28, 225.0], ["M9", 9.28, 231.0],
+  ["M9", 9.28, 269.0], ["M9", 9.28, 275.0], ["M9", 9.28, 281.0],
+  ["M9", 9.28, 319.0], ["M9", 9.28, 325.0], ["M9", 9.28, 331.0],
+  ["M9", 9.28, 369.0], ["M9", 9.28, 375.0], ["M9", 9.28, 381.0],
+  ["M9", 9.28, 419.0], ["M9", 9.28, 425.0], ["M9", 9.28, 431.0],
+  ["M9", 9.28, 469.0], ["M9", 9.28, 475.0], ["M9", 9.28, 481.0],
+  ["M9", 59.28, 19.0], ["M9", 59.28, 25.0], ["M9", 59.28, 31.0],
+  ["M9", 59.28, 69.0], ["M9", 59.28, 75.0], ["M9", 59.28, 81.0],
+  ["M9", 59.28, 119.0], ["M9", 59.28, 125.0], ["M9", 59.28, 131.0],
+  ["M9", 59.28, 169.0], ["M9", 59.28, 175.0], ["M9", 59.28, 181.0],
+  ["M9", 59.28, 219.0], ["M9", 59.28, 225.0], ["M9", 59.28, 231.0],
+  ["M9", 59.28, 269.0], ["M9", 59.28, 275.0], ["M9", 59.28, 281.0],
+  ["M9", 59.28, 319.0], ["M9", 59.28, 325.0], ["M9", 59.28, 331.0],
+  ["M9", 59.28, 369.0], ["M9", 59.28, 375.0], ["M9", 59.28, 381.0],
+  ["M9", 59.28, 419.0], ["M9", 59.28, 425.0], ["M9", 59.28, 431.0],
+  ["M9", 59.28, 469.0], ["M9", 59.28, 475.0], ["M9", 59.28, 481.0],
+  ["M9", 109.28, 19.0], ["M9", 109.28, 25.0], ["M9", 109.28, 31.0],
+  ["M9", 109.28, 69.0], ["M9", 109.28, 75.0], ["M9", 109.28, 81.0],
+  ["M9", 109.28, 119.0], ["M9", 109.28, 125.0], ["M9", 109.28, 131.0],
+  ["M9", 109.28, 169.0], ["M9", 109.28, 175.0], ["M9", 109.28, 181.0],
+  ["M9", 109.28, 219.0], ["M9", 109.28, 225.0], ["M9", 109.28, 231.0],
+  ["M9", 109.28, 269.0], ["M9", 109.28, 275.0], ["M9", 109.28, 281.0],
+  ["M9", 109.28, 319.0], ["M9", 109.28, 325.0], ["M9", 109.28, 331.0],
+  ["M9", 109.28, 369.0], ["M9", 109.28, 375.0], ["M9", 109.28, 381.0],
+  ["M9", 109.28, 419.0], ["M9", 109.28, 425.0], ["M9", 109.28, 431.0],
+  ["M9", 109.28, 469.0], ["M9", 109.28, 475.0], ["M9", 109.28, 481.0],
+  ["M9", 159.28, 19.0], ["M9", 159.28, 25.0], ["M9", 159.28, 31.0],
+  ["M9", 159.28, 69.0], ["M9", 159.28, 75.0], ["M9", 159.28, 81.0],
+  ["M9", 159.28, 119.0], ["M9", 159.28, 125.0], ["M9", 159.28, 131.0],
+  ["M9", 159.28, 169.0], ["M9", 159.28, 175.0], ["M9", 159.28, 181.0],
+  ["M9", 159.28, 219.0], ["M9", 159.28, 225.0], ["M9", 159.28, 231.0],
+  ["M9", 159.28, 269.0], ["M9", 159.28, 275.0], ["M9", 159.28, 281.0],
+  ["M9", 159.28, 319.0], ["M9", 159.28, 325.0], ["M9", 159.28, 331.0],
+  ["M9", 159.28, 369.0], ["M9", 159.28, 375.0], ["M9", 159.28, 381.0],
+  ["M9", 159.28, 419.0], ["M9", 159.28, 425.0], ["M9", 159.28, 431.0],
+  ["M9", 159.28, 469.0], ["M9", 159.28, 475.0], ["M9", 159.28, 481.0],
+  ["M9", 209.28, 19.0], ["M9", 209.28, 25.0], ["M9", 209.28, 31.0],
+  ["M9", 209.28, 69.0], ["M9", 209.28, 75.0], ["M9", 209.28, 81.0],
+  ["M9", 209.28, 119.0], ["M9", 209.28, 125.0], ["M9", 209.28, 131.0],
+  ["M9", 209.28, 169.0], ["M9", 209.28, 175.0], ["M9", 209.28, 181.0],
+  ["M9", 209.28, 219.0], ["M9", 209.28, 225.0], ["M9", 209.28, 231.0],
+  ["M9", 209.28, 269.0], ["M9", 209.28, 275.0], ["M9", 209.28, 281.0],
+  ["M9", 209.28, 319.0], ["M9", 209.28, 325.0], ["M9", 209.28, 331.0],
+  ["M9", 209.28, 369.0], ["M9", 209.28, 375.0], ["M9", 209.28, 381.0],
+  ["M9", 209.28, 419.0], ["M9", 209.28, 425.0], ["M9", 209.28, 431.0],
+  ["M9", 209.28, 469.0], ["M9", 209.28, 475.0], ["M9", 209.28, 481.0],
+  ["M9", 259.28, 19.0], ["M9", 259.28, 25.0], ["M9", 259.28, 31.0],
+  ["M9", 259.28, 69.0], ["M9", 259.28, 75.0], ["M9", 259.28, 81.0],
+  ["M9", 259.28, 119.0], ["M9", 259.28, 125.0], ["M9", 259.28, 131.0],
+  ["M9", 259.28, 169.0], ["M9", 259.28, 175.0], ["M9", 259.28, 181.0],
+  ["M9", 259.28, 219.0], ["M9", 259.28, 225.0], ["M9", 259.28, 231.0],
+  ["M9", 259.28, 269.0], ["M9", 259.28, 275.0], ["M9", 259.28, 281.0],
+  ["M9", 259.28, 319.0], ["M9", 259.28, 325.0], ["M9", 259.28, 331.0],
+  ["M9", 259.28, 369.0], ["M9", 259.28, 375.0], ["M9", 259.28, 381.0],
+  ["M9", 259.28, 419.0], ["M9", 259.28, 425.0], ["M9", 259.28, 431.0],
+  ["M9", 259.28, 469.0], ["M9", 259.28, 475.0], ["M9", 259.28, 481.0],
+  ["M9", 309.28, 19.0], ["M9", 309.28, 25.0], ["M9", 309.28, 31.0],
+  ["M9", 309.28, 69.0], ["M9", 309.28, 75.0], ["M9", 309.28, 81.0],
+  ["M9", 309.28, 119.0], ["M9", 309.28, 125.0], ["M9", 309.28, 131.0],
+  ["M9", 309.28, 169.0], ["M9", 309.28, 175.0], ["M9", 309.28, 181.0],
+  ["M9", 309.28, 219.0], ["M9", 309.28, 225.0], ["M9", 309.28, 231.0],
+  ["M9", 309.28, 269.0], ["M9", 309.28, 275.0], ["M9", 309.28, 281.0],
+  ["M9", 309.28, 319.0], ["M9", 309.28, 325.0], ["M9", 309.28, 331.0],
+  ["M9", 309.28, 369.0], ["M9", 309.28, 375.0], ["M9", 309.28, 381.0],
+  ["M9", 309.28, 419.0], ["M9", 309.28, 425.0], ["M9", 309.28, 431.0],
+  ["M9", 309.28, 469.0], ["M9", 309.28, 475.0], ["M9", 309.28, 481.0],
+]
+sources.VSS = [
+  ["M9", 31.08, 44.0], ["M9", 31.08, 50.0], ["M9", 31.08, 56.0],
+  ["M9", 31.08, 94.0], ["M9", 31.08, 100.0], ["M9", 31.08, 106.0],
+  ["M9", 31.08, 144.0], ["M9", 31.08, 150.0], ["M9", 31.08, 156.0],
+  ["M9", 31.08, 194.0], ["M9", 31.08, 200.0], ["M9", 31.08, 206.0],
+  ["M9", 31.08, 244.0], ["M9", 31.08, 250.0], ["M9", 31.08, 256.0],
+  ["M9", 31.08, 294.0], ["M9", 31.08, 300.0], ["M9", 31.08, 306.0],
+  ["M9", 31.08, 344.0], ["M9", 31.08, 350.0], ["M9", 31.08, 356.0],
+  ["M9", 31.08, 394.0], ["M9", 31.08, 400.0], ["M9", 31.08, 406.0],
+  ["M9", 31.08, 444.0], ["M9", 31.08, 450.0], ["M9", 31.08, 456.0],
+  ["M9", 81.08, 44.0], ["M9", 81.08, 50.0], ["M9", 81.08, 56.0],
+  ["M9", 81.08, 94.0], ["M9", 81.08, 100.0], ["M9", 81.08, 106.0],
+  ["M9", 81.08, 144.0], ["M9", 81.08, 150.0], ["M9", 81.08, 156.0],
+  ["M9", 81.08, 194.0], ["M9", 81.08, 200.0], ["M9", 81.08, 206.0],
+  ["M9", 81.08, 244.0], ["M9", 81.08, 250.0], ["M9", 81.08, 256.0],
+  ["M9", 81.08, 294.0], ["M9", 81.08, 300.0], ["M9", 81.08, 306.0],
+  ["M9", 81.08, 344.0], ["M9", 81.08, 350.0], ["M9", 81.08, 356.0],
+  ["M9", 81.08, 394.0], ["M9", 81.08, 400.0], ["M9", 81.08, 406.0],
+  ["M9", 81.08, 444.0], ["M9", 81.08, 450.0], ["M9", 81.08, 456.0],
+  ["M9", 131.08, 44.0], ["M9", 131.08, 50.0], ["M9", 131.08, 56.0],
+  ["M9", 131.08, 94.0], ["M9", 131.08, 100.0], ["M9", 131.08, 106.0],
+  ["M9", 131.08, 144.0], ["M9", 131.08, 150.0], ["M9", 131.08, 156.0],
+  ["M9", 131.08, 194.0], ["M9", 131.08, 200.0], ["M9", 131.08, 206.0],
+  ["M9", 131.08, 244.0], ["M9", 131.08, 250.0], ["M9", 131.08, 256.0],
+  ["M9", 131.08, 294.0], ["M9", 131.08, 300.0], ["M9", 131.08, 306.0],
+  ["M9", 131.08, 344.0], ["M9", 131.08, 350.0], ["M9", 131.08, 356.0],
+  ["M9", 131.08, 394.0], ["M9", 131.08, 400.0], ["M9", 131.08, 406.0],
+  ["M9", 131.08, 444.0], ["M9", 131.08, 450.0], ["M9", 131.08, 456.0],
+  ["M9", 181.08, 44.0], ["M9", 181.08, 50.0], ["M9", 181.08, 56.0],
+  ["M9", 181.08, 94.0], ["M9", 181.08, 100.0], ["M9", 181.08, 106.0],
+  ["M9", 181.08, 144.0], ["M9", 181.08, 150.0], ["M9", 181.08, 156.0],
+  ["M9", 181.08, 194.0], ["M9", 181.08, 200.0], ["M9", 181.08, 206.0],
+  ["M9", 181.08, 244.0], ["M9", 181.08, 250.0], ["M9", 181.08, 256.0],
+  ["M9", 181.08, 294.0], ["M9", 181.08, 300.0], ["M9", 181.08, 306.0],
+  ["M9", 181.08, 344.0], ["M9", 181.08, 350.0], ["M9", 181.08, 356.0],
+  ["M9", 181.08, 394.0], ["M9", 181.08, 400.0], ["M9", 181.08, 406.0],
+  ["M9", 181.08, 444.0], ["M9", 181.08, 450.0], ["M9", 181.08, 456.0],
+  ["M9", 231.08, 44.0], ["M9", 231.08, 50.0], ["M9", 231.08, 56.0],
+  ["M9", 231.08, 94.0], ["M9", 231.08, 100.0], ["M9", 231.08, 106.0],
+  ["M9", 231.08, 144.0], ["M9", 231.08, 150.0], ["M9", 231.08, 156.0],
+  ["M9", 231.08, 194.0], ["M9", 231.08, 200.0], ["M9", 231.08, 206.0],
+  ["M9", 231.08, 244.0], ["M9", 231.08, 250.0], ["M9", 231.08, 256.0],
+  ["M9", 231.08, 294.0], ["M9", 231.08, 300.0], ["M9", 231.08, 306.0],
+  ["M9", 231.08, 344.0], ["M9", 231.08, 350.0], ["M9", 231.08, 356.0],
+  ["M9", 231.08, 394.0], ["M9", 231.08, 400.0], ["M9", 231.08, 406.0],
+  ["M9", 231.08, 444.0], ["M9", 231.08, 450.0], ["M9", 231.08, 456.0],
+  ["M9", 281.08, 44.0], ["M9", 281.08, 50.0], ["M9", 281.08, 56.0],
+  ["M9", 281.08, 94.0], ["M9", 281.08, 100.0], ["M9", 281.08, 106.0],
+  ["M9", 281.08, 144.0], ["M9", 281.08, 150.0], ["M9", 281.08, 156.0],
+  ["M9", 281.08, 194.0], ["M9", 281.08, 200.0], ["M9", 281.08, 206.0],
+  ["M9", 281.08, 244.0], ["M9", 281.08, 250.0], ["M9", 281.08, 256.0],
+  ["M9", 281.08, 294.0], ["M9", 281.08, 300.0], ["M9", 281.08, 306.0],
+  ["M9", 281.08, 344.0], ["M9", 281.08, 350.0], ["M9", 281.08, 356.0],
+  ["M9", 281.08, 394.0], ["M9", 281.08, 400.0], ["M9", 281.08, 406.0],
+  ["M9", 281.08, 444.0], ["M9", 281.08, 450.0], ["M9", 281.08, 456.0],
+]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word addresses; the interface specification ignores address bits 1:0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_access.ack_q", "u_access.busy_q", "u_apb.req"]
+reason = "table-access handshake: request into clk, acknowledge and busy into pclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn", "rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each synchronized by two flops in the domain that it resets; rst_n also into pclk as the core's reset status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cmd_q", "u_apb.g_data[*].value_q"]
+reason = "command registers are loaded a cycle or more before req rises and stay stable until the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_access.answer_q"]
+reason = "answer is held stable while ack is high and taken into rdata_q only on the synchronized acknowledge"

@@ -9,7 +9,8 @@ source $::env(FLOW_DIR)/edge_pins.tcl
 
 # TABLE ACCESS AND TEST
 # Table pins stay east of the top's reserved M7 bands, so that the buses to lanes 0 and 3 can cross lanes
-# 1 and 2 on M7.
-set_io_pin_constraint -pin_names [::edge_ports {tbl_* rst_n lane_id*}] -region bottom:140-182
+# 1 and 2 on M7. They also start east of the first tree column (lane x 131 to 150 with its halo): pins
+# under a macro leave by the thin strip below it, which overflowed at global route.
+set_io_pin_constraint -pin_names [::edge_ports {tbl_* rst_n lane_id*}] -region bottom:150-182
 set_io_pin_constraint -pin_names [::edge_ports {scan_*}] -region bottom:182-184
 set_io_pin_constraint -pin_names clk -region bottom:184-186

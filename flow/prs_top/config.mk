@@ -1,4 +1,4 @@
-PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+PROJECT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export FLOW_DIR := $(PROJECT)/flow
 include $(FLOW_DIR)/outline.mk
 
@@ -14,8 +14,9 @@ export FLOW_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = WC BC
-BLOCK_VIEWS = $(PROJECT)/build/prs_lane/views $(PROJECT)/build/prs_merge/views
-export ADDITIONAL_LEFS = $(PROJECT)/build/prs_lane/views/prs_lane.lef $(PROJECT)/build/prs_merge/views/prs_merge.lef
+TOP_VIEWS ?= views_place
+BLOCK_VIEWS = $(PROJECT)/build/prs_lane/$(TOP_VIEWS) $(PROJECT)/build/prs_merge/$(TOP_VIEWS)
+export ADDITIONAL_LEFS = $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*.lef))
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*_WC.lib))
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*_BC.lib))
 export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*_TC.lib))
@@ -48,5 +49,21 @@ export PLACE_DENSITY = 0.85
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The partitions' views carry their tree's insertion delay, which the top's tree balances against.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export TIMING_SDC = $(SDC_FILE)
+export HOLD_DELAY_CELLS = */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
+
+# ROUTING
+export FASTROUTE_TCL = $(FLOW_DIR)/prs_top/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/prs_top/final_rc.tcl

@@ -31,3 +31,23 @@ for {set band 0} {$band < $::env(M7_BAND_COUNT)} {incr band} {
   set x1 [expr {$x0 + $::env(M7_BAND_WIDTH)}]
   odb::dbObstruction_create $block $m7 [expr {round($x0 * $dbu)}] [$die yMin] [expr {round($x1 * $dbu)}] [$die yMax]
 }
+
+# TOP LOGIC
+# The APB slave, the table-access sequencer and the reset synchronizers are kept in the middle row west
+# of the merge. Left to the placer, they crowded the channel under lane 1 beside the table pins, where
+# the command and answer buses of lanes 0 and 1 pass, and global routing overflowed there.
+set margin 1.0
+set region [odb::dbRegion_create $block top_logic]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(($::env(TOP_STRIP) + $margin) * $dbu)}] \
+  [expr {round(($::env(MIDDLE_Y) + $margin) * $dbu)}] [expr {round(($::env(MERGE_X) - $margin) * $dbu)}] \
+  [expr {round(($::env(MIDDLE_Y) + $::env(MERGE_HEIGHT) - $margin) * $dbu)}]
+set group [odb::dbGroup_create $region top_logic]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [regexp {^(u_apb|u_access|u_core_reset_sync|u_apb_reset_sync|u_core_status_sync)[.]} [$inst getName]]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts "top logic: $fenced cells kept west of the merge"

@@ -19,4 +19,6 @@ foreach port {0 1 2 3} row {LANE0_Y LANE1_Y LANE2_Y LANE3_Y} mirror {0 0 1 1} {
 set middle0 [expr {$::env(MIDDLE_Y) + 2}]
 set middle1 [expr {$::env(MIDDLE_Y) + $::env(MERGE_HEIGHT) - 2}]
 set_io_pin_constraint -pin_names [::edge_ports {clk rst_n}] -region left:$middle0-$middle1
-set_io_pin_constraint -pin_names [::edge_ports {apb_* pclk presetn scan_* test_mode}] -region top:*
+# The APB and test pins stay over the reserved M7 bands at the west end of the north edge: their wires run
+# down the west strip to the APB slave, and not over the lanes into the channel under lane 1.
+set_io_pin_constraint -pin_names [::edge_ports {apb_* pclk presetn scan_* test_mode}] -region top:1-120
