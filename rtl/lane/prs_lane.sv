@@ -575,18 +575,27 @@ module prs_lane
     .link_credit   (link_credit)
   );
 
+  // The checks wait for the first reset, because a random start state is no legal state.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // CHECKS
   // A transition picked in cycle 0 writes back in cycle LOOP_CYCLES - 1, so its context can be
   // picked again LOOP_CYCLES cycles after the first pick.
-  a_loop_latency: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_loop_latency: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     wb_valid |-> $past(s1_valid, LOOP_CYCLES - 2) && $past(s1_ctx, LOOP_CYCLES - 2) == wb_ctx)
     else $error("write-back of context %0d without a pick %0d cycles before", wb_ctx, LOOP_CYCLES - 1);
 
-  a_loop_complete: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_loop_complete: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     $past(s1_valid, LOOP_CYCLES - 2) |-> wb_valid)
     else $error("a transition did not write back %0d cycles after its pick", LOOP_CYCLES - 1);
 
-  a_context_ram: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_context_ram: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     !(pick_read && context_write && pick_ctx == wb_ctx))
     else $error("context RAM read and write of context %0d in one cycle", wb_ctx);
 

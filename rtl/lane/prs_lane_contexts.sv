@@ -188,16 +188,25 @@ module prs_lane_contexts
   assign meta_bytes = received[meta_ctx];
   assign meta_result = result[meta_ctx];
 
+  // The checks wait for the first reset, because a random start state is no legal state.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // CHECKS
-  a_free_list: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_free_list: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     allocate |-> free_count != '0)
     else $error("lane free list underflow");
 
-  a_write_back_in_flight: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_write_back_in_flight: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     wb_valid |-> !ready[wb_ctx] && !done[wb_ctx])
     else $error("write-back of context %0d that is not in flight", wb_ctx);
 
-  a_retire_done: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_retire_done: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     retire_start |-> done[retire_pointer])
     else $error("retirement of context %0d before its parse ended", retire_pointer);
 

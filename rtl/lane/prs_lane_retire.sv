@@ -153,16 +153,25 @@ module prs_lane_retire
     end
   end
 
+  // The checks wait for the first reset, because a random start state is no legal state.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // CHECKS
-  a_send_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_send_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     link_valid |-> $past(credits) != '0 || $past(credit_in))
     else $error("lane link send without a credit");
 
-  a_credit_count: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_credit_count: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     credits <= CREDIT_W'(LINK_CREDITS))
     else $error("lane credit count %0d above %0d", credits, LINK_CREDITS);
 
-  a_link_overwrite: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_link_overwrite: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     row1_read |-> !link_full)
     else $error("lane link register overwritten before its send");
 

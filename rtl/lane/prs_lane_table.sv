@@ -156,8 +156,17 @@ module prs_lane_table
     end
   end
 
+  // The checks wait for the first reset, because a random start state is no legal state.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // CHECKS
-  a_one_command: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_one_command: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     port_valid |-> !bubble_start && !bubble_active)
     else $error("lane table command while another is in progress");
 
