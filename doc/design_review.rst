@@ -83,32 +83,37 @@ First review
      - medium
      - The base carries the end flags to the write-back and the received
        count into the offset-update stage.
-     - The lane ECO's cell count and frozen check (not yet run).
+     - Carried flags and count in the base (``ends``, ``windows``); the lane
+       ECO's cell count and frozen check are not yet run.
    * - R9
      - Clock insertion was counted against the east port budget.
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers.
        Insertion is published in the timing model.
-     - The top's clock and constraint checks (not yet run).
+     - The top's sign-off clocks and sdc checks, which passed in run F1.
    * - R10
      - 578 vector pins do not fit on a 40 um merge edge.
      - medium
      - The middle row is about 60 um tall and the pins use M4 and M6.
-     - The floorplan check and the top's global route (not yet run).
+     - The floorplan check (``make check-floorplan``) and the top's routing
+       in run F1 (overflow only in the channel under lane 1, no router
+       violation).
    * - R11
      - The kit's SRAM clock energy gives about three times the planned SRAM
        current.
      - medium
      - The drop analysis uses the specification's SRAM budget, with the kit
        figure beside it as an estimate. Every SRAM clock is gated when idle.
-     - The lane's power and drop checks (not yet run).
+     - The lane's sign-off power and drop checks in run F1 (0.58% drop, with
+       the kit's 24.1 mW of SRAM power against the 20.4 mW budget).
    * - R12
      - The SRAM hold of 50 ps against a flop's clock-to-output at FF needs
        one to two thousand hold buffers per lane.
      - medium
      - SRAM clock pins sit on the register tree ahead of their flops, and
        channels beside the pin edges leave room for buffers.
-     - The lane's clock tree and hold repair (not yet run).
+     - The lane's clock tree and hold repair in run F1: 975 hold buffers,
+       SRAM clocks 33 to 43 ps ahead at FF, hold slack +10.5 ps.
 
 Second review
 -------------
@@ -157,5 +162,6 @@ Second review
      - medium
      - The base carries the received count into the offset-update stage and
        uses it for the length overrun flag in the metadata.
-     - ``windows`` and ``ends`` (overrun flag), and the lane ECO's cell
-       count (not yet run).
+     - ``windows`` and ``ends`` (overrun flag). The lane ECO's cell count is
+       not yet run, and its stage keeps 74.6 ps of the planned 83.3 ps
+       (run F1).

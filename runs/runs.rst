@@ -4,7 +4,8 @@ Runs
 Each run is named by its key and the commit it ran on. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty; before
 the clock tree it uses ideal clocks and wires estimated from placement. Hold
-is at the fast corner. The top's figures cover its own logic, with the lanes
+is at the fast corner. Run F1's lane and merge figures are sign-off's, on
+extracted parasitics with propagated clocks; the top's are the flow's own. The top's figures cover its own logic, with the lanes
 and merge as placement-stage timing views.
 
 .. list-table::
@@ -90,6 +91,39 @@ and merge as placement-stage timing views.
      - not routed
      - 11,884
      - 1,924
+   * - F1
+     - ``5c8b054``
+     - lane
+     - routed, GDS, whole sign-off
+     - +68.7
+     - 0
+     - +10.5
+     - 93 (cleared by detailed routing)
+     - 0
+     - 31,064
+     - 4,790
+   * - F1
+     - ``5c8b054``
+     - merge
+     - routed, GDS, whole sign-off
+     - +44.7
+     - 0
+     - +3.8
+     - 2
+     - 0
+     - 38,583
+     - 6,900
+   * - F1
+     - ``5c8b054``
+     - top
+     - routed, GDS, sign-off stopped before the decks
+     - +110.6 (flow)
+     - 0
+     - +2.5 (flow)
+     - 62
+     - 0
+     - 11,422
+     - 1,798
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -100,3 +134,5 @@ Records
 
 - sizing.rst: the tree depth chosen from the first synthesis (S1)
 - placement_first.rst: the first placement of every level (P1)
+- first_full_pass.rst: clock trees, routing, GDS and the first whole sign-off
+  runs (F1)
