@@ -255,3 +255,13 @@ include scripts/checks.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# The whole sign-off: every level to GDS, the sign-off command at every level, then the own checks.
+# A failing level does not stop the others, and the target fails if any failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) final
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	for check in scan-sim xcheck flat-timing clock-report sram-power; do $(MAKE) $$check || status=1; done; \
+	exit $$status
