@@ -110,7 +110,9 @@ Lines from the reports::
 The gate-level failures come from the lane's RTL assertions, which run when
 the lane is simulated as RTL beside the merge's netlist. From a random start
 state they fired before the reset had acted. The lane's checks now wait for
-the first reset (commit ``4b75880``). The top's drop sits over lanes 1 and 3,
+the first reset (commit ``4b75880``), and the merge's gate-level check then
+passed, 24 of 24 items (``signoff run signoff/prs_merge.toml --only
+gatesim``). The top's has not been rerun. The top's drop sits over lanes 1 and 3,
 where too few M7 straps and M6-M7 vias feed the partitions' M6 supply pins.
 
 The kit's SRAM models give 24.1 mW per lane against the specification's
