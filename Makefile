@@ -42,7 +42,9 @@ endef
 FORCE:
 
 FLOW_SCRIPTS = $(sort $(wildcard flow/$(call level,$*)/*.tcl flow/$(call level,$*)/*.mk flow/$*/*.mk)) flow/outline.mk tools/tools.mk flow/report_stage.tcl flow/stage_summary.tcl flow/write_def.tcl
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk $(FLOW_TOOL_ARGS)
+# The flow's own make runs one step at a time: its do- goals do not depend on one another, so under -j
+# a later step would read the previous run's result of an earlier one.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk $(FLOW_TOOL_ARGS)
 RESULTS = build/$*/results/asap7/$(call level,$*)/base
 REPORTS = build/$*/reports/asap7/$(call level,$*)/base
 LOGS = build/$*/logs/asap7/$(call level,$*)/base
@@ -208,11 +210,13 @@ check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 # SIGN-OFF
 # The whole sign-off of a level on its final layout. A run takes many GB, so levels run one at a time.
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv, to be committed.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 signoff-prs_lane signoff-prs_merge: signoff-%: final-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$*
 signoff-prs_top: final-prs_top
-	signoff run signoff/prs_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/prs_top
+	signoff run signoff/prs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/prs_top
 
 # FLOORPLAN AND SCAN CHECK
 define check_floorplan_rule
