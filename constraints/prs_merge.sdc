@@ -1,5 +1,11 @@
+# Sign-off sets SDC_MODE to func or shift. Without it the constraints are the flow's: func timing with
+# the scan enable left free (see TEST MODE).
 set mode func
-if {[info exists ::env(SDC_MODE)]} { set mode $::env(SDC_MODE) }
+set flow 1
+if {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+  set flow 0
+}
 
 # CLOCK
 if {$mode eq "shift"} {
@@ -17,10 +23,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE
-# The scan enable is held at its mode's value, so mode shift times only the chains.
+# The scan enable is held at its mode's value, so mode shift times only the chains. The flow leaves it
+# free: held constant, its buffer tree would get no slew repair, and the shift paths no hold repair.
+# It has no input delay, so it starts no timed path.
 if {$mode eq "shift"} {
+  # Shift mode: scan enable held high
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {!$flow} {
+  # Functional mode: scan enable held low
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -64,3 +74,11 @@ set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# FLOW BUDGET OF THE SCAN ENABLE
+# In the flow the free scan enable changes 400 ps after the clock's mean arrival, early and late, so that
+# its buffer tree is timed within the rest of the cycle and needs no hold repair.
+if {$flow} {
+  set_input_delay {*}$outside -max 400 [get_ports scan_en]
+  set_input_delay {*}$outside -min 400 [get_ports scan_en]
+}

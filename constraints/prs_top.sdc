@@ -1,5 +1,11 @@
+# Sign-off sets SDC_MODE to func or shift. Without it the constraints are the flow's: func timing with
+# the scan enable left free (see TEST MODE).
 set mode func
-if {[info exists ::env(SDC_MODE)]} { set mode $::env(SDC_MODE) }
+set flow 1
+if {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+  set flow 0
+}
 
 # CLOCKS
 if {$mode eq "shift"} {
@@ -19,9 +25,16 @@ set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE
 # Scan enable and test mode are held at their mode's value. Test mode bypasses the reset synchronizers.
+# The flow leaves the scan enable free: held constant, its buffer tree would get no slew repair, and the
+# shift paths no hold repair. It has no input delay, so it starts no timed path.
 if {$mode eq "shift"} {
+  # Shift mode: scan enable and test mode held high
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+} elseif {$flow} {
+  # The flow: test mode held low, scan enable free
+  set_case_analysis 0 [get_ports test_mode]
 } else {
+  # Functional mode: scan enable and test mode held low
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
@@ -93,3 +106,13 @@ set_max_delay 833.3 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# FLOW BUDGET OF THE SCAN ENABLE
+# In the flow the free scan enable changes at the clock's mean arrival. Its tree in the top is then timed
+# within the cycle into both clocks' registers (pclk's through the crossing bound above), and reaches
+# the partitions' scan enables well before the 400 ps that their own flows allow; its own delay covers
+# hold at the registers.
+if {$flow} {
+  set_input_delay {*}$core -max 0 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}

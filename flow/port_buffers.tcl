@@ -1,13 +1,28 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The flow's port buffering passes over inputs under case analysis, which the test ports are.
-foreach name {scan_en test_mode} {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} continue
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] -buffer_name ${name}_input
+# INPUTS WITHOUT A BUFFER
+# The flow's port buffering passes over inputs under case analysis, and timing-driven placement may
+# replace a port buffer by an inverter chain. Every data input whose net reaches no buffer gets one.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+  }
+  if {$buffered} continue
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name [string map {[ _ ] _} [$bterm getName]]_input
+  incr added
 }
 global_connect
+puts "port buffers: $added inputs buffered after placement"
 
 # MOVE
 # Each port's buffer is moved to 2 um inside its pin, on the pin's track. The top's strips are about 10 um
@@ -37,3 +52,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port buffers: $moved moved beside their pins"
+
+# KEEP
+# Timing repair may fold a port's buffer into the gate behind it, which leaves the port on logic. The
+# port buffers are kept as they are; their nets can still be buffered and their loads resized.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "port buffers: $kept kept from repair"

@@ -43,6 +43,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 5
+# Repairs aim 20% inside Liberty's slew and capacitance limits: routed wires come out longer than the
+# placement estimates, and the scan enable's buffer tree missed the slew limit by 10 to 20% without it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
