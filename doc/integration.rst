@@ -74,6 +74,12 @@ Power and routing over the block
   the chip's bump array. We plan each rail's bumps on a 50 um pitch, staggered
   between VDD and VSS, and the static drop within the block is budgeted at
   1.5% of the supply in the top grid and 1.0% in each partition.
+- Bump plan, in the block's coordinates (um): VDD bumps at x = 9.28 + 50 i,
+  y = 25 + 50 j; VSS bumps at x = 6.08 + 50 i, y = 50 + 50 j. Each is a 16 um
+  pad over one M9 strap of its rail (M9 straps 1.6 um wide, VSS and VDD 3.2 um
+  apart, pairs on a 12.5 um pitch). This puts one bump column of each rail
+  within 5.4 um of the lanes' centre line at x = 161.46. The drop figures in
+  the sign-off runs assume exactly this plan.
 - SRAM power in the drop analysis is taken at the specification's budget of
   2.0 mW per 256-word SRAM and 0.8 mW per smaller one, because the kit's SRAM
   energy figures are placeholders.

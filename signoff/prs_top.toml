@@ -86,8 +86,7 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after the first global placement"
 
 [power]
-# Each rail is fed from bumps on a 50 um pitch, VSS bumps staggered half a pitch from VDD in x and y.
-# Each bump is a 16 um pad over one M9 strap of its rail, taken as three feed points along the strap.
+# Written by scripts/bump_sources.py from the bump plan; see that script for the pattern.
 sources.VDD = [
   ["M9", 9.28, 19.0], ["M9", 9.28, 25.0], ["M9", 9.28, 31.0],
   ["M9", 9.28, 69.0], ["M9", 9.28, 75.0], ["M9", 9.28, 81.0],
@@ -161,60 +160,69 @@ sources.VDD = [
   ["M9", 309.28, 469.0], ["M9", 309.28, 475.0], ["M9", 309.28, 481.0],
 ]
 sources.VSS = [
-  ["M9", 31.08, 44.0], ["M9", 31.08, 50.0], ["M9", 31.08, 56.0],
-  ["M9", 31.08, 94.0], ["M9", 31.08, 100.0], ["M9", 31.08, 106.0],
-  ["M9", 31.08, 144.0], ["M9", 31.08, 150.0], ["M9", 31.08, 156.0],
-  ["M9", 31.08, 194.0], ["M9", 31.08, 200.0], ["M9", 31.08, 206.0],
-  ["M9", 31.08, 244.0], ["M9", 31.08, 250.0], ["M9", 31.08, 256.0],
-  ["M9", 31.08, 294.0], ["M9", 31.08, 300.0], ["M9", 31.08, 306.0],
-  ["M9", 31.08, 344.0], ["M9", 31.08, 350.0], ["M9", 31.08, 356.0],
-  ["M9", 31.08, 394.0], ["M9", 31.08, 400.0], ["M9", 31.08, 406.0],
-  ["M9", 31.08, 444.0], ["M9", 31.08, 450.0], ["M9", 31.08, 456.0],
-  ["M9", 81.08, 44.0], ["M9", 81.08, 50.0], ["M9", 81.08, 56.0],
-  ["M9", 81.08, 94.0], ["M9", 81.08, 100.0], ["M9", 81.08, 106.0],
-  ["M9", 81.08, 144.0], ["M9", 81.08, 150.0], ["M9", 81.08, 156.0],
-  ["M9", 81.08, 194.0], ["M9", 81.08, 200.0], ["M9", 81.08, 206.0],
-  ["M9", 81.08, 244.0], ["M9", 81.08, 250.0], ["M9", 81.08, 256.0],
-  ["M9", 81.08, 294.0], ["M9", 81.08, 300.0], ["M9", 81.08, 306.0],
-  ["M9", 81.08, 344.0], ["M9", 81.08, 350.0], ["M9", 81.08, 356.0],
-  ["M9", 81.08, 394.0], ["M9", 81.08, 400.0], ["M9", 81.08, 406.0],
-  ["M9", 81.08, 444.0], ["M9", 81.08, 450.0], ["M9", 81.08, 456.0],
-  ["M9", 131.08, 44.0], ["M9", 131.08, 50.0], ["M9", 131.08, 56.0],
-  ["M9", 131.08, 94.0], ["M9", 131.08, 100.0], ["M9", 131.08, 106.0],
-  ["M9", 131.08, 144.0], ["M9", 131.08, 150.0], ["M9", 131.08, 156.0],
-  ["M9", 131.08, 194.0], ["M9", 131.08, 200.0], ["M9", 131.08, 206.0],
-  ["M9", 131.08, 244.0], ["M9", 131.08, 250.0], ["M9", 131.08, 256.0],
-  ["M9", 131.08, 294.0], ["M9", 131.08, 300.0], ["M9", 131.08, 306.0],
-  ["M9", 131.08, 344.0], ["M9", 131.08, 350.0], ["M9", 131.08, 356.0],
-  ["M9", 131.08, 394.0], ["M9", 131.08, 400.0], ["M9", 131.08, 406.0],
-  ["M9", 131.08, 444.0], ["M9", 131.08, 450.0], ["M9", 131.08, 456.0],
-  ["M9", 181.08, 44.0], ["M9", 181.08, 50.0], ["M9", 181.08, 56.0],
-  ["M9", 181.08, 94.0], ["M9", 181.08, 100.0], ["M9", 181.08, 106.0],
-  ["M9", 181.08, 144.0], ["M9", 181.08, 150.0], ["M9", 181.08, 156.0],
-  ["M9", 181.08, 194.0], ["M9", 181.08, 200.0], ["M9", 181.08, 206.0],
-  ["M9", 181.08, 244.0], ["M9", 181.08, 250.0], ["M9", 181.08, 256.0],
-  ["M9", 181.08, 294.0], ["M9", 181.08, 300.0], ["M9", 181.08, 306.0],
-  ["M9", 181.08, 344.0], ["M9", 181.08, 350.0], ["M9", 181.08, 356.0],
-  ["M9", 181.08, 394.0], ["M9", 181.08, 400.0], ["M9", 181.08, 406.0],
-  ["M9", 181.08, 444.0], ["M9", 181.08, 450.0], ["M9", 181.08, 456.0],
-  ["M9", 231.08, 44.0], ["M9", 231.08, 50.0], ["M9", 231.08, 56.0],
-  ["M9", 231.08, 94.0], ["M9", 231.08, 100.0], ["M9", 231.08, 106.0],
-  ["M9", 231.08, 144.0], ["M9", 231.08, 150.0], ["M9", 231.08, 156.0],
-  ["M9", 231.08, 194.0], ["M9", 231.08, 200.0], ["M9", 231.08, 206.0],
-  ["M9", 231.08, 244.0], ["M9", 231.08, 250.0], ["M9", 231.08, 256.0],
-  ["M9", 231.08, 294.0], ["M9", 231.08, 300.0], ["M9", 231.08, 306.0],
-  ["M9", 231.08, 344.0], ["M9", 231.08, 350.0], ["M9", 231.08, 356.0],
-  ["M9", 231.08, 394.0], ["M9", 231.08, 400.0], ["M9", 231.08, 406.0],
-  ["M9", 231.08, 444.0], ["M9", 231.08, 450.0], ["M9", 231.08, 456.0],
-  ["M9", 281.08, 44.0], ["M9", 281.08, 50.0], ["M9", 281.08, 56.0],
-  ["M9", 281.08, 94.0], ["M9", 281.08, 100.0], ["M9", 281.08, 106.0],
-  ["M9", 281.08, 144.0], ["M9", 281.08, 150.0], ["M9", 281.08, 156.0],
-  ["M9", 281.08, 194.0], ["M9", 281.08, 200.0], ["M9", 281.08, 206.0],
-  ["M9", 281.08, 244.0], ["M9", 281.08, 250.0], ["M9", 281.08, 256.0],
-  ["M9", 281.08, 294.0], ["M9", 281.08, 300.0], ["M9", 281.08, 306.0],
-  ["M9", 281.08, 344.0], ["M9", 281.08, 350.0], ["M9", 281.08, 356.0],
-  ["M9", 281.08, 394.0], ["M9", 281.08, 400.0], ["M9", 281.08, 406.0],
-  ["M9", 281.08, 444.0], ["M9", 281.08, 450.0], ["M9", 281.08, 456.0],
+  ["M9", 6.08, 44.0], ["M9", 6.08, 50.0], ["M9", 6.08, 56.0],
+  ["M9", 6.08, 94.0], ["M9", 6.08, 100.0], ["M9", 6.08, 106.0],
+  ["M9", 6.08, 144.0], ["M9", 6.08, 150.0], ["M9", 6.08, 156.0],
+  ["M9", 6.08, 194.0], ["M9", 6.08, 200.0], ["M9", 6.08, 206.0],
+  ["M9", 6.08, 244.0], ["M9", 6.08, 250.0], ["M9", 6.08, 256.0],
+  ["M9", 6.08, 294.0], ["M9", 6.08, 300.0], ["M9", 6.08, 306.0],
+  ["M9", 6.08, 344.0], ["M9", 6.08, 350.0], ["M9", 6.08, 356.0],
+  ["M9", 6.08, 394.0], ["M9", 6.08, 400.0], ["M9", 6.08, 406.0],
+  ["M9", 6.08, 444.0], ["M9", 6.08, 450.0], ["M9", 6.08, 456.0],
+  ["M9", 56.08, 44.0], ["M9", 56.08, 50.0], ["M9", 56.08, 56.0],
+  ["M9", 56.08, 94.0], ["M9", 56.08, 100.0], ["M9", 56.08, 106.0],
+  ["M9", 56.08, 144.0], ["M9", 56.08, 150.0], ["M9", 56.08, 156.0],
+  ["M9", 56.08, 194.0], ["M9", 56.08, 200.0], ["M9", 56.08, 206.0],
+  ["M9", 56.08, 244.0], ["M9", 56.08, 250.0], ["M9", 56.08, 256.0],
+  ["M9", 56.08, 294.0], ["M9", 56.08, 300.0], ["M9", 56.08, 306.0],
+  ["M9", 56.08, 344.0], ["M9", 56.08, 350.0], ["M9", 56.08, 356.0],
+  ["M9", 56.08, 394.0], ["M9", 56.08, 400.0], ["M9", 56.08, 406.0],
+  ["M9", 56.08, 444.0], ["M9", 56.08, 450.0], ["M9", 56.08, 456.0],
+  ["M9", 106.08, 44.0], ["M9", 106.08, 50.0], ["M9", 106.08, 56.0],
+  ["M9", 106.08, 94.0], ["M9", 106.08, 100.0], ["M9", 106.08, 106.0],
+  ["M9", 106.08, 144.0], ["M9", 106.08, 150.0], ["M9", 106.08, 156.0],
+  ["M9", 106.08, 194.0], ["M9", 106.08, 200.0], ["M9", 106.08, 206.0],
+  ["M9", 106.08, 244.0], ["M9", 106.08, 250.0], ["M9", 106.08, 256.0],
+  ["M9", 106.08, 294.0], ["M9", 106.08, 300.0], ["M9", 106.08, 306.0],
+  ["M9", 106.08, 344.0], ["M9", 106.08, 350.0], ["M9", 106.08, 356.0],
+  ["M9", 106.08, 394.0], ["M9", 106.08, 400.0], ["M9", 106.08, 406.0],
+  ["M9", 106.08, 444.0], ["M9", 106.08, 450.0], ["M9", 106.08, 456.0],
+  ["M9", 156.08, 44.0], ["M9", 156.08, 50.0], ["M9", 156.08, 56.0],
+  ["M9", 156.08, 94.0], ["M9", 156.08, 100.0], ["M9", 156.08, 106.0],
+  ["M9", 156.08, 144.0], ["M9", 156.08, 150.0], ["M9", 156.08, 156.0],
+  ["M9", 156.08, 194.0], ["M9", 156.08, 200.0], ["M9", 156.08, 206.0],
+  ["M9", 156.08, 244.0], ["M9", 156.08, 250.0], ["M9", 156.08, 256.0],
+  ["M9", 156.08, 294.0], ["M9", 156.08, 300.0], ["M9", 156.08, 306.0],
+  ["M9", 156.08, 344.0], ["M9", 156.08, 350.0], ["M9", 156.08, 356.0],
+  ["M9", 156.08, 394.0], ["M9", 156.08, 400.0], ["M9", 156.08, 406.0],
+  ["M9", 156.08, 444.0], ["M9", 156.08, 450.0], ["M9", 156.08, 456.0],
+  ["M9", 206.08, 44.0], ["M9", 206.08, 50.0], ["M9", 206.08, 56.0],
+  ["M9", 206.08, 94.0], ["M9", 206.08, 100.0], ["M9", 206.08, 106.0],
+  ["M9", 206.08, 144.0], ["M9", 206.08, 150.0], ["M9", 206.08, 156.0],
+  ["M9", 206.08, 194.0], ["M9", 206.08, 200.0], ["M9", 206.08, 206.0],
+  ["M9", 206.08, 244.0], ["M9", 206.08, 250.0], ["M9", 206.08, 256.0],
+  ["M9", 206.08, 294.0], ["M9", 206.08, 300.0], ["M9", 206.08, 306.0],
+  ["M9", 206.08, 344.0], ["M9", 206.08, 350.0], ["M9", 206.08, 356.0],
+  ["M9", 206.08, 394.0], ["M9", 206.08, 400.0], ["M9", 206.08, 406.0],
+  ["M9", 206.08, 444.0], ["M9", 206.08, 450.0], ["M9", 206.08, 456.0],
+  ["M9", 256.08, 44.0], ["M9", 256.08, 50.0], ["M9", 256.08, 56.0],
+  ["M9", 256.08, 94.0], ["M9", 256.08, 100.0], ["M9", 256.08, 106.0],
+  ["M9", 256.08, 144.0], ["M9", 256.08, 150.0], ["M9", 256.08, 156.0],
+  ["M9", 256.08, 194.0], ["M9", 256.08, 200.0], ["M9", 256.08, 206.0],
+  ["M9", 256.08, 244.0], ["M9", 256.08, 250.0], ["M9", 256.08, 256.0],
+  ["M9", 256.08, 294.0], ["M9", 256.08, 300.0], ["M9", 256.08, 306.0],
+  ["M9", 256.08, 344.0], ["M9", 256.08, 350.0], ["M9", 256.08, 356.0],
+  ["M9", 256.08, 394.0], ["M9", 256.08, 400.0], ["M9", 256.08, 406.0],
+  ["M9", 256.08, 444.0], ["M9", 256.08, 450.0], ["M9", 256.08, 456.0],
+  ["M9", 306.08, 44.0], ["M9", 306.08, 50.0], ["M9", 306.08, 56.0],
+  ["M9", 306.08, 94.0], ["M9", 306.08, 100.0], ["M9", 306.08, 106.0],
+  ["M9", 306.08, 144.0], ["M9", 306.08, 150.0], ["M9", 306.08, 156.0],
+  ["M9", 306.08, 194.0], ["M9", 306.08, 200.0], ["M9", 306.08, 206.0],
+  ["M9", 306.08, 244.0], ["M9", 306.08, 250.0], ["M9", 306.08, 256.0],
+  ["M9", 306.08, 294.0], ["M9", 306.08, 300.0], ["M9", 306.08, 306.0],
+  ["M9", 306.08, 344.0], ["M9", 306.08, 350.0], ["M9", 306.08, 356.0],
+  ["M9", 306.08, 394.0], ["M9", 306.08, 400.0], ["M9", 306.08, 406.0],
+  ["M9", 306.08, 444.0], ["M9", 306.08, 450.0], ["M9", 306.08, 456.0],
 ]
 
 [[allow]]
