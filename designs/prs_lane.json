@@ -33,6 +33,7 @@
     "top": "prs_tb",
     "files": [
       "rtl/lib/prs_sync.sv",
+      "rtl/lib/prs_test_mux.sv",
       "rtl/lib/prs_reset_sync.sv",
       "rtl/merge/*.sv",
       "rtl/top/*.sv",

@@ -34,6 +34,7 @@
       "rtl/lib/prs_ram_256x128.sv",
       "rtl/lib/prs_ram_256x64.sv",
       "rtl/lib/prs_sync.sv",
+      "rtl/lib/prs_test_mux.sv",
       "rtl/lib/prs_reset_sync.sv",
       "rtl/lane/*.sv",
       "rtl/top/*.sv",

@@ -70,7 +70,7 @@ XCHECK_ARGS ?=
 .PHONY: xcheck
 xcheck:
 	@mkdir -p $(CHECKS)/xcheck
-	@$(call simulate,xcheck_tb,$(CHECKS)/xcheck/xcheck.log,-v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	@$(call simulate,xcheck_tb,$(CHECKS)/xcheck/xcheck.log,$(addprefix -v ,$(KIT_MODELS)) \
 	  $(SRAM_MODELS) $(RTL_prs_top) tests/cases/xcheck_tb.sv,$(XCHECK_ARGS)); status=$$?; \
 	grep -E '^(xcheck|FATAL|ERROR|.*error:)' $(CHECKS)/xcheck/xcheck.log; exit $$status
 
@@ -188,7 +188,7 @@ xcheck-mutant:
 	@rm -rf $(XCHECK_MUTANT) && mkdir -p $(XCHECK_MUTANT)
 	@sed "s/^\( *\)apb_pready <= 1'b0;/\1\/\/ no reset/" rtl/top/prs_top_apb.sv > $(XCHECK_MUTANT)/prs_top_apb.sv
 	@! cmp -s rtl/top/prs_top_apb.sv $(XCHECK_MUTANT)/prs_top_apb.sv || { echo "xcheck mutant: the reset was not found"; exit 2; }
-	@$(call simulate,xcheck_tb,$(XCHECK_MUTANT)/xcheck.log,-v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	@$(call simulate,xcheck_tb,$(XCHECK_MUTANT)/xcheck.log,$(addprefix -v ,$(KIT_MODELS)) \
 	  $(SRAM_MODELS) $(filter-out rtl/top/prs_top_apb.sv,$(RTL_prs_top)) $(XCHECK_MUTANT)/prs_top_apb.sv \
 	  tests/cases/xcheck_tb.sv,); status=$$?; \
 	grep -E '^(xcheck|FATAL|ERROR|.*error:)' $(XCHECK_MUTANT)/xcheck.log; exit $$status

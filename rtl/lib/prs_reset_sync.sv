@@ -16,6 +16,11 @@ module prs_reset_sync (
 
   // The tester drives the reset directly in test mode, so that it does not
   // depend on the state of the synchronizer flops.
-  assign rst_n_sync = test_mode ? rst_n : synced;
+  prs_test_mux u_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_n),
+    .value      (synced),
+    .out        (rst_n_sync)
+  );
 
 endmodule
