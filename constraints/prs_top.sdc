@@ -91,10 +91,18 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[4]}]
 
 # RESETS
 # Both resets are asynchronous and enter two-flop synchronizers, so their delays only anchor the paths.
-# The bound keeps their wires within one core cycle; hold has no meaning for them.
+# The bound keeps their wires within one core cycle; hold has no meaning for them. In mode shift, test
+# mode hands both resets past the synchronizers to every register, and the tester drives them at the
+# shift clock, so the bound there is one shift cycle.
+if {$mode eq "shift"} {
+  set reset_bound 10000
+} else {
+  set reset_bound 833.3
+}
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-set_max_delay 833.3 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Reset wires bounded, hold not timed
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK CROSSINGS
@@ -108,11 +116,14 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # FLOW BUDGET OF THE SCAN ENABLE
-# In the flow the free scan enable changes at the clock's mean arrival. Its tree in the top is then timed
-# within the cycle into both clocks' registers (pclk's through the crossing bound above), and reaches
-# the partitions' scan enables well before the 400 ps that their own flows allow; its own delay covers
-# hold at the registers.
+# In the flow the free scan enable changes at the core clock's mean arrival. Its tree in the top is then
+# timed within the cycle into the core registers, and reaches the partitions' scan enables well before
+# the 400 ps that their own flows allow; its own delay covers hold at the registers. The crossing bound
+# would give the APB registers' enables only what the core clock's latency leaves of one core cycle, so
+# the flow leaves them to slew repair.
 if {$flow} {
   set_input_delay {*}$core -max 0 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
+  # The APB registers take the core-clock budget at their own slow clock, which the crossing bound misjudges
+  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 }
