@@ -10,31 +10,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # spacing later. The cut pitches keep the vias between stacked straps at the deck's spacing. The M9 straps
 # are the supply pins, which the chip's bumps feed.
 #
-# Nearly all of the top's current is drawn by the four lanes, and the drop analysis takes each lane's
-# current in at the centre line of the lane's M6 supply straps. Over the reserved M7 bands the M7 straps
-# stand in the 3 um gaps between bands, at the band pitch, from the west strip on. East of the bands the
-# same pitch is set out from the lanes' centre line: VSS and VDD 0.672 um either side of it and one more
-# strap of each net beyond, so that each net has an M7 strap within 0.7 um of the line. M8 and M9 are
-# used for power only: M8 at the layer's widest strap and half the stock pitch's spacing, M9 at twice
-# the bump column density, so that each bump column has its own strap.
+# Nearly all of the top's current is drawn by the four lanes, whose M6 supply straps the top's M7 straps
+# cross. The M7 straps stand in the 3 um gaps between the reserved M7 bands, at the band pitch, from the
+# west strip on, and go on at that pitch over the rest of the die. A denser set over the lanes' centre
+# line lowered the drop but took the M7 tracks on which the table buses of lanes 0 and 1 climb over
+# lane 1 to their pins, and global routing then overflowed there. M8 and M9 are used for power only: M8
+# at the layer's widest strap and half the stock pitch's spacing, M9 at twice the bump column density,
+# so that each bump column has its own strap.
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set m7_width 0.544
 set m7_step [expr {$m7_width + 0.8}]
 set m7_gap_centre [expr {$::env(M7_BAND_X0) + $::env(M7_BAND_WIDTH) + ($::env(M7_BAND_PITCH) - $::env(M7_BAND_WIDTH)) / 2.0}]
 set m7_band_offset [expr {$m7_gap_centre - $m7_step / 2.0 - $::env(M7_BAND_PITCH) - $core_x}]
-set m7_band_pairs [expr {$::env(M7_BAND_COUNT) + 1}]
-set lane_centre [expr {$::env(TOP_STRIP) + $::env(LANE_WIDTH) / 2.0}]
-set m7_east_offset [expr {$lane_centre - $m7_step / 2.0 - $m7_step - $core_x}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.8 -pitch $::env(M7_BAND_PITCH) -offset $m7_band_offset \
-  -number_of_straps $m7_band_pairs
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.8 -pitch $::env(M7_BAND_PITCH) -offset $m7_east_offset
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $::env(TOP_WIDTH) -offset [expr {$m7_east_offset + 2 * $m7_step}] -nets VSS
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $::env(TOP_WIDTH) -offset [expr {$m7_east_offset + 3 * $m7_step}] -nets VDD
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.8 -pitch $::env(M7_BAND_PITCH) -offset $m7_band_offset
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
