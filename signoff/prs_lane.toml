@@ -16,6 +16,11 @@ name = "shift"
 sdc = ["constraints/prs_lane.sdc"]
 vars = { SDC_MODE = "shift" }
 
+[sim]
+# The top's RTL around this block uses the kit-cell test select in its reset synchronizers, whose cells
+# the bench of this level does not load.
+models = ["models/prs_test_mux.sv"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
