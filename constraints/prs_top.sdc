@@ -25,15 +25,12 @@ set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE
 # Scan enable and test mode are held at their mode's value. Test mode bypasses the reset synchronizers.
-# The flow leaves the scan enable free: held constant, its buffer tree would get no slew repair, and the
-# shift paths no hold repair. It has no input delay, so it starts no timed path.
+# The flow leaves both free: held constant, their nets would get no slew repair, and the shift paths no
+# hold repair. Their budgets in the flow are at the end of this file.
 if {$mode eq "shift"} {
   # Shift mode: scan enable and test mode held high
   set_case_analysis 1 [get_ports {scan_en test_mode}]
-} elseif {$flow} {
-  # The flow: test mode held low, scan enable free
-  set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {!$flow} {
   # Functional mode: scan enable and test mode held low
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -115,15 +112,15 @@ set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# FLOW BUDGET OF THE SCAN ENABLE
-# In the flow the free scan enable changes at the core clock's mean arrival. Its tree in the top is then
-# timed within the cycle into the core registers, and reaches the partitions' scan enables well before
-# the 400 ps that their own flows allow; its own delay covers hold at the registers. The crossing bound
-# would give the APB registers' enables only what the core clock's latency leaves of one core cycle, so
-# the flow leaves them to slew repair.
+# FLOW BUDGET OF THE TEST PORTS
+# In the flow the free scan enable and test mode change at the core clock's mean arrival. Their trees in
+# the top are then timed within the cycle into the core registers, and the scan enable reaches the
+# partitions' scan enables well before the 400 ps that their own flows allow; the trees' own delay
+# covers hold at the registers. The crossing bound would give the APB registers only what the core
+# clock's latency leaves of one core cycle, so the flow leaves those paths to slew repair.
 if {$flow} {
-  set_input_delay {*}$core -max 0 [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
   # The APB registers take the core-clock budget at their own slow clock, which the crossing bound misjudges
-  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
 }
