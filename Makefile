@@ -218,6 +218,16 @@ signoff-prs_lane signoff-prs_merge: signoff-%: final-%
 signoff-prs_top: final-prs_top
 	signoff run signoff/prs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/prs_top
 
+# RECORD PICTURES
+# A small picture of each level's final layout for the run records.
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/$(level)_final.png)
+
+runs/%_final.png: build/%/final.def
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< STAGE_IMAGE=$@ IMAGE_RESOLUTION=0.5 \
+	  IMAGE_LEFS="$(MACRO_LEFS) $(or $(IMAGE_LEFS_$*/final),$(IMAGE_LEFS_$*))" \
+	  openroad -exit -no_init flow/save_image.tcl > build/$*/picture.log 2>&1
+
 # FLOORPLAN AND SCAN CHECK
 define check_floorplan_rule
 .PHONY: check-floorplan-$(1)

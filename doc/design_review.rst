@@ -90,30 +90,31 @@ First review
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers.
        Insertion is published in the timing model.
-     - The top's sign-off clocks and sdc checks, which passed in run F1.
+     - The top's sign-off clocks and sdc checks, which passed in runs F1 and
+       F2.
    * - R10
      - 578 vector pins do not fit on a 40 um merge edge.
      - medium
      - The middle row is about 60 um tall and the pins use M4 and M6.
      - The floorplan check (``make check-floorplan``) and the top's routing
-       in run F1 (overflow only in the channel under lane 1, no router
-       violation).
+       in run F2 (global-route overflow of 31, no router violation).
    * - R11
      - The kit's SRAM clock energy gives about three times the planned SRAM
        current.
      - medium
      - The drop analysis uses the specification's SRAM budget, with the kit
        figure beside it as an estimate. Every SRAM clock is gated when idle.
-     - The lane's sign-off power and drop checks in run F1 (0.58% drop, with
-       the kit's 24.1 mW of SRAM power against the 20.4 mW budget).
+     - The lane's sign-off power and drop checks in run F2 (0.54% drop, with
+       the kit's 24.1 mW of SRAM power against the 20.4 mW budget), and the
+       SRAM power report (``make sram-power``).
    * - R12
      - The SRAM hold of 50 ps against a flop's clock-to-output at FF needs
        one to two thousand hold buffers per lane.
      - medium
      - SRAM clock pins sit on the register tree ahead of their flops, and
        channels beside the pin edges leave room for buffers.
-     - The lane's clock tree and hold repair in run F1: 975 hold buffers,
-       SRAM clocks 33 to 43 ps ahead at FF, hold slack +10.5 ps.
+     - The lane's clock tree and hold repair in run F2: 1,185 hold buffers,
+       SRAM clocks 33 to 44 ps ahead at FF, hold slack +7.5 ps.
 
 Second review
 -------------

@@ -5,8 +5,12 @@ Each run is named by its key and the commit it ran on. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty; before
 the clock tree it uses ideal clocks and wires estimated from placement. Hold
 is at the fast corner. Run F1's lane and merge figures are sign-off's, on
-extracted parasitics with propagated clocks; the top's are the flow's own. The top's figures cover its own logic, with the lanes
-and merge as placement-stage timing views.
+extracted parasitics with propagated clocks; the top's are the flow's own.
+The top's figures cover its own logic, with the lanes and merge as
+placement-stage timing views. Run F2's figures are sign-off's at every
+level, with the top timed against the partitions' routed views. Run F1's
+final layouts of the lane and the merge may be older than their commit (see
+second_pass.rst).
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +35,6 @@ and merge as placement-stage timing views.
      -
      -
      -
-     -
      - 25,938
      - 10,792
    * - S1
@@ -43,7 +46,6 @@ and merge as placement-stage timing views.
      -
      -
      -
-     -
      - 26,016
      - 4,951
    * - S1
@@ -51,7 +53,6 @@ and merge as placement-stage timing views.
      - top
      - synthesis
      - estimate met
-     -
      -
      -
      -
@@ -124,6 +125,39 @@ and merge as placement-stage timing views.
      - 0
      - 11,422
      - 1,798
+   * - F2
+     - ``fa0c66e``
+     - lane
+     - routed, GDS, whole sign-off passed
+     - +46.4
+     - 0
+     - +7.5
+     - 86 (cleared by detailed routing)
+     - 0
+     - 31,259
+     - 4,806
+   * - F2
+     - ``fa0c66e``
+     - merge
+     - routed, GDS, whole sign-off passed
+     - +33.4
+     - 0
+     - +5.1
+     - 12 (cleared by detailed routing)
+     - 0
+     - 39,728
+     - 6,996
+   * - F2
+     - ``31934d5``
+     - top
+     - routed, GDS, whole sign-off open (drop)
+     - +148.6
+     - 0
+     - +4.7
+     - 31 (cleared by detailed routing)
+     - 0
+     - 11,254
+     - 1,807
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -136,3 +170,7 @@ Records
 - placement_first.rst: the first placement of every level (P1)
 - first_full_pass.rst: clock trees, routing, GDS and the first whole sign-off
   runs (F1)
+- second_pass.rst: stale stages, the scan enable's trees, the top's supply
+  grid and the reset bypass, and the second whole sign-off runs (F2)
+- F2/: excerpts of the F2 sign-off reports, written by
+  scripts/report_excerpt.py
