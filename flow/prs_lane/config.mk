@@ -36,6 +36,9 @@ export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export MACRO_PLACE_HALO = 2 2
+# Rows stop 4 um short of a macro's sides. Every macro has all of its pins on one side, and with cells
+# up to 2 um from it global routing overflowed where those pins meet the channel's own wires.
+export MACRO_ROWS_HALO_X = 4
 
 # PLACEMENT
 export SCAN_CHAINS = clk {0 1 2 3}

@@ -9,8 +9,10 @@ source $::env(FLOW_DIR)/edge_pins.tcl
 
 # TABLE ACCESS AND TEST
 # Table pins stay east of the top's reserved M7 bands, so that the buses to lanes 0 and 3 can cross lanes
-# 1 and 2 on M7. They also start east of the first tree column (lane x 131 to 150 with its halo): pins
-# under a macro leave by the thin strip below it, which overflowed at global route.
-set_io_pin_constraint -pin_names [::edge_ports {tbl_* rst_n lane_id*}] -region bottom:150-182
+# 1 and 2 on M7, and east of the first tree column (lane x 131 to 150 with its halo): pins under a macro
+# leave by the thin strip below it, which overflowed at global route. They also stay 1.5 um east of the
+# lane's centre line (x 150.66), where the top's M7 supply straps stand dense, since its drop analysis
+# feeds each lane's current in on that line.
+set_io_pin_constraint -pin_names [::edge_ports {tbl_* rst_n lane_id*}] -region bottom:152.2-182
 set_io_pin_constraint -pin_names [::edge_ports {scan_*}] -region bottom:182-184
 set_io_pin_constraint -pin_names clk -region bottom:184-186
