@@ -8,16 +8,17 @@ export TOP_WIDTH = 322.92
 export TOP_HEIGHT = 484.38
 
 # TOP ROWS
-# Lower left corners of the partitions in the top. The west and east strips and the channels between rows
-# are about 10.8 um, and the APB strip above lane 0 is 10.6 um. The corners put every pin of a partition on
+# Lower left corners of the partitions in the top. The west and east strips and the channels between the
+# lanes are about 10.8 um, and the two channels beside the middle row, which carry the table buses of two
+# lanes each, 11.9 um. The APB strip above lane 0 takes the rest. The corners put every pin of a partition on
 # a track of the top: an R0 lane on a multiple of the M4 pitch, a lane mirrored about x half a pitch off
 # it, and the merge, which has pins on M4 and M6, on a multiple of both pitches (0.192 um).
 export TOP_STRIP = 10.80
 export LANE3_Y = 2.184
 export LANE2_Y = 101.544
-export MIDDLE_Y = 201.024
-export LANE1_Y = 275.04
-export LANE0_Y = 374.40
+export MIDDLE_Y = 201.984
+export LANE1_Y = 277.152
+export LANE0_Y = 376.512
 export MERGE_X = 105.408
 
 # LANE LINKS

@@ -88,141 +88,141 @@ reason = "scan chains are stitched by the flow after the first global placement"
 [power]
 # Written by scripts/bump_sources.py from the bump plan; see that script for the pattern.
 sources.VDD = [
-  ["M9", 9.28, 19.0], ["M9", 9.28, 25.0], ["M9", 9.28, 31.0],
-  ["M9", 9.28, 69.0], ["M9", 9.28, 75.0], ["M9", 9.28, 81.0],
-  ["M9", 9.28, 119.0], ["M9", 9.28, 125.0], ["M9", 9.28, 131.0],
-  ["M9", 9.28, 169.0], ["M9", 9.28, 175.0], ["M9", 9.28, 181.0],
-  ["M9", 9.28, 219.0], ["M9", 9.28, 225.0], ["M9", 9.28, 231.0],
-  ["M9", 9.28, 269.0], ["M9", 9.28, 275.0], ["M9", 9.28, 281.0],
-  ["M9", 9.28, 319.0], ["M9", 9.28, 325.0], ["M9", 9.28, 331.0],
-  ["M9", 9.28, 369.0], ["M9", 9.28, 375.0], ["M9", 9.28, 381.0],
-  ["M9", 9.28, 419.0], ["M9", 9.28, 425.0], ["M9", 9.28, 431.0],
-  ["M9", 9.28, 469.0], ["M9", 9.28, 475.0], ["M9", 9.28, 481.0],
-  ["M9", 59.28, 19.0], ["M9", 59.28, 25.0], ["M9", 59.28, 31.0],
-  ["M9", 59.28, 69.0], ["M9", 59.28, 75.0], ["M9", 59.28, 81.0],
-  ["M9", 59.28, 119.0], ["M9", 59.28, 125.0], ["M9", 59.28, 131.0],
-  ["M9", 59.28, 169.0], ["M9", 59.28, 175.0], ["M9", 59.28, 181.0],
-  ["M9", 59.28, 219.0], ["M9", 59.28, 225.0], ["M9", 59.28, 231.0],
-  ["M9", 59.28, 269.0], ["M9", 59.28, 275.0], ["M9", 59.28, 281.0],
-  ["M9", 59.28, 319.0], ["M9", 59.28, 325.0], ["M9", 59.28, 331.0],
-  ["M9", 59.28, 369.0], ["M9", 59.28, 375.0], ["M9", 59.28, 381.0],
-  ["M9", 59.28, 419.0], ["M9", 59.28, 425.0], ["M9", 59.28, 431.0],
-  ["M9", 59.28, 469.0], ["M9", 59.28, 475.0], ["M9", 59.28, 481.0],
-  ["M9", 109.28, 19.0], ["M9", 109.28, 25.0], ["M9", 109.28, 31.0],
-  ["M9", 109.28, 69.0], ["M9", 109.28, 75.0], ["M9", 109.28, 81.0],
-  ["M9", 109.28, 119.0], ["M9", 109.28, 125.0], ["M9", 109.28, 131.0],
-  ["M9", 109.28, 169.0], ["M9", 109.28, 175.0], ["M9", 109.28, 181.0],
-  ["M9", 109.28, 219.0], ["M9", 109.28, 225.0], ["M9", 109.28, 231.0],
-  ["M9", 109.28, 269.0], ["M9", 109.28, 275.0], ["M9", 109.28, 281.0],
-  ["M9", 109.28, 319.0], ["M9", 109.28, 325.0], ["M9", 109.28, 331.0],
-  ["M9", 109.28, 369.0], ["M9", 109.28, 375.0], ["M9", 109.28, 381.0],
-  ["M9", 109.28, 419.0], ["M9", 109.28, 425.0], ["M9", 109.28, 431.0],
-  ["M9", 109.28, 469.0], ["M9", 109.28, 475.0], ["M9", 109.28, 481.0],
-  ["M9", 159.28, 19.0], ["M9", 159.28, 25.0], ["M9", 159.28, 31.0],
-  ["M9", 159.28, 69.0], ["M9", 159.28, 75.0], ["M9", 159.28, 81.0],
-  ["M9", 159.28, 119.0], ["M9", 159.28, 125.0], ["M9", 159.28, 131.0],
-  ["M9", 159.28, 169.0], ["M9", 159.28, 175.0], ["M9", 159.28, 181.0],
-  ["M9", 159.28, 219.0], ["M9", 159.28, 225.0], ["M9", 159.28, 231.0],
-  ["M9", 159.28, 269.0], ["M9", 159.28, 275.0], ["M9", 159.28, 281.0],
-  ["M9", 159.28, 319.0], ["M9", 159.28, 325.0], ["M9", 159.28, 331.0],
-  ["M9", 159.28, 369.0], ["M9", 159.28, 375.0], ["M9", 159.28, 381.0],
-  ["M9", 159.28, 419.0], ["M9", 159.28, 425.0], ["M9", 159.28, 431.0],
-  ["M9", 159.28, 469.0], ["M9", 159.28, 475.0], ["M9", 159.28, 481.0],
-  ["M9", 209.28, 19.0], ["M9", 209.28, 25.0], ["M9", 209.28, 31.0],
-  ["M9", 209.28, 69.0], ["M9", 209.28, 75.0], ["M9", 209.28, 81.0],
-  ["M9", 209.28, 119.0], ["M9", 209.28, 125.0], ["M9", 209.28, 131.0],
-  ["M9", 209.28, 169.0], ["M9", 209.28, 175.0], ["M9", 209.28, 181.0],
-  ["M9", 209.28, 219.0], ["M9", 209.28, 225.0], ["M9", 209.28, 231.0],
-  ["M9", 209.28, 269.0], ["M9", 209.28, 275.0], ["M9", 209.28, 281.0],
-  ["M9", 209.28, 319.0], ["M9", 209.28, 325.0], ["M9", 209.28, 331.0],
-  ["M9", 209.28, 369.0], ["M9", 209.28, 375.0], ["M9", 209.28, 381.0],
-  ["M9", 209.28, 419.0], ["M9", 209.28, 425.0], ["M9", 209.28, 431.0],
-  ["M9", 209.28, 469.0], ["M9", 209.28, 475.0], ["M9", 209.28, 481.0],
-  ["M9", 259.28, 19.0], ["M9", 259.28, 25.0], ["M9", 259.28, 31.0],
-  ["M9", 259.28, 69.0], ["M9", 259.28, 75.0], ["M9", 259.28, 81.0],
-  ["M9", 259.28, 119.0], ["M9", 259.28, 125.0], ["M9", 259.28, 131.0],
-  ["M9", 259.28, 169.0], ["M9", 259.28, 175.0], ["M9", 259.28, 181.0],
-  ["M9", 259.28, 219.0], ["M9", 259.28, 225.0], ["M9", 259.28, 231.0],
-  ["M9", 259.28, 269.0], ["M9", 259.28, 275.0], ["M9", 259.28, 281.0],
-  ["M9", 259.28, 319.0], ["M9", 259.28, 325.0], ["M9", 259.28, 331.0],
-  ["M9", 259.28, 369.0], ["M9", 259.28, 375.0], ["M9", 259.28, 381.0],
-  ["M9", 259.28, 419.0], ["M9", 259.28, 425.0], ["M9", 259.28, 431.0],
-  ["M9", 259.28, 469.0], ["M9", 259.28, 475.0], ["M9", 259.28, 481.0],
-  ["M9", 309.28, 19.0], ["M9", 309.28, 25.0], ["M9", 309.28, 31.0],
-  ["M9", 309.28, 69.0], ["M9", 309.28, 75.0], ["M9", 309.28, 81.0],
-  ["M9", 309.28, 119.0], ["M9", 309.28, 125.0], ["M9", 309.28, 131.0],
-  ["M9", 309.28, 169.0], ["M9", 309.28, 175.0], ["M9", 309.28, 181.0],
-  ["M9", 309.28, 219.0], ["M9", 309.28, 225.0], ["M9", 309.28, 231.0],
-  ["M9", 309.28, 269.0], ["M9", 309.28, 275.0], ["M9", 309.28, 281.0],
-  ["M9", 309.28, 319.0], ["M9", 309.28, 325.0], ["M9", 309.28, 331.0],
-  ["M9", 309.28, 369.0], ["M9", 309.28, 375.0], ["M9", 309.28, 381.0],
-  ["M9", 309.28, 419.0], ["M9", 309.28, 425.0], ["M9", 309.28, 431.0],
-  ["M9", 309.28, 469.0], ["M9", 309.28, 475.0], ["M9", 309.28, 481.0],
+  ["M9", 13.06, 19.0], ["M9", 13.06, 25.0], ["M9", 13.06, 31.0],
+  ["M9", 13.06, 69.0], ["M9", 13.06, 75.0], ["M9", 13.06, 81.0],
+  ["M9", 13.06, 119.0], ["M9", 13.06, 125.0], ["M9", 13.06, 131.0],
+  ["M9", 13.06, 169.0], ["M9", 13.06, 175.0], ["M9", 13.06, 181.0],
+  ["M9", 13.06, 219.0], ["M9", 13.06, 225.0], ["M9", 13.06, 231.0],
+  ["M9", 13.06, 269.0], ["M9", 13.06, 275.0], ["M9", 13.06, 281.0],
+  ["M9", 13.06, 319.0], ["M9", 13.06, 325.0], ["M9", 13.06, 331.0],
+  ["M9", 13.06, 369.0], ["M9", 13.06, 375.0], ["M9", 13.06, 381.0],
+  ["M9", 13.06, 419.0], ["M9", 13.06, 425.0], ["M9", 13.06, 431.0],
+  ["M9", 13.06, 469.0], ["M9", 13.06, 475.0], ["M9", 13.06, 481.0],
+  ["M9", 63.06, 19.0], ["M9", 63.06, 25.0], ["M9", 63.06, 31.0],
+  ["M9", 63.06, 69.0], ["M9", 63.06, 75.0], ["M9", 63.06, 81.0],
+  ["M9", 63.06, 119.0], ["M9", 63.06, 125.0], ["M9", 63.06, 131.0],
+  ["M9", 63.06, 169.0], ["M9", 63.06, 175.0], ["M9", 63.06, 181.0],
+  ["M9", 63.06, 219.0], ["M9", 63.06, 225.0], ["M9", 63.06, 231.0],
+  ["M9", 63.06, 269.0], ["M9", 63.06, 275.0], ["M9", 63.06, 281.0],
+  ["M9", 63.06, 319.0], ["M9", 63.06, 325.0], ["M9", 63.06, 331.0],
+  ["M9", 63.06, 369.0], ["M9", 63.06, 375.0], ["M9", 63.06, 381.0],
+  ["M9", 63.06, 419.0], ["M9", 63.06, 425.0], ["M9", 63.06, 431.0],
+  ["M9", 63.06, 469.0], ["M9", 63.06, 475.0], ["M9", 63.06, 481.0],
+  ["M9", 113.06, 19.0], ["M9", 113.06, 25.0], ["M9", 113.06, 31.0],
+  ["M9", 113.06, 69.0], ["M9", 113.06, 75.0], ["M9", 113.06, 81.0],
+  ["M9", 113.06, 119.0], ["M9", 113.06, 125.0], ["M9", 113.06, 131.0],
+  ["M9", 113.06, 169.0], ["M9", 113.06, 175.0], ["M9", 113.06, 181.0],
+  ["M9", 113.06, 219.0], ["M9", 113.06, 225.0], ["M9", 113.06, 231.0],
+  ["M9", 113.06, 269.0], ["M9", 113.06, 275.0], ["M9", 113.06, 281.0],
+  ["M9", 113.06, 319.0], ["M9", 113.06, 325.0], ["M9", 113.06, 331.0],
+  ["M9", 113.06, 369.0], ["M9", 113.06, 375.0], ["M9", 113.06, 381.0],
+  ["M9", 113.06, 419.0], ["M9", 113.06, 425.0], ["M9", 113.06, 431.0],
+  ["M9", 113.06, 469.0], ["M9", 113.06, 475.0], ["M9", 113.06, 481.0],
+  ["M9", 163.06, 19.0], ["M9", 163.06, 25.0], ["M9", 163.06, 31.0],
+  ["M9", 163.06, 69.0], ["M9", 163.06, 75.0], ["M9", 163.06, 81.0],
+  ["M9", 163.06, 119.0], ["M9", 163.06, 125.0], ["M9", 163.06, 131.0],
+  ["M9", 163.06, 169.0], ["M9", 163.06, 175.0], ["M9", 163.06, 181.0],
+  ["M9", 163.06, 219.0], ["M9", 163.06, 225.0], ["M9", 163.06, 231.0],
+  ["M9", 163.06, 269.0], ["M9", 163.06, 275.0], ["M9", 163.06, 281.0],
+  ["M9", 163.06, 319.0], ["M9", 163.06, 325.0], ["M9", 163.06, 331.0],
+  ["M9", 163.06, 369.0], ["M9", 163.06, 375.0], ["M9", 163.06, 381.0],
+  ["M9", 163.06, 419.0], ["M9", 163.06, 425.0], ["M9", 163.06, 431.0],
+  ["M9", 163.06, 469.0], ["M9", 163.06, 475.0], ["M9", 163.06, 481.0],
+  ["M9", 213.06, 19.0], ["M9", 213.06, 25.0], ["M9", 213.06, 31.0],
+  ["M9", 213.06, 69.0], ["M9", 213.06, 75.0], ["M9", 213.06, 81.0],
+  ["M9", 213.06, 119.0], ["M9", 213.06, 125.0], ["M9", 213.06, 131.0],
+  ["M9", 213.06, 169.0], ["M9", 213.06, 175.0], ["M9", 213.06, 181.0],
+  ["M9", 213.06, 219.0], ["M9", 213.06, 225.0], ["M9", 213.06, 231.0],
+  ["M9", 213.06, 269.0], ["M9", 213.06, 275.0], ["M9", 213.06, 281.0],
+  ["M9", 213.06, 319.0], ["M9", 213.06, 325.0], ["M9", 213.06, 331.0],
+  ["M9", 213.06, 369.0], ["M9", 213.06, 375.0], ["M9", 213.06, 381.0],
+  ["M9", 213.06, 419.0], ["M9", 213.06, 425.0], ["M9", 213.06, 431.0],
+  ["M9", 213.06, 469.0], ["M9", 213.06, 475.0], ["M9", 213.06, 481.0],
+  ["M9", 263.06, 19.0], ["M9", 263.06, 25.0], ["M9", 263.06, 31.0],
+  ["M9", 263.06, 69.0], ["M9", 263.06, 75.0], ["M9", 263.06, 81.0],
+  ["M9", 263.06, 119.0], ["M9", 263.06, 125.0], ["M9", 263.06, 131.0],
+  ["M9", 263.06, 169.0], ["M9", 263.06, 175.0], ["M9", 263.06, 181.0],
+  ["M9", 263.06, 219.0], ["M9", 263.06, 225.0], ["M9", 263.06, 231.0],
+  ["M9", 263.06, 269.0], ["M9", 263.06, 275.0], ["M9", 263.06, 281.0],
+  ["M9", 263.06, 319.0], ["M9", 263.06, 325.0], ["M9", 263.06, 331.0],
+  ["M9", 263.06, 369.0], ["M9", 263.06, 375.0], ["M9", 263.06, 381.0],
+  ["M9", 263.06, 419.0], ["M9", 263.06, 425.0], ["M9", 263.06, 431.0],
+  ["M9", 263.06, 469.0], ["M9", 263.06, 475.0], ["M9", 263.06, 481.0],
+  ["M9", 313.06, 19.0], ["M9", 313.06, 25.0], ["M9", 313.06, 31.0],
+  ["M9", 313.06, 69.0], ["M9", 313.06, 75.0], ["M9", 313.06, 81.0],
+  ["M9", 313.06, 119.0], ["M9", 313.06, 125.0], ["M9", 313.06, 131.0],
+  ["M9", 313.06, 169.0], ["M9", 313.06, 175.0], ["M9", 313.06, 181.0],
+  ["M9", 313.06, 219.0], ["M9", 313.06, 225.0], ["M9", 313.06, 231.0],
+  ["M9", 313.06, 269.0], ["M9", 313.06, 275.0], ["M9", 313.06, 281.0],
+  ["M9", 313.06, 319.0], ["M9", 313.06, 325.0], ["M9", 313.06, 331.0],
+  ["M9", 313.06, 369.0], ["M9", 313.06, 375.0], ["M9", 313.06, 381.0],
+  ["M9", 313.06, 419.0], ["M9", 313.06, 425.0], ["M9", 313.06, 431.0],
+  ["M9", 313.06, 469.0], ["M9", 313.06, 475.0], ["M9", 313.06, 481.0],
 ]
 sources.VSS = [
-  ["M9", 6.08, 44.0], ["M9", 6.08, 50.0], ["M9", 6.08, 56.0],
-  ["M9", 6.08, 94.0], ["M9", 6.08, 100.0], ["M9", 6.08, 106.0],
-  ["M9", 6.08, 144.0], ["M9", 6.08, 150.0], ["M9", 6.08, 156.0],
-  ["M9", 6.08, 194.0], ["M9", 6.08, 200.0], ["M9", 6.08, 206.0],
-  ["M9", 6.08, 244.0], ["M9", 6.08, 250.0], ["M9", 6.08, 256.0],
-  ["M9", 6.08, 294.0], ["M9", 6.08, 300.0], ["M9", 6.08, 306.0],
-  ["M9", 6.08, 344.0], ["M9", 6.08, 350.0], ["M9", 6.08, 356.0],
-  ["M9", 6.08, 394.0], ["M9", 6.08, 400.0], ["M9", 6.08, 406.0],
-  ["M9", 6.08, 444.0], ["M9", 6.08, 450.0], ["M9", 6.08, 456.0],
-  ["M9", 56.08, 44.0], ["M9", 56.08, 50.0], ["M9", 56.08, 56.0],
-  ["M9", 56.08, 94.0], ["M9", 56.08, 100.0], ["M9", 56.08, 106.0],
-  ["M9", 56.08, 144.0], ["M9", 56.08, 150.0], ["M9", 56.08, 156.0],
-  ["M9", 56.08, 194.0], ["M9", 56.08, 200.0], ["M9", 56.08, 206.0],
-  ["M9", 56.08, 244.0], ["M9", 56.08, 250.0], ["M9", 56.08, 256.0],
-  ["M9", 56.08, 294.0], ["M9", 56.08, 300.0], ["M9", 56.08, 306.0],
-  ["M9", 56.08, 344.0], ["M9", 56.08, 350.0], ["M9", 56.08, 356.0],
-  ["M9", 56.08, 394.0], ["M9", 56.08, 400.0], ["M9", 56.08, 406.0],
-  ["M9", 56.08, 444.0], ["M9", 56.08, 450.0], ["M9", 56.08, 456.0],
-  ["M9", 106.08, 44.0], ["M9", 106.08, 50.0], ["M9", 106.08, 56.0],
-  ["M9", 106.08, 94.0], ["M9", 106.08, 100.0], ["M9", 106.08, 106.0],
-  ["M9", 106.08, 144.0], ["M9", 106.08, 150.0], ["M9", 106.08, 156.0],
-  ["M9", 106.08, 194.0], ["M9", 106.08, 200.0], ["M9", 106.08, 206.0],
-  ["M9", 106.08, 244.0], ["M9", 106.08, 250.0], ["M9", 106.08, 256.0],
-  ["M9", 106.08, 294.0], ["M9", 106.08, 300.0], ["M9", 106.08, 306.0],
-  ["M9", 106.08, 344.0], ["M9", 106.08, 350.0], ["M9", 106.08, 356.0],
-  ["M9", 106.08, 394.0], ["M9", 106.08, 400.0], ["M9", 106.08, 406.0],
-  ["M9", 106.08, 444.0], ["M9", 106.08, 450.0], ["M9", 106.08, 456.0],
-  ["M9", 156.08, 44.0], ["M9", 156.08, 50.0], ["M9", 156.08, 56.0],
-  ["M9", 156.08, 94.0], ["M9", 156.08, 100.0], ["M9", 156.08, 106.0],
-  ["M9", 156.08, 144.0], ["M9", 156.08, 150.0], ["M9", 156.08, 156.0],
-  ["M9", 156.08, 194.0], ["M9", 156.08, 200.0], ["M9", 156.08, 206.0],
-  ["M9", 156.08, 244.0], ["M9", 156.08, 250.0], ["M9", 156.08, 256.0],
-  ["M9", 156.08, 294.0], ["M9", 156.08, 300.0], ["M9", 156.08, 306.0],
-  ["M9", 156.08, 344.0], ["M9", 156.08, 350.0], ["M9", 156.08, 356.0],
-  ["M9", 156.08, 394.0], ["M9", 156.08, 400.0], ["M9", 156.08, 406.0],
-  ["M9", 156.08, 444.0], ["M9", 156.08, 450.0], ["M9", 156.08, 456.0],
-  ["M9", 206.08, 44.0], ["M9", 206.08, 50.0], ["M9", 206.08, 56.0],
-  ["M9", 206.08, 94.0], ["M9", 206.08, 100.0], ["M9", 206.08, 106.0],
-  ["M9", 206.08, 144.0], ["M9", 206.08, 150.0], ["M9", 206.08, 156.0],
-  ["M9", 206.08, 194.0], ["M9", 206.08, 200.0], ["M9", 206.08, 206.0],
-  ["M9", 206.08, 244.0], ["M9", 206.08, 250.0], ["M9", 206.08, 256.0],
-  ["M9", 206.08, 294.0], ["M9", 206.08, 300.0], ["M9", 206.08, 306.0],
-  ["M9", 206.08, 344.0], ["M9", 206.08, 350.0], ["M9", 206.08, 356.0],
-  ["M9", 206.08, 394.0], ["M9", 206.08, 400.0], ["M9", 206.08, 406.0],
-  ["M9", 206.08, 444.0], ["M9", 206.08, 450.0], ["M9", 206.08, 456.0],
-  ["M9", 256.08, 44.0], ["M9", 256.08, 50.0], ["M9", 256.08, 56.0],
-  ["M9", 256.08, 94.0], ["M9", 256.08, 100.0], ["M9", 256.08, 106.0],
-  ["M9", 256.08, 144.0], ["M9", 256.08, 150.0], ["M9", 256.08, 156.0],
-  ["M9", 256.08, 194.0], ["M9", 256.08, 200.0], ["M9", 256.08, 206.0],
-  ["M9", 256.08, 244.0], ["M9", 256.08, 250.0], ["M9", 256.08, 256.0],
-  ["M9", 256.08, 294.0], ["M9", 256.08, 300.0], ["M9", 256.08, 306.0],
-  ["M9", 256.08, 344.0], ["M9", 256.08, 350.0], ["M9", 256.08, 356.0],
-  ["M9", 256.08, 394.0], ["M9", 256.08, 400.0], ["M9", 256.08, 406.0],
-  ["M9", 256.08, 444.0], ["M9", 256.08, 450.0], ["M9", 256.08, 456.0],
-  ["M9", 306.08, 44.0], ["M9", 306.08, 50.0], ["M9", 306.08, 56.0],
-  ["M9", 306.08, 94.0], ["M9", 306.08, 100.0], ["M9", 306.08, 106.0],
-  ["M9", 306.08, 144.0], ["M9", 306.08, 150.0], ["M9", 306.08, 156.0],
-  ["M9", 306.08, 194.0], ["M9", 306.08, 200.0], ["M9", 306.08, 206.0],
-  ["M9", 306.08, 244.0], ["M9", 306.08, 250.0], ["M9", 306.08, 256.0],
-  ["M9", 306.08, 294.0], ["M9", 306.08, 300.0], ["M9", 306.08, 306.0],
-  ["M9", 306.08, 344.0], ["M9", 306.08, 350.0], ["M9", 306.08, 356.0],
-  ["M9", 306.08, 394.0], ["M9", 306.08, 400.0], ["M9", 306.08, 406.0],
-  ["M9", 306.08, 444.0], ["M9", 306.08, 450.0], ["M9", 306.08, 456.0],
+  ["M9", 9.86, 44.0], ["M9", 9.86, 50.0], ["M9", 9.86, 56.0],
+  ["M9", 9.86, 94.0], ["M9", 9.86, 100.0], ["M9", 9.86, 106.0],
+  ["M9", 9.86, 144.0], ["M9", 9.86, 150.0], ["M9", 9.86, 156.0],
+  ["M9", 9.86, 194.0], ["M9", 9.86, 200.0], ["M9", 9.86, 206.0],
+  ["M9", 9.86, 244.0], ["M9", 9.86, 250.0], ["M9", 9.86, 256.0],
+  ["M9", 9.86, 294.0], ["M9", 9.86, 300.0], ["M9", 9.86, 306.0],
+  ["M9", 9.86, 344.0], ["M9", 9.86, 350.0], ["M9", 9.86, 356.0],
+  ["M9", 9.86, 394.0], ["M9", 9.86, 400.0], ["M9", 9.86, 406.0],
+  ["M9", 9.86, 444.0], ["M9", 9.86, 450.0], ["M9", 9.86, 456.0],
+  ["M9", 59.86, 44.0], ["M9", 59.86, 50.0], ["M9", 59.86, 56.0],
+  ["M9", 59.86, 94.0], ["M9", 59.86, 100.0], ["M9", 59.86, 106.0],
+  ["M9", 59.86, 144.0], ["M9", 59.86, 150.0], ["M9", 59.86, 156.0],
+  ["M9", 59.86, 194.0], ["M9", 59.86, 200.0], ["M9", 59.86, 206.0],
+  ["M9", 59.86, 244.0], ["M9", 59.86, 250.0], ["M9", 59.86, 256.0],
+  ["M9", 59.86, 294.0], ["M9", 59.86, 300.0], ["M9", 59.86, 306.0],
+  ["M9", 59.86, 344.0], ["M9", 59.86, 350.0], ["M9", 59.86, 356.0],
+  ["M9", 59.86, 394.0], ["M9", 59.86, 400.0], ["M9", 59.86, 406.0],
+  ["M9", 59.86, 444.0], ["M9", 59.86, 450.0], ["M9", 59.86, 456.0],
+  ["M9", 109.86, 44.0], ["M9", 109.86, 50.0], ["M9", 109.86, 56.0],
+  ["M9", 109.86, 94.0], ["M9", 109.86, 100.0], ["M9", 109.86, 106.0],
+  ["M9", 109.86, 144.0], ["M9", 109.86, 150.0], ["M9", 109.86, 156.0],
+  ["M9", 109.86, 194.0], ["M9", 109.86, 200.0], ["M9", 109.86, 206.0],
+  ["M9", 109.86, 244.0], ["M9", 109.86, 250.0], ["M9", 109.86, 256.0],
+  ["M9", 109.86, 294.0], ["M9", 109.86, 300.0], ["M9", 109.86, 306.0],
+  ["M9", 109.86, 344.0], ["M9", 109.86, 350.0], ["M9", 109.86, 356.0],
+  ["M9", 109.86, 394.0], ["M9", 109.86, 400.0], ["M9", 109.86, 406.0],
+  ["M9", 109.86, 444.0], ["M9", 109.86, 450.0], ["M9", 109.86, 456.0],
+  ["M9", 159.86, 44.0], ["M9", 159.86, 50.0], ["M9", 159.86, 56.0],
+  ["M9", 159.86, 94.0], ["M9", 159.86, 100.0], ["M9", 159.86, 106.0],
+  ["M9", 159.86, 144.0], ["M9", 159.86, 150.0], ["M9", 159.86, 156.0],
+  ["M9", 159.86, 194.0], ["M9", 159.86, 200.0], ["M9", 159.86, 206.0],
+  ["M9", 159.86, 244.0], ["M9", 159.86, 250.0], ["M9", 159.86, 256.0],
+  ["M9", 159.86, 294.0], ["M9", 159.86, 300.0], ["M9", 159.86, 306.0],
+  ["M9", 159.86, 344.0], ["M9", 159.86, 350.0], ["M9", 159.86, 356.0],
+  ["M9", 159.86, 394.0], ["M9", 159.86, 400.0], ["M9", 159.86, 406.0],
+  ["M9", 159.86, 444.0], ["M9", 159.86, 450.0], ["M9", 159.86, 456.0],
+  ["M9", 209.86, 44.0], ["M9", 209.86, 50.0], ["M9", 209.86, 56.0],
+  ["M9", 209.86, 94.0], ["M9", 209.86, 100.0], ["M9", 209.86, 106.0],
+  ["M9", 209.86, 144.0], ["M9", 209.86, 150.0], ["M9", 209.86, 156.0],
+  ["M9", 209.86, 194.0], ["M9", 209.86, 200.0], ["M9", 209.86, 206.0],
+  ["M9", 209.86, 244.0], ["M9", 209.86, 250.0], ["M9", 209.86, 256.0],
+  ["M9", 209.86, 294.0], ["M9", 209.86, 300.0], ["M9", 209.86, 306.0],
+  ["M9", 209.86, 344.0], ["M9", 209.86, 350.0], ["M9", 209.86, 356.0],
+  ["M9", 209.86, 394.0], ["M9", 209.86, 400.0], ["M9", 209.86, 406.0],
+  ["M9", 209.86, 444.0], ["M9", 209.86, 450.0], ["M9", 209.86, 456.0],
+  ["M9", 259.86, 44.0], ["M9", 259.86, 50.0], ["M9", 259.86, 56.0],
+  ["M9", 259.86, 94.0], ["M9", 259.86, 100.0], ["M9", 259.86, 106.0],
+  ["M9", 259.86, 144.0], ["M9", 259.86, 150.0], ["M9", 259.86, 156.0],
+  ["M9", 259.86, 194.0], ["M9", 259.86, 200.0], ["M9", 259.86, 206.0],
+  ["M9", 259.86, 244.0], ["M9", 259.86, 250.0], ["M9", 259.86, 256.0],
+  ["M9", 259.86, 294.0], ["M9", 259.86, 300.0], ["M9", 259.86, 306.0],
+  ["M9", 259.86, 344.0], ["M9", 259.86, 350.0], ["M9", 259.86, 356.0],
+  ["M9", 259.86, 394.0], ["M9", 259.86, 400.0], ["M9", 259.86, 406.0],
+  ["M9", 259.86, 444.0], ["M9", 259.86, 450.0], ["M9", 259.86, 456.0],
+  ["M9", 309.86, 44.0], ["M9", 309.86, 50.0], ["M9", 309.86, 56.0],
+  ["M9", 309.86, 94.0], ["M9", 309.86, 100.0], ["M9", 309.86, 106.0],
+  ["M9", 309.86, 144.0], ["M9", 309.86, 150.0], ["M9", 309.86, 156.0],
+  ["M9", 309.86, 194.0], ["M9", 309.86, 200.0], ["M9", 309.86, 206.0],
+  ["M9", 309.86, 244.0], ["M9", 309.86, 250.0], ["M9", 309.86, 256.0],
+  ["M9", 309.86, 294.0], ["M9", 309.86, 300.0], ["M9", 309.86, 306.0],
+  ["M9", 309.86, 344.0], ["M9", 309.86, 350.0], ["M9", 309.86, 356.0],
+  ["M9", 309.86, 394.0], ["M9", 309.86, 400.0], ["M9", 309.86, 406.0],
+  ["M9", 309.86, 444.0], ["M9", 309.86, 450.0], ["M9", 309.86, 456.0],
 ]
 
 [[allow]]

@@ -10,26 +10,45 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # spacing later. The cut pitches keep the vias between stacked straps at the deck's spacing. The M9 straps
 # are the supply pins, which the chip's bumps feed.
 #
+# The top's own cells draw about 1 mW, so its M5 straps stand at four times the lanes' pitch: at the
+# lanes' pitch their via stacks down to the rails took M3 and M4 tracks every 5.4 um across the
+# channels, and global routing overflowed at them where the table buses cross the channel under lane 1.
+#
 # Nearly all of the top's current is drawn by the four lanes, whose M6 supply straps the top's M7 straps
-# cross. The M7 straps stand in the 3 um gaps between the reserved M7 bands, at the band pitch, from the
-# west strip on, and go on at that pitch over the rest of the die. A denser set over the lanes' centre
-# line lowered the drop but took the M7 tracks on which the table buses of lanes 0 and 1 climb over
-# lane 1 to their pins, and global routing then overflowed there. M8 and M9 are used for power only: M8
-# at the layer's widest strap and half the stock pitch's spacing, M9 at twice the bump column density,
-# so that each bump column has its own strap.
+# cross, and the drop analysis feeds each lane's current in on the lane's centre line (x 161.46). The M7
+# straps stand in the 3 um gaps between the reserved M7 bands, at the band pitch. Six pairs stand at the
+# layer's narrow spacing just west of the centre line, the last one straddling it, and the band pitch
+# takes up again beyond the table pins. The table buses of lanes 0 and 3 climb over lanes 1 and 2 on M7
+# on either side of the dense pairs.
+# M8 and M9 are used for power only: M8 at the layer's widest strap and half the stock pitch's spacing,
+# M9 at twice the bump column density, so that each bump column has its own strap, with one pair
+# straddling the lanes' centre line.
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set lane_centre [expr {$::env(TOP_STRIP) + $::env(LANE_WIDTH) / 2.0}]
 set m7_width 0.544
 set m7_step [expr {$m7_width + 0.8}]
 set m7_gap_centre [expr {$::env(M7_BAND_X0) + $::env(M7_BAND_WIDTH) + ($::env(M7_BAND_PITCH) - $::env(M7_BAND_WIDTH)) / 2.0}]
 set m7_band_offset [expr {$m7_gap_centre - $m7_step / 2.0 - $::env(M7_BAND_PITCH) - $core_x}]
+set m7_band_sets [expr {$::env(M7_BAND_COUNT) + 1}]
+set m7_dense_spacing 0.072
+set m7_dense_pitch [expr {2 * ($m7_width + $m7_dense_spacing)}]
+set m7_dense_sets 6
+set m7_dense_offset [expr {$lane_centre - $m7_dense_pitch / 4.0 - $core_x - ($m7_dense_sets - 1) * $m7_dense_pitch}]
+set m7_resume_offset [expr {$m7_band_offset + ($m7_band_sets + 3) * $::env(M7_BAND_PITCH)}]
+set m9_pitch 12.5
+set m9_offset [expr {fmod($lane_centre - 1.6 - $core_x, $m9_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 21.6 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.8 -pitch $::env(M7_BAND_PITCH) -offset $m7_band_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.8 -pitch $::env(M7_BAND_PITCH) -offset $m7_band_offset \
+  -number_of_straps $m7_band_sets
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_dense_spacing -pitch $m7_dense_pitch -offset $m7_dense_offset \
+  -number_of_straps $m7_dense_sets
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.8 -pitch $::env(M7_BAND_PITCH) -offset $m7_resume_offset
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
