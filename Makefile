@@ -166,20 +166,32 @@ build/%/final.gds: build/%/final.def ;
 
 # PARTITION VIEWS
 # LEF abstract and one timing view a corner, for the top. The placement views let the top be placed
-# without routed partitions; the final top is made against the views of the routed ones.
+# without routed partitions; the final top is made against the views of the routed ones, which are timed
+# on the parasitics of the partition's own sign-off run (signoff-prs_lane, signoff-prs_merge).
+VIEW_RUN = build/signoff/$*
+VIEW_CORNERS = WC:SS TC:TT BC:FF
+
 build/%/stamps/views_place.sha: build/%/place.def FORCE
 	$(call refresh_stamp,build/$*/place.def constraints/$*.sdc $(FLOW_SCRIPTS) flow/write_views.tcl)
 
 build/%/stamps/views.sha: build/%/final.def FORCE
-	$(call refresh_stamp,build/$*/final.def constraints/$*.sdc $(FLOW_SCRIPTS) flow/write_views.tcl)
+	@for file in $(VIEW_RUN)/layout/final.def $(foreach pair,$(VIEW_CORNERS),$(VIEW_RUN)/parasitics/$(lastword $(subst :, ,$(pair))).spef); do \
+	  [ -f $$file ] || { echo "views $*: missing $$file, run signoff-$* first"; exit 1; }; done
+	@cmp -s $(VIEW_RUN)/layout/final.def build/$*/final.def \
+	  || { echo "views $*: the sign-off run in $(VIEW_RUN) is of another layout than build/$*/final.def"; exit 1; }
+	$(call refresh_stamp,build/$*/final.def constraints/$*.sdc $(FLOW_SCRIPTS) flow/write_views.tcl \
+	  $(VIEW_RUN)/parasitics/*.spef)
 
-# $(call write_views,SOURCE,FOLDER,EXTRACT)
+# $(call write_views,SOURCE,FOLDER,PARASITICS)
 define write_views
 @mkdir -p build/$*/$(2)
-for corner in WC TC BC; do \
-  VIEW_SOURCE=$(1) VIEW_DIR=$(CURDIR)/build/$*/$(2) $(if $(3),VIEW_EXTRACT=1) $(ORFS) CORNERS=$$corner run \
-    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > build/$*/$(2)_$$corner.log 2>&1 \
+for pair in $(VIEW_CORNERS); do \
+  corner=$${pair%:*}; \
+  VIEW_SOURCE=$(1) VIEW_DIR=$(CURDIR)/build/$*/$(2) $(if $(3),VIEW_SPEF=$(abspath $(3))/$${pair#*:}.spef) \
+    $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > build/$*/$(2)_$$corner.log 2>&1 \
     || { tail -20 build/$*/$(2)_$$corner.log; exit 1; }; \
+  $(if $(3),! grep -E 'not found|\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*spef' build/$*/$(2)_$$corner.log \
+    || { echo "views $*: the parasitics do not fit the layout ($(2)_$$corner.log)"; exit 1; };) \
 done
 ls build/$*/$(2)/*.lef build/$*/$(2)/*.lib > $@
 endef
@@ -188,7 +200,7 @@ build/%/views_place/list.txt: build/%/stamps/views_place.sha
 	$(call write_views,3_place,views_place)
 
 build/%/views/list.txt: build/%/stamps/views.sha
-	$(call write_views,6_final,views,extract)
+	$(call write_views,6_final,views,$(VIEW_RUN)/parasitics)
 
 # LEVEL TARGETS
 STAGES := synth floorplan place cts grt route
