@@ -23,3 +23,24 @@ if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
   lappend ::lead_pins {*}$sram_pins
   puts "cts setup: [llength $sram_pins] SRAM clock pins built $::env(SRAM_CLOCK_LEAD) ps early"
 }
+
+# HARDENED BLOCK CLOCKS
+# The tree builder balances a block's clock pin against the latest arrival in the block's view
+# (max_clock_tree_path, late and derated), which lies well after the mean arrival at the block's flops.
+# BLOCK_CLOCK_LEADS gives a lead (ps) for each block master, negative for a lag, so that the mean
+# arrival at the blocks' flops meets that at the top's own flops.
+if {[info exists ::env(BLOCK_CLOCK_LEADS)]} {
+  foreach {master lead} $::env(BLOCK_CLOCK_LEADS) {
+    set block_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[sta::is_clock $pin]} { lappend block_pins $pin }
+      }
+    }
+    if {![llength $block_pins]} { error "cts setup: no clock pin of a $master instance" }
+    set_clock_latency [expr {-$lead}] $block_pins
+    lappend ::lead_pins {*}$block_pins
+    puts "cts setup: [llength $block_pins] clock pins of $master built $lead ps early"
+  }
+}
