@@ -69,7 +69,6 @@ set_propagated_clock [all_clocks]
 set clock [get_clocks clk]
 set_clock_uncertainty -setup 0 $clock
 set_clock_uncertainty -hold 0 $clock
-set clock_ports [get_ports clk]
 set data_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {clk}} { lappend data_inputs $port }
@@ -93,11 +92,14 @@ set rise [string range $report [string first "rise -> rise" $report] end]
 if {![regexp {\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\n} $rise -> early late]} {
   fail "no clock latency could be read:\n$report"
 }
+set failed 0
 if {$side eq "view" && ![string match "*internal clock latency*" $rise]} {
-  fail "the view has no clock tree path:\n$report"
+  puts "$check_name: FAIL, the view has no clock tree path"
+  set failed 1
+} else {
+  figure insertion_min clk $early
+  figure insertion_max clk $late
 }
-figure insertion_min clk $early
-figure insertion_max clk $late
 
 # PORTS
 # A path end lives only until the next search, so each search hands back its number at once.
@@ -130,4 +132,4 @@ foreach port [all_outputs] {
 }
 close $figures
 puts "$check_name: [llength $data_inputs] inputs and [llength [all_outputs]] outputs written"
-exit 0
+exit $failed
