@@ -29,6 +29,20 @@ Clocks
   registers. The insertion delay of ``clk`` to those registers is published in
   the timing model of the top, and the chip's clock tree must balance it
   against the MACs and the match-action stage.
+- Each timing view is timed at its own corner on the parasitics of the
+  block's sign-off run, with propagated clocks and without input drivers, so
+  that the chip's own drivers enter through the tables.
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` are the
+  earliest and the latest arrival at the block's registers and SRAM clock
+  pins, with the 5% derates in them, as sign-off times them. A timer reads
+  them as they stand and adds no derate.
+- The mean arrival at the registers, which the port budgets and the balance
+  between blocks refer to, lies between the two. In the lane's view at
+  SS the range is 195 to 290 ps from an ideal clock edge at the pin, and the
+  mean arrival at its flops is 261 ps (run V1). A tree builder that
+  balances the block's clock pin against ``max_clock_tree_path`` therefore
+  clocks the block early, and the chip should balance against the mean. The
+  top does the same for its lanes and merge with a lag on their clock pins.
 - The skew of the port registers about their mean arrival is held to 30 ps
   inside the block.
 - In test, both clocks are driven by the tester at 100 MHz.
