@@ -175,6 +175,22 @@ clock-report-standin: $(TIMING_LIBERTY) $(foreach level,$(LEVELS),$(CHECKS)/stan
 sram-power:
 	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --out $(CHECKS)/sram_power.txt
 
+# HOLD BUFFERS
+# Cells added since synthesis at the placement, tree and final stage of every level, by kind, with the
+# repair buffers split by the endpoint that they serve. HOLD_BUILD can name another build folder.
+HOLD_BUILD ?= build
+HOLD_LAYOUT_prs_top := prs_top/final
+HOLD_BLOCKS_prs_top := $(foreach block,prs_lane prs_merge,--block $(HOLD_BUILD)/$(block)/synth.v)
+hold_stages = $(foreach stage,place cts final,--stage $(stage)=$(HOLD_BUILD)/$(1)/$(stage).def)
+
+.PHONY: hold-buffers
+hold-buffers:
+	@status=0; \
+	$(foreach level,$(LEVELS),python3 scripts/hold_buffers.py --level $(level) --synth $(HOLD_BUILD)/$(level)/synth.v \
+	  $(call hold_stages,$(or $(HOLD_LAYOUT_$(level)),$(level))) $(HOLD_BLOCKS_$(level)) --cells $(KIT_VERILOG) \
+	  --models $(SRAM_MODELS) --out $(CHECKS)/hold_buffers/$(level).txt || status=1;) \
+	exit $$status
+
 # BAD INPUTS
 # Each check on an input that it must refuse: a lane netlist with two chain links exchanged, a reset that
 # ends before either synchronizer sees it, RTL whose APB ready register has lost its reset, run folders

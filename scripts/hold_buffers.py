@@ -1,0 +1,332 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist import Graph, Module, read_kit_pins, read_netlist, rvt_name  # noqa: E402
+from scan_chains import model_pins  # noqa: E402
+
+# KINDS OF ADDED CELLS
+# Cells that the layout tool adds are told apart by the prefix of their instance name. A name that is not
+# in the synthesized netlist and matches none of these is counted as other and listed by its prefix.
+KINDS = (
+    ("hold buffer", r"hold\d+$"),
+    ("setup repair", r"(rebuffer|split|clone|remap|gate_clone)\d+$"),
+    ("electrical repair", r"(load_slew|max_cap|max_length|wire|fanout)\d+$"),
+    ("clock tree", r"(clkbuf|clkload|clkinv|cts|delaybuf)_.*"),
+    ("port buffer", r"(input\d+|output\d+|.*_input\d*|scan_out_buffer_\d+)"),
+    ("tap", r"(TAP_|PHY_EDGE_ROW_).*$"),
+    ("tie", r"(tie|TIE).*$"),
+)
+FILL_MASTERS = ("FILLER", "DECAP", "FILLERxp5")
+TAP_MASTERS = ("TAPCELL",)
+BUFFER_MASTERS = ("BUF", "HB", "CKBUF")
+CLOCK_PORTS = ("clk", "pclk")
+CLASSES = ("port input", "scan input", "SRAM pin", "partition pin", "port output", "internal")
+
+
+class BitDirections(dict):
+    """Pin directions that also answer for a single bit of a bus pin, as a DEF names it."""
+
+    def get(self, pin, default=None):
+        if pin in self:
+            return self[pin]
+        return super().get(re.sub(r"\[\d+\]$", "", pin), default)
+
+
+def fail(message):
+    print(f"hold buffers: FAIL, {message}")
+    sys.exit(1)
+
+
+def is_fill(master):
+    return master.startswith(FILL_MASTERS)
+
+
+def is_tap(master):
+    return master.startswith(TAP_MASTERS)
+
+
+def kind_of(name, master):
+    if master.startswith(("TIEHI", "TIELO")):
+        return "tie"
+    for kind, pattern in KINDS:
+        if re.fullmatch(pattern, name):
+            return kind
+    return None
+
+
+# DEF READER
+# Only the components, pins and net connections are read; routing is skipped.
+def _unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    module = None
+    section = None
+    statement = []
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            text = line.strip()
+            if not text:
+                continue
+            if section is None:
+                if text.startswith("DESIGN ") and module is None:
+                    module = Module(text.split()[1].rstrip(";"))
+                elif text.startswith(("COMPONENTS ", "PINS ", "NETS ")):
+                    section = text.split()[0]
+                    statement = []
+                continue
+            if text.startswith("END "):
+                section = None
+                continue
+            if text.startswith("- "):
+                statement = [text]
+            elif statement:
+                statement.append(text)
+            if not statement or not (text.endswith(";") or (section == "NETS" and "+" in text)):
+                continue
+            body = " ".join(statement)
+            statement = [] if text.endswith(";") else None
+            if module is None:
+                fail(f"{path}: line {number} comes before the DESIGN statement")
+            if section == "COMPONENTS":
+                fields = body.split()
+                if len(fields) < 3:
+                    fail(f"{path}: line {number} is not a component: {body[:60]!r}")
+                module.instances[_unescape(fields[1])] = (fields[2], {})
+            elif section == "PINS":
+                match = re.match(r"-\s+(\S+).*\+\s*DIRECTION\s+(\w+)", body)
+                if not match:
+                    fail(f"{path}: line {number} is not a pin with a direction: {body[:60]!r}")
+                port = _unescape(match.group(1))
+                module.ports.append(port)
+                module.directions[port] = match.group(2).lower()
+            elif section == "NETS":
+                head = body.split("+", 1)[0]
+                match = re.match(r"-\s+(\S+)\s*(.*)$", head)
+                if not match:
+                    fail(f"{path}: line {number} is not a net: {body[:60]!r}")
+                net = _unescape(match.group(1))
+                rest = match.group(2)
+                terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)
+                if rest.strip() and not terminals:
+                    fail(f"{path}: line {number} has connections that cannot be read: {rest[:60]!r}")
+                for instance, pin in terminals:
+                    if instance == "PIN":
+                        port = _unescape(pin)
+                        if port != net:
+                            module.aliases.append((port, net))
+                        continue
+                    instance = _unescape(instance)
+                    if instance not in module.instances:
+                        fail(f"{path}: net {net} names instance {instance}, which is not a component")
+                    module.instances[instance][1][_unescape(pin)] = [net]
+            if statement is None:
+                # the rest of a routed net, up to its semicolon, is skipped
+                statement = []
+                for line in lines:
+                    if line.rstrip().endswith(";"):
+                        break
+    if module is None or not module.instances:
+        fail(f"{path}: no design or no components")
+    return module
+
+
+def read_level(path, level):
+    if not Path(path).is_file():
+        fail(f"missing {path}")
+    if path.endswith(".def"):
+        module = read_def(path)
+        if module.name != level:
+            fail(f"{path} holds design {module.name}, not {level}")
+        return module
+    modules = read_netlist(path)
+    if level not in modules:
+        fail(f"{path} has no module {level}")
+    return modules[level]
+
+
+# ENDPOINT CLASS
+# A buffer is followed forward through buffers to the pins it finally drives, and back through buffers to
+# the pin or port that drives the chain.
+class Tracer:
+    def __init__(self, module, directions_of, blocks):
+        self.module = module
+        self.graph = Graph(module, directions_of)
+        self.blocks = blocks
+        self.masters = {name: master for name, (master, _) in module.instances.items()}
+        self.pins_of = {}
+        for name, (master, pins) in module.instances.items():
+            self.pins_of[name] = pins
+
+    def is_buffer(self, instance):
+        master = rvt_name(self.masters.get(instance, ""))
+        return master.startswith(BUFFER_MASTERS)
+
+    def input_net(self, instance):
+        for pin in ("A", "I"):
+            net = self.graph.pin_net(instance, pin)
+            if net is not None:
+                return net
+        return None
+
+    def output_net(self, instance):
+        for pin in ("Y", "Z"):
+            net = self.graph.pin_net(instance, pin)
+            if net is not None:
+                return net
+        return None
+
+    def root(self, instance):
+        seen = set()
+        while instance not in seen:
+            seen.add(instance)
+            net = self.input_net(instance)
+            driver = self.graph.driver.get(net) if net is not None else None
+            if driver is None:
+                return ("open", None)
+            source, pin = driver
+            if source == "port":
+                return ("port", pin)
+            if not self.is_buffer(source):
+                return ("cell", source)
+            instance = source
+        return ("loop", instance)
+
+    def sinks(self, instance):
+        found, stack, seen = [], [instance], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            net = self.output_net(current)
+            for load, pin in self.graph.loads.get(net, []) if net is not None else []:
+                if load != "port" and self.is_buffer(load):
+                    stack.append(load)
+                else:
+                    found.append((load, pin))
+        return found
+
+    def classify(self, instance):
+        sinks = self.sinks(instance)
+        kind, where = self.root(instance)
+        masters = [(rvt_name(self.masters[load]) if load != "port" else "port", pin) for load, pin in sinks]
+        if any(master.startswith("SDF") and pin == "SI" for master, pin in masters):
+            return "scan input", None
+        if kind == "port" and not where.startswith(CLOCK_PORTS):
+            return "port input", port_group(where)
+        if any(master.startswith("fake") for master, _ in masters):
+            return "SRAM pin", None
+        if any(load != "port" and self.masters[load] in self.blocks for load, _ in sinks):
+            return "partition pin", None
+        if any(master == "port" for master, _ in masters):
+            return "port output", None
+        return "internal", None
+
+
+def port_group(port):
+    """The interface of a port bit: link0_vector[5] and link_vector[5] give link."""
+    stem = re.sub(r"\[\d+\]$", "", port)
+    return re.match(r"[a-z]+", stem).group(0) if re.match(r"[a-z]+", stem) else stem
+
+
+# REPORT
+def count_stage(level, label, module, synthesized, tracer):
+    placed = {name: master for name, (master, _) in module.instances.items() if not is_fill(master)}
+    kinds = Counter()
+    classes = defaultdict(Counter)
+    groups = Counter()
+    others = Counter()
+    for name, master in placed.items():
+        if name in synthesized:
+            continue
+        kind = kind_of(name, master)
+        if kind is None:
+            kind = "other"
+            others[re.sub(r"[\d_]+$", "", name) or name] += 1
+        kinds[kind] += 1
+        if kind in ("hold buffer", "setup repair", "electrical repair") and tracer.is_buffer(name):
+            endpoint, group = tracer.classify(name)
+            classes[kind][endpoint] += 1
+            if kind == "hold buffer" and group:
+                groups[group] += 1
+    removed = sum(1 for name in synthesized if name not in placed)
+    taps = sum(1 for master in placed.values() if is_tap(master))
+    hard = sum(1 for master in placed.values() if master.startswith("fake") or master in tracer.blocks)
+    counted = len(placed) - taps - hard
+    lines = [f"hold buffers: {level} {label}: {counted} cells without macros, taps and fill, {taps} taps, "
+             f"{sum(kinds.values()) - kinds['tap']} added and {removed} removed since synthesis"]
+    for kind in [kind for kind, _ in KINDS] + ["other"]:
+        if kind == "tap" or not kinds[kind]:
+            continue
+        split = ", ".join(f"{endpoint} {classes[kind][endpoint]}" for endpoint in CLASSES if classes[kind][endpoint])
+        lines.append(f"hold buffers: {level} {label}:   {kind:18} {kinds[kind]:7d}" + (f"   ({split})" if split else ""))
+    if groups:
+        lines.append(f"hold buffers: {level} {label}:   hold buffers on port inputs by interface: "
+                     + ", ".join(f"{group} {count}" for group, count in groups.most_common()))
+    if others:
+        lines.append(f"hold buffers: {level} {label}:   other by prefix: "
+                     + ", ".join(f"{prefix} {count}" for prefix, count in others.most_common(10)))
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--synth", required=True, help="synthesized netlist")
+    parser.add_argument("--stage", action="append", default=[], help="LABEL=FILE, a netlist (.v) or DEF of a stage")
+    parser.add_argument("--cells", required=True, help="folder of the kit's Verilog models")
+    parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--block", action="append", default=[], help="netlist of a partition that the level places")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    if not args.stage:
+        fail("no stage to count")
+
+    kit = read_kit_pins(args.cells)
+    macros = model_pins(args.models)
+    blocks = {}
+    for path in args.block:
+        if not Path(path).is_file():
+            fail(f"missing {path}")
+        for name, module in read_netlist(path).items():
+            blocks[name] = module.directions
+
+    views = {}
+
+    def directions_of(master):
+        if master not in views:
+            if rvt_name(master) in kit:
+                views[master] = BitDirections(kit[rvt_name(master)])
+            elif master in macros:
+                views[master] = BitDirections(macros[master])
+            elif master in blocks:
+                views[master] = BitDirections(blocks[master])
+            elif is_fill(master) or is_tap(master):
+                views[master] = BitDirections()
+            else:
+                fail(f"no view of cell {master}")
+        return views[master]
+
+    synthesized = set(read_level(args.synth, args.level).instances)
+    lines = [f"hold buffers: {args.level} synthesis: {len(synthesized)} cells ({args.synth})"]
+    for entry in args.stage:
+        label, path = entry.split("=", 1)
+        module = read_level(path, args.level)
+        tracer = Tracer(module, directions_of, set(blocks))
+        lines.extend(count_stage(args.level, f"{label}", module, synthesized, tracer))
+        lines.append(f"hold buffers: {args.level} {label}: read {path}")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
