@@ -572,6 +572,111 @@ wire and the receiving level's input budget.
 Inputs are driven by a ``BUFx4`` cell. Outputs carry 5 fF at a partition and
 10 fF at the top.
 
+The minimum delays are set for hold at FF. A partition input driven by
+another partition's register gets the time that this register, its output
+buffer and the top's wire take at FF, less the difference between the two
+clocks. We measure it in the flat hold timing of run F2 at FF: for each input
+register, the flat slack less the slack in its own level's sign-off is the
+input delay that the other levels really give (the equivalent input delay
+below). The budget is that figure less the driver's spare over its own output
+budget and less 8 ps, rounded down to 5 ps.
+
+The receiver counts on the driver's output budget. A link or credit output
+must not change until 53 ps after the driver's mean arrival at FF, which is a
+minimum output delay of -45 ps plus the 8 ps of hold uncertainty in the
+driver's own check. In run F2 the lane's link outputs changed 60.6 ps after its
+mean arrival at the earliest and the merge's credit outputs 103.2 ps after its
+own, so the spare is 7.6 ps for a link and 50.2 ps for a credit.
+
+.. list-table:: Partition hold budgets at FF (ps, run F2)
+   :header-rows: 1
+
+   * - port group
+     - driver
+     - receiver
+     - register to pin, equivalent input delay
+     - margin
+     - minimum input delay
+     - minimum output delay
+   * - merge ``link0_*``
+     - lane 0 link registers
+     - merge link registers
+     - 61.8, 43.6
+     - 7.6 + 8
+     - 25
+     - -45 (lane ``link_*``)
+   * - merge ``link1_*``
+     - lane 1 link registers
+     - merge link registers
+     - 61.3, 33.5
+     - 7.6 + 8
+     - 15
+     - -45 (lane ``link_*``)
+   * - merge ``link2_*``
+     - lane 2 link registers
+     - merge link registers
+     - 58.3, 26.6
+     - 7.6 + 8
+     - 10
+     - -45 (lane ``link_*``)
+   * - merge ``link3_*``
+     - lane 3 link registers
+     - merge link registers
+     - 60.3, 34.6
+     - 7.6 + 8
+     - 15
+     - -45 (lane ``link_*``)
+   * - lane ``link_credit``
+     - merge credit registers
+     - lane credit register
+     - 104.1, 102.7
+     - 50.2 + 8
+     - 40
+     - -45 (merge ``link*_credit``)
+   * - lane ``tbl_*``, ``rst_n``
+     - top retiming and reset registers
+     - lane table and reset registers
+     - -, -2.4
+     - -
+     - 0
+     - 0 (lane ``tbl_ack``, ``tbl_rdata``)
+   * - merge ``cfg_*``, ``rst_n``
+     - top retiming and reset registers
+     - merge configuration registers
+     - -, 0.0
+     - -
+     - 0
+     - 0 (merge ``cfg_ack``, ``cfg_rdata``)
+   * - lane ``in_*``, merge ``vec_credit``
+     - chip pins through the top's port buffers
+     - lane stream registers, merge credit register
+     - -, -13.8 (lane ``in_*``)
+     - -
+     - 0
+     - 0 (lane ``in_ready``, merge ``vec_*``)
+   * - scan ports, both modes
+     - scan flops of the neighbouring level
+     - scan flops
+     - -
+     - -
+     - 0
+     - 0
+
+The register-to-pin figure is the earliest path from a driver register's
+clock pin to its partition pin. The top's wire between two partition pins
+adds no delay of its own at FF (0.0 ps on the four links), because its load
+is counted in the driver's output buffer. The merge's link budgets differ by
+lane because the top clocks the lanes 18 to 32 ps apart against the merge,
+and lanes 0 and 3 drive across another lane. Where the equivalent input delay
+is no larger than the margin, the budget stays at 0, and inputs from chip pins
+keep the top's own budget.
+
+These budgets hold for the top's clock as built in run F2. Counted with OCV and
+reconvergence, a lane's link registers are clocked 38 to 51 ps before the
+merge's at FF, so the 50 ps skew between partitions of the setup budget would
+leave no hold budget above 0. A rebuilt top must therefore keep every link and
+credit path met in the flat hold timing at FF of both modes.
+
 The clock crossing is timed by ``set_max_delay`` of one ``clk`` period with
 the clock latencies ignored, and its hold is not checked. It covers the
 command and answer buses, which are held stable around the handshake, and the
