@@ -56,13 +56,14 @@ set_input_delay {*}$outside -min 0 $port_in
 set_output_delay {*}$outside -max 325 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
-# The merge's link inputs count on the lane's link outputs changing no earlier than 53 ps after its mean
-# arrival at FF (45 ps here plus the hold uncertainty), and the credit is held as long by the merge.
+# The lane's link outputs and the merge's credit outputs hold 10 ps past the hold uncertainty, which the
+# flow keeps without hold buffers. The merge's link inputs count on the link register's whole
+# clock-to-output, which flat hold timing covers.
 set link_out [get_ports {link_valid link_vector* link_meta* link_backlog*}]
 set_output_delay {*}$outside -max 475 $link_out
-set_output_delay {*}$outside -min -45 $link_out
+set_output_delay {*}$outside -min -10 $link_out
 set_input_delay {*}$outside -max 475 [get_ports link_credit]
-set_input_delay {*}$outside -min 40 [get_ports link_credit]
+set_input_delay {*}$outside -min 5 [get_ports link_credit]
 
 set table_in [get_ports {tbl_enable tbl_valid tbl_write tbl_target* tbl_index* tbl_wdata* rst_n lane_id*}]
 set_input_delay {*}$outside -max 400 $table_in

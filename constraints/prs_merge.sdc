@@ -47,14 +47,13 @@ set outside [at_mean_arrival clk]
 
 set link_in [get_ports {link*_valid link*_vector* link*_meta* link*_backlog*}]
 set_input_delay {*}$outside -max 475 $link_in
-# Each lane's link changes no earlier than these times after the mean arrival at FF. They differ by the
-# lane's row, because the top clocks the lanes apart and lanes 0 and 3 drive across another lane.
+# Each lane's link changes no earlier than these times after the mean arrival at FF. They differ by lane
+# because the top clocks each lane a different time ahead of the merge.
 foreach {lane hold} {0 25 1 15 2 10 3 15} {
   set_input_delay {*}$outside -min $hold [get_ports "link${lane}_valid link${lane}_vector* link${lane}_meta* link${lane}_backlog*"]
 }
-# The lanes' credit inputs count on the credit changing no earlier than 53 ps after the mean arrival.
 set_output_delay {*}$outside -max 475 [get_ports link*_credit]
-set_output_delay {*}$outside -min -45 [get_ports link*_credit]
+set_output_delay {*}$outside -min -10 [get_ports link*_credit]
 
 set vector_out [get_ports {vec_valid vec_data* vec_meta*}]
 set_output_delay {*}$outside -max 400 $vector_out

@@ -578,15 +578,22 @@ buffer and the top's wire take at FF, less the difference between the two
 clocks. We measure it in the flat hold timing of run F2 at FF: for each input
 register, the flat slack less the slack in its own level's sign-off is the
 input delay that the other levels really give (the equivalent input delay
-below). The budget is that figure less the driver's spare over its own output
-budget and less 8 ps, rounded down to 5 ps.
+below). A link budget is that figure less 7.6 ps, by which a rebuilt lane's
+link registers may reach their pins sooner, and less 8 ps, rounded down to
+5 ps.
 
-The receiver counts on the driver's output budget. A link or credit output
-must not change until 53 ps after the driver's mean arrival at FF, which is a
-minimum output delay of -45 ps plus the 8 ps of hold uncertainty in the
-driver's own check. In run F2 the lane's link outputs changed 60.6 ps after its
-mean arrival at the earliest and the merge's credit outputs 103.2 ps after its
-own, so the spare is 7.6 ps for a link and 50.2 ps for a credit.
+A link or credit output has a minimum output delay of -10 ps, so it must not
+change until 18 ps after the driver's mean arrival at FF. This is what the
+lane's flow keeps without hold buffers. Its hold repair at the tree stage
+sets the lane's own clock OCV against a reference register on another
+branch, and there the link outputs of run F2 changed only 39.6 ps after the
+lane's mean arrival, against 60.6 ps at sign-off. At -25 ps the flow put a
+hold buffer on 213 of the lane's 512 vector outputs. The lane's check
+therefore holds little of the link budget. The rest rests on the link
+register's own clock-to-output (the flop, an inverter and the output buffer,
+58.3 ps at the least), and the flat hold timing at FF covers it. The credit
+budget counts on no more than the merge's 18 ps, because the credit's 104 ps
+from register to pin follow the merge's placement.
 
 .. list-table:: Partition hold budgets at FF (ps, run F2)
    :header-rows: 1
@@ -604,35 +611,35 @@ own, so the spare is 7.6 ps for a link and 50.2 ps for a credit.
      - 61.8, 43.6
      - 7.6 + 8
      - 25
-     - -45 (lane ``link_*``)
+     - -10 (lane ``link_*``)
    * - merge ``link1_*``
      - lane 1 link registers
      - merge link registers
      - 61.3, 33.5
      - 7.6 + 8
      - 15
-     - -45 (lane ``link_*``)
+     - -10 (lane ``link_*``)
    * - merge ``link2_*``
      - lane 2 link registers
      - merge link registers
      - 58.3, 26.6
      - 7.6 + 8
      - 10
-     - -45 (lane ``link_*``)
+     - -10 (lane ``link_*``)
    * - merge ``link3_*``
      - lane 3 link registers
      - merge link registers
      - 60.3, 34.6
      - 7.6 + 8
      - 15
-     - -45 (lane ``link_*``)
+     - -10 (lane ``link_*``)
    * - lane ``link_credit``
      - merge credit registers
      - lane credit register
      - 104.1, 102.7
-     - 50.2 + 8
-     - 40
-     - -45 (merge ``link*_credit``)
+     - 85.2 + 8
+     - 5
+     - -10 (merge ``link*_credit``)
    * - lane ``tbl_*``, ``rst_n``
      - top retiming and reset registers
      - lane table and reset registers
@@ -666,8 +673,9 @@ The register-to-pin figure is the earliest path from a driver register's
 clock pin to its partition pin. The top's wire between two partition pins
 adds no delay of its own at FF (0.0 ps on the four links), because its load
 is counted in the driver's output buffer. The merge's link budgets differ by
-lane because the top clocks the lanes 18 to 32 ps apart against the merge,
-and lanes 0 and 3 drive across another lane. Where the equivalent input delay
+lane because the merge's check sees the link registers of lanes 0 to 3
+clocked 18.2, 27.8, 31.7 and 25.7 ps ahead of its own reference, as the top
+builds its clock. Where the equivalent input delay
 is no larger than the margin, the budget stays at 0, and inputs from chip pins
 keep the top's own budget.
 

@@ -231,9 +231,10 @@ class Tracer:
 
 
 def port_group(port):
-    """The interface of a port bit: link0_vector[5] and link_vector[5] give link."""
+    """The interface of a port bit: link0_vector[5] gives link0, link_vector[5] gives link."""
     stem = re.sub(r"\[\d+\]$", "", port)
-    return re.match(r"[a-z]+", stem).group(0) if re.match(r"[a-z]+", stem) else stem
+    match = re.match(r"[a-z]+\d?", stem)
+    return match.group(0) if match else stem
 
 
 # REPORT

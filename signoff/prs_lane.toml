@@ -44,8 +44,8 @@ output_ns = [0.0, 0.325]
 
 [[timing.port]]
 name = "link_*"
-input_ns = [0.04, 0.475]
-output_ns = [-0.045, 0.475]
+input_ns = [0.005, 0.475]
+output_ns = [-0.01, 0.475]
 
 [[timing.port]]
 name = "tbl_*"

@@ -40,22 +40,22 @@ model = ["models/fakeram_256x64.sv"]
 [[timing.port]]
 name = "link0_*"
 input_ns = [0.025, 0.475]
-output_ns = [-0.045, 0.475]
+output_ns = [-0.01, 0.475]
 
 [[timing.port]]
 name = "link1_*"
 input_ns = [0.015, 0.475]
-output_ns = [-0.045, 0.475]
+output_ns = [-0.01, 0.475]
 
 [[timing.port]]
 name = "link2_*"
 input_ns = [0.01, 0.475]
-output_ns = [-0.045, 0.475]
+output_ns = [-0.01, 0.475]
 
 [[timing.port]]
 name = "link3_*"
 input_ns = [0.015, 0.475]
-output_ns = [-0.045, 0.475]
+output_ns = [-0.01, 0.475]
 
 [[timing.port]]
 name = "vec_*"
