@@ -192,7 +192,7 @@ module prs_lane
   );
 
   // HEADER STORE
-  logic                header_read;
+  logic [7:0]          header_read;
   logic [7:0][5:0]     header_address;
   logic [7:0][63:0]    header_read_data;
 
@@ -200,7 +200,7 @@ module prs_lane
     prs_rf_64x64 u_bank (
       .clk          (clk),
       .scan_en      (scan_en),
-      .read_enable  (header_read),
+      .read_enable  (header_read[b]),
       .read_address (header_address[b]),
       .read_data    (header_read_data[b]),
       .write_enable (header_write[b / 4]),

@@ -25,7 +25,7 @@ module prs_lane_fetch
   output logic                  field_write,
   output logic [7:0]            field_address,
   input  logic [69:0]           field_data,
-  output logic                  header_read,
+  output logic [7:0]            header_read,
   output logic [7:0][5:0]       header_address,
   input  logic [7:0][63:0]      header_data,
   output logic                  level1_enable,
@@ -110,14 +110,18 @@ module prs_lane_fetch
   assign field_address = s2_bubble ? cmd_index : {s2_tenant, state};
   assign level1_address = s2_bubble ? cmd_index : tenant_base[s2_tenant] + {4'd0, state};
 
-  // HEADER BANK ADDRESSES
+  // HEADER BANK ADDRESSES AND READS
   // Bank b holds the group of the window that falls on it; groups below the offset's own bank
-  // come from the next row, which is clamped to the context's second row.
-  assign header_read = s2_valid;
+  // come from the next row, which is clamped to the context's second row. A bank whose group
+  // starts at or past the received count is not read, because the zero mask clears every byte of
+  // it and the length byte is never taken from it.
+  logic [7:0][1:0] group_row;       // 2 is past the context's rows
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
+      group_row[b] = {1'b0, offset[6]} + {1'b0, 3'(b) < offset[5:3]};
       header_address[b] = {s2_ctx, offset[6] | (3'(b) < offset[5:3])};
+      header_read[b] = s2_valid && {group_row[b], 3'(b), 3'd0} < s2_bytes;
     end
   end
 
