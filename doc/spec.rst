@@ -645,7 +645,52 @@ Power
 The static IR drop is at most 2.5% of the supply on each rail, shared as
 1.0% within a partition and 1.5% in the top's grid, because the drops of the
 levels add. The grid and its drop analysis take each 256-word SRAM at 2.0 mW
-and each smaller one at 0.8 mW. The kit's SRAM views give about 3.2 mW per
-clock pin at 1.2 GHz, which is a placeholder, so that figure is reported
-beside the budget as an estimate. Every SRAM clock is gated by a clock gate
-while its port is idle.
+and each smaller one at 0.8 mW.
+
+Every SRAM clock is gated by a clock gate while its port is idle, and a port
+is enabled only in a cycle whose access is used. The accesses of one
+four-header packet are:
+
+.. list-table:: SRAM accesses per packet of four headers
+   :header-rows: 1
+
+   * - SRAM
+     - reads
+     - writes
+     - budget (mW)
+   * - context RAM
+     - 3, none at the first transition
+     - 3, none at the last transition
+     - 0.8
+   * - header bank
+     - up to 4, one per transition
+     - one per beat into its half row (1 at 64 bytes, 2 at 128)
+     - 0.8
+   * - field table
+     - 4
+     - none
+     - 2.0
+   * - tree level
+     - 4
+     - none
+     - 2.0
+   * - vector bank ``k``
+     - 2, one per row at retirement
+     - one per transition whose extractor ``k`` is valid
+     - 0.8
+
+A table bubble adds one access to its target bank, at most one in 256
+cycles. A header bank is not read where its group lies wholly past the
+received byte count, because the zero mask clears all of its bytes. For a
+64-byte packet with headers at offsets 0, 14, 18 and 38 this leaves 25 of
+the 32 header reads.
+
+The kit's SRAM views charge 1.345 pJ on every edge of a clock pin and almost
+nothing on the enables, addresses and data, whatever the SRAM's size. An
+access therefore costs 2.7 pJ, and a port that runs every cycle draws about
+3.2 mW at 1.2 GHz. These figures are placeholders, so the kit's SRAM power
+is reported beside the budget as an estimate. At one transition per cycle,
+with the packet above and ten container writes per packet, a lane makes
+about 19 SRAM accesses per cycle. On the kit's views that is 62 mW, plus
+2.3 mW of leakage, against the 20.4 mW budget, so the budget holds only for
+SRAMs with under a third of the kit's energy per access.
