@@ -10,9 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # spacing later. The cut pitches keep the vias between stacked straps at the deck's spacing. The M9 straps
 # are the supply pins, which the chip's bumps feed.
 #
-# The top's own cells draw about 1 mW, so its M5 straps stand at four times the lanes' pitch: at the
-# lanes' pitch their via stacks down to the rails took M3 and M4 tracks every 5.4 um across the
-# channels, and global routing overflowed at them where the table buses cross the channel under lane 1.
+# The top's M5 straps stand at the lanes' pitch, but leave out three straps where the table buses reach
+# the first table pins (x 147 to 169): there the straps' via stacks down to the rails took M3 and M4
+# tracks across the channels beside the middle row, and global routing overflowed at them. At four
+# times the pitch over the whole top, the top's own clock buffers met a drop of 1.3%.
 #
 # Nearly all of the top's current is drawn by the four lanes, whose M6 supply straps the top's M7 straps
 # cross, and the drop analysis feeds each lane's current in on the lane's centre line (x 161.46). The M7
@@ -40,7 +41,9 @@ set m9_offset [expr {fmod($lane_centre - 1.6 - $core_x, $m9_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 21.6 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -number_of_straps 27
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 21.6 -offset 146.1 -number_of_straps 2
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 173.1
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.8 -pitch $::env(M7_BAND_PITCH) -offset $m7_band_offset \
   -number_of_straps $m7_band_sets
