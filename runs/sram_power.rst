@@ -30,7 +30,7 @@ and ``ren_in`` is high 0.3191 of the time. So the counts below are both the
 accesses and the clock pulses. They are the rising edges of the SRAM clock
 pins in the sign-off activity of run F2.
 
-.. list-table:: Accesses over the counted run, lane 0
+.. list-table:: Accesses of one lane over the counted run
    :header-rows: 1
 
    * - SRAM
@@ -134,8 +134,10 @@ reads per packet.
 Each header bank now has its own read enable in cycle 2. It is cleared when
 the group that the bank would read starts at or past the received byte count
 (``{group_row, b, 3'd0} < s2_bytes``), and the bank's read clock gate then
-stays closed. The window and the length byte are the same bit for bit,
-whatever the table holds.
+stays closed. Because the zero mask clears every byte of such a group, the
+window and the length byte stay the same bit for bit whatever the table
+holds. This follows from the rule alone; no formal comparison of the old
+and the new RTL was run.
 
 We found no other access that the parse does not use:
 
@@ -152,7 +154,12 @@ We found no other access that the parse does not use:
 Power before and after
 ----------------------
 
-From ``make sram-power`` on run F2 and on run SP1::
+From ``make sram-power`` on run F2::
+
+  sram power: gen_header[0].u_bank.u_macro     fakeregfile_64x64    1.422 mW of 0.8 mW, over (estimate)
+  sram power: prs_lane 18 SRAMs 24.124 mW of 20.4 mW; top 96.497 mW of 81.6 mW (estimate)
+
+and on run SP1::
 
   sram power: gen_header[0].u_bank.u_macro     fakeregfile_64x64    0.649 mW of 0.8 mW, within (estimate)
   sram power: prs_lane 18 SRAMs 22.322 mW of 20.4 mW; top 89.289 mW of 81.6 mW (estimate)
@@ -218,16 +225,16 @@ What stays over the budget
 The lane stays 1.9 mW (9%) over its budget, and 12 SRAMs stay over theirs.
 Every access left is one that the parse uses. Within 0.8 mW, after its
 0.129 mW of leakage, a small SRAM can make 3,650 accesses in the counted
-run, 2.6 per packet. The header banks make 2 to 5 per packet, the vector
-banks 4 and 5 and the context RAM 6. A 256-word SRAM can make 7.3 per
-packet within 2.0 mW and makes 4. The budget splits the SRAMs by size, but
-the kit's views give every size the same energy per access.
+run, 2.6 per packet. Header bank 0 now makes 2 per packet and is within.
+The other header banks make 3 to 5, the vector banks 4 and 5 and the context
+RAM 6. A 256-word SRAM can make 7.3 per packet within 2.0 mW and makes 4.
+The budget splits the SRAMs by size, but the kit's views give every size the
+same energy per access.
 
 The figures are averages over a run in which the lane parses for a third of
 the cycles. At one transition per cycle the same accesses come to about
-65 mW per lane on the kit's views, against the 20.4 mW budget. The report
-meets the budget only while the views stay placeholders and the workload
-stays this idle.
+65 mW per lane on the kit's views, three times the figure above, against
+the same 20.4 mW budget.
 
 Checks
 ------
@@ -242,17 +249,16 @@ Checks
   clock gates' enables have +64.7 ps at SS, against +297 ps in run F2. Their
   clock runs about 140 ps ahead of the register that launches the group
   compare.
-- The lane's sign-off checks of equivalence, coverage, gate-level
-  simulation, mutants and static drop pass on run SP1. Mutants stay at 90%
-  (27 of 30) and 95% (19 of 20), with the same four survivors as in run F2.
-  A mutant on the new enable (``s2_valid`` inverted) is caught by the
-  windows test. The drop is 0.57% on VDD and 0.60% on VSS (0.54% and 0.53%
-  in run F2).
+- A whole sign-off run of the lane on run SP1 passes 28 checks and fails
+  one, the record (below). Mutants stay at 90% (27 of 30) and 95% (19 of
+  20), with the same four survivors as in run F2. A mutant on the new
+  enable (``s2_valid`` inverted) is caught by the windows test. The drop is
+  0.57% on VDD and 0.60% on VSS (0.54% and 0.53% in run F2).
 - A change that skips the last group with received bytes
   (``{group_row, b, 3'd0} + 8 < s2_bytes``) fails the bench's random test
   with 206 misses and its windows test with 234. It passes the workload
-  test, whose tables never use those bytes. This was run in the simulator
-  outside sign-off.
+  test, whose tables use no packet byte from 56 to 63. This was run in the
+  simulator outside sign-off.
 
 Open and unchecked
 ------------------
@@ -267,8 +273,16 @@ Open and unchecked
   entries a stale group. A vector bank's row read could go where neither of
   its two containers in that row is valid, but the link would then carry a
   stale row in those containers.
-- The top was not rebuilt. The lane's sign-off checks not listed above
-  (DRC, LVS, the electrical and clock checks among them) were not run on
-  run SP1, so the lane is not signed off at this commit.
+- The lane's sign-off on run SP1 ends in SIGNOFF FAIL, on the record check
+  alone::
+
+    FAIL  record       14 of 15 items passed, 0 s
+            fail power_mw: 38.945, recorded as 41.079 (within 0.822)
+
+  The lane's power fell by the saving above, and the recorded figure is
+  still run F2's. The lane is not signed off at this commit until the
+  record takes the new figure.
+- The DRC deck ran on 56 of the die's 279 windows, as sign-off draws them.
+- The top was not rebuilt or run on the new lane.
 - The open-items row on SRAM power and the status in the README give 12 of
   18 SRAMs over their budget for run F2, where the report lists 13.
