@@ -214,6 +214,32 @@ core, then ends the transfer. It ends without waiting for the core, with
 ``apb_pslverr``, when the core is in reset or the target is not defined. Nothing is then done, and the
 ``CMD`` register keeps its old value. The core itself never reports an error.
 
+The request to the core (``req``) rises one ``pclk`` cycle after the first
+edge of the access phase, and the core side sees it through a two-flop
+synchronizer. From then on the access has the fixed latency below, counted in
+``clk`` cycles from the first cycle in which the synchronized request is high.
+A field table or tree command that waits for the bubble spacing is sent that
+much later, and every later step moves with it. ``apb_pready`` rises at the
+third ``pclk`` edge after the acknowledge.
+
+.. list-table:: Table access latency
+   :header-rows: 1
+
+   * - ``clk`` cycle
+     - event
+   * - 0
+     - synchronized request high
+   * - 1
+     - command copied into the core side and sent, ``busy`` high
+   * - 3
+     - command at the partitions (lane ``tbl_valid``, merge ``cfg_valid``)
+   * - 3
+     - acknowledge of a ``CORE_CTRL`` command or of one that reaches no lane
+   * - 8
+     - acknowledge of a lane or merge register command
+   * - 2 x ``TREE_LEVELS`` + 14 (22)
+     - acknowledge of a field table or tree command
+
 .. list-table:: Targets
    :header-rows: 1
 
