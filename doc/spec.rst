@@ -283,7 +283,9 @@ transitions done, does the following.
 
 The transition limit is reached when ``n + 1`` is equal to or greater than
 the limit register, so a limit of 0 or 1 ends every parse after one
-transition.
+transition. Each transition reads the register in its end checks (cycle 5 of
+the transition pipeline). A write that lowers the limit to ``n`` or less
+therefore ends a parse in flight at its next transition.
 
 The parse ends, with the first status in this list that applies:
 
