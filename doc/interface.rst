@@ -362,3 +362,13 @@ Where requests meet
    * - lane vectors against each other at the merge
      - the order between lanes is free; each lane's vectors leave in its
        packet order
+
+ECO revision: length check
+--------------------------
+
+The lane ECO changes no port and no register, and ``ID`` reads the same in
+both revisions. What changes is the metadata on ``vec_meta``. A parse whose
+length field reaches past the received bytes ends with parse status 4
+(``TRUNC``), and the length overrun bit (bit 63) is then set. In the ECO
+revision that bit is set only together with status 4. The outcome of every
+case is given in the specification (Lane, ECO revision: length check).

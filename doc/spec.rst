@@ -311,6 +311,104 @@ The base revision never reports ``TRUNC``. Code 0 never appears on the link.
 The final state is the state in which the last transition ran, and the end
 offset is ``o2``, held at 255 when it is larger.
 
+ECO revision: length check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision a length taken from a header field is checked against
+the bytes left in the packet. A transition whose entry has a ``len_mask``
+other than zero and whose next offset ``o2`` is past the received byte count
+``B`` (``o2 > B``) ends the parse with ``TRUNC``. This is the condition that
+sets the length overrun flag in the base, so the check adds no new compare.
+``TRUNC`` stands at the head of the priority and wins over ``DONE``,
+``OFFSET`` and ``LIMIT`` in the same transition.
+
+The check takes ``o2`` as computed by the length rule, whatever the field's
+value. A length byte at packet byte ``o + len_offset`` is read like any other
+window byte, so it holds the packet's byte when that position is below ``B``
+and reads as zero at or past ``B``. A field that is zero, or reads zero, gives
+a header length of ``len_add``, and the parse still ends with ``TRUNC`` when
+``o + len_add`` is past ``B``. Constant lengths (``len_mask`` of zero) are not
+checked, as in the base: their ``o2`` may pass ``B`` and the parse goes on,
+or ends with ``OFFSET`` past 127.
+
+Apart from the status, a truncating transition does all the work of the
+base's last transition:
+
+- Its valid extractors write their containers and set their valid bits,
+  with window bytes at or past ``B`` read as zero.
+- Its L3 and L4 marks are recorded.
+- The tree is walked, but the leaf's next state and end flag are not used.
+- The context RAM is not written, and the result flops take the outcome
+  below.
+
+.. list-table:: Metadata of a parse that ends with ``TRUNC``
+   :header-rows: 1
+
+   * - field
+     - value
+   * - parse status
+     - 4
+   * - final state
+     - ``s``, the state in which the truncating transition ran
+   * - end offset
+     - ``o2``, held at 255 when it is larger
+   * - transitions
+     - ``n + 1``, the truncating transition included
+   * - container valid mask, L3 and L4 offsets
+     - as left by the truncating transition
+   * - length overrun
+     - 1
+
+Because every transition that sets the overrun flag now ends the parse, the
+flag is never carried into a later transition. It is 1 exactly when the
+status is ``TRUNC``. A parse that does not truncate reports the base's
+outcome, with the overrun flag at 0.
+
+The cases that the testbench must cover give these outcomes. ``B`` is the
+received byte count and ``len_mask`` is not zero in each of them.
+
+.. list-table:: Length check cases
+   :header-rows: 1
+
+   * - case
+     - ``o2``
+     - outcome
+   * - length in range
+     - below ``B``
+     - no end from the check, and the base's conditions decide
+   * - length exactly at the bytes left
+     - equal to ``B``
+     - no end from the check. With ``B`` = 128 the parse ends with
+       ``OFFSET``, since ``o2`` is past 127, and the overrun flag is 0
+   * - length one past the bytes left
+     - ``B + 1``
+     - ``TRUNC``, end offset ``B + 1``
+   * - length field of zero
+     - ``o + len_add``
+     - ``TRUNC`` when ``o + len_add`` is past ``B``, otherwise no end from
+       the check
+   * - length field in the last byte of the window
+     - from that byte
+     - the byte is read as received when it lies below ``B`` (at packet byte
+       ``B - 1``, or at window byte 55, the last that a field may use) and
+       as zero otherwise, and the rule above applies
+   * - any of the above with a leaf end, ``o2`` past 127 or the limit reached
+     - as above
+     - ``TRUNC`` where the check ends the parse, otherwise the base's status
+       (``DONE``, then ``OFFSET``, then ``LIMIT``)
+
+Note that with ``B`` below 128 an ``o2`` past 127 is also past ``B``, so a
+length field that carries the offset past 127 reports ``TRUNC`` rather than
+``OFFSET``.
+
+The compare is made in the offset-update stage (cycle 5), where the base
+already makes it for the overrun flag, and travels with the transition to
+the leaf. The status by priority (cycle 12) then puts it ahead of the leaf
+end, and the write-back (cycle 13) fills the result flops instead of the
+context RAM. The loop keeps ``2 x TREE_LEVELS + 6`` cycles. The offset-update
+stage gains no logic, so the slack kept there for the ECO (see Timing plan)
+remains unused.
+
 Cycle table
 ~~~~~~~~~~~
 
