@@ -36,6 +36,75 @@ $(ECO_LANE)/synth.v: $(ECO_LANE)/stamps/synth.sha
 	$(call synthesize,prs_lane,$(ECO_LANE),constraints/prs_lane.sdc,,$(ECO_RTL_prs_lane))
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO_LANE)/synth.log
 
+# ECO ON THE ROUTED LANE
+# The script edits a copy of the base's routed database in a flow variant of its own, then the flow's
+# final report and GDS steps run on its result as on the base's.
+BASE_LANE_RESULTS = build/prs_lane/results/asap7/prs_lane/base
+ECO_FLOW = $(ECO_LANE)/flow
+ECO_RESULTS = $(ECO_FLOW)/results/asap7/prs_lane/eco
+ECO_REPORTS = $(ECO_FLOW)/reports/asap7/prs_lane/eco
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/prs_lane/config.mk \
+  $(FLOW_TOOL_ARGS) WORK_HOME=$(CURDIR)/$(ECO_FLOW) FLOW_VARIANT=eco
+ECO_SCRIPT = flow/prs_lane/eco/length_check.tcl
+
+.PHONY: eco-prs_lane-route eco-prs_lane-final eco-prs_lane-views
+eco-prs_lane-route: $(ECO_RESULTS)/6_1_fill.odb
+eco-prs_lane-final: $(ECO_LANE)/final.def
+eco-prs_lane-views: $(ECO_LANE)/views/list.txt
+
+$(ECO_LANE)/stamps/route.sha: FORCE
+	$(call refresh_stamp,$(BASE_LANE_RESULTS)/6_final.odb $(BASE_LANE_RESULTS)/6_final.sdc $(ECO_SCRIPT) \
+	  flow/prs_lane/config.mk flow/outline.mk tools/tools.mk)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LANE)/stamps/route.sha
+	@mkdir -p $(ECO_RESULTS)
+	cp $(BASE_LANE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(BASE_LANE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) > $(ECO_LANE)/route.log 2>&1 || { tail -20 $(ECO_LANE)/route.log; exit 1; }
+	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_final.sdc
+	@grep -E '^ECO|overflow|Total number of violations|Number of violations' $(ECO_LANE)/route.log
+
+# The final database, DEF, netlist and GDS as the base makes them, and the summary on extracted wires.
+$(ECO_LANE)/final.def: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds > $(ECO_LANE)/final.log 2>&1 || { tail -20 $(ECO_LANE)/final.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_LANE)/final.gds
+	STAGE=6_final STAGE_EXTRACT=1 $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl > $(ECO_LANE)/final_report.log 2>&1 \
+	  || { tail -20 $(ECO_LANE)/final_report.log; exit 1; }
+	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_DEF=$@ $(call pnr_script,flow/write_def.tcl,$(ECO_LANE)/final_def.log)
+	@cat $(ECO_REPORTS)/6_final_summary.txt
+
+$(ECO_LANE)/final.gds: $(ECO_LANE)/final.def ;
+
+$(ECO_LANE)/views/list.txt: $(ECO_LANE)/final.def
+	@mkdir -p $(ECO_LANE)/views
+	for corner in WC TC BC; do \
+	  VIEW_SOURCE=6_final VIEW_DIR=$(CURDIR)/$(ECO_LANE)/views VIEW_EXTRACT=1 $(ECO_ORFS) CORNERS=$$corner run \
+	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > $(ECO_LANE)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_LANE)/views_$$corner.log; exit 1; }; \
+	done
+	ls $(ECO_LANE)/views/*.lef $(ECO_LANE)/views/*.lib > $@
+
+# EQUIVALENCE
+# The ECO's netlist against the patched RTL, with the patched synthesis as hints, as ci-equivalence
+# checks the base.
+.PHONY: eco-prs_lane-equivalence
+eco-prs_lane-equivalence: $(ECO_LANE)/final.v $(ECO_LANE)/synth.v
+	$(call equivalence,prs_lane,$(realpath build)/eco/prs_lane/equivalence,$(ECO_LANE)/final.v,$(ECO_LANE)/stages,$(ECO_RTL_prs_lane))
+
+$(ECO_LANE)/final.v: $(ECO_LANE)/final.def
+	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_NETLIST=$@ $(call pnr_script,flow/write_netlist.tcl,$(ECO_LANE)/final_v.log)
+
+# SIGN-OFF
+# The sign-off reads the patched sources through a copy of the lane's design file with its paths moved.
+.PHONY: eco-prs_lane-signoff
+eco-prs_lane-signoff: $(ECO_LANE)/design.json $(ECO_LANE)/synth.v $(ECO_LANE)/final.def
+	signoff run signoff/prs_lane_eco.toml -j 4 $(SIGNOFF_ARGS) --out build/so_eco_prs_lane
+
+$(ECO_LANE)/design.json: designs/prs_lane.json $(ECO_SRC)/.applied
+	@mkdir -p $(ECO_LANE)
+	sed -E 's#"(rtl|tb|doc)/#"$(ECO_SRC)/\1/#' $< > $@
+
 # BASE UNCHANGED
 # Each stamp of the base lane is refreshed alone, with its stage input taken as it is, and compared with
 # the stamp before. A changed stamp means that make would rebuild the base from that stage on.

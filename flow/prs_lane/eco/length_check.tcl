@@ -1,0 +1,223 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_base.odb 6_0_base.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS_DIR)
+set slow [lindex $::env(CORNERS) 0]
+set fast [lindex $::env(CORNERS) end]
+
+# TIMING OF THE CHANGED PATHS
+# The offset-update endpoint stays in the list as the reference for the headroom kept there.
+set endpoints {
+  {u_leaf.wb_status\[0\]$_DFF_P_/D}
+  {u_leaf.wb_status\[1\]$_DFF_P_/D}
+  {u_leaf.wb_status\[2\]$_DFF_P_/D}
+  {u_leaf.wb_done$_DFF_P_/D}
+  {u_leaf.context_write$_DFF_P_/D}
+  {u_extract.s6_end_offset\[1\]$_DFF_P_/D}
+}
+
+define_process_corner -ext_model_index 0 X
+
+# A pin that a tie cell drives has no path, and reads as none.
+proc endpoint_slack {pin delay corner} {
+  set path [find_timing_paths -to [get_pins $pin] -path_delay $delay -corner $corner]
+  if {$path eq ""} { return none }
+  return [format %.1f [get_property $path slack]]
+}
+
+proc report_endpoints {label} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_$label.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+  set report $::env(REPORTS_DIR)/eco_timing_$label.rpt
+  file delete $report
+  set channel [open $::env(REPORTS_DIR)/eco_slack_$label.txt w]
+  foreach pin $::endpoints {
+    set setup [endpoint_slack $pin max $::slow]
+    set hold [endpoint_slack $pin min $::fast]
+    puts $channel [format "%-40s setup %7s hold %6s" $pin $setup $hold]
+    report_checks -to [get_pins $pin] -path_delay max -corner $::slow -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -to [get_pins $pin] -path_delay min -corner $::fast -fields {slew cap} -digits 1 >> $report
+  }
+  puts $channel [format "worst setup %.1f hold %.1f" [worst_slack -max] [worst_slack -min]]
+  close $channel
+  puts "ECO slack $label:"
+  puts [exec cat $::env(REPORTS_DIR)/eco_slack_$label.txt]
+}
+
+report_endpoints before
+
+# START POSITIONS
+set start_places {}
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [$inst getLocation]
+}
+
+# OBJECTS
+# Bit 18 of the tree carry is this transition's overrun compare, and stage 12 is the leaf cycle. Its
+# register, like every flop here, gives only the inverted output.
+set hit_register {u_tree.carry_q\[12\]\[18\]$_DFF_P_}
+set hit_n [get_nets -of_objects [get_pins $hit_register/QN]]
+
+proc driver_of {pin} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+}
+
+proc input_net {cell port} {
+  return [get_nets -of_objects [get_pins [get_full_name $cell]/$port]]
+}
+
+# The base ends a parse through one net, the inverted end, which the done flag reads through an
+# inverter and the context RAM write through an AND with the valid bit. The compare joins the done
+# flag ahead of its inverter and the write on the valid side, because the write is the lane's worst
+# setup path.
+proc master_of {cell} { get_property [get_lib_cells -of_objects $cell] name }
+
+set done_inverter [driver_of {u_leaf.wb_done$_DFF_P_/D}]
+set write_gate [driver_of {u_leaf.context_write$_DFF_P_/D}]
+set not_end [input_net $done_inverter A]
+set write_valid_pin ""
+foreach port {A B} {
+  if {[get_full_name [input_net $write_gate $port]] ne [get_full_name $not_end]} {
+    set write_valid_pin [get_pins [get_full_name $write_gate]/$port]
+  }
+}
+if {![string match INV* [master_of $done_inverter]] || ![string match AND2* [master_of $write_gate]]
+    || [llength $write_valid_pin] != 1} {
+  error "the end of the parse is not built as in the base netlist"
+}
+
+set tie [driver_of {u_leaf.wb_status\[2\]$_DFF_P_/D}]
+if {![string match TIELO* [master_of $tie]]} {
+  error "status bit 2 is not tied low in the base netlist"
+}
+
+# NETLIST EDITS
+global_route -start_incremental
+set touched [list [get_full_name $hit_n] [get_full_name $not_end]]
+set added {}
+
+# AND with the inverted compare ahead of some loads
+proc gate_ahead {name loads source} {
+  make_net $name
+  set net [get_nets $name]
+  make_instance $name AND2x2_ASAP7_75t_R
+  foreach pin $loads {
+    disconnect_pin $source $pin
+    connect_pin $net $pin
+  }
+  connect_pin $source [get_pins $name/A]
+  connect_pin $::hit_n [get_pins $name/B]
+  connect_pin $net [get_pins $name/Y]
+  lappend ::added $name
+  lappend ::touched [get_full_name $source]
+}
+
+foreach bit {0 1} {
+  set pin [get_pins "u_leaf.wb_status\\\[$bit\\\]\$_DFF_P_/D"]
+  gate_ahead eco_status$bit $pin [get_nets -of_objects $pin]
+}
+gate_ahead eco_not_end [get_pins [get_full_name $done_inverter]/A] $not_end
+gate_ahead eco_write $write_valid_pin [get_nets -of_objects $write_valid_pin]
+
+set tie_net [get_nets -of_objects [get_pins [get_full_name $tie]/L]]
+delete_instance $tie
+delete_net $tie_net
+make_net eco_hit
+set hit [get_nets eco_hit]
+make_instance eco_hit INVx2_ASAP7_75t_R
+connect_pin $hit_n [get_pins eco_hit/A]
+connect_pin $hit [get_pins eco_hit/Y]
+connect_pin $hit [get_pins {u_leaf.wb_status\[2\]$_DFF_P_/D}]
+lappend added eco_hit
+
+# PLACEMENT
+# Each new gate takes the place of the nearest filler that is wide enough, beside the pin it drives,
+# and the rest of that gap is filled again at the end.
+set fill_masters $::env(FILL_CELLS)
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach pattern $fill_masters {
+    if {[string match $pattern $master]} { lappend fillers $inst; break }
+  }
+}
+
+foreach name $added {
+  set inst [$block findInst $name]
+  set width [[$inst getMaster] getWidth]
+  set load [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
+  lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
+  set best ""
+  foreach filler $fillers {
+    if {[[$filler getMaster] getWidth] < $width} continue
+    lassign [$filler getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $filler
+      set best_distance $distance
+    }
+  }
+  lassign [$best getLocation] fx fy
+  set orientation [$best getOrient]
+  set fillers [lsearch -all -inline -not -exact $fillers $best]
+  odb::dbInst_destroy $best
+  place_inst -name $name -location [list [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}]] \
+    -orientation $orientation -status PLACED
+  puts [format "ECO cell %s at (%.3f, %.3f), %.1f um from its load" $name \
+    [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] [expr {double($best_distance) / $dbu}]]
+}
+
+# Only the new cells may move when the rows are legalized.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] in $added} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement
+
+# ROUTING
+set rerouted [lsort -unique [concat $touched $added]]
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_antennas.log
+
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} { error "net $name has no wire after detailed routing" }
+}
+puts "ECO nets rerouted [llength $rerouted] ([join $rerouted { }])"
+
+# FILL
+filler_placement -prefix ECO_FILL_ $fill_masters
+global_connect
+check_placement
+
+# CHANGE COUNT
+set moved 0
+set removed {}
+foreach {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed $name
+  } elseif {[$inst getLocation] ne $place} {
+    incr moved
+  }
+}
+puts "ECO cells added [llength $added] ([join $added { }]), start cells moved $moved"
+puts "ECO cells removed [llength $removed] ([join $removed { }])"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+report_endpoints after
