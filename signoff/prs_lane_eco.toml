@@ -86,8 +86,10 @@ reason = "scan chains are stitched by the flow after the first global placement"
 [frozen]
 start = "build/prs_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "metal and cell ECO on the routed base lane, run F2"
+except = ["u_leaf.wb_status[2]$_DFF_P__5"]
+reason = "the tie cell that held status bit 2 low gives way to the truncation compare"
 
 [[goal]]
-figure = "cells_added + cells_moved"
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
 max = 150

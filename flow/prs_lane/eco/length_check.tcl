@@ -43,6 +43,7 @@ proc report_endpoints {label} {
   }
   puts $channel [format "worst setup %.1f hold %.1f" [worst_slack -max] [worst_slack -min]]
   close $channel
+  report_check_types -max_slew -max_capacitance -violators
   puts "ECO slack $label:"
   puts [exec cat $::env(REPORTS_DIR)/eco_slack_$label.txt]
 }
@@ -104,16 +105,17 @@ set added {}
 proc gate_ahead {name loads source} {
   make_net $name
   set net [get_nets $name]
-  make_instance $name AND2x2_ASAP7_75t_R
+  set gate ${name}_gate
+  make_instance $gate AND2x2_ASAP7_75t_R
   foreach pin $loads {
     disconnect_pin $source $pin
     connect_pin $net $pin
   }
-  connect_pin $source [get_pins $name/A]
-  connect_pin $::hit_n [get_pins $name/B]
-  connect_pin $net [get_pins $name/Y]
-  lappend ::added $name
-  lappend ::touched [get_full_name $source]
+  connect_pin $source [get_pins $gate/A]
+  connect_pin $::hit_n [get_pins $gate/B]
+  connect_pin $net [get_pins $gate/Y]
+  lappend ::added $gate
+  lappend ::touched [get_full_name $source] $name
 }
 
 foreach bit {0 1} {
@@ -128,15 +130,33 @@ delete_instance $tie
 delete_net $tie_net
 make_net eco_hit
 set hit [get_nets eco_hit]
-make_instance eco_hit INVx2_ASAP7_75t_R
-connect_pin $hit_n [get_pins eco_hit/A]
-connect_pin $hit [get_pins eco_hit/Y]
+make_instance eco_hit_inverter INVx2_ASAP7_75t_R
+connect_pin $hit_n [get_pins eco_hit_inverter/A]
+connect_pin $hit [get_pins eco_hit_inverter/Y]
 connect_pin $hit [get_pins {u_leaf.wb_status\[2\]$_DFF_P_/D}]
-lappend added eco_hit
+lappend added eco_hit_inverter
+lappend touched eco_hit
+
+# The compare's register lies about 70 um west of the leaf logic and 135 um from status bit 2, and
+# its own output left that run at 0.44 ns of slew at SS. A buffer beside the register drives the new
+# loads instead.
+make_net eco_hit_n
+set hit_far [get_nets eco_hit_n]
+make_instance eco_hit_buffer BUFx4_ASAP7_75t_R
+foreach pin [get_pins -of_objects $hit_n -filter "direction == input"] {
+  if {[string match eco_* [get_full_name [get_cells -of_objects $pin]]]} {
+    disconnect_pin $hit_n $pin
+    connect_pin $hit_far $pin
+  }
+}
+connect_pin $hit_n [get_pins eco_hit_buffer/A]
+connect_pin $hit_far [get_pins eco_hit_buffer/Y]
+lappend added eco_hit_buffer
+lappend touched eco_hit_n
 
 # PLACEMENT
-# Each new gate takes the place of the nearest filler that is wide enough, beside the pin it drives,
-# and the rest of that gap is filled again at the end.
+# Each new gate takes the place of the nearest filler that is wide enough, beside the pin it drives
+# (the buffer beside its driver), and the rest of that gap is filled again at the end.
 set fill_masters $::env(FILL_CELLS)
 set fillers {}
 foreach inst [$block getInsts] {
@@ -149,8 +169,13 @@ foreach inst [$block getInsts] {
 foreach name $added {
   set inst [$block findInst $name]
   set width [[$inst getMaster] getWidth]
-  set load [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
-  lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
+  if {$name eq "eco_hit_buffer"} {
+    set anchor [get_cells $hit_register]
+  } else {
+    set load [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
+    set anchor [get_cells -of_objects $load]
+  }
+  lassign [[$block findInst [get_full_name $anchor]] getLocation] x y
   set best ""
   foreach filler $fillers {
     if {[[$filler getMaster] getWidth] < $width} continue
@@ -167,7 +192,7 @@ foreach name $added {
   odb::dbInst_destroy $best
   place_inst -name $name -location [list [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}]] \
     -orientation $orientation -status PLACED
-  puts [format "ECO cell %s at (%.3f, %.3f), %.1f um from its load" $name \
+  puts [format "ECO cell %s at (%.3f, %.3f), %.1f um from its anchor" $name \
     [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] [expr {double($best_distance) / $dbu}]]
 }
 
@@ -185,7 +210,7 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
 
 # ROUTING
-set rerouted [lsort -unique [concat $touched $added]]
+set rerouted [lsort -unique $touched]
 foreach name $rerouted {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
