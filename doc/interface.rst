@@ -147,6 +147,13 @@ credit, and the match-action stage returns one with ``vec_credit`` for each
 buffer entry that it frees. The initial count is set by the credit register
 (see ``MERGE_CTRL``).
 
+In the ECO revision the order between lanes on the vector link is no longer
+free. The merge sends first the vector of the lane that reports the deepest
+backlog on its lane link, and takes lanes that tie in turn, as the
+specification gives in Merge, ECO revision: deepest backlog first. No port
+or register changes, ``ID`` reads the same in both revisions, and each
+lane's vectors still leave in its packet order.
+
 APB registers
 -------------
 

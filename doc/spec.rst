@@ -486,6 +486,111 @@ Round robin can hold a lane's grant for three more cycles, so a credit comes
 back within 9 cycles. Three credits carry 3 vectors per 9 cycles, above the one
 vector per four cycles that a lane produces.
 
+ECO revision: deepest backlog first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision the arbiter grants first the lane that reports the
+deepest backlog, and the round robin decides only among lanes that tie. The
+rest of the merge is as in the base: the lanes' buffers, the credit counts,
+the grant register and the 576-bit select that it drives in the next cycle.
+
+The compared value is each lane's backlog register in the merge, which is
+loaded from ``link_backlog`` at every edge. A pick made in cycle ``n``
+therefore compares the values that the links drove in cycle ``n - 1``. The
+value counts the finished vectors that wait in the lane, held at 7. Vectors
+that already sit in the merge's buffer are not counted, so a lane whose
+vectors all wait in the merge reports 0, and lanes at 7 tie however many
+vectors they hold.
+
+.. list-table:: Arbiter registers in the ECO revision
+   :header-rows: 1
+
+   * - register
+     - width
+     - after a core reset
+     - meaning
+   * - backlog, one per lane
+     - 3
+     - follows ``link_backlog``, which the lane clears
+     - the value compared in the next cycle
+   * - round-robin pointer
+     - 2
+     - lane 3
+     - the lane granted last
+   * - grant
+     - 4
+     - 0
+     - the pick of the previous cycle, one-hot; drives the select
+
+In every cycle the arbiter picks as follows.
+
+#. A lane is eligible while its buffer holds a vector that has not been
+   granted, as in the base. No lane is picked while the downstream credit
+   count is zero or parsing is disabled.
+#. An eligible lane is a candidate when no other eligible lane has a larger
+   backlog register. A lane whose buffer is empty is never picked, and it
+   holds back no other lane, whatever its backlog. While any lane is
+   eligible at least one is a candidate, so the arbiter picks in exactly the
+   cycles in which the base would.
+#. The pick is the first candidate in the order pointer + 1, pointer + 2,
+   pointer + 3 (modulo 4), with the pointer's own lane last.
+#. The pointer moves to the picked lane at every pick, whether the backlog
+   or the round robin decided it, and holds in a cycle without a pick.
+
+A pick made in cycle ``n`` is seen at the merge's ports as the lane's
+``link_credit`` pulse in cycle ``n + 2`` and as ``vec_valid`` in cycle
+``n + 3``. The backlogs that decided it are those on the links in cycle
+``n - 1``, three cycles before the credit pulse.
+
+.. list-table:: Outcomes of the arbiter cases
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - eligible lanes with different backlogs
+     - the lane with the largest is picked, in every cycle until its buffer
+       is empty or another eligible lane reports more
+   * - two eligible lanes tied at the largest backlog
+     - they are picked alternately while both stay eligible and tied, the
+       first being the one that comes first after the pointer
+   * - all four eligible and equal
+     - lane order from the pointer + 1, so 0, 1, 2, 3 while the pointer
+       still holds its reset value
+   * - a lane that stays the shallowest
+     - not picked in any cycle in which another eligible lane has a larger
+       backlog; picked in the first cycle with a pick in which none has
+   * - a deep backlog behind an empty buffer
+     - that lane is not picked and the others are picked as if it were absent
+   * - downstream credits withheld, then released
+     - no pick and no pointer move while the count is zero; the first pick
+       after a credit returns compares the backlogs of its own cycle
+
+The arbiter keeps no age, so a lane can starve. It is passed over for as
+long as another eligible lane reports a deeper backlog, and the merge sets
+no bound on that wait. Note that a lane whose port keeps sending does not
+stay the shallowest: once its three buffer entries wait in the merge, its
+link has no credit, its finished vectors stay in the lane and its backlog
+climbs to 7, where it ties with every other lane at 7. A lane whose port
+has stopped reports 0 and waits until each other lane reports 0 or has an
+empty buffer. A lane that stays among the candidates is
+picked after at most three picks of other lanes.
+
+The credit loop keeps the cycles of its table. The compare adds logic ahead
+of the grant register but no register, so the earliest grant is still in
+cycle 3, and a credit comes back three cycles after its lane's grant. The
+bound of 9 cycles now holds only for a lane that is a candidate in every
+cycle from cycle 3 until its grant, while the downstream credit count and
+the parse enable allow a pick in each. A lane that waits behind a deeper
+one has no bound from the merge.
+
+The arbiter still picks whenever a lane is eligible and credits allow, so
+the merge's total rate, the downstream credits and the crossbar see the
+traffic of the base; only the order between lanes changes. The throughput
+requirement of 297.6 Mpps stands on every port. At that rate each lane
+finishes 0.248 vectors per cycle, and the four together 0.992 of the merge's
+one per cycle. A lane that falls behind builds a deeper backlog and is
+served first, so the rule tends to even out the port rates.
+
 Top
 ---
 
