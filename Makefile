@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/outline.mk
+include $(wildcard eco/*.mk)
 
 LEVELS := prs_lane prs_merge prs_top
 
