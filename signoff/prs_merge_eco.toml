@@ -1,0 +1,104 @@
+include = "signoff/prs_merge.limits.toml"
+design = "eco/prs_merge/prs_merge_eco.json"
+
+[vars]
+eco = "build/eco/prs_merge"
+
+[files]
+synth = "$eco/synth.v"
+def = "$eco/final.def"
+gds = "$eco/final.gds"
+
+[frozen]
+start = "build/prs_merge/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prs_merge.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prs_merge.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[sim]
+# The top's RTL around this block uses the kit-cell test select in its reset synchronizers, whose cells
+# the bench of this level does not load.
+models = ["models/prs_test_mux.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[timing.port]]
+name = "link*"
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "vec_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after the first global placement"
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "eco_cells_placed"
+value = "cells_added + cells_moved"
+max = 150
