@@ -265,11 +265,12 @@ build/prs_top/final.def: build/prs_top/final/final.def
 
 .PHONY: flow final check-floorplan
 flow: $(foreach level,$(LEVELS),place-$(level))
-final: views-prs_lane views-prs_merge final-prs_top
+final: final-prs_lane final-prs_merge final-prs_top
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 # SIGN-OFF
-# The whole sign-off of a level on its final layout. A run takes many GB, so levels run one at a time.
+# The whole sign-off of a level on its final layout. A run takes many GB: the two partitions run side by
+# side, the top alone.
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv, to be committed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
@@ -330,12 +331,15 @@ include scripts/checks.mk
 ci:
 	scripts/ci.sh
 
-# The whole sign-off: every level to GDS, the sign-off command at every level, then the own checks.
-# A failing level does not stop the others, and the target fails if any failed.
+# The whole sign-off: every level to GDS, the sign-off command at every level, then the own checks. The
+# partitions' runs come first, since their parasitics time the views that the top is made against. A
+# failing level does not stop the others, and the target fails if any failed.
 .PHONY: signoff
 signoff:
-	$(MAKE) final
+	$(MAKE) -j2 final-prs_lane final-prs_merge
 	status=0; \
-	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
-	for check in scan-sim xcheck flat-timing clock-report sram-power; do $(MAKE) $$check || status=1; done; \
+	$(MAKE) -j2 signoff-prs_lane signoff-prs_merge SIGNOFF_JOBS=7 || status=1; \
+	$(MAKE) final-prs_top || exit 1; \
+	$(MAKE) -j2 -k signoff-prs_top views-compare SIGNOFF_JOBS=11 || status=1; \
+	for check in scan-sim xcheck flat-timing clock-report sram-power hold-buffers; do $(MAKE) $$check || status=1; done; \
 	exit $$status
