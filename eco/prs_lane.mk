@@ -52,7 +52,7 @@ eco-prs_lane-route: $(ECO_RESULTS)/6_1_fill.odb
 eco-prs_lane-final: $(ECO_LANE)/final.def
 eco-prs_lane-views: $(ECO_LANE)/views/list.txt
 
-$(ECO_LANE)/stamps/route.sha: FORCE
+$(ECO_LANE)/stamps/route.sha: build/prs_lane/final.def FORCE
 	$(call refresh_stamp,$(BASE_LANE_RESULTS)/6_final.odb $(BASE_LANE_RESULTS)/6_final.sdc $(ECO_SCRIPT) \
 	  flow/prs_lane/config.mk flow/outline.mk tools/tools.mk)
 
@@ -113,7 +113,7 @@ BASE_LANE_STAMPS = synth: floorplan:synth.v place_gp:floorplan.def place:place_g
 
 .PHONY: eco-prs_lane-base-check
 eco-prs_lane-base-check:
-	@rm -rf build/eco/base_stamps && mkdir -p build/eco && cp -r build/prs_lane/stamps build/eco/base_stamps
+	@rm -rf build/eco/base_stamps && mkdir -p build/eco && cp -rp build/prs_lane/stamps build/eco/base_stamps
 	@for pair in $(BASE_LANE_STAMPS); do \
 	  stage=$${pair%%:*}; input=$${pair#*:}; \
 	  $(MAKE) --no-print-directory $${input:+-o build/prs_lane/$$input} build/prs_lane/stamps/$$stage.sha || exit 1; \
@@ -124,4 +124,4 @@ eco-prs_lane-base-check:
 	  if cmp -s build/eco/base_stamps/$$stamp build/prs_lane/stamps/$$stamp; then echo "base unchanged: $$stamp"; \
 	  else echo "base changed: $$stamp"; status=1; fi; \
 	done; \
-	cp build/eco/base_stamps/*.sha build/prs_lane/stamps/; exit $$status
+	cp -p build/eco/base_stamps/*.sha build/prs_lane/stamps/; exit $$status

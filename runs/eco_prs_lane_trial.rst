@@ -224,6 +224,13 @@ from the floorplan on, because the flow's stamps read every script in
 flow/prs_lane/. The ECO script is kept in flow/prs_lane/eco/ for that
 reason.
 
+The first version of that check put the saved stamps back without their
+dates, so that the next ``make eco-prs_lane-final`` rebuilt the copied base
+lane from synthesis to GDS. The rebuild gave a synthesized netlist, routed
+DEF, final DEF and final database identical to run F2's, and a GDS that
+differs only in its date fields. The check now keeps the stamps' dates, and
+a second ``make eco-prs_lane-final`` rebuilds nothing.
+
 What failed or stays unchecked
 ------------------------------
 
