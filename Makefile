@@ -203,53 +203,6 @@ build/%/views_place/list.txt: build/%/stamps/views_place.sha
 build/%/views/list.txt: build/%/stamps/views.sha
 	$(call write_views,6_final,views,$(VIEW_RUN)/parasitics)
 
-# VIEWS AGAINST THE PARTITIONS
-# Each view at each corner against its partition's routed netlist on sign-off's parasitics (the run in
-# CHECK_RUNS): clock insertion, clock to output and input setup and hold, within 5 ps. COMPARE_VIEWS
-# names the view folders, with % for the level.
-COMPARE_VIEWS ?= build/%/views
-COMPARE_OUT ?= $(CHECKS)/views
-COMPARE_LEVELS ?= prs_lane prs_merge
-COMPARE_CORNERS ?= SS:WC TT:TC FF:BC
-
-# $(call compare_view,LEVEL,CORNER,VIEW CORNER)
-define compare_view
-run=$$(set -- $(CHECK_RUNS); while [ $$# -gt 1 ]; do [ "$$1" = $(1) ] && echo $$2; shift 2; done); \
-sessions=; \
-for side in partition view; do \
-  COMPARE_LEVEL=$(1) CHECK_CORNER=$(2) COMPARE_SIDE=$$side COMPARE_RUN=$${run:-none} CHECK_OUT=$(COMPARE_OUT) \
-    COMPARE_VIEW=$(subst %,$(1),$(COMPARE_VIEWS))/$(1)_$(3).lib CHECK_LIBS="$(call corner_liberty,$(2))" \
-    $(call timer,scripts/compare_views.tcl,$(COMPARE_OUT)/$(1)_$(2)_$$side.log) & \
-  sessions="$$sessions $$!"; \
-done; \
-for session in $$sessions; do wait $$session || status=1; done; \
-grep -h '^views compare.*FAIL' $(COMPARE_OUT)/$(1)_$(2)_partition.log $(COMPARE_OUT)/$(1)_$(2)_view.log; \
-$(call parasitics_fit,$(COMPARE_OUT)/$(1)_$(2)_partition.log,views compare $(1) $(2)); \
-python3 scripts/compare_views.py --level $(1) --corner $(2) --partition $(COMPARE_OUT)/$(1)_$(2)_partition.tsv \
-  --view $(COMPARE_OUT)/$(1)_$(2)_view.tsv --out $(COMPARE_OUT)/$(1)_$(2).txt || status=1;
-endef
-
-.PHONY: views-compare
-views-compare: $(call corner_liberty,SS) $(call corner_liberty,TT) $(call corner_liberty,FF)
-	@mkdir -p $(COMPARE_OUT)
-	@rm -f $(COMPARE_OUT)/*.tsv
-	@status=0; \
-	$(foreach level,$(COMPARE_LEVELS),$(foreach pair,$(COMPARE_CORNERS),\
-	  $(call compare_view,$(level),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))) \
-	cat $(COMPARE_OUT)/prs_*_??.txt > $(COMPARE_OUT)/table.txt; \
-	exit $$status
-
-# The lane's placement views, whose clocks are ideal and wires estimated, must fail the comparison.
-.PHONY: views-compare-selftest
-views-compare-selftest:
-	@mkdir -p $(CHECKS)
-	@if $(MAKE) --no-print-directory views-compare COMPARE_VIEWS='build/%/views_place' COMPARE_LEVELS=prs_lane \
-	  COMPARE_CORNERS=SS:WC COMPARE_OUT=$(CHECKS)/views_selftest > $(CHECKS)/views_selftest.log 2>&1; then \
-	  echo "views compare selftest: FAIL, the placement views passed"; exit 1; fi
-	@grep -q '^views compare prs_lane SS: FAIL' $(CHECKS)/views_selftest.log \
-	  || { echo "views compare selftest: FAIL, no failure of the comparison itself"; tail -5 $(CHECKS)/views_selftest.log; exit 1; }
-	@echo "views compare selftest: pass, the placement views were refused"
-
 # LEVEL TARGETS
 STAGES := synth floorplan place cts grt route
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views final signoff,$(stage)-$(level)))
@@ -324,6 +277,54 @@ ci-equivalence: build/prs_lane/place_gp.v
 # ============================================================================
 
 include scripts/checks.mk
+
+# VIEWS AGAINST THE PARTITIONS
+# Each view at each corner against its partition's routed netlist on sign-off's parasitics (the run in
+# CHECK_RUNS): clock insertion, clock to output and input setup and hold, within 5 ps. COMPARE_VIEWS
+# names the view folders, with % for the level. The rules stand after the checks' include, since their
+# prerequisites name its Liberty copies.
+COMPARE_VIEWS ?= build/%/views
+COMPARE_OUT ?= $(CHECKS)/views
+COMPARE_LEVELS ?= prs_lane prs_merge
+COMPARE_CORNERS ?= SS:WC TT:TC FF:BC
+
+# $(call compare_view,LEVEL,CORNER,VIEW CORNER)
+define compare_view
+run=$$(set -- $(CHECK_RUNS); while [ $$# -gt 1 ]; do [ "$$1" = $(1) ] && echo $$2; shift 2; done); \
+sessions=; \
+for side in partition view; do \
+  COMPARE_LEVEL=$(1) CHECK_CORNER=$(2) COMPARE_SIDE=$$side COMPARE_RUN=$${run:-none} CHECK_OUT=$(COMPARE_OUT) \
+    COMPARE_VIEW=$(subst %,$(1),$(COMPARE_VIEWS))/$(1)_$(3).lib CHECK_LIBS="$(call corner_liberty,$(2))" \
+    $(call timer,scripts/compare_views.tcl,$(COMPARE_OUT)/$(1)_$(2)_$$side.log) & \
+  sessions="$$sessions $$!"; \
+done; \
+for session in $$sessions; do wait $$session || status=1; done; \
+grep -h '^views compare.*FAIL' $(COMPARE_OUT)/$(1)_$(2)_partition.log $(COMPARE_OUT)/$(1)_$(2)_view.log; \
+$(call parasitics_fit,$(COMPARE_OUT)/$(1)_$(2)_partition.log,views compare $(1) $(2)); \
+python3 scripts/compare_views.py --level $(1) --corner $(2) --partition $(COMPARE_OUT)/$(1)_$(2)_partition.tsv \
+  --view $(COMPARE_OUT)/$(1)_$(2)_view.tsv --out $(COMPARE_OUT)/$(1)_$(2).txt || status=1;
+endef
+
+.PHONY: views-compare
+views-compare: $(call corner_liberty,SS) $(call corner_liberty,TT) $(call corner_liberty,FF)
+	@mkdir -p $(COMPARE_OUT)
+	@rm -f $(COMPARE_OUT)/*.tsv
+	@status=0; \
+	$(foreach level,$(COMPARE_LEVELS),$(foreach pair,$(COMPARE_CORNERS),\
+	  $(call compare_view,$(level),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))) \
+	cat $(COMPARE_OUT)/prs_*_??.txt > $(COMPARE_OUT)/table.txt; \
+	exit $$status
+
+# The lane's placement views, whose clocks are ideal and wires estimated, must fail the comparison.
+.PHONY: views-compare-selftest
+views-compare-selftest:
+	@mkdir -p $(CHECKS)
+	@if $(MAKE) --no-print-directory views-compare COMPARE_VIEWS='build/%/views_place' COMPARE_LEVELS=prs_lane \
+	  COMPARE_CORNERS=SS:WC COMPARE_OUT=$(CHECKS)/views_selftest > $(CHECKS)/views_selftest.log 2>&1; then \
+	  echo "views compare selftest: FAIL, the placement views passed"; exit 1; fi
+	@grep -q '^views compare prs_lane SS: FAIL' $(CHECKS)/views_selftest.log \
+	  || { echo "views compare selftest: FAIL, no failure of the comparison itself"; tail -5 $(CHECKS)/views_selftest.log; exit 1; }
+	@echo "views compare selftest: pass, the placement views were refused"
 
 # The CI checks: sign-off's function checks, the flow of every level through placement with the
 # floorplan check and the equivalence check, and the early sign-off of every level.

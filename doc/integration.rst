@@ -88,15 +88,21 @@ Power and routing over the block
   the chip's bump array. We plan each rail's bumps on a 50 um pitch, staggered
   between VDD and VSS, and the static drop within the block is budgeted at
   1.5% of the supply in the top grid and 1.0% in each partition.
-- Bump plan, in the block's coordinates (um): VDD bumps at x = 9.28 + 50 i,
-  y = 25 + 50 j; VSS bumps at x = 6.08 + 50 i, y = 50 + 50 j. Each is a 16 um
-  pad over one M9 strap of its rail (M9 straps 1.6 um wide, VSS and VDD 3.2 um
-  apart, pairs on a 12.5 um pitch). This puts one bump column of each rail
-  within 5.4 um of the lanes' centre line at x = 161.46. The drop figures in
-  the sign-off runs assume exactly this plan.
-- SRAM power in the drop analysis is taken at the specification's budget of
-  2.0 mW per 256-word SRAM and 0.8 mW per smaller one, because the kit's SRAM
-  energy figures are placeholders.
+- Bump plan, in the block's coordinates (um): VDD bumps at x = 13.06 + 50 i,
+  y = 25 + 50 j; VSS bumps at x = 9.86 + 50 i, y = 50 + 50 j, every pad inside
+  the outline. Each is a 16 um pad over one M9 strap of its rail (M9 straps
+  1.6 um wide, VSS and VDD 3.2 um apart, pairs on a 12.5 um pitch). One M9
+  pair and one bump column of each rail straddle the lanes' centre line at
+  x = 161.46, 1.6 um either side of it. The drop figures in the sign-off runs
+  assume exactly this plan.
+- The lanes draw nearly all of the block's current. The top's M7 straps stand
+  at the layer's narrow spacing in six pairs west of the lanes' centre line
+  (x 154.7 to 162.0), the last pair straddling it, and elsewhere at the pitch
+  of the reserved M7 bands. No signal of the block uses M7 there.
+- The drop analysis takes each SRAM at the kit model's figure on the
+  workload, which is above the specification's budget of 2.0 mW per 256-word
+  SRAM and 0.8 mW per smaller one for most of them. Both are estimates, since
+  the kit's SRAM energy figures are placeholders.
 - One third of the M7 tracks over the block is kept free by routing
   blockages for the chip's SerDes-to-MAC buses. The block's own M7 wiring uses
   the other two thirds, in the corridors where the lane links run to the
