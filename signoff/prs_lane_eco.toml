@@ -1,5 +1,5 @@
 include = "signoff/prs_lane.limits.toml"
-design = "build/eco/prs_lane/design.json"
+design = "eco/prs_lane/prs_lane_eco.json"
 
 [files]
 synth = "build/eco/prs_lane/synth.v"

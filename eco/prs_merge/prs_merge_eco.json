@@ -44,6 +44,9 @@
       "build/eco/src/tb/prs_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "PRS_ECO"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
