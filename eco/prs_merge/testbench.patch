@@ -39,7 +39,7 @@ index 0c7e7be..53b0262 100644
 +
  endpackage
 diff --git a/tb/prs_tb.sv b/tb/prs_tb.sv
-index 925930f..ec81fc7 100644
+index 925930f..1b9da73 100644
 --- a/tb/prs_tb.sv
 +++ b/tb/prs_tb.sv
 @@ -1314,6 +1314,174 @@ module prs_tb;
@@ -179,7 +179,7 @@ index 925930f..ec81fc7 100644
 +
 +      // all four equal from the reset value of the pointer: 0, 1, 2, 3
 +      order_round("all equal", '{5, 5, 5, 5});
-+      if (order_lanes[0:3] != '{0, 1, 2, 3})
++      if (order_lanes[0] != 0 || order_lanes[1] != 1 || order_lanes[2] != 2 || order_lanes[3] != 3)
 +        miss($sformatf("first grants after the reset went to lanes %0d %0d %0d %0d, expected 0 1 2 3", order_lanes[0],
 +                       order_lanes[1], order_lanes[2], order_lanes[3]));
 +
