@@ -17,4 +17,12 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+# IMAGE_WIRES=0 takes the signal wires out too, so that the macros and the cells' channels show.
+if {[info exists ::env(IMAGE_WIRES)] && !$::env(IMAGE_WIRES)} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
 save_image -resolution $::env(IMAGE_RESOLUTION) $::env(STAGE_IMAGE)

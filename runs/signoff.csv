@@ -1,41 +1,41 @@
 name,figure,value
 prs_lane,bench_port_mpps,300.1
-prs_lane,cell_area_um2,4805.8
+prs_lane,cell_area_um2,4818.06
 prs_lane,core_area_um2,25847.4
 prs_lane,die_area_um2,26684.9
 prs_lane,excepted_endpoints,0
 prs_lane,exceptions,2
-prs_lane,hold_slack_ns,0.007526
+prs_lane,hold_slack_ns,0.012298
 prs_lane,period_ns,0.8333
-prs_lane,power_mw,41.0788
-prs_lane,setup_slack_ns,0.046434
-prs_lane,synth_cells,25863
+prs_lane,power_mw,39.298
+prs_lane,setup_slack_ns,0.034964
+prs_lane,synth_cells,25968
 prs_lane,timed_endpoints,32944
-prs_lane,wire_length_um,346625
+prs_lane,wire_length_um,357877
 prs_merge,bench_port_mpps,300.1
-prs_merge,cell_area_um2,6996.13
+prs_merge,cell_area_um2,6785.49
 prs_merge,core_area_um2,12478.5
 prs_merge,die_area_um2,13056.7
 prs_merge,excepted_endpoints,0
 prs_merge,exceptions,2
-prs_merge,hold_slack_ns,0.005071
+prs_merge,hold_slack_ns,0.003008
 prs_merge,period_ns,0.8333
-prs_merge,power_mw,4.95267
-prs_merge,setup_slack_ns,0.033424
+prs_merge,power_mw,4.87264
+prs_merge,setup_slack_ns,0.030288
 prs_merge,synth_cells,26016
 prs_merge,timed_endpoints,48646
-prs_merge,wire_length_um,374205
+prs_merge,wire_length_um,371391
 prs_top,bench_port_mpps,300.1
-prs_top,cell_area_um2,1807.09
+prs_top,cell_area_um2,2085.89
 prs_top,core_area_um2,154677
 prs_top,die_area_um2,156416
 prs_top,excepted_endpoints,1180
 prs_top,exceptions,8
-prs_top,hold_slack_ns,0.004686
+prs_top,hold_slack_ns,-0.005138
 prs_top,max_delays_ns,10.8333
 prs_top,period_ns,0.8333
-prs_top,power_mw,170.297
-prs_top,setup_slack_ns,0.148603
+prs_top,power_mw,163.303
+prs_top,setup_slack_ns,0.037419
 prs_top,synth_cells,6254
 prs_top,timed_endpoints,21853
-prs_top,wire_length_um,387861
+prs_top,wire_length_um,425982
