@@ -122,20 +122,23 @@ if {$level eq "prs_top"} {
 }
 
 # KEEP-OUTS
-# No cell stands within the rows' halo around a block or macro.
-regexp -line {^export MACRO_ROWS_HALO_X = (\S+)} $config -> halo
-if {![info exists halo]} { set halo 2 }
-set margin [expr {round(($halo - 0.01) * $dbu)}]
+# No cell stands within the rows' halo around a block or macro, which may differ in x and y.
+set halo_x 2
+set halo_y 2
+regexp -line {^export MACRO_ROWS_HALO_X = (\S+)} $config -> halo_x
+regexp -line {^export MACRO_ROWS_HALO_Y = (\S+)} $config -> halo_y
+set margin_x [expr {round(($halo_x - 0.01) * $dbu)}]
+set margin_y [expr {round(($halo_y - 0.01) * $dbu)}]
 set close 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
   foreach macro $macros {
     set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $margin && [$box xMin] < [$keep xMax] + $margin &&
-        [$box yMax] > [$keep yMin] - $margin && [$box yMin] < [$keep yMax] + $margin} {
+    if {[$box xMax] > [$keep xMin] - $margin_x && [$box xMin] < [$keep xMax] + $margin_x &&
+        [$box yMax] > [$keep yMin] - $margin_y && [$box yMin] < [$keep yMax] + $margin_y} {
       incr close
-      if {$close <= 5} { ::fail "keep-outs: [$inst getName] lies within $halo um of [$macro getName]" }
+      if {$close <= 5} { ::fail "keep-outs: [$inst getName] lies within $halo_x um (x) or $halo_y um (y) of [$macro getName]" }
     }
   }
 }
