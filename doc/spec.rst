@@ -12,8 +12,14 @@ in three levels: the lane (``prs_lane``, placed four times), the merge
 (``prs_merge``) and the top (``prs_top``).
 
 The ports and registers seen by software and by the neighbouring blocks are
-given in the interface specification (doc/interface.rst). This document gives
-the data formats, the parse algorithm, the pipelines and the physical plan.
+given in the interface specification. This document gives the data formats,
+the parse algorithm, the pipelines and the physical plan.
+
+The RTL is frozen at commit ``8b155fb``. It has changed once since, at commit
+``c0e35db``, where each header bank got its own read enable because the SRAM
+power report of run F2 showed reads that no transition uses (Power). The two
+ECOs are changes to this frozen design, kept as patches, and their parts of
+this document are marked as the ECO revision's.
 
 Levels, clocks and modes
 ------------------------

@@ -158,6 +158,39 @@ second_pass.rst).
      - 0
      - 11,254
      - 1,807
+   * - G1
+     - ``67ee807``
+     - lane
+     - routed, GDS, whole sign-off passed
+     - +35.0
+     - 0
+     - +12.3
+     - 80 (cleared by detailed routing)
+     - 0
+     - 31,330
+     - 4,818
+   * - G1
+     - ``67ee807``
+     - merge
+     - routed, GDS, whole sign-off passed
+     - +30.3
+     - 0
+     - +3.0
+     - 16 (cleared by detailed routing)
+     - 0
+     - 36,926
+     - 6,785
+   * - G1
+     - ``67ee807``
+     - top
+     - routed, GDS, whole sign-off failed (hold)
+     - +37.4
+     - 0
+     - -5.1
+     - 71 (cleared by detailed routing)
+     - 0
+     - 14,547
+     - 2,086
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -173,4 +206,17 @@ Records
 - second_pass.rst: stale stages, the scan enable's trees, the top's supply
   grid and the reset bypass, and the second whole sign-off runs (F2)
 - F2/: excerpts of the F2 sign-off reports, written by
+  scripts/report_excerpt.py
+- partition_views.rst: partition views timed on the partitions' own
+  parasitics, their comparison, and the top's tree balanced against them (V1)
+- hold_budgets.rst: partition port budgets for hold and the repair buffers
+  of every level by endpoint (H1)
+- sram_power.rst: the lane's SRAM accesses against the function's need, and
+  the header reads that served none (SP1)
+- eco_prs_lane_trial.rst, eco_prs_merge_trial.rst: both ECOs tried on the
+  routed partitions of run F2 (E1 and the merge trial)
+- eco_bench.rst: the ECO revision's bench cases and the model's switch
+- closure.rst: the top's grid and bump plan, the floorplan against
+  overflow, and the first whole ``make signoff`` from a clean checkout (G1)
+- G1/: excerpts of the G1 sign-off reports, written by
   scripts/report_excerpt.py
