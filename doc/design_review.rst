@@ -84,28 +84,31 @@ First review
      - The base carries the end flags to the write-back and the received
        count into the offset-update stage.
      - Carried flags and count in the base (``ends``, ``windows``); the lane
-       ECO's cell count and frozen check are not yet run.
+       ECO tried on the routed lane of run F2 (6 cells, frozen and
+       equivalence checks pass).
    * - R9
      - Clock insertion was counted against the east port budget.
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers.
        Insertion is published in the timing model.
-     - The top's sign-off clocks and sdc checks, which passed in runs F1 and
-       F2.
+     - The top's sign-off clocks and sdc checks, which passed in runs F1, F2
+       and G1.
    * - R10
      - 578 vector pins do not fit on a 40 um merge edge.
      - medium
      - The middle row is about 60 um tall and the pins use M4 and M6.
      - The floorplan check (``make check-floorplan``) and the top's routing
-       in run F2 (global-route overflow of 31, no router violation).
+       in run G1 (global-route overflow of 71, no router violation).
    * - R11
      - The kit's SRAM clock energy gives about three times the planned SRAM
        current.
      - medium
-     - The drop analysis uses the specification's SRAM budget, with the kit
-       figure beside it as an estimate. Every SRAM clock is gated when idle.
-     - The lane's sign-off power and drop checks in run F2 (0.54% drop, with
-       the kit's 24.1 mW of SRAM power against the 20.4 mW budget), and the
+     - The drop analysis takes each SRAM at the kit's figure on the workload,
+       the higher of the two for most SRAMs. Every SRAM clock is gated when
+       idle, and a header bank is read only for a group within the received
+       bytes.
+     - The lane's sign-off power and drop checks in run G1 (0.64% drop, with
+       the kit's 22.3 mW of SRAM power against the 20.4 mW budget), and the
        SRAM power report (``make sram-power``).
    * - R12
      - The SRAM hold of 50 ps against a flop's clock-to-output at FF needs
@@ -113,8 +116,8 @@ First review
      - medium
      - SRAM clock pins sit on the register tree ahead of their flops, and
        channels beside the pin edges leave room for buffers.
-     - The lane's clock tree and hold repair in run F2: 1,185 hold buffers,
-       SRAM clocks 33 to 44 ps ahead at FF, hold slack +7.5 ps.
+     - The lane's clock tree and hold repair in run G1: 1,263 hold buffers,
+       32 of them on SRAM pins, hold slack +12.3 ps (``make hold-buffers``).
 
 Second review
 -------------
