@@ -5,7 +5,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/outline.mk
-include $(wildcard eco/*.mk)
+include eco/sources.mk
+include $(filter-out eco/sources.mk,$(sort $(wildcard eco/*.mk)))
 
 LEVELS := prs_lane prs_merge prs_top
 

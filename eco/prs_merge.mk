@@ -2,25 +2,6 @@
 # MERGE ECO
 # ============================================================================
 
-# PATCHED SOURCES
-# The lane ECO's include gives the patched copy under build/eco/src. Without it, the same rule stands here.
-ifeq ($(wildcard eco/prs_lane.mk),)
-ECO_SRC = build/eco/src
-ECO_PATCHES = $(sort $(wildcard eco/*/*.patch))
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/.applied
-
-build/eco/stamps/sources.sha: FORCE
-	$(call refresh_stamp,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/* doc/*.rst)) $(ECO_PATCHES))
-
-$(ECO_SRC)/.applied: build/eco/stamps/sources.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb doc $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --batch --forward --quiet < $$patch || exit 1; done
-	touch $@
-endif
-
 # PATCHED MERGE SYNTHESIS
 # The base's script, constraints and settings on the patched copy.
 ECO_MERGE = build/eco/prs_merge
