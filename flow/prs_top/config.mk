@@ -49,10 +49,7 @@ export PLACE_DENSITY = 0.85
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
-# Hold is repaired 15 ps inside the limit at the tree stage. In run G1 routing took 8.3 ps of the top's hold
-# from the tree stage to the final layout, and sign-off's extraction 4 ps more, and two scan-input paths
-# missed by 5.1 ps with a margin of 5.
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 # Repairs aim 20% inside Liberty's slew and capacitance limits: routed wires come out longer than the
 # placement estimates, and the scan enable's buffer tree missed the slew limit by 10 to 20% without it.
 export SLEW_MARGIN = 20
