@@ -38,9 +38,22 @@ hold at FF on two endpoints, in both modes::
   fail hold/func/FF: -0.005138 ns (at least 0), u_merge_answer.second_q[20]$_DFF_P_/QN
         to g_lane_bus[2].u_answer.second_q[3]$_DFF_P_/SI; 2 of 10152 endpoints miss, by 0.006319 ns in all
 
-Both are scan-input paths between the top's retiming registers. No ECO on the
-routed top was run for them, so the top is not signed off. Excerpts of the
-three reports are in G1/.
+Both are scan-input paths between the top's retiming registers. Excerpts of
+the three reports are in G1/.
+
+Run G2 tried the top again on the partitions of G1, with hold repaired 15 ps
+inside the limit at the tree stage instead of 5 ps: routing had taken 8.3 ps
+of the top's hold from the tree stage to the final layout (+7.2 ps to
+-1.1 ps in the flow's own figures), and sign-off's extraction about 4 ps
+more. Hold repair then added 2,247 buffers against 1,625, global routing
+overflowed by 298, and detailed routing ended with 220 violations, whose
+shorts stopped the extraction::
+
+  [ERROR RCX-0577] 47 faults of the layout; no parasitics are kept.
+
+The margin went back to 5 ps, and the top of run G1 stays the routed top. No
+ECO on the routed top was run for the two endpoints, so the top is not
+signed off.
 
 Top static drop
 ---------------
@@ -248,6 +261,8 @@ Own checks
 Not run
 -------
 
-- An ECO on the routed top for the two hold endpoints.
+- An ECO on the routed top for the two hold endpoints, which is the next
+  try: a delay cell on each of the two scan inputs, placed and routed on the
+  G1 database.
 - A second ``make signoff`` after the fixes of the scan and view rules.
 - The ECOs on the base of run G1, and their whole sign-off runs.

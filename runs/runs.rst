@@ -191,6 +191,17 @@ second_pass.rst).
      - 0
      - 14,547
      - 2,086
+   * - G2
+     - ``ef673c5``
+     - top
+     - detailed routing with 220 violations, no extraction
+     -
+     -
+     - +6.2 (flow, global route)
+     - 298
+     -
+     -
+     -
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -217,6 +228,7 @@ Records
   routed partitions of run F2 (E1 and the merge trial)
 - eco_bench.rst: the ECO revision's bench cases and the model's switch
 - closure.rst: the top's grid and bump plan, the floorplan against
-  overflow, and the first whole ``make signoff`` from a clean checkout (G1)
+  overflow, the first whole ``make signoff`` from a clean checkout (G1) and
+  the top with a wider hold repair margin (G2)
 - G1/: excerpts of the G1 sign-off reports, written by
   scripts/report_excerpt.py
