@@ -150,14 +150,36 @@ build/%/route.def: build/%/stamps/route.sha
 	$(call stage_outputs,5_route.odb,route)
 	@grep -E 'Total number of violations|Number of violations' $(LOGS)/5_2_route.log | tail -1
 
+# HOLD ECO
+# At the listed stems the routed layout is extracted, and each hold endpoint under the margin at the
+# fast corner gets a delay cell ahead of its pin, routed incrementally (flow/hold_eco.tcl). The margin
+# covers the sign-off timer, which read the top's worst hold 4.0 ps below the flow's own extraction in
+# run G1 (-5.1 against -1.1 ps), and leaves 6 ps.
+HOLD_ECO_STEMS = prs_top/final
+HOLD_ECO_SETTINGS = HOLD_ECO_MARGIN=10 HOLD_ECO_CELL=BUFx2_ASAP7_75t_R
+hold_eco = $(filter $(1),$(HOLD_ECO_STEMS))
+
+build/%/stamps/hold.sha: build/%/route.def FORCE
+	$(call refresh_stamp,build/$*/route.def $(FLOW_SCRIPTS) flow/hold_eco.tcl)
+
+build/%/hold.def: build/%/stamps/hold.sha
+	$(HOLD_ECO_SETTINGS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl > build/$*/hold.log 2>&1 \
+	  || { tail -20 build/$*/hold.log; exit 1; }
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(call stage_outputs,6_1_fill.odb,hold)
+	@grep -E '^HOLD ECO|^worst|Total number of violations' build/$*/hold.log
+
 # FINAL
 # The final database and DEF, the GDS streamed with the platform's layer map and the cells kept as
-# instances, and the summary on extracted wires, read into each corner.
+# instances, and the summary on extracted wires, read into each corner. After a hold ECO, the final
+# report starts from the ECO's database in place of the copy of the routed one.
+$(foreach stem,$(HOLD_ECO_STEMS),$(eval build/$(stem)/stamps/final.sha: build/$(stem)/hold.def))
 build/%/stamps/final.sha: build/%/route.def FORCE
-	$(call refresh_stamp,build/$*/route.def $(FLOW_SCRIPTS) $(GDS_$*))
+	$(call refresh_stamp,build/$*/route.def $(if $(call hold_eco,$*),build/$*/hold.def) $(FLOW_SCRIPTS) $(GDS_$*))
 
 build/%/final.def: build/%/stamps/final.sha
-	$(ORFS) do-finish do-gds > build/$*/final.log 2>&1 || { tail -20 build/$*/final.log; exit 1; }
+	$(ORFS) $(if $(call hold_eco,$*),do-6_final.sdc do-6_report,do-finish) do-gds > build/$*/final.log 2>&1 \
+	  || { tail -20 build/$*/final.log; exit 1; }
 	cp $(RESULTS)/6_final.gds build/$*/final.gds
 	STAGE=6_final STAGE_EXTRACT=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl > build/$*/final_report.log 2>&1 \
 	  || { tail -20 build/$*/final_report.log; exit 1; }

@@ -1,0 +1,149 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fast [lindex $::env(CORNERS) end]
+set margin $::env(HOLD_ECO_MARGIN)
+set delay_cell $::env(HOLD_ECO_CELL)
+define_process_corner -ext_model_index 0 X
+
+proc extract {label} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/hold_eco_$label.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+}
+
+# Hold paths at the fast corner under the margin, worst first, one per endpoint
+proc hold_paths {} {
+  return [find_timing_paths -path_delay min -corner $::fast -slack_max $::margin \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+}
+
+proc report_paths {label paths} {
+  set channel [open $::env(REPORTS_DIR)/hold_eco_$label.txt w]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    puts $channel [format "%-60s hold %6.1f setup %6.1f" [get_full_name $pin] [get_property $path slack] \
+      [get_property [find_timing_paths -to $pin -path_delay max] slack]]
+  }
+  puts $channel [format "worst hold %.1f setup %.1f" [worst_slack -min] [worst_slack -max]]
+  close $channel
+  puts "HOLD ECO $label: [llength $paths] endpoints under $::margin ps"
+  puts [exec cat $::env(REPORTS_DIR)/hold_eco_$label.txt]
+}
+
+# ENDPOINTS
+# The flow's repair ran on estimated wires, so the routed and extracted layout can miss hold by a few
+# ps where it was repaired to the margin. Each such endpoint gets one delay cell ahead of its pin,
+# where the setup slack at the slow corner leaves room for it.
+extract before
+set paths [hold_paths]
+report_paths before $paths
+
+set start_places {}
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [$inst getLocation]
+}
+
+# NETLIST EDITS
+global_route -start_incremental
+set added {}
+set touched {}
+set index 0
+foreach path $paths {
+  set pin [get_property $path endpoint]
+  set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+  if {$setup < 3 * $margin} {
+    puts "HOLD ECO skipped [get_full_name $pin]: setup slack $setup ps"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  lappend touched [get_full_name $net]
+  set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_eco_$index \
+    -net_name hold_eco_net_$index]
+  lappend added [get_full_name $buffer]
+  lappend touched [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+  incr index
+}
+
+# PLACEMENT
+# Each delay cell takes the place of the nearest filler that is wide enough, beside the pin it drives.
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach pattern $::env(FILL_CELLS) {
+    if {[string match $pattern $master]} { lappend fillers $inst; break }
+  }
+}
+
+foreach name $added {
+  set inst [$block findInst $name]
+  set width [[$inst getMaster] getWidth]
+  set load [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
+  lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
+  set best ""
+  foreach filler $fillers {
+    if {[[$filler getMaster] getWidth] < $width} continue
+    lassign [$filler getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $filler
+      set best_distance $distance
+    }
+  }
+  lassign [$best getLocation] fx fy
+  set orientation [$best getOrient]
+  set fillers [lsearch -all -inline -not -exact $fillers $best]
+  odb::dbInst_destroy $best
+  place_inst -name $name -location [list [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}]] \
+    -orientation $orientation -status PLACED
+  puts [format "HOLD ECO cell %s at (%.3f, %.3f), %.1f um from its load" $name \
+    [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] [expr {double($best_distance) / $dbu}]]
+}
+
+# Only the new cells may move when the rows are legalized.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] in $added} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement
+
+# ROUTING
+set rerouted [lsort -unique $touched]
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/hold_eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/hold_eco_route_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/hold_eco_antennas.log
+
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} { error "net $name has no wire after detailed routing" }
+}
+puts "HOLD ECO nets rerouted [llength $rerouted]"
+
+# FILL
+filler_placement -prefix HOLD_ECO_FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# CHANGE COUNT
+set moved 0
+foreach {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne $place} { incr moved }
+}
+puts "HOLD ECO cells added [llength $added], start cells moved $moved (fillers included)"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+extract after
+report_paths after [hold_paths]
