@@ -51,9 +51,51 @@ shorts stopped the extraction::
 
   [ERROR RCX-0577] 47 faults of the layout; no parasitics are kept.
 
-The margin went back to 5 ps, and the top of run G1 stays the routed top. No
-ECO on the routed top was run for the two endpoints, so the top is not
-signed off.
+The margin went back to 5 ps, and the top of run G1 stays the routed top.
+
+Run G3 (commit ``af83912``) adds a hold ECO stage to the top's flow, between
+routing and the final report, on the routed database of run G1's top (routed
+again at that commit, with the same result: overflow 71, flow hold -1.1 ps).
+The stage extracts the routed layout, reads the result into each corner, and
+puts one delay cell (BUFx2) ahead of every endpoint under 10 ps at the fast
+corner whose setup slack leaves room. Each cell takes the nearest filler gap
+wide enough, the rows are legalized with every other cell locked, and only
+the touched nets are routed again. The 10 ps cover the 4.0 ps by which the
+sign-off read the top's worst hold below the flow's own extraction in run G1.
+
+::
+
+  HOLD ECO before: 36 endpoints under 10 ps
+  HOLD ECO cells added 36, start cells moved 0 (fillers included)
+  HOLD ECO after: 0 endpoints under 10 ps
+  worst hold 10.0 setup -14.8
+
+.. list-table:: The top before and after the hold ECO
+   :header-rows: 1
+
+   * - figure
+     - G1
+     - G3
+   * - sign-off setup / hold (ps)
+     - +37.4 / -5.1
+     - +37.1 / +6.5
+   * - flow hold, extracted (ps)
+     - -1.1
+     - +10.0
+   * - cells added, nets routed again, router violations
+     -
+     - 36, 71, 0
+   * - sign-off verdict
+     - FAIL (hold)
+     - PASS, 30 checks
+   * - power (mW)
+     - 163.3
+     - 163.3
+
+With G3's top, every level of the base has SIGNOFF PASS: the lane and the
+merge of run G1 and the top of run G3, which was made against the views of
+G1's partitions. The own checks were not run again on G3's top; they run on
+the release run's layouts.
 
 Top static drop
 ---------------

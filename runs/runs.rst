@@ -202,6 +202,17 @@ second_pass.rst).
      -
      -
      -
+   * - G3
+     - ``af83912``
+     - top
+     - G1's top with the hold ECO stage, whole sign-off passed
+     - +37.1
+     - 0
+     - +6.5
+     - 71 (cleared by detailed routing)
+     - 0
+     - 14,583
+     - 2,089
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -228,7 +239,9 @@ Records
   routed partitions of run F2 (E1 and the merge trial)
 - eco_bench.rst: the ECO revision's bench cases and the model's switch
 - closure.rst: the top's grid and bump plan, the floorplan against
-  overflow, the first whole ``make signoff`` from a clean checkout (G1) and
-  the top with a wider hold repair margin (G2)
-- G1/: excerpts of the G1 sign-off reports, written by
+  overflow, the first whole ``make signoff`` from a clean checkout (G1), the
+  top with a wider hold repair margin (G2) and with the hold ECO stage (G3)
+- G1/, G3/: excerpts of the G1 and G3 sign-off reports, written by
   scripts/report_excerpt.py
+- top_overflow.rst: the top's global-route overflow traced to the retiming
+  registers under the M7 gap, and tries T1 to T6
