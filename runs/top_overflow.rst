@@ -190,9 +190,71 @@ global routing could not finish at the east strip.
      -
      - failed, 15,472 tracks on 11,839 edges
 
-No try reached zero overflow, so the top was not routed to the end and its
-figures at global route after repair could not be compared. Every change was
-taken back, and the base flow is unchanged.
+None of T1 to T3 reached zero overflow, so none was routed to the end.
+
+T4 to T6 ran after the hold ECO stage was added (commit ``af83912``), with
+the blockage over the column alone and no region for the retiming stages.
+
+- T4: a hard blockage over x 149.5 to 155 in both channels, the tap column
+  left out. Overflow fell to 5, but the tree builder could not place its
+  buffers there, and the register skew of ``clk`` after the tree rose from
+  22.7 to 127.4 ps (168.2 ps at the end).
+- T5: the same blockages made soft (``setSoft``), so that the global placer
+  keeps logic out and the tree's and the repairs' buffers may still stand
+  there. Overflow 2, skew after the tree 51.0 ps.
+- T6: T5, with the top logic's region kept 3 um (was 1 um) from the merge and
+  from the channel under lane 1, because the two edges left in T5 were
+  vertical, at the region's corner beside the merge (x 102 to 104.3, y 264).
+  The two edges stayed where they were (capacity 24 and 12, one track over
+  each), but the tree came out with 11.7 ps of skew. T6 is kept.
+
+.. list-table:: Base and T4 to T6, the top's final variant
+   :header-rows: 1
+
+   * - figure
+     - base
+     - T4
+     - T5
+     - T6
+   * - setup / hold after the tree (ps)
+     - -54.2 / +7.2
+     - +3.0 / +7.6
+     - -76.5 / +7.1
+     - -19.1 / +8.6
+   * - skew of ``clk`` after the tree / at global route, SS (ps)
+     - 22.7 / 75.2
+     - 127.4 / 239.8
+     - 51.0 / 107.5
+     - 11.7 / 49.5
+   * - setup / hold at global route (ps)
+     - -92.1 / +1.0
+     - -27.7 / +5.0
+     - -95.3 / +2.7
+     - -91.4 / +5.2
+   * - global-route overflow
+     - 71
+     - 5
+     - 2
+     - 2
+   * - hold ECO cells, router violations
+     - 36, 0
+     - 169, 0
+     - 17, 0
+     - 21, 0
+   * - cells at the end
+     - 14,575
+     - 12,968
+     - 13,356
+     - 14,567
+   * - flow setup / hold at the end, extracted (ps)
+     - -14.8 / +10.0
+     - +45.2 / +10.0
+     - -28.0 / +10.1
+     - -5.5 / +10.1
+
+The flow's worst setup at the end is the reset input's maximum delay to the
+APB clock domain in every column, a path that the sign-off times with its own
+budget. The base column is the top of run G1 with the hold ECO stage.
 
 What failed and what stays open
 -------------------------------
@@ -208,10 +270,9 @@ What failed and what stays open
 - Keeping the answer select with the access logic doubles the answer wires in
   each channel (two lanes of 128 bits instead of one select output), so it
   should not be tried without the registers being held near the pins.
-- The blockage over the column alone, without regions, was not run. It is the
-  next try: it clears the M2 tracks where the wires from the M7 gap land, and
-  leaves the registers where the base placement puts them.
 - The skew of ``clk`` grows by 52 ps from the tree to global route, which
   costs 1,846 hold buffers in the channels. This was not looked into.
-- The top's overflow stays at 71, and detailed routing still starts from a
-  route with overflow.
+- With T6 the top's overflow is 2, on two vertical gcell edges at the top
+  logic region's corner beside the merge, one track over each; what takes
+  their capacity was not found. Detailed routing still starts from a route
+  with overflow.

@@ -36,12 +36,16 @@ for {set band 0} {$band < $::env(M7_BAND_COUNT)} {incr band} {
 # The APB slave, the table-access sequencer and the reset synchronizers are kept in the middle row west
 # of the merge. Left to the placer, they crowded the channel under lane 1 beside the table pins, where
 # the command and answer buses of lanes 0 and 1 pass, and global routing overflowed there.
+# The region keeps 3 um from the merge and from the channel under lane 1. With 1 um the sequencer
+# packed against that corner, and the tree after CTS had 51 ps of register skew against 12 ps with 3 um
+# (runs/top_overflow.rst, run T6).
 set margin 1.0
+set corner_margin 3.0
 set region [odb::dbRegion_create $block top_logic]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round(($::env(TOP_STRIP) + $margin) * $dbu)}] \
-  [expr {round(($::env(MIDDLE_Y) + $margin) * $dbu)}] [expr {round(($::env(MERGE_X) - $margin) * $dbu)}] \
-  [expr {round(($::env(MIDDLE_Y) + $::env(MERGE_HEIGHT) - $margin) * $dbu)}]
+  [expr {round(($::env(MIDDLE_Y) + $margin) * $dbu)}] [expr {round(($::env(MERGE_X) - $corner_margin) * $dbu)}] \
+  [expr {round(($::env(MIDDLE_Y) + $::env(MERGE_HEIGHT) - $corner_margin) * $dbu)}]
 set group [odb::dbGroup_create $region top_logic]
 set fenced 0
 foreach inst [$block getInsts] {

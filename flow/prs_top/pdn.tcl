@@ -63,3 +63,33 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Their supply pins are the M6 straps, which the top's M7 straps cross.
 define_pdn_grid -name blocks -voltage_domains CORE -macro -cells {prs_lane prs_merge} -halo {1 1 1 1}
 add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# CHANNEL MOUTHS
+# The global placer keeps logic out of both channels beside the middle row under the M7 gap between the
+# last reserved band and the dense pairs (x 149.5 to 155). The nets that cross the merge and lanes 1 and
+# 2 in that gap drop into the channels there, at the west end of the retiming registers, whose pins had
+# taken most of the M2 tracks, and global routing overflowed in that column. The blockages are soft, so
+# that the tree's and the repairs' buffers can still stand there: hard ones left the tree with 127 ps of
+# register skew. They leave out the tap cells' column.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set mouth_x0 [expr {round(($::env(M7_BAND_X0) + $::env(M7_BAND_COUNT) * $::env(M7_BAND_PITCH) - 0.5) * $dbu)}]
+set mouth_x1 [expr {$mouth_x0 + round(5.5 * $dbu)}]
+foreach {y0 y1} [list [expr {$::env(MIDDLE_Y) + $::env(MERGE_HEIGHT)}] $::env(LANE1_Y) \
+  [expr {$::env(LANE2_Y) + $::env(LANE_HEIGHT)}] $::env(MIDDLE_Y)] {
+  set y0 [expr {round($y0 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $mouth_x0 || [$box xMin] >= $mouth_x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    lappend taps [list [$box xMin] [$box xMax]]
+  }
+  set x $mouth_x0
+  foreach tap [lsort -integer -index 0 -unique $taps] {
+    lassign $tap tap_x0 tap_x1
+    if {$tap_x0 > $x} { [odb::dbBlockage_create [ord::get_db_block] $x $y0 $tap_x0 $y1] setSoft }
+    set x [expr {max($x, $tap_x1)}]
+  }
+  if {$x < $mouth_x1} { [odb::dbBlockage_create [ord::get_db_block] $x $y0 $mouth_x1 $y1] setSoft }
+}
