@@ -156,7 +156,7 @@ build/%/route.def: build/%/stamps/route.sha
 # covers the sign-off timer, which read the top's worst hold 4.0 ps below the flow's own extraction in
 # run G1 (-5.1 against -1.1 ps), and leaves 6 ps.
 HOLD_ECO_STEMS = prs_top/final
-HOLD_ECO_SETTINGS = HOLD_ECO_MARGIN=10 HOLD_ECO_CELL=BUFx2_ASAP7_75t_R
+HOLD_ECO_SETTINGS = HOLD_ECO_MARGIN=10 HOLD_ECO_CELL=BUFx2_ASAP7_75t_R HOLD_ECO_REACH=30
 hold_eco = $(filter $(1),$(HOLD_ECO_STEMS))
 
 build/%/stamps/hold.sha: build/%/route.def FORCE

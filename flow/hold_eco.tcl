@@ -40,6 +40,7 @@ proc report_paths {label paths} {
 extract before
 set paths [hold_paths]
 report_paths before $paths
+set slew_before [sta::max_slew_violation_count]
 
 set start_places {}
 foreach inst [$block getInsts] {
@@ -68,7 +69,9 @@ foreach path $paths {
 }
 
 # PLACEMENT
-# Each delay cell takes the place of the nearest filler that is wide enough, beside the pin it drives.
+# Each delay cell takes the place of the nearest filler that is wide enough, beside the pin it drives,
+# and joins the placement group of that pin's cell. A filler inside another group's region is no place
+# for it: legalization would move the cell out of the region, up to 117 um away in one try.
 set fillers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -77,14 +80,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A cell of no group must stay clear of every region, a cell of a group inside its region's boxes.
+proc fits {inst region} {
+  set cell [$inst getBBox]
+  foreach candidate [[ord::get_db_block] getRegions] {
+    foreach box [$candidate getBoundaries] {
+      set overlaps [expr {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin]
+        && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]}]
+      set inside [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]
+        && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
+      if {[$candidate getName] eq $region} {
+        if {$inside} { return 1 }
+      } elseif {$overlaps} {
+        return 0
+      }
+    }
+  }
+  return [expr {$region eq ""}]
+}
+
+set anchors {}
 foreach name $added {
   set inst [$block findInst $name]
   set width [[$inst getMaster] getWidth]
   set load [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
-  lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
+  set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+  set group [$load_inst getGroup]
+  set region ""
+  if {$group ne "NULL"} {
+    $group addInst $inst
+    set region [[$group getRegion] getName]
+  }
+  lassign [$load_inst getLocation] x y
+  dict set anchors $name [list $x $y]
   set best ""
   foreach filler $fillers {
     if {[[$filler getMaster] getWidth] < $width} continue
+    if {![fits $filler $region]} continue
     lassign [$filler getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -114,6 +146,16 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
+
+# A delay cell that legalization took far from its pin would need a repair of its own.
+foreach name $added {
+  lassign [[$block findInst $name] getLocation] x y
+  lassign [dict get $anchors $name] load_x load_y
+  set distance [expr {double(abs($x - $load_x) + abs($y - $load_y)) / $dbu}]
+  if {$distance > $::env(HOLD_ECO_REACH)} {
+    error [format "delay cell %s stands %.1f um from its pin after legalization" $name $distance]
+  }
+}
 
 # ROUTING
 set rerouted [lsort -unique $touched]
@@ -147,3 +189,7 @@ puts "HOLD ECO cells added [llength $added], start cells moved $moved (fillers i
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 extract after
 report_paths after [hold_paths]
+report_check_types -max_slew -max_capacitance -violators
+set slew_after [sta::max_slew_violation_count]
+puts "HOLD ECO slew violations before $slew_before, after $slew_after"
+if {$slew_after > $slew_before} { error "the hold ECO added [expr {$slew_after - $slew_before}] slew violations" }
