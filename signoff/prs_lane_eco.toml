@@ -44,8 +44,8 @@ output_ns = [0.0, 0.325]
 
 [[timing.port]]
 name = "link_*"
-input_ns = [0.0, 0.475]
-output_ns = [0.0, 0.475]
+input_ns = [0.005, 0.475]
+output_ns = [-0.01, 0.475]
 
 [[timing.port]]
 name = "tbl_*"
@@ -93,3 +93,11 @@ reason = "the tie cell that held status bit 2 low gives way to the truncation co
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 150
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"

@@ -1,17 +1,10 @@
 include = "signoff/prs_merge.limits.toml"
 design = "eco/prs_merge/prs_merge_eco.json"
 
-[vars]
-eco = "build/eco/prs_merge"
-
 [files]
-synth = "$eco/synth.v"
-def = "$eco/final.def"
-gds = "$eco/final.gds"
-
-[frozen]
-start = "build/prs_merge/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+synth = "build/eco/prs_merge/synth.v"
+def = "build/eco/prs_merge/final.def"
+gds = "build/eco/prs_merge/final.gds"
 
 [[mode]]
 name = "func"
@@ -45,9 +38,24 @@ name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
 [[timing.port]]
-name = "link*"
-input_ns = [0.0, 0.475]
-output_ns = [0.0, 0.475]
+name = "link0_*"
+input_ns = [0.025, 0.475]
+output_ns = [-0.01, 0.475]
+
+[[timing.port]]
+name = "link1_*"
+input_ns = [0.015, 0.475]
+output_ns = [-0.01, 0.475]
+
+[[timing.port]]
+name = "link2_*"
+input_ns = [0.01, 0.475]
+output_ns = [-0.01, 0.475]
+
+[[timing.port]]
+name = "link3_*"
+input_ns = [0.015, 0.475]
+output_ns = [-0.01, 0.475]
 
 [[timing.port]]
 name = "vec_*"
@@ -86,19 +94,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after the first global placement"
 
-[[goal]]
-figure = "cells_added"
+[frozen]
+start = "build/prs_merge/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 [[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "cells_resized"
-
-[[goal]]
-figure = "cells_moved"
-
-[[goal]]
-figure = "eco_cells_placed"
+figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 150
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
