@@ -58,14 +58,12 @@ $(ECO_LANE)/final.def: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_LANE)/final.gds: $(ECO_LANE)/final.def ;
 
-$(ECO_LANE)/views/list.txt: $(ECO_LANE)/final.def
-	@mkdir -p $(ECO_LANE)/views
-	for corner in WC TC BC; do \
-	  VIEW_SOURCE=6_final VIEW_DIR=$(CURDIR)/$(ECO_LANE)/views VIEW_EXTRACT=1 $(ECO_ORFS) CORNERS=$$corner run \
-	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > $(ECO_LANE)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_LANE)/views_$$corner.log; exit 1; }; \
-	done
-	ls $(ECO_LANE)/views/*.lef $(ECO_LANE)/views/*.lib > $@
+# The views wait for the ECO's whole sign-off run, whose parasitics time them.
+$(ECO_LANE)/stamps/views.sha: $(ECO_LANE)/final.def FORCE
+	$(call eco_views_stamp,prs_lane)
+
+$(ECO_LANE)/views/list.txt: $(ECO_LANE)/stamps/views.sha
+	$(call eco_views,prs_lane,$(ECO_ORFS))
 
 # EQUIVALENCE
 # The ECO's netlist against the patched RTL, with the patched synthesis as hints, as ci-equivalence
@@ -78,14 +76,11 @@ $(ECO_LANE)/final.v: $(ECO_LANE)/final.def
 	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_NETLIST=$@ $(call pnr_script,flow/write_netlist.tcl,$(ECO_LANE)/final_v.log)
 
 # SIGN-OFF
-# The sign-off reads the patched sources through a copy of the lane's design file with its paths moved.
+# The ECO's own configuration, with the base's limits and a [frozen] table against the base's layout. The
+# output folder is fixed, since the views and the ECO top read it.
 .PHONY: eco-prs_lane-signoff
-eco-prs_lane-signoff: $(ECO_LANE)/design.json $(ECO_LANE)/synth.v $(ECO_LANE)/final.def
-	signoff run signoff/prs_lane_eco.toml -j 4 $(SIGNOFF_ARGS) --out build/so_eco_prs_lane
-
-$(ECO_LANE)/design.json: designs/prs_lane.json $(ECO_SRC)/.applied
-	@mkdir -p $(ECO_LANE)
-	sed -E 's#"(rtl|tb|doc)/#"$(ECO_SRC)/\1/#' $< > $@
+eco-prs_lane-signoff: $(ECO_LANE)/final.def $(ECO_LANE)/synth.v $(ECO_SRC)/.applied
+	signoff run signoff/prs_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/prs_lane_eco
 
 # BASE UNCHANGED
 # Each stamp of the base lane is refreshed alone, with its stage input taken as it is, and compared with

@@ -19,3 +19,32 @@ $(ECO_SRC)/.applied: build/eco/stamps/sources.sha
 	cp -r rtl tb doc $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --batch --forward --quiet < $$patch || exit 1; done
 	touch $@
+
+# ECO PARTITION VIEWS
+# Made as the base's views are: one session a corner from the routed ECO database, each timed on the SPEF
+# of the ECO's own whole sign-off run at that corner. A sign-off run of another layout is refused.
+
+# $(call eco_views_stamp,LEVEL)
+define eco_views_stamp
+@for file in build/signoff/$(1)_eco/layout/final.def \
+  $(foreach pair,$(VIEW_CORNERS),build/signoff/$(1)_eco/parasitics/$(lastword $(subst :, ,$(pair))).spef); do \
+  [ -f $$file ] || { echo "views $(1) ECO: missing $$file, run eco-$(1)-signoff first"; exit 1; }; done
+@cmp -s build/signoff/$(1)_eco/layout/final.def build/eco/$(1)/final.def \
+  || { echo "views $(1) ECO: the sign-off run in build/signoff/$(1)_eco is of another layout than build/eco/$(1)/final.def"; exit 1; }
+$(call refresh_stamp,build/eco/$(1)/final.def constraints/$(1).sdc flow/write_views.tcl build/signoff/$(1)_eco/parasitics/*.spef)
+endef
+
+# $(call eco_views,LEVEL,FLOW)
+define eco_views
+@mkdir -p build/eco/$(1)/views
+for pair in $(VIEW_CORNERS); do \
+  corner=$${pair%:*}; \
+  VIEW_SOURCE=6_final VIEW_DIR=$(CURDIR)/build/eco/$(1)/views \
+    VIEW_SPEF=$(CURDIR)/build/signoff/$(1)_eco/parasitics/$${pair#*:}.spef \
+    $(2) FLOW_VARIANT=eco CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+    > build/eco/$(1)/views_$$corner.log 2>&1 || { tail -20 build/eco/$(1)/views_$$corner.log; exit 1; }; \
+  ! grep -E 'not found|\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*spef' build/eco/$(1)/views_$$corner.log \
+    || { echo "views $(1) ECO: the parasitics do not fit the layout (views_$$corner.log)"; exit 1; }; \
+done
+ls build/eco/$(1)/views/*.lef build/eco/$(1)/views/*.lib > $@
+endef
