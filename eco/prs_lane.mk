@@ -102,3 +102,13 @@ eco-prs_lane-base-check:
 	  else echo "base changed: $$stamp"; status=1; fi; \
 	done; \
 	cp -p build/eco/base_stamps/*.sha build/prs_lane/stamps/; exit $$status
+
+# SIGN-OFF SLACK OF THE CHANGED PATHS
+# Read from the timing tables of the base's and the ECO's whole sign-off runs.
+.PHONY: eco-prs_lane-slack
+eco-prs_lane-slack:
+	python3 eco/endpoint_slack.py --run base=build/signoff/prs_lane --run eco=build/signoff/prs_lane_eco \
+	  --group 'status 0=u_leaf.wb_status[[]0]$$_DFF_P_/D' --group 'status 1=u_leaf.wb_status[[]1]$$_DFF_P_/D' \
+	  --group 'status 2=u_leaf.wb_status[[]2]$$_DFF_P_/D' --group 'done=u_leaf.wb_done$$_DFF_P_/D' \
+	  --group 'context write=u_leaf.context_write$$_DFF_P_/D' --group 'offset update=u_extract.s6_end_offset*/D' \
+	  --group 'whole lane=*' | tee $(ECO_LANE)/signoff_slack.txt

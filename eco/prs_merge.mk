@@ -128,3 +128,11 @@ eco-prs_merge-signoff: $(ECO_MERGE)/final.def $(ECO_MERGE)/synth.v $(ECO_SRC)/.a
 
 .PHONY: eco-prs_merge
 eco-prs_merge: eco-prs_merge-synth eco-prs_merge-final eco-prs_merge-paths eco-prs_merge-equivalence
+
+# SIGN-OFF SLACK OF THE CHANGED PATHS
+# The registers that the pick feeds, from the timing tables of the base's and the ECO's whole sign-off runs.
+.PHONY: eco-prs_merge-slack
+eco-prs_merge-slack:
+	python3 eco/endpoint_slack.py --run base=build/signoff/prs_merge --run eco=build/signoff/prs_merge_eco \
+	  --group 'grant=u_arbiter.grant*/D' --group 'tenant=grant_tenant_q*/D' \
+	  --group 'entry select=data_select_q*/D,meta_select_q*/D' --group 'whole merge=*' | tee $(ECO_MERGE)/signoff_slack.txt
