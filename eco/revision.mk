@@ -3,22 +3,22 @@
 # ============================================================================
 
 # WHOLE SIGN-OFF
-# Both ECOs on the base's routed partitions, their whole sign-off runs side by side on half the jobs each,
-# the slack of the changed paths from those runs, their views, the ECO top's GDS and its whole sign-off. A failing step does not stop the others, and the
-# target fails if any failed. The base's build is only read: the base checks come first and stop the
-# target if make would remake any stage of the base, and every later make is told that the base's final
-# layouts are current.
+# Both ECOs on the base's routed partitions, their whole sign-off runs side by side on half the jobs
+# each, the slack of the changed paths from those runs, their views, the ECO top's GDS and its whole
+# sign-off. A failing step stops only what depends on it, and the target fails if any step failed.
+# The base's build is only read: the base checks come first and stop the target if make would remake
+# any stage of the base, and every later make is told that the base's final layouts are current.
 ECO_BASE_HELD = -o build/prs_lane/final.def -o build/prs_merge/final.def
 
 .PHONY: signoff-eco
 signoff-eco:
 	$(MAKE) -j1 eco-prs_lane-base-check eco-prs_merge-base-check
 	status=0; \
-	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-prs_lane-final eco-prs_merge-final || exit 1; \
+	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-prs_lane-final eco-prs_merge-final || status=1; \
 	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-prs_lane-equivalence eco-prs_merge-equivalence eco-prs_merge-paths || status=1; \
 	$(MAKE) -j2 -k $(ECO_BASE_HELD) eco-prs_lane-signoff eco-prs_merge-signoff \
 	  SIGNOFF_JOBS=$$(( $(SIGNOFF_JOBS) > 1 ? $(SIGNOFF_JOBS) / 2 : 1 )) || status=1; \
 	$(MAKE) -j1 -k eco-prs_lane-slack eco-prs_merge-slack || status=1; \
-	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-prs_lane-views eco-prs_merge-views eco-prs_top-gds || exit 1; \
+	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-prs_lane-views eco-prs_merge-views eco-prs_top-gds || status=1; \
 	$(MAKE) -j1 $(ECO_BASE_HELD) eco-prs_top-signoff || status=1; \
 	exit $$status
