@@ -4,11 +4,21 @@
 
 # WHOLE SIGN-OFF
 # Both ECOs on the base's routed partitions, their whole sign-off runs side by side on half the jobs
-# each, the slack of the changed paths from those runs, their views, the ECO top's GDS and its whole
-# sign-off. A failing step stops only what depends on it, and the target fails if any step failed.
-# The base's build is only read: the base checks come first and stop the target if make would remake
-# any stage of the base, and every later make is told that the base's final layouts are current.
+# each, the slack of the changed paths from those runs, their views, the ECO top's GDS, and the top's
+# whole sign-off beside the views' comparison. A failing step stops only what depends on it, and the
+# target fails if any step failed. The base's build is only read: the base checks come first and stop
+# the target if make would remake any stage of the base, and every later make is told that the base's
+# final layouts are current.
 ECO_BASE_HELD = -o build/prs_lane/final.def -o build/prs_merge/final.def
+
+# The ECO views against the ECO partitions on their own sign-off parasitics, as views-compare judges the
+# base's.
+ECO_RUNS = prs_lane build/signoff/prs_lane_eco prs_merge build/signoff/prs_merge_eco
+
+.PHONY: eco-views-compare
+eco-views-compare: $(ECO_LANE)/views/list.txt $(ECO_MERGE)/views/list.txt
+	$(MAKE) --no-print-directory views-compare COMPARE_VIEWS='build/eco/%/views' CHECK_RUNS="$(ECO_RUNS)" \
+	  COMPARE_OUT=$(CHECKS)/views_eco
 
 .PHONY: signoff-eco
 signoff-eco:
@@ -20,5 +30,5 @@ signoff-eco:
 	  SIGNOFF_JOBS=$$(( $(SIGNOFF_JOBS) > 1 ? $(SIGNOFF_JOBS) / 2 : 1 )) || status=1; \
 	$(MAKE) -j1 -k eco-prs_lane-slack eco-prs_merge-slack || status=1; \
 	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-prs_lane-views eco-prs_merge-views eco-prs_top-gds || status=1; \
-	$(MAKE) -j1 $(ECO_BASE_HELD) eco-prs_top-signoff || status=1; \
+	$(MAKE) -j2 -k $(ECO_BASE_HELD) eco-prs_top-signoff eco-views-compare || status=1; \
 	exit $$status
