@@ -58,14 +58,12 @@ $(ECO_LANE)/final.def: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_LANE)/final.gds: $(ECO_LANE)/final.def ;
 
-$(ECO_LANE)/views/list.txt: $(ECO_LANE)/final.def
-	@mkdir -p $(ECO_LANE)/views
-	for corner in WC TC BC; do \
-	  VIEW_SOURCE=6_final VIEW_DIR=$(CURDIR)/$(ECO_LANE)/views VIEW_EXTRACT=1 $(ECO_ORFS) CORNERS=$$corner run \
-	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > $(ECO_LANE)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_LANE)/views_$$corner.log; exit 1; }; \
-	done
-	ls $(ECO_LANE)/views/*.lef $(ECO_LANE)/views/*.lib > $@
+# The views wait for the ECO's whole sign-off run, whose parasitics time them.
+$(ECO_LANE)/stamps/views.sha: $(ECO_LANE)/final.def FORCE
+	$(call eco_views_stamp,prs_lane)
+
+$(ECO_LANE)/views/list.txt: $(ECO_LANE)/stamps/views.sha
+	$(call eco_views,prs_lane,$(ECO_ORFS))
 
 # EQUIVALENCE
 # The ECO's netlist against the patched RTL, with the patched synthesis as hints, as ci-equivalence
@@ -78,14 +76,11 @@ $(ECO_LANE)/final.v: $(ECO_LANE)/final.def
 	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_NETLIST=$@ $(call pnr_script,flow/write_netlist.tcl,$(ECO_LANE)/final_v.log)
 
 # SIGN-OFF
-# The sign-off reads the patched sources through a copy of the lane's design file with its paths moved.
+# The ECO's own configuration, with the base's limits and a [frozen] table against the base's layout. The
+# output folder is fixed, since the views and the ECO top read it.
 .PHONY: eco-prs_lane-signoff
-eco-prs_lane-signoff: $(ECO_LANE)/design.json $(ECO_LANE)/synth.v $(ECO_LANE)/final.def
-	signoff run signoff/prs_lane_eco.toml -j 4 $(SIGNOFF_ARGS) --out build/so_eco_prs_lane
-
-$(ECO_LANE)/design.json: designs/prs_lane.json $(ECO_SRC)/.applied
-	@mkdir -p $(ECO_LANE)
-	sed -E 's#"(rtl|tb|doc)/#"$(ECO_SRC)/\1/#' $< > $@
+eco-prs_lane-signoff: $(ECO_LANE)/final.def $(ECO_LANE)/synth.v $(ECO_SRC)/.applied
+	signoff run signoff/prs_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/prs_lane_eco
 
 # BASE UNCHANGED
 # Each stamp of the base lane is refreshed alone, with its stage input taken as it is, and compared with
@@ -107,3 +102,13 @@ eco-prs_lane-base-check:
 	  else echo "base changed: $$stamp"; status=1; fi; \
 	done; \
 	cp -p build/eco/base_stamps/*.sha build/prs_lane/stamps/; exit $$status
+
+# SIGN-OFF SLACK OF THE CHANGED PATHS
+# Read from the timing tables of the base's and the ECO's whole sign-off runs.
+.PHONY: eco-prs_lane-slack
+eco-prs_lane-slack:
+	python3 eco/endpoint_slack.py --run base=build/signoff/prs_lane --run eco=build/signoff/prs_lane_eco \
+	  --group 'status 0=u_leaf.wb_status[[]0]$$_DFF_P_/D' --group 'status 1=u_leaf.wb_status[[]1]$$_DFF_P_/D' \
+	  --group 'status 2=u_leaf.wb_status[[]2]$$_DFF_P_/D' --group 'done=u_leaf.wb_done$$_DFF_P_/D' \
+	  --group 'context write=u_leaf.context_write$$_DFF_P_/D' --group 'offset update=u_extract.s6_end_offset*/D' \
+	  --group 'whole lane=*' | tee $(ECO_LANE)/signoff_slack.txt
