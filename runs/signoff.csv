@@ -12,6 +12,22 @@ prs_lane,setup_slack_ns,0.034964
 prs_lane,synth_cells,25968
 prs_lane,timed_endpoints,32944
 prs_lane,wire_length_um,357877
+prs_lane_eco,bench_port_mpps,299.5
+prs_lane_eco,cell_area_um2,4818.53
+prs_lane_eco,core_area_um2,25847.4
+prs_lane_eco,die_area_um2,26684.9
+prs_lane_eco,eco_cells_changed,6
+prs_lane_eco,eco_cells_removed,1
+prs_lane_eco,eco_cells_resized,0
+prs_lane_eco,excepted_endpoints,0
+prs_lane_eco,exceptions,2
+prs_lane_eco,hold_slack_ns,0.012298
+prs_lane_eco,period_ns,0.8333
+prs_lane_eco,power_mw,39.2912
+prs_lane_eco,setup_slack_ns,0.034961
+prs_lane_eco,synth_cells,25966
+prs_lane_eco,timed_endpoints,32946
+prs_lane_eco,wire_length_um,358028
 prs_merge,bench_port_mpps,300.1
 prs_merge,cell_area_um2,6785.49
 prs_merge,core_area_um2,12478.5
@@ -25,6 +41,22 @@ prs_merge,setup_slack_ns,0.030288
 prs_merge,synth_cells,26016
 prs_merge,timed_endpoints,48646
 prs_merge,wire_length_um,371391
+prs_merge_eco,bench_port_mpps,299.5
+prs_merge_eco,cell_area_um2,6793.59
+prs_merge_eco,core_area_um2,12478.5
+prs_merge_eco,die_area_um2,13056.7
+prs_merge_eco,eco_cells_changed,84
+prs_merge_eco,eco_cells_removed,0
+prs_merge_eco,eco_cells_resized,26
+prs_merge_eco,excepted_endpoints,0
+prs_merge_eco,exceptions,2
+prs_merge_eco,hold_slack_ns,0.003008
+prs_merge_eco,period_ns,0.8333
+prs_merge_eco,power_mw,4.81229
+prs_merge_eco,setup_slack_ns,0.030415
+prs_merge_eco,synth_cells,26115
+prs_merge_eco,timed_endpoints,48646
+prs_merge_eco,wire_length_um,372185
 prs_top,bench_port_mpps,300.1
 prs_top,cell_area_um2,2085.89
 prs_top,core_area_um2,154677
