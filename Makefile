@@ -358,9 +358,10 @@ views-compare-selftest:
 ci:
 	scripts/ci.sh
 
-# The whole sign-off: every level to GDS, the sign-off command at every level, then the own checks. The
-# partitions' runs come first, since their parasitics time the views that the top is made against. A
-# failing level does not stop the others, and the target fails if any failed.
+# The whole sign-off: every level of the base to GDS, the sign-off command at every level, the own checks,
+# then the ECO revision on the base's routed partitions (eco/revision.mk). The partitions' runs come
+# first, since their parasitics time the views that the top is made against. A failing level does not
+# stop the others, and the target fails if any failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) -j2 final-prs_lane final-prs_merge
@@ -369,4 +370,5 @@ signoff:
 	$(MAKE) final-prs_top || exit 1; \
 	$(MAKE) -j2 -k signoff-prs_top views-compare SIGNOFF_JOBS=11 || status=1; \
 	for check in scan-sim xcheck flat-timing clock-report sram-power hold-buffers; do $(MAKE) $$check || status=1; done; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
