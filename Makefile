@@ -33,10 +33,10 @@ GDS_prs_top/final = build/prs_lane/final.gds build/prs_merge/final.gds
 level = $(firstword $(subst /, ,$(1)))
 
 # Each stage runs again when the content of its inputs changes, not their dates. A stamp holds the sums
-# of the inputs and is rewritten only when they differ.
+# of the inputs, and the flow options set away from their defaults, and is rewritten only when they differ.
 define refresh_stamp
 @mkdir -p $(dir $@)
-@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } > $@.new
+@{ echo '$(TOOL_VERSIONS)'; $(if $(2),echo '$(2)';) sha256sum $(1); } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -91,8 +91,11 @@ build/%/floorplan.def: build/%/stamps/floorplan.sha
 	$(call stage_outputs,2_floorplan.odb,floorplan)
 
 # GLOBAL PLACEMENT
+# The merge's crossbar padding (flow/prs_merge/config.mk) is off unless set on the command line.
+PLACE_OPTIONS_prs_merge = $(if $(filter-out 0,$(MERGE_CROSSBAR_PADDING)),MERGE_CROSSBAR_PADDING=$(MERGE_CROSSBAR_PADDING))
+
 build/%/stamps/place_gp.sha: build/%/floorplan.def FORCE
-	$(call refresh_stamp,build/$*/floorplan.def $(FLOW_SCRIPTS) flow/scan_stitch.tcl flow/port_buffers.tcl flow/ci_checks.tcl)
+	$(call refresh_stamp,build/$*/floorplan.def $(FLOW_SCRIPTS) flow/scan_stitch.tcl flow/port_buffers.tcl flow/ci_checks.tcl,$(PLACE_OPTIONS_$*))
 
 build/%/place_gp.def: build/%/stamps/place_gp.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > build/$*/place_gp.log 2>&1 \

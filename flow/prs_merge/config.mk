@@ -41,6 +41,12 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
+# Sites kept free each side of every crossbar cell in global placement; 0 leaves the placement as frozen.
+export MERGE_CROSSBAR_PADDING ?= 0
+ifneq ($(MERGE_CROSSBAR_PADDING),0)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/prs_merge/crossbar_padding.tcl
+endif
+
 # CLOCK TREE
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
