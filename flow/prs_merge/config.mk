@@ -43,7 +43,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Sites kept free each side of every crossbar cell in global placement; 0 leaves the placement as frozen.
 export MERGE_CROSSBAR_PADDING ?= 0
-ifneq ($(MERGE_CROSSBAR_PADDING),0)
+ifneq ($(filter-out 0,$(MERGE_CROSSBAR_PADDING)),)
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/prs_merge/crossbar_padding.tcl
 endif
 

@@ -27,9 +27,9 @@ while {[llength $queue]} {
 }
 
 # PADDING
-# Free sites each side of every crossbar cell in global placement. The multiplexers otherwise pack
-# into two columns at the target density, and the horizontal routes into them overflow where the M5
-# straps' via stacks take tracks.
+# Free sites each side of every crossbar cell, which global placement counts as cell width, to spread the
+# crossbar's broadcast wires over more gcells. Detailed placement does not keep the padding and may abut
+# the cells again.
 set padding $::env(MERGE_CROSSBAR_PADDING)
 set_placement_padding -instances [get_cells [dict keys $crossbar]] -left $padding -right $padding
 puts "crossbar padding: [dict size $crossbar] cells, $padding sites each side"
