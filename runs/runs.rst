@@ -213,6 +213,28 @@ second_pass.rst).
      - 0
      - 14,583
      - 2,089
+   * - X1
+     - ``a994c99``
+     - merge
+     - global route with crossbar padding of 2 sites (flow figures)
+     - -10.4
+     - -18.7
+     - +6.8
+     - 11
+     -
+     - 40,701
+     - 7,047
+   * - X2
+     - ``a994c99``
+     - merge
+     - global route with crossbar padding of 1 site (flow figures)
+     - +13.5
+     - 0
+     - +5.0
+     - 5
+     -
+     - 37,297
+     - 6,842
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -245,3 +267,6 @@ Records
   scripts/report_excerpt.py
 - top_overflow.rst: the top's global-route overflow traced to the retiming
   registers under the M7 gap, and tries T1 to T6
+- Merge global-route overflow: the merge's overflow traced to the stage
+  vector's broadcast nets on the M5 strap columns of the crossbar, and the
+  crossbar padding tried at 2 and 1 sites (X1, X2) against run G4
