@@ -362,9 +362,9 @@ ci:
 	scripts/ci.sh
 
 # The whole sign-off: every level of the base to GDS, the sign-off command at every level, the own checks,
-# then the ECO revision on the base's routed partitions (eco/revision.mk). The partitions' runs come
-# first, since their parasitics time the views that the top is made against. A failing level does not
-# stop the others, and the target fails if any failed.
+# then the ECO revision on the base's routed partitions and its own checks (eco/revision.mk). The
+# partitions' runs come first, since their parasitics time the views that the top is made against. A
+# failing level does not stop the others, and the target fails if any failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) -j2 final-prs_lane final-prs_merge
@@ -374,4 +374,5 @@ signoff:
 	$(MAKE) -j2 -k signoff-prs_top views-compare SIGNOFF_JOBS=11 || status=1; \
 	for check in scan-sim xcheck flat-timing clock-report sram-power hold-buffers; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status

@@ -32,3 +32,15 @@ signoff-eco:
 	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-prs_lane-views eco-prs_merge-views eco-prs_top-gds || status=1; \
 	$(MAKE) -j2 -k $(ECO_BASE_HELD) eco-prs_top-signoff eco-views-compare || status=1; \
 	exit $$status
+
+# OWN CHECKS
+# Flat timing, the clock report and the SRAM power report on the ECO revision's sign-off runs, with the
+# ECO top on the ECO partitions, in a check folder of their own. The scan chains and the reset logic are
+# those of the base, since neither ECO adds a register.
+ECO_CHECK_RUNS = prs_lane build/signoff/prs_lane_eco prs_merge build/signoff/prs_merge_eco prs_top build/signoff/prs_top_eco
+
+.PHONY: eco-checks
+eco-checks:
+	@status=0; for check in flat-timing clock-report sram-power; do \
+	  $(MAKE) --no-print-directory $$check CHECK_RUNS="$(ECO_CHECK_RUNS)" CHECKS=build/checks/eco || status=1; done; \
+	exit $$status
