@@ -84,21 +84,24 @@ First review
      - The base carries the end flags to the write-back and the received
        count into the offset-update stage.
      - Carried flags and count in the base (``ends``, ``windows``); the lane
-       ECO tried on the routed lane of run F2 (6 cells, frozen and
-       equivalence checks pass).
+       ECO built by its stage on the routed lane of run R1 with 6 new cells
+       and no flop, proved equal to the patched RTL, SIGNOFF PASS as
+       ``prs_lane_eco`` with the layout frozen (run R1).
    * - R9
      - Clock insertion was counted against the east port budget.
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers.
        Insertion is published in the timing model.
-     - The top's sign-off clocks and sdc checks, which passed in runs F1, F2
-       and G1.
+     - The top's sign-off clocks and sdc checks, which passed in runs F1, F2,
+       G1 and R1, and the top's timing view with its clock insertion per
+       corner in the hand-off (run HO2).
    * - R10
      - 578 vector pins do not fit on a 40 um merge edge.
      - medium
      - The middle row is about 60 um tall and the pins use M4 and M6.
-     - The floorplan check (``make check-floorplan``) and the top's routing
-       in run G1 (global-route overflow of 71, no router violation).
+     - The floorplan check (``make check-floorplan``) and the merge's and
+       top's routing in run R1 (no router violation, the merge's pins
+       frozen through its ECO).
    * - R11
      - The kit's SRAM clock energy gives about three times the planned SRAM
        current.
@@ -107,16 +110,16 @@ First review
        the higher of the two for most SRAMs. Every SRAM clock is gated when
        idle, and a header bank is read only for a group within the received
        bytes.
-     - The lane's sign-off power and drop checks in run G1 (0.64% drop, with
+     - The lane's sign-off power and drop checks in run R1 (0.64% drop, with
        the kit's 22.3 mW of SRAM power against the 20.4 mW budget), and the
-       SRAM power report (``make sram-power``).
+       SRAM power report (``make sram-power``), which fails on that budget.
    * - R12
      - The SRAM hold of 50 ps against a flop's clock-to-output at FF needs
        one to two thousand hold buffers per lane.
      - medium
      - SRAM clock pins sit on the register tree ahead of their flops, and
        channels beside the pin edges leave room for buffers.
-     - The lane's clock tree and hold repair in run G1: 1,263 hold buffers,
+     - The lane's clock tree and hold repair in run R1: 1,263 hold buffers,
        32 of them on SRAM pins, hold slack +12.3 ps (``make hold-buffers``).
 
 Second review
@@ -166,6 +169,55 @@ Second review
      - medium
      - The base carries the received count into the offset-update stage and
        uses it for the length overrun flag in the metadata.
-     - ``windows`` and ``ends`` (overrun flag). The lane ECO's cell count is
-       not yet run, and its stage keeps 74.6 ps of the planned 83.3 ps
-       (run F1).
+     - ``windows`` and ``ends`` (overrun flag). The lane ECO takes 6 cells
+       at the leaf and leaves the offset-update stage untouched, at 49.9 ps
+       of setup slack in sign-off; the 83.3 ps planned for a compare there
+       are not needed (run R1).
+
+ECO revision
+------------
+
+Both ECOs were specified as changes to the base and checked against the
+same cases as the base, with the cases below added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - case
+     - severity
+     - handling
+     - covered by
+   * - EC1
+     - A length field that reaches past the remaining window must end the
+       parse with the truncation status, also when it meets another end
+       condition in the same transition.
+     - high
+     - A length-rule transition whose next offset passes the received byte
+       count ends with ``TRUNC``, the condition of the base's overrun flag,
+       so no compare is added, and the base's status priority applies.
+     - The ECO bench cases (in range, exactly at the window, one past it,
+       zero, a field in the window's last byte, each with every other end
+       condition) in ``prs_lane_eco`` and ``prs_top_eco`` of run R1, both
+       SIGNOFF PASS.
+   * - EC2
+     - The deepest backlog must win, ties must rotate, and a lane that stays
+       shallowest must still be served once the others drain.
+     - high
+     - The arbiter compares the lanes' backlog registers, loaded from
+       ``link_backlog`` at every edge, and the round robin decides only among
+       lanes that tie.
+     - The ECO bench cases (strict order, every pair tied, all four equal,
+       the shallowest lane, credits withheld and released, the workload at
+       299.5 Mpps on the slowest port) in ``prs_merge_eco`` and
+       ``prs_top_eco`` of run R1, both SIGNOFF PASS.
+   * - EC3
+     - An ECO that moves frozen cells or the clock tree changes the views
+       that the top was signed off with.
+     - medium
+     - Each ECO is a scripted stage that places only new cells in filler
+       gaps, swaps thresholds in place and routes the touched nets alone.
+     - The ``frozen`` check of each ECO configuration (ports, pins, pin
+       order, outline, clock tree and placement unchanged), 6 and 84 cells
+       added plus moved against at most 150 (run R1).

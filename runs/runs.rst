@@ -235,6 +235,138 @@ second_pass.rst).
      -
      - 37,297
      - 6,842
+   * - G4
+     - ``f803f84``
+     - lane
+     - routed, GDS, whole sign-off passed
+     - +35.0
+     - 0
+     - +12.3
+     - 80 (cleared by detailed routing)
+     - 0
+     - 31,330
+     - 4,818
+   * - G4
+     - ``f803f84``
+     - merge
+     - routed, GDS, whole sign-off passed
+     - +30.3
+     - 0
+     - +3.0
+     - 16 (cleared by detailed routing)
+     - 0
+     - 36,926
+     - 6,785
+   * - G4
+     - ``f803f84``
+     - top
+     - routed, hold ECO stage (21 cells), GDS, whole sign-off passed
+     - +33.0
+     - 0
+     - +7.8
+     - 0 (1 in a fresh route)
+     - 0
+     - 14,575
+     - 2,087
+   * - R1
+     - ``ae2883b``
+     - lane
+     - routed, GDS, whole sign-off passed
+     - +35.0
+     - 0
+     - +12.3
+     - 80 (cleared by detailed routing)
+     - 0
+     - 31,330
+     - 4,818
+   * - R1
+     - ``ae2883b``
+     - merge
+     - routed, GDS, whole sign-off passed
+     - +30.3
+     - 0
+     - +3.0
+     - 16 (cleared by detailed routing)
+     - 0
+     - 36,926
+     - 6,785
+   * - R1
+     - ``ae2883b``
+     - top
+     - routed, hold ECO stage (21 cells), GDS, whole sign-off passed
+     - +33.0
+     - 0
+     - +7.8
+     - 0 (1 in a fresh route)
+     - 0
+     - 14,575
+     - 2,087
+   * - E3
+     - ``157f07a``
+     - lane ECO
+     - ECO stage on the base lane, GDS, whole sign-off passed
+     - +35.0
+     - 0
+     - +12.3
+     - not routed again (11 nets rerouted)
+     - 0
+     - 31,335
+     - 4,819
+   * - E3
+     - ``157f07a``
+     - merge ECO
+     - ECO stage on the base merge, GDS, whole sign-off passed
+     - +30.4
+     - 0
+     - +3.0
+     - not routed again
+     - 0
+     - 37,010
+     - 6,794
+   * - E3
+     - ``157f07a``
+     - top ECO
+     - base top on the ECO views, GDS merged again, whole sign-off passed
+     - +33.0
+     - 0
+     - +7.8
+     - not routed again
+     - 0
+     - 14,575
+     - 2,087
+   * - R1
+     - ``ae2883b``
+     - lane ECO
+     - ECO stage on the base lane, GDS, whole sign-off passed
+     - +35.0
+     - 0
+     - +12.3
+     - not routed again (11 nets rerouted)
+     - 0
+     - 31,335
+     - 4,819
+   * - R1
+     - ``ae2883b``
+     - merge ECO
+     - ECO stage on the base merge, GDS, whole sign-off passed
+     - +30.4
+     - 0
+     - +3.0
+     - not routed again
+     - 0
+     - 37,010
+     - 6,794
+   * - R1
+     - ``ae2883b``
+     - top ECO
+     - base top on the ECO views, GDS merged again, whole sign-off passed
+     - +33.0
+     - 0
+     - +7.8
+     - not routed again
+     - 0
+     - 14,575
+     - 2,087
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -270,3 +402,11 @@ Records
 - Merge global-route overflow: the merge's overflow traced to the stage
   vector's broadcast nets on the M5 strap columns of the crossbar, and the
   crossbar padding tried at 2 and 1 sites (X1, X2) against run G4
+- eco_prs_lane.rst, eco_prs_merge.rst: both ECOs built by their stages on
+  the routed partitions of run G1 and signed off whole (E2); runs E3 and R1
+  repeated them on the base of runs G4 and R1 with the same figures
+- Release run: ``make signoff`` in one command from a clean checkout,
+  both revisions of every level with their verdicts, the own checks and the
+  closure classes before and after (R1, with G4 and E3)
+- R1/: excerpts of the six sign-off reports of run R1, written by
+  scripts/report_excerpt.py

@@ -58,16 +58,30 @@ prs_merge_eco,synth_cells,26115
 prs_merge_eco,timed_endpoints,48646
 prs_merge_eco,wire_length_um,372185
 prs_top,bench_port_mpps,300.1
-prs_top,cell_area_um2,2085.89
+prs_top,cell_area_um2,2087.48
 prs_top,core_area_um2,154677
 prs_top,die_area_um2,156416
 prs_top,excepted_endpoints,1180
 prs_top,exceptions,8
-prs_top,hold_slack_ns,-0.005138
+prs_top,hold_slack_ns,0.007775
 prs_top,max_delays_ns,10.8333
 prs_top,period_ns,0.8333
-prs_top,power_mw,163.303
-prs_top,setup_slack_ns,0.037419
+prs_top,power_mw,163.384
+prs_top,setup_slack_ns,0.032985
 prs_top,synth_cells,6254
 prs_top,timed_endpoints,21853
-prs_top,wire_length_um,425982
+prs_top,wire_length_um,403123
+prs_top_eco,bench_port_mpps,299.5
+prs_top_eco,cell_area_um2,2087.48
+prs_top_eco,core_area_um2,154677
+prs_top_eco,die_area_um2,156416
+prs_top_eco,excepted_endpoints,1180
+prs_top_eco,exceptions,8
+prs_top_eco,hold_slack_ns,0.007775
+prs_top_eco,max_delays_ns,10.8333
+prs_top_eco,period_ns,0.8333
+prs_top_eco,power_mw,163.28
+prs_top_eco,setup_slack_ns,0.032985
+prs_top_eco,synth_cells,6254
+prs_top_eco,timed_endpoints,21853
+prs_top_eco,wire_length_um,403123
