@@ -352,6 +352,8 @@ views-compare-selftest:
 	  || { echo "views compare selftest: FAIL, no failure of the comparison itself"; tail -5 $(CHECKS)/views_selftest.log; exit 1; }
 	@echo "views compare selftest: pass, the placement views were refused"
 
+include scripts/handoff.mk
+
 # The CI checks: sign-off's function checks, the flow of every level through placement with the
 # floorplan check and the equivalence check, and the early sign-off of every level.
 .PHONY: ci

@@ -5,6 +5,12 @@ set run $::env(COMPARE_RUN)
 set out $::env(CHECK_OUT)
 set check_name "views compare $level $corner $side"
 
+# With COMPARE_MODE the ports keep the budgets of the level's SDC in that mode, as the chip will time them,
+# and each port's setup and hold slack is the figure. Every side but the view is the routed netlist.
+set mode [expr {[info exists ::env(COMPARE_MODE)] ? $::env(COMPARE_MODE) : ""}]
+set block_libs [expr {[info exists ::env(COMPARE_BLOCK_LIBS)] ? $::env(COMPARE_BLOCK_LIBS) : ""}]
+set on_netlist [expr {$side ne "view"}]
+
 proc fail {text} {
   puts "$::check_name: FAIL, $text"
   exit 1
@@ -14,16 +20,37 @@ proc fail {text} {
 set netlist $run/layout/final.v
 set spef $run/parasitics/$corner.spef
 set inputs [list $netlist]
-if {$side eq "partition"} { lappend inputs $spef } else { lappend inputs $::env(COMPARE_VIEW) }
+if {$on_netlist} {
+  lappend inputs $spef {*}$block_libs
+} else {
+  lappend inputs $::env(COMPARE_VIEW)
+  if {$mode ne ""} { lappend inputs $::env(COMPARE_CLOCKS) }
+}
 foreach file [concat $inputs $::env(CHECK_LIBS)] {
   if {![file readable $file]} { fail "missing $file" }
 }
 foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 
+# REFERENCE ARRIVALS
+# The chip counts the port budgets from the early and late clock arrival at the level's reference
+# register that the hand-off gives for each clock, mode and corner.
+set arrivals {}
+if {$side eq "view" && $mode ne ""} {
+  set table [open $::env(COMPARE_CLOCKS)]
+  gets $table
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] row_level clock row_mode row_corner pin early late
+    if {$row_level eq $level && $row_mode eq $mode && $row_corner eq $corner} { lappend arrivals $clock [list $early $late] }
+  }
+  close $table
+  if {![llength $arrivals]} { fail "no reference arrival of $level in mode $mode at $corner in $::env(COMPARE_CLOCKS)" }
+}
+
 # DESIGN
 # The partition is its routed netlist on sign-off's parasitics. The view stands as the only cell of a
 # wrapper with the partition's ports, each port wired straight to the pin of the same name.
-if {$side eq "partition"} {
+if {$on_netlist} {
+  foreach lib $block_libs { read_liberty $lib }
   read_verilog $netlist
   link_design $level
   set header [open $spef]
@@ -53,6 +80,16 @@ if {$side eq "partition"} {
   puts $channel "module ${level}_wrapper ([join [lmap port $declarations { lindex $port 2 }] {, }]);"
   foreach port $declarations { puts $channel "  [lindex $port 0] [lindex $port 1][lindex $port 2];" }
   puts $channel "  $level u_view ([join [lmap port $declarations { format .%s(%s) [lindex $port 2] [lindex $port 2] }] {, }]);"
+  # Two registers a clock stand for the chip's own, clocked at the reference arrival through a buffer
+  # whose delay is assigned below. The timer counts the view's clock pin as a register too, and with two
+  # of them that pin is never the one nearest the mean.
+  foreach {clock arrival} $arrivals {
+    puts $channel "  wire ${clock}_mean;"
+    puts $channel "  BUFx2_ASAP7_75t_R u_${clock}_insertion (.A($clock), .Y(${clock}_mean));"
+    foreach copy {a b} {
+      puts $channel "  DFFHQNx1_ASAP7_75t_R u_${clock}_register_$copy (.CLK(${clock}_mean), .D(1'b0));"
+    }
+  }
   puts $channel "endmodule"
   close $channel
   read_verilog $wrapper
@@ -60,12 +97,85 @@ if {$side eq "partition"} {
 }
 
 # CONSTRAINTS
-# The level's flow constraints, which the views are written from, with sign-off's input drivers. Every
-# port is then timed from the clock edge at the clock port, without uncertainty, so that its slack
-# gives the figure itself.
+# The level's flow constraints, which the views are written from, or with COMPARE_MODE its constraints
+# in that mode, with sign-off's input drivers in both. With COMPARE_SDC the netlist reads that file in
+# their place.
 set ::clock_tree_built 1
-source constraints/$level.sdc
+if {$mode ne ""} {
+  set ::env(SDC_MODE) $mode
+  foreach {clock arrival} $arrivals {
+    set_assigned_delay -cell -from u_${clock}_insertion/A -to u_${clock}_insertion/Y [lindex $arrival 1]
+  }
+}
+if {$on_netlist && [info exists ::env(COMPARE_SDC)]} {
+  if {![file readable $::env(COMPARE_SDC)]} { fail "missing $::env(COMPARE_SDC)" }
+  source $::env(COMPARE_SDC)
+} else {
+  source constraints/$level.sdc
+}
 set_propagated_clock [all_clocks]
+
+# The buffer's early and late delay are set so that, after the clock's driving cell and the derates of
+# the SDC, the registers see the table's arrivals.
+foreach {clock arrival} $arrivals {
+  lassign $arrival early late
+  set pin [get_pins u_${clock}_insertion/A]
+  set in_early [get_property $pin arrival_min_rise]
+  set in_late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $in_early] || ![string is double -strict $in_late]} {
+    fail "no arrival of $clock at its reference buffer"
+  }
+  set register [get_pins u_${clock}_register_a/CLK]
+  set unit_early [expr {([get_property $register arrival_min_rise] - $in_early) / [lindex $arrival 1]}]
+  set unit_late [expr {([get_property $register arrival_max_rise] - $in_late) / [lindex $arrival 1]}]
+  set_assigned_delay -cell -min -from u_${clock}_insertion/A -to u_${clock}_insertion/Y [expr {($early - $in_early) / $unit_early}]
+  set_assigned_delay -cell -max -from u_${clock}_insertion/A -to u_${clock}_insertion/Y [expr {($late - $in_late) / $unit_late}]
+  set reached [list [get_property $register arrival_min_rise] [get_property $register arrival_max_rise]]
+  if {abs([lindex $reached 0] - $early) > 0.05 || abs([lindex $reached 1] - $late) > 0.05} {
+    fail "the reference register of $clock is clocked at $reached, not at $arrival"
+  }
+}
+
+set figures [open $out/${level}_[expr {$mode ne "" ? "${mode}_" : ""}]${corner}_$side.tsv w]
+proc figure {kind name value} {
+  puts $::figures [format "%s\t%s\t%.2f" $kind $name $value]
+}
+
+# A path end lives only until the next search, so each search hands back its number at once.
+proc worst {side what args} {
+  set ends [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {![llength $ends]} { return "" }
+  sta::time_sta_ui [[lindex $ends 0] $what]
+}
+
+# PORT SLACKS
+if {$mode ne ""} {
+  set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} { lappend data_inputs $port }
+  }
+  foreach {ports direction} [list $data_inputs -from [all_outputs] -to] {
+    foreach port $ports {
+      set name [get_full_name $port]
+      set setup [worst max slack $direction $port]
+      set hold [worst min slack $direction $port]
+      if {$setup eq "" && $hold eq ""} {
+        figure untimed $name 0
+        continue
+      }
+      if {$setup ne ""} { figure setup $name $setup }
+      if {$hold ne ""} { figure hold $name $hold }
+    }
+  }
+  close $figures
+  puts "$check_name: mode $mode, [llength $data_inputs] inputs and [llength [all_outputs]] outputs written"
+  exit 0
+}
+
+# PORT FIGURES
+# Every port is timed from the clock edge at the clock port, without uncertainty, so that its slack
+# gives the figure itself.
 set clock [get_clocks clk]
 set_clock_uncertainty -setup 0 $clock
 set_clock_uncertainty -hold 0 $clock
@@ -78,11 +188,6 @@ unset_output_delay [all_outputs]
 set_input_delay 0 -clock clk $data_inputs
 set_output_delay 0 -clock clk [all_outputs]
 set period [sta::time_sta_ui [$clock period]]
-
-set figures [open $out/${level}_${corner}_$side.tsv w]
-proc figure {kind name value} {
-  puts $::figures [format "%s\t%s\t%.2f" $kind $name $value]
-}
 
 # CLOCK INSERTION
 # Earliest and latest arrival of the rising clock edge at the partition's register and macro clock
@@ -102,12 +207,6 @@ if {$side eq "view" && ![string match "*internal clock latency*" $rise]} {
 }
 
 # PORTS
-# A path end lives only until the next search, so each search hands back its number at once.
-proc worst {side what args} {
-  set ends [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
-  if {![llength $ends]} { return "" }
-  sta::time_sta_ui [[lindex $ends 0] $what]
-}
 foreach port $data_inputs {
   set name [get_full_name $port]
   set setup [worst max slack -from $port]

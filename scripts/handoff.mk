@@ -1,0 +1,223 @@
+# ============================================================================
+# HAND-OFF
+# ============================================================================
+
+# For each revision, build/handoff/REVISION/LEVEL holds the level's GDS, LEF abstract, Liberty and SPEF at
+# SS, TT and FF, netlist and the SDC of each mode, with a manifest of sums and sources and a table of
+# clock arrivals. The partitions' files are those that the top's sign-off run read. Nothing here
+# rebuilds a layout: a layout, run or view that is missing or stale fails the target.
+HANDOFF_REVISIONS := base eco
+REVISION ?= $(HANDOFF_REVISIONS)
+HANDOFF_PARTITIONS := prs_lane prs_merge
+HANDOFF_MODES := func shift
+HANDOFF_WORK := build/handoff_work
+
+# The hand-off shares the machine with the builds, so its sessions keep to four threads. Timing does
+# not depend on the thread count.
+HANDOFF_THREADS := 4
+
+# REVISIONS
+# Each level's folder (views and their stamp), final database, sign-off run and flow command. The ECO
+# top is the base top's layout timed against the ECO partitions, so it keeps the base's database,
+# copied into the ECO top's own flow folder, and reads the ECO partitions' views.
+$(foreach level,$(LEVELS),$(eval HANDOFF_HOME_$(level)_base := build/$(level)))
+$(foreach level,$(LEVELS),$(eval HANDOFF_HOME_$(level)_eco := build/eco/$(level)))
+$(foreach level,$(LEVELS),$(eval HANDOFF_RUN_$(level)_base := build/signoff/$(level)))
+$(foreach level,$(LEVELS),$(eval HANDOFF_RUN_$(level)_eco := build/signoff/$(level)_eco))
+$(foreach level,$(LEVELS),$(eval HANDOFF_CONFIG_$(level)_base := signoff/$(level).toml))
+$(foreach level,$(LEVELS),$(eval HANDOFF_CONFIG_$(level)_eco := signoff/$(level)_eco.toml))
+
+HANDOFF_DB_prs_lane_base := build/prs_lane/results/asap7/prs_lane/base/6_final.odb
+HANDOFF_DB_prs_merge_base := build/prs_merge/results/asap7/prs_merge/base/6_final.odb
+HANDOFF_DB_prs_top_base := build/prs_top/final/results/asap7/prs_top/base/6_final.odb
+HANDOFF_DB_prs_lane_eco := $(ECO_RESULTS)/6_final.odb
+HANDOFF_DB_prs_merge_eco := $(ECO_MERGE_RESULTS)/6_final.odb
+HANDOFF_DB_prs_top_eco := $(ECO_TOP_RESULTS)/6_final.odb
+
+HANDOFF_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_TOOL_ARGS)
+HANDOFF_FLOW_prs_lane_base = $(HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prs_lane/config.mk
+HANDOFF_FLOW_prs_merge_base = $(HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prs_merge/config.mk
+HANDOFF_FLOW_prs_top_base = $(HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prs_top/final/config.mk
+HANDOFF_FLOW_prs_lane_eco = $(ECO_ORFS)
+HANDOFF_FLOW_prs_merge_eco = $(ECO_MERGE_ORFS) FLOW_VARIANT=eco
+HANDOFF_FLOW_prs_top_eco = $(ECO_TOP_ORFS) \
+  BLOCK_VIEWS="$(foreach block,$(HANDOFF_PARTITIONS),$(CURDIR)/$(HANDOFF_HOME_$(block)_eco)/views)"
+
+# $(call handoff_block_libs,REVISION): the partitions' Liberty that the top of the revision is timed with
+handoff_block_libs = $(foreach block,$(HANDOFF_PARTITIONS),$(foreach corner,WC TC BC,\
+  $(HANDOFF_HOME_$(block)_$(1))/views/$(block)_$(corner).lib))
+handoff_spefs = $(foreach corner,SS TT FF,$(HANDOFF_RUN_$(1)_$(2))/parasitics/$(corner).spef)
+handoff_tables = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(HANDOFF_RUN_$(1)_$(2))/timing/$(mode)/$(corner)/sta.tsv))
+
+# $(call handoff_present,REVISION,FILES): fails the recipe on the first missing file
+handoff_present = for file in $(2); do [ -f $$file ] || { echo "handoff $(1): missing $$file"; exit 1; }; done
+
+# TOP VIEWS
+# The top's LEF abstract and one timing view a corner, written as the partitions' are: one corner a
+# session, from the routed database on the SPEF of the top's own sign-off run at that corner, and from
+# constraints without input drivers. Only the partitions' views of that corner are loaded. The abstract
+# is then written again with its shapes as drawn, and no M7 shape may lie in a reserved band.
+handoff_bands = python3 scripts/handoff.py bands --lef $(1) --layer M7 --x0 $(M7_BAND_X0) --width $(M7_BAND_WIDTH) \
+  --pitch $(M7_BAND_PITCH) --count $(M7_BAND_COUNT)
+
+define handoff_top_views
+$(HANDOFF_HOME_prs_top_$(1))/stamps/views.sha: FORCE
+	@$$(call handoff_present,$(1),build/prs_top/final.def $(HANDOFF_DB_prs_top_$(1)) $(call handoff_spefs,prs_top,$(1)) \
+	  $(call handoff_block_libs,$(1)))
+	@python3 scripts/handoff.py run-read --run $(HANDOFF_RUN_prs_top_$(1)) build/prs_top/final.def $(call handoff_block_libs,$(1))
+	$$(call refresh_stamp,build/prs_top/final.def $(HANDOFF_DB_prs_top_$(1)) constraints/prs_top.sdc flow/write_views.tcl scripts/handoff_lef.tcl \
+	  flow/prs_top/config.mk flow/prs_top/final/config.mk $(call handoff_block_libs,$(1)) $(call handoff_spefs,prs_top,$(1)))
+
+$(HANDOFF_HOME_prs_top_$(1))/views/list.txt: $(HANDOFF_HOME_prs_top_$(1))/stamps/views.sha
+	@mkdir -p $$(@D)
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$$$${pair%:*}; \
+	  VIEW_SOURCE=6_final VIEW_DIR=$(CURDIR)/$$(@D) VIEW_SPEF=$(CURDIR)/$(HANDOFF_RUN_prs_top_$(1))/parasitics/$$$${pair#*:}.spef \
+	    $(HANDOFF_FLOW_prs_top_$(1)) NUM_CORES=$(HANDOFF_THREADS) CORNERS=$$$$corner RUN_LOG_NAME_STEM=handoff_views_$$$$corner \
+	    run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > $$(@D)_$$$$corner.log 2>&1 \
+	    || { tail -20 $$(@D)_$$$$corner.log; exit 1; }; \
+	  ! grep -E 'not found|\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*spef' $$(@D)_$$$$corner.log \
+	    || { echo "handoff $(1): the parasitics do not fit the top's layout ($$(@D)_$$$$corner.log)"; exit 1; }; \
+	  test -s $$(@D)/prs_top_$$$$corner.lib || { echo "handoff $(1): no view written at $$$$corner"; exit 1; }; \
+	done
+	HANDOFF_LEF=$(CURDIR)/$$(@D)/prs_top.lef $(HANDOFF_FLOW_prs_top_$(1)) NUM_CORES=$(HANDOFF_THREADS) \
+	  RUN_LOG_NAME_STEM=handoff_lef run RUN_SCRIPT=$(CURDIR)/scripts/handoff_lef.tcl > $$(@D)_lef.log 2>&1 \
+	  || { tail -20 $$(@D)_lef.log; exit 1; }
+	$(call handoff_bands,$$(@D)/prs_top.lef)
+	ls $$(@D)/*.lef $$(@D)/*.lib > $$@
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top_views,$(revision))))
+
+# CONSTRAINTS AND CLOCK ARRIVALS
+# The level's SDC in each mode, read as sign-off reads it, one corner a session, on the final database
+# with sign-off's SPEF of the corner, and written out whole. The budgets then name a register instead of
+# calling sign-off's helper, so the chip needs neither the helper nor SDC_MODE. The mode's SDC in the
+# hand-off is the one written at SS. Each session also gives the clock arrivals of its corner.
+define handoff_constraints
+$(HANDOFF_WORK)/$(2)/$(1)/stamps/constraints.sha: FORCE
+	@$$(call handoff_present,$(2),$(HANDOFF_DB_$(1)_$(2)) $(call handoff_spefs,$(1),$(2)) $(call handoff_tables,$(1),$(2)) \
+	  $(if $(filter prs_top,$(1)),$(call handoff_block_libs,$(2))))
+	$$(call refresh_stamp,$(HANDOFF_DB_$(1)_$(2)) constraints/$(1).sdc scripts/handoff_sdc.tcl $(call handoff_spefs,$(1),$(2)) \
+	  $(call handoff_tables,$(1),$(2)) $(if $(filter prs_top,$(1)),$(call handoff_block_libs,$(2))))
+
+$(HANDOFF_WORK)/$(2)/$(1)/list.txt: $(HANDOFF_WORK)/$(2)/$(1)/stamps/constraints.sha
+	for mode in $(HANDOFF_MODES); do \
+	  for pair in $(VIEW_CORNERS); do \
+	    corner=$$$${pair#*:}; \
+	    stem=$(CURDIR)/$$(@D)/$(1)_$$$${mode}_$$$$corner; \
+	    HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$$$$corner HANDOFF_SDC=$$$$stem.sdc HANDOFF_CLOCKS=$$$${stem}_clocks.tsv \
+	      HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_RUN_$(1)_$(2))/parasitics/$$$$corner.spef \
+	      HANDOFF_SIGNOFF_TABLE=$(CURDIR)/$(HANDOFF_RUN_$(1)_$(2))/timing/$$$$mode/$$$$corner/sta.tsv \
+	      $(HANDOFF_FLOW_$(1)_$(2)) NUM_CORES=$(HANDOFF_THREADS) CORNERS=$$$${pair%:*} \
+	      RUN_LOG_NAME_STEM=handoff_sdc_$$$${mode}_$$$$corner run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl \
+	      > $$$$stem.log 2>&1 || { tail -20 $$$$stem.log; exit 1; }; \
+	    ! grep -E 'not found|\[ERROR' $$$$stem.log || { echo "handoff $(2): $(1) $$$$mode $$$$corner did not read cleanly"; exit 1; }; \
+	  done; \
+	done
+	ls $$(@D)/*.sdc $$(@D)/*_clocks.tsv > $$@
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),\
+  $(eval $(call handoff_constraints,$(level),$(revision)))))
+
+# COLLECTION
+# Every file is checked before it is copied: each level's layout and GDS are the ones its sign-off run
+# read, its views were written from that layout on that run's parasitics, and each partition's GDS, LEF
+# and Liberty are the ones that the top's run read.
+handoff_level = $(1),$(HANDOFF_CONFIG_$(1)_$(2)),$(HANDOFF_RUN_$(1)_$(2)),$(HANDOFF_HOME_$(1)_$(2)),$(HANDOFF_WORK)/$(2)/$(1)
+
+define handoff_rule
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF_HOME_prs_top_$(1))/views/list.txt $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(1)/$(level)/list.txt)
+	python3 scripts/handoff.py assemble --revision $(1) --top prs_top --out build/handoff/$(1) \
+	  $(foreach level,$(LEVELS),--level $(call handoff_level,$(level),$(1)))
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rule,$(revision))))
+
+.PHONY: handoff
+handoff:
+	@status=0; for revision in $(REVISION); do $(MAKE) --no-print-directory handoff-$$revision || status=1; done; exit $$status
+
+# THE TOP AS THE CHIP WILL TIME IT
+# At each corner and mode, three timing sessions give every port's worst setup and hold slack under
+# the top's budgets. The netlist session is the top's routed netlist on its sign-off SPEF with the
+# partitions' Liberty and constraints/prs_top.sdc, as sign-off times it, and must agree with sign-off's
+# own table wherever that names the port. The view session holds the top's Liberty alone, with the
+# budgets counted from a register of the chip clocked at the reference arrival of clocks.tsv. The
+# constraints session is the netlist one with the hand-off's SDC. Both must agree with the netlist
+# session within 5 ps.
+HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
+HANDOFF_CHECK_CORNERS := SS TT FF
+HANDOFF_TOLERANCE := 5
+HANDOFF_MATCH := 0.5
+
+# $(call handoff_session,REVISION,HAND-OFF,MODE,CORNER,SIDE,VIEW,OUT)
+handoff_session = COMPARE_LEVEL=prs_top CHECK_CORNER=$(4) COMPARE_SIDE=$(5) COMPARE_RUN=$(HANDOFF_RUN_prs_top_$(1)) \
+  CHECK_OUT=$(7) COMPARE_VIEW=$(6) CHECK_LIBS="$(call corner_liberty,$(4))" COMPARE_MODE=$(3) \
+  COMPARE_CLOCKS=$(2)/clocks.tsv COMPARE_BLOCK_LIBS="$(foreach block,$(HANDOFF_PARTITIONS),$(2)/$(block)/$(block)_$(4).lib)" \
+  $(if $(filter netlist,$(5)),COMPARE_SDC=$(HANDOFF_WORK)/$(1)/prs_top/prs_top_$(3)_$(4).sdc) \
+  $(if $(filter constraints,$(5)),COMPARE_SDC=$(2)/prs_top/prs_top_$(3).sdc) \
+  $(call timer,scripts/compare_views.tcl,$(7)/prs_top_$(3)_$(4)_$(5).log)
+
+# $(call handoff_check,REVISION,HAND-OFF,VIEW OF CORNER,OUT,MODES,CORNERS)
+define handoff_check
+@test -f $(2)/manifest.tsv || { echo "handoff check $(1): FAIL, no hand-off in $(2), run make handoff-$(1)"; exit 1; }
+@rm -rf $(4) && mkdir -p $(4)
+@status=0; \
+for mode in $(5); do \
+  for corner in $(6); do \
+    sessions=; \
+    for side in netlist view constraints; do \
+      $(call handoff_session,$(1),$(2),$$mode,$$corner,$$side,$(3),$(4)) & \
+      sessions="$$sessions $$!"; \
+    done; \
+    for session in $$sessions; do wait $$session || status=1; done; \
+    grep -h 'FAIL' $(4)/prs_top_$${mode}_$${corner}_*.log; \
+    $(call parasitics_fit,$(4)/prs_top_$${mode}_$${corner}_netlist.log,handoff check $(1) $$mode $$corner); \
+    python3 scripts/handoff.py compare --name "handoff check $(1) $$mode $$corner" \
+      --signoff $(HANDOFF_RUN_prs_top_$(1))/timing/$$mode/$$corner/sta.tsv \
+      --netlist $(4)/prs_top_$${mode}_$${corner}_netlist.tsv --view $(4)/prs_top_$${mode}_$${corner}_view.tsv \
+      --constraints $(4)/prs_top_$${mode}_$${corner}_constraints.tsv \
+      --tolerance $(HANDOFF_TOLERANCE) --match $(HANDOFF_MATCH) --out $(4)/prs_top_$${mode}_$${corner}.txt || status=1; \
+  done; \
+done; \
+cat $(4)/prs_top_*_??.txt > $(4)/table.txt 2>/dev/null; \
+exit $$status
+endef
+
+define handoff_check_rule
+.PHONY: handoff-check-$(1)
+handoff-check-$(1): $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call corner_liberty,$(corner)))
+	$$(call handoff_check,$(1),build/handoff/$(1),build/handoff/$(1)/prs_top/prs_top_$$$$corner.lib,$(CHECKS)/handoff/$(1),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_CORNERS))
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_check_rule,$(revision))))
+
+.PHONY: handoff-check
+handoff-check:
+	@status=0; for revision in $(REVISION); do $(MAKE) --no-print-directory handoff-check-$$revision || status=1; done; exit $$status
+
+# A view of the top written from its placement, whose clocks are ideal and wires estimated, in place of
+# the base's view at SS, must fail the check, and the abstract written beside it, whose layers in use
+# are bloated over the whole outline, must fail the check of the reserved bands.
+HANDOFF_SELFTEST := $(CHECKS)/handoff/selftest
+
+$(HANDOFF_SELFTEST)/views/prs_top_WC.lib: build/prs_top/final.def flow/write_views.tcl
+	@mkdir -p $(@D)
+	VIEW_SOURCE=3_place VIEW_DIR=$(CURDIR)/$(@D) $(HANDOFF_FLOW_prs_top_base) NUM_CORES=$(HANDOFF_THREADS) CORNERS=WC \
+	  RUN_LOG_NAME_STEM=handoff_selftest run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > $(@D)/views.log 2>&1 \
+	  || { tail -20 $(@D)/views.log; exit 1; }
+
+.PHONY: handoff-check-selftest
+handoff-check-selftest: $(HANDOFF_SELFTEST)/views/prs_top_WC.lib $(call corner_liberty,SS)
+	@if $(MAKE) --no-print-directory handoff-check-placed > $(HANDOFF_SELFTEST).log 2>&1; then \
+	  echo "handoff check selftest: FAIL, the placement view passed"; exit 1; fi
+	@grep -q '^handoff check base func SS: .*FAIL' $(HANDOFF_SELFTEST).log \
+	  || { echo "handoff check selftest: FAIL, no failure of the comparison itself"; tail -5 $(HANDOFF_SELFTEST).log; exit 1; }
+	@grep -h '^handoff check base' $(HANDOFF_SELFTEST).log
+	@echo "handoff check selftest: pass, the placement view was refused"
+	@if $(call handoff_bands,$(HANDOFF_SELFTEST)/views/prs_top.lef); then \
+	  echo "handoff bands selftest: FAIL, the bloated abstract passed"; exit 1; fi
+	@echo "handoff bands selftest: pass, the bloated abstract was refused"
+
+.PHONY: handoff-check-placed
+handoff-check-placed:
+	$(call handoff_check,base,build/handoff/base,$(HANDOFF_SELFTEST)/views/prs_top_WC.lib,$(HANDOFF_SELFTEST)/check,func,SS)

@@ -1,0 +1,458 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import sys
+import tomllib
+
+CORNERS = [("SS", "WC", "slow"), ("TT", "TC", "typical"), ("FF", "BC", "fast")]
+MODES = ["func", "shift"]
+CLOCK_COLUMNS = ["level", "clock", "mode", "corner", "reference register", "early (ps)", "late (ps)", "mean (ps)",
+                 "sign-off mean (ps)", "earliest (ps)", "latest (ps)"]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_stamp(path):
+    sums = {}
+    with open(path) as stamp:
+        for line in stamp:
+            fields = line.split()
+            if len(fields) == 2 and len(fields[0]) == 64:
+                sums[fields[1]] = fields[0]
+    return sums
+
+
+class Level:
+    def __init__(self, text):
+        fields = text.split(",")
+        if len(fields) != 5:
+            raise SystemExit(f"handoff: --level wants NAME,CONFIG,RUN,FOLDER,CONSTRAINTS, not {text}")
+        self.name, self.config_path, self.run, self.folder, self.constraints = fields
+        self.views = os.path.join(self.folder, "views")
+        self.view_stamp = os.path.join(self.folder, "stamps", "views.sha")
+        self.config = None
+        self.report = None
+
+
+class Handoff:
+    def __init__(self, arguments):
+        self.arguments = arguments
+        self.problems = []
+        self.sums = {}
+        self.levels = [Level(text) for text in arguments.level]
+        self.top = next((level for level in self.levels if level.name == arguments.top), None)
+        if self.top is None:
+            raise SystemExit(f"handoff: the top {arguments.top} is not among the levels")
+
+    def fail(self, text):
+        self.problems.append(text)
+
+    def sum(self, path):
+        if path not in self.sums:
+            self.sums[path] = sha256(path)
+        return self.sums[path]
+
+    def exists(self, path, what):
+        if not os.path.isfile(path):
+            self.fail(f"missing {what}: {path}")
+            return False
+        return True
+
+    # INPUTS
+    def load(self):
+        for level in self.levels:
+            if self.exists(level.config_path, f"sign-off configuration of {level.name}"):
+                with open(level.config_path, "rb") as config:
+                    level.config = tomllib.load(config)
+            report = os.path.join(level.run, "report.json")
+            if self.exists(report, f"sign-off run of {level.name}"):
+                with open(report) as stream:
+                    level.report = json.load(stream)
+        return not self.problems
+
+    def files(self, level):
+        found = {
+            "gds": level.config["files"]["gds"],
+            "lef": os.path.join(level.views, f"{level.name}.lef"),
+            "v": os.path.join(level.run, "layout", "final.v"),
+        }
+        for corner, view_corner, _ in CORNERS:
+            found[f"{corner}.lib"] = os.path.join(level.views, f"{level.name}_{view_corner}.lib")
+            found[f"{corner}.spef"] = os.path.join(level.run, "parasitics", f"{corner}.spef")
+        for mode in MODES:
+            found[f"{mode}.sdc"] = os.path.join(level.constraints, f"{level.name}_{mode}_SS.sdc")
+        return found
+
+    def clock_tables(self, level):
+        return [os.path.join(level.constraints, f"{level.name}_{mode}_{corner}_clocks.tsv")
+                for mode in MODES for corner, _, _ in CORNERS]
+
+    # CHECKS
+    def check_run(self, level, files):
+        inputs = level.report.get("inputs", {})
+        for kind in ("def", "gds"):
+            path = level.config["files"][kind]
+            if not self.exists(path, f"{kind} of {level.name}"):
+                continue
+            if inputs.get(path) != self.sum(path):
+                self.fail(f"{level.run} did not read this {path}")
+
+    def check_views(self, level, files):
+        if not self.exists(level.view_stamp, f"stamp of the views of {level.name}"):
+            return
+        stamped = read_stamp(level.view_stamp)
+        layout = level.config["files"]["def"]
+        if stamped.get(layout) != self.sum(layout):
+            self.fail(f"the views in {level.views} were not written from this {layout} ({level.view_stamp})")
+        for corner, _, _ in CORNERS:
+            spef = files[f"{corner}.spef"]
+            if stamped.get(spef) != self.sum(spef):
+                self.fail(f"the views in {level.views} were not timed on this {spef} ({level.view_stamp})")
+
+    def check_macros(self, files_by_level):
+        inputs = self.top.report.get("inputs", {})
+        macros = {macro["name"]: macro for macro in self.top.config.get("macro", [])}
+        for level in self.levels:
+            if level is self.top:
+                continue
+            macro = macros.get(level.name)
+            if macro is None:
+                self.fail(f"{self.top.config_path} has no [[macro]] {level.name}")
+                continue
+            files = files_by_level[level.name]
+            named = {"gds": macro.get("gds"), "lef": macro.get("lef")}
+            for corner, _, role in CORNERS:
+                named[f"{corner}.lib"] = macro.get("lib", {}).get(role)
+            for kind, path in named.items():
+                if path != files[kind]:
+                    self.fail(f"the top was signed off with {path} as the {kind} of {level.name}, not {files[kind]}")
+                elif inputs.get(path) != self.sum(path):
+                    self.fail(f"{path} is not the file that {self.top.run} read")
+
+    def check_constraints(self, level, files):
+        for mode in MODES:
+            with open(files[f"{mode}.sdc"]) as sdc:
+                for number, line in enumerate(sdc, 1):
+                    if line.startswith("set_driving_cell") and " -library " in line:
+                        self.fail(f"{files[f'{mode}.sdc']}:{number} names the library of its driving cell")
+                    if re.match(r"\s*source\b", line) or "SDC_MODE" in line:
+                        self.fail(f"{files[f'{mode}.sdc']}:{number} needs more than the file itself")
+
+    def read_clocks(self, level):
+        rows = []
+        for path in self.clock_tables(level):
+            with open(path) as table:
+                for line in table:
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) != len(CLOCK_COLUMNS):
+                        self.fail(f"{path}: a row of {len(fields)} fields, not {len(CLOCK_COLUMNS)}")
+                        continue
+                    rows.append(fields)
+        return rows
+
+    # OUTPUT
+    def origin(self, level, kind):
+        layout = level.config["files"]["def"]
+        if kind == "gds":
+            return f"GDS of {layout}, read by {level.run}"
+        if kind == "lef":
+            return f"abstract of {layout}"
+        if kind == "v":
+            return f"netlist written by {level.run} from {layout}"
+        stem = kind.split(".")[0]
+        if kind.endswith(".lib"):
+            return f"timing model of {layout} on {level.run}/parasitics/{stem}.spef"
+        if kind.endswith(".spef"):
+            return f"extracted by {level.run} from {layout}"
+        return f"constraints/{level.name}.sdc in mode {stem}, as read at SS on {layout} with the parasitics of {level.run}"
+
+    def header(self, level, mode):
+        return (f"# {level.name} in mode {mode}: constraints/{level.name}.sdc as sign-off reads it at SS, written by\n"
+                f"# scripts/handoff_sdc.tcl on {level.config['files']['def']} with the parasitics of {level.run}.\n"
+                f"# Times in ps, capacitances in fF.\n")
+
+    def assemble(self):
+        if not self.load():
+            return
+        files_by_level = {}
+        for level in self.levels:
+            files = self.files(level)
+            files_by_level[level.name] = files
+            for kind, path in files.items():
+                self.exists(path, f"{kind} of {level.name}")
+            for path in self.clock_tables(level):
+                self.exists(path, f"clock arrivals of {level.name}")
+        if self.problems:
+            return
+        for level in self.levels:
+            self.check_run(level, files_by_level[level.name])
+            self.check_views(level, files_by_level[level.name])
+            self.check_constraints(level, files_by_level[level.name])
+        self.check_macros(files_by_level)
+        clocks = [row for level in self.levels for row in self.read_clocks(level)]
+        if self.problems:
+            return
+
+        out = self.arguments.out
+        if os.path.isdir(out):
+            shutil.rmtree(out)
+        rows = []
+        for level in self.levels:
+            folder = os.path.join(out, level.name)
+            os.makedirs(folder)
+            for kind, source in files_by_level[level.name].items():
+                name = f"{level.name}.{kind}" if kind in ("gds", "lef", "v") else f"{level.name}_{kind}"
+                target = os.path.join(folder, name)
+                if kind.endswith(".sdc"):
+                    with open(source) as text, open(target, "w") as copy:
+                        copy.write(self.header(level, kind.split(".")[0]) + text.read())
+                    digest = self.sum(target)
+                else:
+                    shutil.copyfile(source, target)
+                    digest = self.sum(source)
+                rows.append((f"{level.name}/{name}", digest, source, self.origin(level, kind)))
+
+        with open(os.path.join(out, "manifest.tsv"), "w") as manifest:
+            manifest.write(f"# revision {self.arguments.revision}\n")
+            for level in self.levels:
+                manifest.write(f"# {level.name}: sign-off run {level.run} ({level.config_path}), "
+                               f"verdict {level.report.get('verdict', 'none')}\n")
+            manifest.write("file\tsha256\tcopied from\twritten from\n")
+            for row in rows:
+                manifest.write("\t".join(row) + "\n")
+        with open(os.path.join(out, "clocks.tsv"), "w") as table:
+            table.write("\t".join(CLOCK_COLUMNS) + "\n")
+            for row in sorted(clocks, key=lambda row: (row[0], row[1], row[2], [c for c, _, _ in CORNERS].index(row[3]))):
+                table.write("\t".join(row) + "\n")
+        for level in self.levels:
+            print(f"handoff {self.arguments.revision}: {level.name} from {level.run}, "
+                  f"verdict {level.report.get('verdict', 'none')}")
+        print(f"handoff {self.arguments.revision}: {len(rows)} files in {out}")
+
+
+def run_read(arguments):
+    report = os.path.join(arguments.run, "report.json")
+    if not os.path.isfile(report):
+        print(f"handoff: FAIL, no sign-off run in {arguments.run}")
+        return 1
+    with open(report) as stream:
+        inputs = json.load(stream).get("inputs", {})
+    status = 0
+    for path in arguments.files:
+        if not os.path.isfile(path):
+            print(f"handoff: FAIL, missing {path}")
+            status = 1
+        elif inputs.get(path) != sha256(path):
+            print(f"handoff: FAIL, {arguments.run} did not read this {path}")
+            status = 1
+    return status
+
+
+# RESERVED BANDS
+def lef_rectangles(path, layer):
+    found = []
+    current = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER":
+                current = words[1]
+            elif words[0] in ("PIN", "PORT", "OBS", "END"):
+                current = None
+            elif words[0] in ("RECT", "POLYGON") and current == layer:
+                if words[1] == "MASK":
+                    words = words[2:]
+                if words[0] == "POLYGON":
+                    raise SystemExit(f"handoff bands: {path} has a {layer} polygon, which this check does not read")
+                found.append([float(word) for word in words[1:5]])
+    return found
+
+
+def bands(arguments):
+    name = f"handoff bands {arguments.lef}"
+    if not os.path.isfile(arguments.lef):
+        print(f"{name}: FAIL, missing {arguments.lef}")
+        return 1
+    rectangles = lef_rectangles(arguments.lef, arguments.layer)
+    reserved = [(arguments.x0 + band * arguments.pitch, arguments.x0 + band * arguments.pitch + arguments.width)
+                for band in range(arguments.count)]
+    covered = [(rectangle, band) for rectangle in rectangles for band in reserved
+               if min(rectangle[0], rectangle[2]) < band[1] and max(rectangle[0], rectangle[2]) > band[0]]
+    if not rectangles:
+        print(f"{name}: FAIL, no {arguments.layer} shape, so the abstract cannot be judged")
+        return 1
+    if covered:
+        rectangle, band = covered[0]
+        print(f"{name}: FAIL, {len(covered)} {arguments.layer} shapes lie in reserved bands, the first "
+              f"x {rectangle[0]:.2f} to {rectangle[2]:.2f} in the band x {band[0]:.2f} to {band[1]:.2f}")
+        return 1
+    print(f"{name}: pass, {len(rectangles)} {arguments.layer} shapes, none in the {arguments.count} reserved bands")
+    return 0
+
+
+# PORT SLACKS
+def read_slacks(path, problems):
+    figures = {}
+    if not os.path.isfile(path):
+        problems.append(f"missing {path}")
+        return figures
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or fields[0] not in ("setup", "hold", "untimed"):
+                problems.append(f"{path}:{number} cannot be read")
+                continue
+            figures[(fields[0], fields[1])] = float(fields[2])
+    if not any(kind != "untimed" for kind, _ in figures):
+        problems.append(f"no port slack in {path}")
+    return figures
+
+
+# Sign-off's table gives each endpoint's worst slack with the start of that path, so a port's own worst
+# slack is known where the port ends a path or starts the worst path of some endpoint.
+def read_signoff(path, problems):
+    found = {}
+    if not os.path.isfile(path):
+        problems.append(f"missing {path}")
+        return found
+    with open(path) as table:
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack":
+                continue
+            if len(fields) != 7:
+                problems.append(f"{path}: a slack row of {len(fields)} fields")
+                continue
+            kind = "setup" if fields[1] == "max" else "hold"
+            slack = float(fields[4]) * 1000
+            for pin in (fields[5], fields[6]):
+                if "/" not in pin:
+                    key = (kind, pin)
+                    found[key] = min(slack, found.get(key, slack))
+    if not found:
+        problems.append(f"{path} names no port")
+    return found
+
+
+def compare(arguments):
+    problems = []
+    netlist = read_slacks(arguments.netlist, problems)
+    view = read_slacks(arguments.view, problems)
+    constraints = read_slacks(arguments.constraints, problems)
+    signoff = read_signoff(arguments.signoff, problems)
+    lines = []
+
+    # Reproduction of sign-off
+    matched = 0
+    worst_match = (0.0, "none")
+    for key, value in sorted(signoff.items()):
+        if key not in netlist:
+            problems.append(f"{key[0]} of {key[1]} is in sign-off's table but not timed in the netlist session")
+            continue
+        matched += 1
+        difference = netlist[key] - value
+        if abs(difference) > abs(worst_match[0]):
+            worst_match = (difference, f"{key[0]} {key[1]}")
+    if abs(worst_match[0]) > arguments.match:
+        problems.append(f"the netlist session differs from sign-off's table by {worst_match[0]:+.2f} ps "
+                        f"({worst_match[1]}), more than {arguments.match:g}")
+    timed = sum(1 for kind, _ in netlist if kind != "untimed")
+
+    summary = {}
+    for label, figures in (("view", view), ("constraints", constraints)):
+        only_netlist = sorted(set(netlist) - set(figures))
+        only_here = sorted(set(figures) - set(netlist))
+        for key in only_netlist[:5]:
+            problems.append(f"{key[0]} {key[1]} only in the netlist session, not in the {label} session")
+        for key in only_here[:5]:
+            problems.append(f"{key[0]} {key[1]} only in the {label} session")
+        if len(only_netlist) + len(only_here) > 10:
+            problems.append(f"{len(only_netlist)} figures only in the netlist session, {len(only_here)} only in the {label} session")
+        worst = (0.0, "every port equal")
+        for key in sorted(set(netlist) & set(figures)):
+            if key[0] == "untimed":
+                continue
+            difference = figures[key] - netlist[key]
+            lines.append(f"{label}\t{key[0]}\t{key[1]}\t{netlist[key]:.2f}\t{figures[key]:.2f}\t{difference:+.2f}")
+            if abs(difference) > abs(worst[0]):
+                worst = (difference, f"{key[0]} {key[1]}")
+        if abs(worst[0]) > arguments.tolerance:
+            problems.append(f"the {label} session differs by {worst[0]:+.1f} ps ({worst[1]})")
+        summary[label] = worst
+
+    untimed = sorted(name for kind, name in netlist if kind == "untimed")
+    verdict = "FAIL" if problems else "pass"
+    text = (f"{arguments.name}: view {summary['view'][0]:+.1f} ps ({summary['view'][1]}), "
+            f"constraints {summary['constraints'][0]:+.1f} ps ({summary['constraints'][1]}), "
+            f"at most {arguments.tolerance:g}; netlist against sign-off {worst_match[0]:+.2f} ps on {matched} of "
+            f"{timed} port slacks; {verdict}")
+    with open(arguments.out, "w") as out:
+        out.write(text + "\n")
+        for problem in problems:
+            out.write(f"  {problem}\n")
+        if untimed:
+            out.write(f"  untimed in every session: {' '.join(untimed)}\n")
+        out.write("session\tcheck\tport\tnetlist (ps)\tsession (ps)\tdifference (ps)\n")
+        out.write("\n".join(lines) + "\n")
+    print(text)
+    for problem in problems:
+        print(f"  {problem}")
+    return 1 if problems else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Collect and check the hand-off views of one revision.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    assemble = commands.add_parser("assemble", help="check and copy every file of a revision")
+    assemble.add_argument("--revision", required=True)
+    assemble.add_argument("--top", required=True)
+    assemble.add_argument("--level", action="append", required=True, help="NAME,CONFIG,RUN,FOLDER,CONSTRAINTS")
+    assemble.add_argument("--out", required=True)
+    read = commands.add_parser("run-read", help="fail unless a sign-off run read these files as they are")
+    read.add_argument("--run", required=True)
+    read.add_argument("files", nargs="+")
+    check = commands.add_parser("compare", help="port slacks of the view and constraints sessions against the netlist's")
+    check.add_argument("--name", required=True)
+    check.add_argument("--signoff", required=True, help="sign-off's timing table of the mode and corner")
+    check.add_argument("--netlist", required=True)
+    check.add_argument("--view", required=True)
+    check.add_argument("--constraints", required=True)
+    check.add_argument("--tolerance", type=float, required=True, help="ps")
+    check.add_argument("--match", type=float, required=True, help="ps, netlist session against sign-off's table")
+    check.add_argument("--out", required=True)
+    reserved = commands.add_parser("bands", help="fail if an abstract has shapes of a layer in its reserved bands")
+    reserved.add_argument("--lef", required=True)
+    reserved.add_argument("--layer", required=True)
+    reserved.add_argument("--x0", type=float, required=True, help="um, west edge of the first band")
+    reserved.add_argument("--width", type=float, required=True, help="um")
+    reserved.add_argument("--pitch", type=float, required=True, help="um")
+    reserved.add_argument("--count", type=int, required=True)
+    arguments = parser.parse_args()
+    if arguments.command == "bands":
+        return bands(arguments)
+    if arguments.command == "run-read":
+        return run_read(arguments)
+    if arguments.command == "compare":
+        return compare(arguments)
+
+    handoff = Handoff(arguments)
+    handoff.assemble()
+    for problem in handoff.problems:
+        print(f"handoff {arguments.revision}: FAIL, {problem}")
+    return 1 if handoff.problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
