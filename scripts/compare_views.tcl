@@ -169,6 +169,34 @@ if {$mode ne ""} {
     }
   }
   close $figures
+
+  # Every endpoint's worst path that starts or ends at a port, in the rows of sign-off's timing table, so
+  # that a port's slack is read from both tables alike
+  if {$on_netlist} {
+    set table [open $out/${level}_${mode}_${corner}_${side}_ends.tsv w]
+    foreach path_side {max min} {
+      foreach end [sta::find_timing_paths -path_delay $path_side -group_path_count 10000000] {
+        set pin [$end pin]
+        set start [get_property $end startpoint]
+        if {![$pin is_top_level_port] && ![$start is_top_level_port]} continue
+        puts $table [join [list slack $path_side [$end check_role] [$pin is_top_level_port] \
+          [format %.6f [expr {[sta::time_sta_ui [$end slack]] / 1000.0}]] [get_full_name $pin] [get_full_name $start]] \t]
+      }
+    }
+    close $table
+  }
+
+  # Paths of the ports named in COMPARE_REPORT, for reading a difference
+  if {[info exists ::env(COMPARE_REPORT)]} {
+    set report $out/${level}_${mode}_${corner}_$side.rpt
+    foreach name $::env(COMPARE_REPORT) {
+      set port [get_ports $name]
+      set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+      foreach path_side {max min} {
+        report_checks -path_delay $path_side $direction $port -format full_clock_expanded -digits 2 >> $report
+      }
+    }
+  }
   puts "$check_name: mode $mode, [llength $data_inputs] inputs and [llength [all_outputs]] outputs written"
   exit 0
 }

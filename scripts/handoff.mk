@@ -140,15 +140,20 @@ handoff:
 # THE TOP AS THE CHIP WILL TIME IT
 # At each corner and mode, three timing sessions give every port's worst setup and hold slack under
 # the top's budgets. The netlist session is the top's routed netlist on its sign-off SPEF with the
-# partitions' Liberty and constraints/prs_top.sdc, as sign-off times it, and must agree with sign-off's
-# own table wherever that names the port. The view session holds the top's Liberty alone, with the
-# budgets counted from a register of the chip clocked at the reference arrival of clocks.tsv. The
-# constraints session is the netlist one with the hand-off's SDC. Both must agree with the netlist
-# session within 5 ps.
+# partitions' Liberty and the constraints that sign-off read at that corner, and its table of endpoint
+# slacks must match sign-off's own on every row that starts or ends at a port. The view session holds
+# the top's Liberty alone, with the budgets counted from a register of the chip clocked at the
+# reference arrival of clocks.tsv. The constraints session is the netlist one with the hand-off's SDC
+# of the mode. Both must agree with the netlist session within 5 ps.
 HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_CHECK_CORNERS := SS TT FF
 HANDOFF_TOLERANCE := 5
 HANDOFF_MATCH := 0.5
+
+# The resets are bounded by set_max_delay -ignore_clock_latency from their ports. A timing model folds
+# the clock latency into its arcs, so the view cannot carry that bound, and the resets are left out of
+# the view's comparison. Their bound is given in the integration notes.
+HANDOFF_BOUNDED := rst_n,presetn
 
 # $(call handoff_session,REVISION,HAND-OFF,MODE,CORNER,SIDE,VIEW,OUT)
 handoff_session = COMPARE_LEVEL=prs_top CHECK_CORNER=$(4) COMPARE_SIDE=$(5) COMPARE_RUN=$(HANDOFF_RUN_prs_top_$(1)) \
@@ -158,36 +163,37 @@ handoff_session = COMPARE_LEVEL=prs_top CHECK_CORNER=$(4) COMPARE_SIDE=$(5) COMP
   $(if $(filter constraints,$(5)),COMPARE_SDC=$(2)/prs_top/prs_top_$(3).sdc) \
   $(call timer,scripts/compare_views.tcl,$(7)/prs_top_$(3)_$(4)_$(5).log)
 
-# $(call handoff_check,REVISION,HAND-OFF,VIEW OF CORNER,OUT,MODES,CORNERS)
+# $(call handoff_corner,REVISION,HAND-OFF,VIEWS,OUT,MODE,CORNER): the three sessions side by side, then
+# the comparison, with % in VIEWS for the corner
+define handoff_corner
+sessions=; \
+$(foreach side,netlist view constraints,\
+  $(call handoff_session,$(1),$(2),$(5),$(6),$(side),$(subst %,$(6),$(3)),$(4)) & sessions="$$sessions $$!";) \
+for session in $$sessions; do wait $$session || status=1; done; \
+grep -h 'FAIL' $(4)/prs_top_$(5)_$(6)_*.log; \
+$(call parasitics_fit,$(4)/prs_top_$(5)_$(6)_netlist.log,handoff check $(1) $(5) $(6)); \
+$(call parasitics_fit,$(4)/prs_top_$(5)_$(6)_constraints.log,handoff check $(1) $(5) $(6)); \
+python3 scripts/handoff.py compare --name "handoff check $(1) $(5) $(6)" \
+  --signoff $(HANDOFF_RUN_prs_top_$(1))/timing/$(5)/$(6)/sta.tsv --netlist $(4)/prs_top_$(5)_$(6)_netlist.tsv \
+  --netlist-ends $(4)/prs_top_$(5)_$(6)_netlist_ends.tsv --bounded $(HANDOFF_BOUNDED) \
+  --view $(4)/prs_top_$(5)_$(6)_view.tsv --constraints $(4)/prs_top_$(5)_$(6)_constraints.tsv \
+  --tolerance $(HANDOFF_TOLERANCE) --match $(HANDOFF_MATCH) --out $(4)/prs_top_$(5)_$(6).txt || status=1;
+endef
+
+# $(call handoff_check,REVISION,HAND-OFF,VIEWS,OUT,MODES,CORNERS)
 define handoff_check
 @test -f $(2)/manifest.tsv || { echo "handoff check $(1): FAIL, no hand-off in $(2), run make handoff-$(1)"; exit 1; }
 @rm -rf $(4) && mkdir -p $(4)
 @status=0; \
-for mode in $(5); do \
-  for corner in $(6); do \
-    sessions=; \
-    for side in netlist view constraints; do \
-      $(call handoff_session,$(1),$(2),$$mode,$$corner,$$side,$(3),$(4)) & \
-      sessions="$$sessions $$!"; \
-    done; \
-    for session in $$sessions; do wait $$session || status=1; done; \
-    grep -h 'FAIL' $(4)/prs_top_$${mode}_$${corner}_*.log; \
-    $(call parasitics_fit,$(4)/prs_top_$${mode}_$${corner}_netlist.log,handoff check $(1) $$mode $$corner); \
-    python3 scripts/handoff.py compare --name "handoff check $(1) $$mode $$corner" \
-      --signoff $(HANDOFF_RUN_prs_top_$(1))/timing/$$mode/$$corner/sta.tsv \
-      --netlist $(4)/prs_top_$${mode}_$${corner}_netlist.tsv --view $(4)/prs_top_$${mode}_$${corner}_view.tsv \
-      --constraints $(4)/prs_top_$${mode}_$${corner}_constraints.tsv \
-      --tolerance $(HANDOFF_TOLERANCE) --match $(HANDOFF_MATCH) --out $(4)/prs_top_$${mode}_$${corner}.txt || status=1; \
-  done; \
-done; \
-cat $(4)/prs_top_*_??.txt > $(4)/table.txt 2>/dev/null; \
+$(foreach mode,$(5),$(foreach corner,$(6),$(call handoff_corner,$(1),$(2),$(3),$(4),$(mode),$(corner)))) \
+cat $(foreach mode,$(5),$(foreach corner,$(6),$(4)/prs_top_$(mode)_$(corner).txt)) > $(4)/table.txt; \
 exit $$status
 endef
 
 define handoff_check_rule
 .PHONY: handoff-check-$(1)
 handoff-check-$(1): $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call corner_liberty,$(corner)))
-	$$(call handoff_check,$(1),build/handoff/$(1),build/handoff/$(1)/prs_top/prs_top_$$$$corner.lib,$(CHECKS)/handoff/$(1),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_CORNERS))
+	$$(call handoff_check,$(1),build/handoff/$(1),build/handoff/$(1)/prs_top/prs_top_%.lib,$(CHECKS)/handoff/$(1),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_CORNERS))
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_check_rule,$(revision))))
 

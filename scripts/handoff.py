@@ -352,28 +352,34 @@ def compare(arguments):
     view = read_slacks(arguments.view, problems)
     constraints = read_slacks(arguments.constraints, problems)
     signoff = read_signoff(arguments.signoff, problems)
+    reproduced = read_signoff(arguments.netlist_ends, problems)
+    bounded = set(arguments.bounded.split(",")) if arguments.bounded else set()
     lines = []
 
-    # Reproduction of sign-off
-    matched = 0
-    worst_match = (0.0, "none")
-    for key, value in sorted(signoff.items()):
-        if key not in netlist:
-            problems.append(f"{key[0]} of {key[1]} is in sign-off's table but not timed in the netlist session")
-            continue
-        matched += 1
-        difference = netlist[key] - value
+    # The netlist session's table against sign-off's
+    only_signoff = sorted(set(signoff) - set(reproduced))
+    only_reproduced = sorted(set(reproduced) - set(signoff))
+    if only_signoff:
+        problems.append(f"{len(only_signoff)} port slacks only in sign-off's table, such as "
+                        f"{only_signoff[0][0]} of {only_signoff[0][1]}")
+    if only_reproduced:
+        problems.append(f"{len(only_reproduced)} port slacks only in the netlist session's table, such as "
+                        f"{only_reproduced[0][0]} of {only_reproduced[0][1]}")
+    worst_match = (0.0, "every port equal")
+    for key in sorted(set(signoff) & set(reproduced)):
+        difference = reproduced[key] - signoff[key]
         if abs(difference) > abs(worst_match[0]):
             worst_match = (difference, f"{key[0]} {key[1]}")
     if abs(worst_match[0]) > arguments.match:
-        problems.append(f"the netlist session differs from sign-off's table by {worst_match[0]:+.2f} ps "
+        problems.append(f"the netlist session's table differs from sign-off's by {worst_match[0]:+.2f} ps "
                         f"({worst_match[1]}), more than {arguments.match:g}")
-    timed = sum(1 for kind, _ in netlist if kind != "untimed")
 
+    # View and constraints against the netlist
     summary = {}
     for label, figures in (("view", view), ("constraints", constraints)):
-        only_netlist = sorted(set(netlist) - set(figures))
-        only_here = sorted(set(figures) - set(netlist))
+        left_out = bounded if label == "view" else set()
+        only_netlist = sorted(key for key in set(netlist) - set(figures) if key[1] not in left_out)
+        only_here = sorted(key for key in set(figures) - set(netlist) if key[1] not in left_out)
         for key in only_netlist[:5]:
             problems.append(f"{key[0]} {key[1]} only in the netlist session, not in the {label} session")
         for key in only_here[:5]:
@@ -385,19 +391,27 @@ def compare(arguments):
             if key[0] == "untimed":
                 continue
             difference = figures[key] - netlist[key]
-            lines.append(f"{label}\t{key[0]}\t{key[1]}\t{netlist[key]:.2f}\t{figures[key]:.2f}\t{difference:+.2f}")
-            if abs(difference) > abs(worst[0]):
+            compared = key[1] not in left_out
+            lines.append(f"{label}\t{key[0]}\t{key[1]}\t{netlist[key]:.2f}\t{figures[key]:.2f}\t{difference:+.2f}"
+                         + ("" if compared else "\tnot compared"))
+            if compared and abs(difference) > abs(worst[0]):
                 worst = (difference, f"{key[0]} {key[1]}")
         if abs(worst[0]) > arguments.tolerance:
-            problems.append(f"the {label} session differs by {worst[0]:+.1f} ps ({worst[1]})")
+            over = sum(1 for key in set(netlist) & set(figures) if key[0] != "untimed" and key[1] not in left_out
+                       and abs(figures[key] - netlist[key]) > arguments.tolerance)
+            problems.append(f"the {label} session differs by {worst[0]:+.1f} ps ({worst[1]}), "
+                            f"{over} port slacks by more than {arguments.tolerance:g}")
         summary[label] = worst
 
     untimed = sorted(name for kind, name in netlist if kind == "untimed")
     verdict = "FAIL" if problems else "pass"
     text = (f"{arguments.name}: view {summary['view'][0]:+.1f} ps ({summary['view'][1]}), "
             f"constraints {summary['constraints'][0]:+.1f} ps ({summary['constraints'][1]}), "
-            f"at most {arguments.tolerance:g}; netlist against sign-off {worst_match[0]:+.2f} ps on {matched} of "
-            f"{timed} port slacks; {verdict}")
+            f"at most {arguments.tolerance:g}; netlist against sign-off {worst_match[0]:+.2f} ps on "
+            f"{len(set(signoff) & set(reproduced))} port slacks")
+    if bounded:
+        text += f"; not compared in the view: {' '.join(sorted(bounded))}"
+    text += f"; {verdict}"
     with open(arguments.out, "w") as out:
         out.write(text + "\n")
         for problem in problems:
@@ -427,6 +441,8 @@ def main():
     check.add_argument("--name", required=True)
     check.add_argument("--signoff", required=True, help="sign-off's timing table of the mode and corner")
     check.add_argument("--netlist", required=True)
+    check.add_argument("--netlist-ends", required=True, help="the netlist session's table, in sign-off's rows")
+    check.add_argument("--bounded", default="", help="PORT,PORT whose bound a timing model does not carry")
     check.add_argument("--view", required=True)
     check.add_argument("--constraints", required=True)
     check.add_argument("--tolerance", type=float, required=True, help="ps")
