@@ -29,7 +29,7 @@ close $channel
 
 # CONSTRAINTS OUT
 # The driving cells lose their library, which is this corner's, so that a session at another corner
-# takes the cell from its own library.
+# takes the cell from its own library. The session's own notes of tool and libraries are left out.
 set sdc $::env(HANDOFF_SDC)
 write_sdc -digits 4 $sdc.raw
 set channel [open $sdc.raw]
@@ -50,6 +50,7 @@ foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\
 }
 set channel [open $sdc w]
 foreach line [split [string trimright $text \n] \n] {
+  if {[regexp {^# (generated-by|libraries):} $line]} continue
   if {[string match "set_driving_cell *" $line]} {
     regsub { -library \S+} $line {} line
   }
