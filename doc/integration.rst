@@ -3,8 +3,71 @@ Elblag-PRS integration notes
 
 The chip carries sixteen Elblag-PRS blocks, one per four-port pipe. Each block
 is delivered as a hardened top (``prs_top``) with its lanes and merge inside.
-These notes list what the chip must provide and what it can rely on. The ports
-and registers are specified in the interface specification (doc/interface.rst).
+These notes list what the chip receives, what it must provide and what it can
+rely on. The ports and registers are specified in the interface specification
+(doc/interface.rst). Figures come from run G4 (commit ``f803f84``), in which
+every level passed its whole sign-off.
+
+Delivered views
+---------------
+
+``make handoff`` collects the views of each revision under
+``build/handoff/REVISION``, one folder per level. The base revision is the
+frozen RTL; the ECO revision carries both ECOs in the lanes and the merge
+around the base top's layout. ``make handoff REVISION=base`` builds one of
+them. Nothing here rebuilds a layout: every file is compared by its sha256
+with what the level's sign-off run read, and each partition's GDS, LEF and
+Liberty with what the top's sign-off run read, and the target fails on any
+difference. ``manifest.tsv`` lists each file with its sum, its source and
+what it was written from.
+
+.. list-table:: Files of one level (``L`` is ``prs_lane``, ``prs_merge`` or ``prs_top``)
+   :header-rows: 1
+
+   * - file
+     - written from
+   * - ``L.gds``
+     - the final layout that the level's sign-off run read; the top's GDS
+       holds the partitions' layouts
+   * - ``L.lef``
+     - the routed database; the partitions' abstracts are those the top was
+       built and signed off with, the top's keeps its shapes as drawn so
+       that the reserved M7 bands stay open
+   * - ``L_SS.lib``, ``L_TT.lib``, ``L_FF.lib``
+     - the routed database on the SPEF of the level's sign-off run at that
+       corner, one corner a session, from the flow constraints without input
+       drivers; library names end in ``_WC``, ``_TC`` and ``_BC``
+   * - ``L.v``
+     - the netlist that the level's sign-off run wrote from its layout
+   * - ``L_SS.spef``, ``L_TT.spef``, ``L_FF.spef``
+     - the level's sign-off extraction; the kit has one RC set, so the three
+       files are the same
+   * - ``L_func.sdc``, ``L_shift.sdc``
+     - the level's constraints in that mode, read at SS as sign-off reads
+       them and written out whole; each port budget names its reference
+       register, and no driving cell names a library
+   * - ``clocks.tsv``
+     - the clock arrivals of every level, mode and corner (see Clocks)
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - revision
+     - partitions
+     - top
+     - sign-off runs
+   * - base
+     - ``build/prs_lane``, ``build/prs_merge``
+     - ``build/prs_top``, views in ``build/prs_top/views``
+     - ``build/signoff/prs_lane``, ``prs_merge``, ``prs_top``
+   * - eco
+     - ``build/eco/prs_lane``, ``build/eco/prs_merge``
+     - the base top's database, timed against the ECO partitions, views in
+       ``build/eco/prs_top/views``
+     - ``build/signoff/prs_lane_eco``, ``prs_merge_eco``, ``prs_top_eco``
+
+The top's own views are checked as the chip will use them by
+``make handoff-check`` (see Timing the top by its view).
 
 Clocks
 ------
@@ -25,27 +88,156 @@ Clocks
      - APB fabric, north edge
      - asynchronous to ``clk``
 
-- The port budgets of the top count from the mean clock arrival at the port
-  registers. The insertion delay of ``clk`` to those registers is published in
-  the timing model of the top, and the chip's clock tree must balance it
-  against the MACs and the match-action stage.
-- Each timing view is timed at its own corner on the parasitics of the
-  block's sign-off run, with propagated clocks and without input drivers, so
-  that the chip's own drivers enter through the tables.
-- ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` are the
-  earliest and the latest arrival at the block's registers and SRAM clock
-  pins, with the 5% derates in them, as sign-off times them. A timer reads
-  them as they stand and adds no derate.
-- The mean arrival at the registers, which the port budgets and the balance
-  between blocks refer to, lies between the two. In the lane's view at
-  SS the range is 195 to 290 ps from an ideal clock edge at the pin, and the
-  mean arrival at its flops is 261 ps (run V1). A tree builder that
-  balances the block's clock pin against ``max_clock_tree_path`` therefore
-  clocks the block early, and the chip should balance against the mean. The
-  top does the same for its lanes and merge with a lag on their clock pins.
+The port budgets count from the mean clock arrival at the block's own
+registers. ``min_clock_tree_path`` and ``max_clock_tree_path`` in the top's
+Liberty are the earliest and latest arrival at its registers and at the
+partitions' inner clock pins, from an ideal edge at the clock pin, with the
+5% derates in them as sign-off times them. A timer reads them as they stand
+and adds no derate. The mean arrival lies between the two, so a tree builder
+that balances the block's clock pin against ``max_clock_tree_path`` clocks
+the block early; the chip should balance its MACs and the match-action stage
+against the mean.
+
+.. list-table:: Clock insertion of ``prs_top`` (ps), run G4
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - min tree path
+     - max tree path
+     - mean arrival in sign-off
+   * - ``clk``
+     - SS
+     - 441.9
+     - 589.5
+     - 558.8
+   * - ``clk``
+     - TT
+     - 331.5
+     - 454.2
+     - 414.0
+   * - ``clk``
+     - FF
+     - 266.8
+     - 376.6
+     - 331.5
+   * - ``pclk``
+     - SS
+     - 276.2
+     - 331.6
+     - 318.8
+   * - ``pclk``
+     - TT
+     - 204.9
+     - 249.8
+     - 236.6
+   * - ``pclk``
+     - FF
+     - 163.8
+     - 202.5
+     - 189.6
+
+The tree paths come from the Liberty, which is written without input
+drivers. The mean arrival is sign-off's and includes the ``BUFx4`` that
+sign-off puts on the clock port, which adds about 30 ps at SS on the top's
+clock net. ``clocks.tsv`` gives, for every level, clock, mode and corner, the
+reference register of the budgets, its early and late arrival, the mean in
+our session and in sign-off (they agree within 0.14 ps), and the earliest
+and latest arrival.
+
 - The skew of the port registers about their mean arrival is held to 30 ps
-  inside the block.
+  inside the block. Sign-off measured 9.4 ps in the top, 7.8 ps in the lane
+  and 13.4 ps in the merge (run G4).
 - In test, both clocks are driven by the tester at 100 MHz.
+
+Port budgets
+------------
+
+Every budget counts from the mean ``clk`` or ``pclk`` arrival, with 25 ps of
+setup and 8 ps of hold uncertainty and 5% derates on cells and nets. The chip
+must deliver each input within the budget after its own launching edge and
+take each output within the budget before its capturing edge. Inputs are
+timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max (ps)
+     - min (ps)
+   * - ``portN_valid``, ``portN_data``, ``portN_last``, ``portN_bytes``,
+       ``portN_tenant`` (in), ``portN_ready`` (out)
+     - ``clk``
+     - 300
+     - 0
+   * - ``vec_valid``, ``vec_data``, ``vec_meta`` (out), ``vec_credit`` (in)
+     - ``clk``
+     - 375
+     - 0
+   * - ``apb_*``
+     - ``pclk``
+     - 4,000
+     - 0
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``
+     - 200 in function, 4,000 in shift
+     - 0
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``pclk``
+     - 4,000
+     - 0
+
+- ``portN_ready`` and ``vec_valid`` leave flops at the block's edge, and the
+  inputs are captured in flops at the edge.
+- ``scan_en`` and ``test_mode`` are held at 0 in function and at 1 in shift
+  and have no budget.
+
+Timing the top by its view
+--------------------------
+
+``make handoff-check`` times the top at SS, TT and FF in both modes three
+ways: its routed netlist on its sign-off SPEF with the partitions' Liberty,
+its own Liberty alone with the budgets counted from a register of the chip
+clocked at the reference arrival of ``clocks.tsv``, and the netlist again
+with the delivered SDC. The netlist session matches sign-off's own table on
+every port slack that the table holds (3,447 at SS, 0.00 ps). The delivered
+SDC agrees with it within 2.8 ps at every corner. The view agrees within 5 ps
+at TT and FF on every port but one, and not at SS (run G4):
+
+.. list-table:: View against the netlist, mode func, largest difference (ps)
+   :header-rows: 1
+
+   * - corner
+     - view
+     - ports over 5 ps
+     - SDC
+   * - SS
+     - -19.2 (hold ``apb_paddr[2]``)
+     - 79
+     - 0.0
+   * - TT
+     - -9.8 (hold ``apb_paddr[2]``)
+     - 1
+     - -2.8
+   * - FF
+     - -7.4 (hold ``apb_paddr[2]``)
+     - 1
+     - -1.5
+
+- The view is pessimistic on hold of the APB inputs, because the timing
+  model is built by the place-and-route tool, whose minimum delays through
+  the complex gates of the APB decode are shorter than sign-off's (6 ps and
+  10 ps on two gates of the ``apb_paddr[2]`` path at SS).
+- At SS the outputs' setup slack in the view is 4.5 to 5.5 ps short
+  (``vec_data``, ``scan_out``, ``portN_ready``). On ``vec_data[409]`` the
+  view's arc from the clock pin is 8.3 ps longer than sign-off's path from
+  the pin, and the driver into the pin 3.7 ps faster than into the top's
+  clock net. We have not found why the arc is longer.
+- The resets are not compared. Their bound (see Resets) ignores clock
+  latency, which a timing model folds into its arcs, so the view shows
+  ``rst_n`` 62 ps and ``presetn`` 252 ps more slack than the netlist at SS.
+  The chip must not take the reset slack from the view.
 
 Resets
 ------
@@ -54,6 +246,10 @@ Resets
   inside the block. Both clocks must run while a reset is low.
 - The minimum low times are given in the interface specification. A shorter
   pulse may be missed by one of the clock domains.
+- Inside the block each reset must reach its synchronizers within one core
+  cycle (833.3 ps) of its arrival at the pin, counted without clock latency,
+  and within one shift cycle in shift. The block leaves 89.9 ps of that for
+  ``rst_n`` and 305.6 ps for ``presetn`` at SS (run G4).
 - The four MACs and the first match-action stage must be reset with
   ``rst_n``. The block clears its downstream credit count and its contexts on
   a core reset and cannot know what a neighbour still holds.
@@ -69,43 +265,103 @@ Port streams and vector link
 - The match-action stage returns one ``vec_credit`` pulse for each vector it
   has taken out of its input buffer. The initial credit count is the depth of
   that buffer, written into the credit register before the parse enable.
-- ``portN_ready`` and ``vec_valid`` leave flops at the block's edge, and the
-  inputs are captured in flops at the edge.
 
 Test
 ----
 
-- ``scan_en`` and ``test_mode`` are 0 in function. ``scan_in[3:0]`` and
-  ``scan_out[3:0]`` are the ``clk`` chains, ``scan_in[4]`` and ``scan_out[4]``
-  the ``pclk`` chain. Scan shift runs at 100 MHz.
+- ``scan_in[3:0]`` and ``scan_out[3:0]`` are the ``clk`` chains,
+  ``scan_in[4]`` and ``scan_out[4]`` the ``pclk`` chain. Scan shift runs at
+  100 MHz.
 - In ``test_mode`` the reset synchronizers are bypassed, so the tester drives
   the resets directly.
+
+Supply
+------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
+domains. It is timed at the kit's three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - supply (V)
+     - temperature (C)
+   * - SS
+     - 0.63
+     - 100
+   * - TT
+     - 0.70
+     - 25
+   * - FF
+     - 0.77
+     - 0
+
+The static drop within the block is budgeted at 1.5% of the supply in the
+top's grid and 1.0% in each partition, 2.5% on each rail in all. Sign-off
+measured 0.82% (5.7 mV) in the top, 0.64% in the lane and 0.16% in the merge
+on the workload (run G4). The block draws 163.4 mW on the workload, 162.1 mW
+of it in the partitions.
 
 Power and routing over the block
 --------------------------------
 
-- The block's grid runs on M8 and M9 over the whole outline and is fed from
-  the chip's bump array. We plan each rail's bumps on a 50 um pitch, staggered
-  between VDD and VSS, and the static drop within the block is budgeted at
-  1.5% of the supply in the top grid and 1.0% in each partition.
-- Bump plan, in the block's coordinates (um): VDD bumps at x = 13.06 + 50 i,
-  y = 25 + 50 j; VSS bumps at x = 9.86 + 50 i, y = 50 + 50 j, every pad inside
-  the outline. Each is a 16 um pad over one M9 strap of its rail (M9 straps
-  1.6 um wide, VSS and VDD 3.2 um apart, pairs on a 12.5 um pitch). One M9
-  pair and one bump column of each rail straddle the lanes' centre line at
-  x = 161.46, 1.6 um either side of it. The drop figures in the sign-off runs
-  assume exactly this plan.
-- The lanes draw nearly all of the block's current. The top's M7 straps stand
-  at the layer's narrow spacing in six pairs west of the lanes' centre line
-  (x 154.7 to 162.0), the last pair straddling it, and elsewhere at the pitch
-  of the reserved M7 bands. No signal of the block uses M7 there.
-- The drop analysis takes each SRAM at the kit model's figure on the
-  workload, which is above the specification's budget of 2.0 mW per 256-word
-  SRAM and 0.8 mW per smaller one for most of them. Both are estimates, since
-  the kit's SRAM energy figures are placeholders.
-- One third of the M7 tracks over the block is kept free by routing
-  blockages for the chip's SerDes-to-MAC buses. The block's own M7 wiring uses
-  the other two thirds, in the corridors where the lane links run to the
-  merge.
+The block's grid runs on M8 and M9 over the whole outline and is fed from the
+chip's bump array, one rail's bumps on a 50 um pitch, staggered between VDD
+and VSS. Each bump is a 16 um pad over one M9 strap of its rail. The M9 straps
+are 1.6 um wide, VSS and VDD 3.2 um apart, in pairs on a 12.5 um pitch. One M9
+pair and one bump column of each rail straddle the lanes' centre line at
+x = 161.46, 1.6 um either side of it. The drop figures above assume exactly
+this plan, and every pad lies inside the outline.
+
+.. list-table:: Bump plan in the block's coordinates (um), i and j from 0
+   :header-rows: 1
+
+   * - rail
+     - x
+     - y
+   * - VDD
+     - 13.06 + 50 i
+     - 25 + 50 j
+   * - VSS
+     - 9.86 + 50 i
+     - 50 + 50 j
+
+One third of the M7 tracks over the block (33.4%) is kept free for the chip's
+SerDes-to-MAC buses, in ten bands that run the full height of the outline.
+The block has no shape on M7 inside them, and the top's LEF shows them open.
+The block's own M7 wiring and straps use the rest, in the corridors where the
+lane links run to the merge.
+
+.. list-table:: Reserved M7 bands (um)
+   :header-rows: 1
+
+   * - band
+     - x from
+     - x to
+   * - k = 0 to 9
+     - 12.00 + 13.80 k
+     - 22.80 + 13.80 k
+
+- The top's M7 straps stand in the 3 um gaps between the bands, at the band
+  pitch. Six pairs stand at the layer's narrow spacing west of the lanes'
+  centre line (x 154.7 to 162.0), the last pair straddling it, because the
+  lanes draw nearly all of the block's current.
 - M8 and M9 carry power only. The chip may route over the block on M8 and M9
   only where its own grid allows.
+
+Placeholder SRAM models
+-----------------------
+
+The lanes' 72 SRAMs use the kit's placeholder models (``fakeram_256x128``,
+``fakeram_256x64``, ``fakeregfile_64x64``, ``fakeregfile_32x46``), whose
+timing, energy and abstracts are not those of a real memory. The following
+figures rest on them and must be taken again with the chip's memories:
+
+- all power figures and the static drop, and with them the bump plan's
+  margin. Sign-off puts the lane's SRAMs at 22.3 mW on the workload (run G4),
+  over the specification's budget of 2.0 mW per 256-word SRAM and 0.8 mW per
+  smaller one, 20.4 mW for the lane.
+- every timing path into or out of an SRAM, and the lanes' Liberty and the
+  top's, since the SRAM clock pins are among the lanes' tree sinks.
+- the lane's outline and macro placement, which follow the models' LEF.
