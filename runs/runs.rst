@@ -245,3 +245,5 @@ Records
   scripts/report_excerpt.py
 - top_overflow.rst: the top's global-route overflow traced to the retiming
   registers under the M7 gap, and tries T1 to T6
+- handoff.rst: the views delivered for each revision, and the top's Liberty
+  timed against the top's own sign-off (HO1)

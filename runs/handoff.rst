@@ -1,0 +1,111 @@
+Hand-off
+========
+
+Run HO1 collected the views that the chip receives and timed the top's own
+Liberty as the chip will (``make handoff``, ``make handoff-check``,
+``make handoff-check-selftest``) at commit ``2423ac1``. It read the layouts and
+sign-off runs of the base build G4 (commit ``f803f84``), copied into the
+run's own build folder, in which all three levels passed their whole sign-off
+(SIGNOFF PASS). Nothing was rebuilt: every stamp of the lane, merge and top
+was refreshed and found unchanged, and ``make -n -o FORCE`` had nothing to do
+for their final layouts and views. The timing sessions ran on 4 threads at
+most.
+
+What was built
+--------------
+
+For the base revision, ``build/handoff/base`` holds 33 files: for each of the
+three levels its GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and its
+SDC in modes func and shift, with ``manifest.tsv`` and ``clocks.tsv``.
+
+- Every layout and GDS matched by sha256 what its level's run read, and the
+  partitions' GDS, LEF and three Liberty files what the top's run read. With
+  one line added to the lane's TT view the collection failed::
+
+    handoff base: FAIL, build/prs_lane/views/prs_lane_TC.lib is not the file that build/signoff/prs_top read
+
+- The top's Liberty was written one corner a session from the routed database
+  on the top's sign-off SPEF, from the flow constraints without drivers, as the
+  partitions' are. Its abstract was written again without the ten M7
+  blockages and without bloating, because the flow's abstract covers every
+  layer in use over the whole outline and would close the reserved bands::
+
+    handoff bands build/prs_top/views/prs_top.lef: pass, 947 M7 shapes, none in the 10 reserved bands
+    handoff bands build/checks/handoff/selftest/views/prs_top.lef: FAIL, 10 M7 shapes lie in reserved bands, the first x 0.00 to 322.92 in the band x 12.00 to 22.80
+
+- Each mode's SDC is written from the session at SS. Sign-off takes a
+  reference register for the port budgets at each corner. Our sessions' own
+  choice differed from sign-off's, with means 0.1 ps apart, so the written
+  constraints name sign-off's register of that corner. No driving cell names
+  a library.
+
+The top's view against sign-off
+-------------------------------
+
+At each corner and mode three sessions give every port's worst setup and
+hold slack. The netlist session is sign-off's own timing again: its table of
+endpoint slacks matched sign-off's on every row that starts or ends at a
+port, to 0.00 ps. The other two are compared with it.
+
+.. list-table:: Largest difference from the netlist session, mode func (ps)
+   :header-rows: 1
+
+   * - corner
+     - port slacks matched with sign-off
+     - view
+     - ports over 5 ps
+     - delivered SDC
+   * - SS
+     - 3,447
+     - -19.2 (hold ``apb_paddr[2]``)
+     - 79
+     - 0.0
+   * - TT
+     - 3,443
+     - -9.8 (hold ``apb_paddr[2]``)
+     - 1
+     - -2.8 (setup ``port0_bytes[0]``)
+   * - FF
+     - 3,442
+     - -7.4 (hold ``apb_paddr[2]``)
+     - 1
+     - -1.5 (setup ``port0_data[103]``)
+
+Mode shift gave the same view differences and SDC differences within
+2.8 ps. The check fails at every corner, and stays in as a miss:
+
+- ``apb_paddr[2]`` hold. The view's hold arc comes from the layout tool's
+  timer, which times two complex gates of the APB decode 6 and 10 ps faster
+  on the minimum path than sign-off's timer with the same slews and loads
+  (``_10899_`` OA331, ``_10909_`` AO221)::
+
+    sign-off's timer  0.40   12.40   44.66  596.88 ^ _10899_/Y (OA331x1_ASAP7_75t_R)
+    layout tool       0.40   12.40   38.75  591.12 ^ _10899_/Y (OA331x1_ASAP7_75t_R)
+
+  The view is pessimistic there, by 19.2 ps on a hold slack of 356 ps.
+- At SS, 78 outputs (``vec_data``, ``vec_meta``, ``scan_out[2]``) lose 5.0 to
+  5.5 ps of setup slack in the view. On ``vec_data[409]`` the view's arc from
+  the clock pin is 8.3 ps longer than sign-off's path from the pin, and the
+  ``BUFx4`` driver into the lumped pin 3.7 ps faster than into the top's
+  clock net. The cause of the longer arc was not found.
+- The resets are left out of the view's comparison. Their bound is a
+  ``set_max_delay -ignore_clock_latency`` from the port, which a timing model
+  cannot carry, and the view showed 62 ps (``rst_n``) and 252 ps
+  (``presetn``) more slack than the netlist at SS. The integration notes give
+  the bound instead.
+
+Two tries that were not kept: a view written in mode func in place of the
+flow constraints gave the same figures, and a view written by the open timer
+from sign-off's netlist was 17 to 47 ps optimistic on hold at the ports.
+
+``make handoff-check-selftest`` put a view of the top written from its
+placement in place of the SS view. The check refused it::
+
+    handoff check base func SS: view +462.2 ps (setup scan_out[2]), ... FAIL
+
+Not run
+-------
+
+- The partitions' views were not timed again here. They are the ones that
+  run G4's own ``make views-compare`` passed (largest difference 1.1 ps).
+- The delivered SDC was read only by the open timer, not by the chip's tools.
