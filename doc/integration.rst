@@ -137,8 +137,8 @@ against the mean.
      - 202.5
      - 189.6
 
-The tree paths come from the Liberty, which is written without input
-drivers. The mean arrival is sign-off's and includes the ``BUFx4`` that
+The ECO revision's top gives the same figures within 0.01 ps. The tree paths
+come from the Liberty, which is written without input drivers. The mean arrival is sign-off's and includes the ``BUFx4`` that
 sign-off puts on the clock port, which adds about 30 ps at SS on the top's
 clock net. ``clocks.tsv`` gives, for every level, clock, mode and corner, the
 reference register of the budgets, its early and late arrival, the mean in
@@ -203,7 +203,9 @@ clocked at the reference arrival of ``clocks.tsv``, and the netlist again
 with the delivered SDC. The netlist session matches sign-off's own table on
 every port slack that the table holds (3,447 at SS, 0.00 ps). The delivered
 SDC agrees with it within 2.8 ps at every corner. The view agrees within 5 ps
-at TT and FF on every port but one, and not at SS (run G4):
+at TT and FF on every port but one, and not at SS. The base and the ECO
+revision give the same figures to 0.1 ps (run HO1 on the layouts of run G4
+and its ECO revision):
 
 .. list-table:: View against the netlist, mode func, largest difference (ps)
    :header-rows: 1

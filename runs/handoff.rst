@@ -4,9 +4,11 @@ Hand-off
 Run HO1 collected the views that the chip receives and timed the top's own
 Liberty as the chip will (``make handoff``, ``make handoff-check``,
 ``make handoff-check-selftest``) at commit ``2423ac1``. It read the layouts and
-sign-off runs of the base build G4 (commit ``f803f84``), copied into the
-run's own build folder, in which all three levels passed their whole sign-off
-(SIGNOFF PASS). Nothing was rebuilt: every stamp of the lane, merge and top
+sign-off runs of the base build G4 (commit ``f803f84``) and of the ECO
+revision that ``make signoff-eco`` then built in the same checkout, copied
+into the run's own build folder. All six sign-off runs passed (SIGNOFF PASS):
+the three base levels, ``prs_lane_eco``, ``prs_merge_eco`` and
+``prs_top_eco``. Nothing was rebuilt: every stamp of the lane, merge and top
 was refreshed and found unchanged, and ``make -n -o FORCE`` had nothing to do
 for their final layouts and views. The timing sessions ran on 4 threads at
 most.
@@ -14,9 +16,13 @@ most.
 What was built
 --------------
 
-For the base revision, ``build/handoff/base`` holds 33 files: for each of the
-three levels its GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and its
-SDC in modes func and shift, with ``manifest.tsv`` and ``clocks.tsv``.
+For each revision, ``build/handoff/base`` and ``build/handoff/eco`` hold 33
+files: for each of the three levels its GDS, LEF, netlist, Liberty and SPEF at
+SS, TT and FF, and its SDC in modes func and shift, with ``manifest.tsv`` and
+``clocks.tsv``. Between the revisions every partition file differs but the
+LEF. The ECO top keeps the base's LEF and netlist, and its SPEF differs only
+in its date line, since its layout is the base's. Its GDS holds the ECO
+partitions and its Liberty is timed against their views.
 
 - Every layout and GDS matched by sha256 what its level's run read, and the
   partitions' GDS, LEF and three Liberty files what the top's run read. With
@@ -47,7 +53,7 @@ hold slack. The netlist session is sign-off's own timing again: its table of
 endpoint slacks matched sign-off's on every row that starts or ends at a
 port, to 0.00 ps. The other two are compared with it.
 
-.. list-table:: Largest difference from the netlist session, mode func (ps)
+.. list-table:: Largest difference from the netlist session, mode func, both revisions (ps)
    :header-rows: 1
 
    * - corner
@@ -71,8 +77,17 @@ port, to 0.00 ps. The other two are compared with it.
      - 1
      - -1.5 (setup ``port0_data[103]``)
 
-Mode shift gave the same view differences and SDC differences within
-2.8 ps. The check fails at every corner, and stays in as a miss:
+The ECO revision gave the same figures to 0.1 ps at every corner, with the
+SDC's largest difference at TT on ``port0_bytes[2]`` in place of
+``port0_bytes[0]``. Mode shift gave the same view differences and SDC
+differences within 2.8 ps in both revisions. The check fails at every corner
+of both revisions, and stays in as a miss::
+
+    handoff check eco func SS: view -19.2 ps (hold apb_paddr[2]), constraints +0.0 ps (every port equal),
+      at most 5; netlist against sign-off +0.00 ps on 3447 port slacks; not compared in the view: presetn rst_n; FAIL
+      the view session differs by -19.2 ps (hold apb_paddr[2]), 79 port slacks by more than 5
+
+The differences are these:
 
 - ``apb_paddr[2]`` hold. The view's hold arc comes from the layout tool's
   timer, which times two complex gates of the APB decode 6 and 10 ps faster
@@ -98,7 +113,7 @@ Two tries that were not kept: a view written in mode func in place of the
 flow constraints gave the same figures, and a view written by the open timer
 from sign-off's netlist was 17 to 47 ps optimistic on hold at the ports.
 
-``make handoff-check-selftest`` put a view of the top written from its
+``make handoff-check-selftest`` put a view of the base top written from its
 placement in place of the SS view. The check refused it::
 
     handoff check base func SS: view +462.2 ps (setup scan_out[2]), ... FAIL
@@ -109,3 +124,4 @@ Not run
 - The partitions' views were not timed again here. They are the ones that
   run G4's own ``make views-compare`` passed (largest difference 1.1 ps).
 - The delivered SDC was read only by the open timer, not by the chip's tools.
+- The selftests ran on the base revision only.
