@@ -125,3 +125,9 @@ Not run
   run G4's own ``make views-compare`` passed (largest difference 1.1 ps).
 - The delivered SDC was read only by the open timer, not by the chip's tools.
 - The selftests ran on the base revision only.
+- After main was merged into this branch (commit ``bca461c``), the base
+  merge's stamps from the floorplan on see ``flow/prs_merge/config.mk`` and
+  the new ``flow/prs_merge/crossbar_padding.tcl`` as changed inputs, so
+  ``make final`` would build the merge again although the option is off. The
+  hand-off reads no stage stamp, and ``make handoff REVISION=base`` still
+  built nothing there. This was not pursued further.
