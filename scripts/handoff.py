@@ -98,7 +98,7 @@ class Handoff:
                 for mode in MODES for corner, _, _ in CORNERS]
 
     # CHECKS
-    def check_run(self, level, files):
+    def check_run(self, level):
         inputs = level.report.get("inputs", {})
         for kind in ("def", "gds"):
             path = level.config["files"][kind]
@@ -195,7 +195,7 @@ class Handoff:
         if self.problems:
             return
         for level in self.levels:
-            self.check_run(level, files_by_level[level.name])
+            self.check_run(level)
             self.check_views(level, files_by_level[level.name])
             self.check_constraints(level, files_by_level[level.name])
         self.check_macros(files_by_level)
@@ -320,8 +320,9 @@ def read_slacks(path, problems):
     return figures
 
 
-# Sign-off's table gives each endpoint's worst slack with the start of that path, so a port's own worst
-# slack is known where the port ends a path or starts the worst path of some endpoint.
+# Sign-off's table gives each endpoint's worst slack with the start of that path. A port's figure there is
+# the worst over the endpoints whose worst path starts or ends at it, which can exceed the port's own worst
+# slack, so the netlist session writes the same table and both are read alike.
 def read_signoff(path, problems):
     found = {}
     if not os.path.isfile(path):
