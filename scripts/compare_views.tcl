@@ -7,7 +7,8 @@ set check_name "views compare $level $corner $side"
 
 # With COMPARE_MODE the ports keep the budgets of the level's SDC in that mode, as the chip will time them,
 # and each port's setup and hold slack is the figure. Every side but the view is the routed netlist.
-set mode [expr {[info exists ::env(COMPARE_MODE)] ? $::env(COMPARE_MODE) : ""}]
+# The level's SDC sets a variable mode of its own when it is sourced, so this one has another name.
+set compare_mode [expr {[info exists ::env(COMPARE_MODE)] ? $::env(COMPARE_MODE) : ""}]
 set block_libs [expr {[info exists ::env(COMPARE_BLOCK_LIBS)] ? $::env(COMPARE_BLOCK_LIBS) : ""}]
 set on_netlist [expr {$side ne "view"}]
 
@@ -24,7 +25,7 @@ if {$on_netlist} {
   lappend inputs $spef {*}$block_libs
 } else {
   lappend inputs $::env(COMPARE_VIEW)
-  if {$mode ne ""} { lappend inputs $::env(COMPARE_CLOCKS) }
+  if {$compare_mode ne ""} { lappend inputs $::env(COMPARE_CLOCKS) }
 }
 foreach file [concat $inputs $::env(CHECK_LIBS)] {
   if {![file readable $file]} { fail "missing $file" }
@@ -35,15 +36,15 @@ foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 # The chip counts the port budgets from the early and late clock arrival at the level's reference
 # register that the hand-off gives for each clock, mode and corner.
 set arrivals {}
-if {$side eq "view" && $mode ne ""} {
+if {$side eq "view" && $compare_mode ne ""} {
   set table [open $::env(COMPARE_CLOCKS)]
   gets $table
   while {[gets $table line] >= 0} {
     lassign [split $line \t] row_level clock row_mode row_corner pin early late
-    if {$row_level eq $level && $row_mode eq $mode && $row_corner eq $corner} { lappend arrivals $clock [list $early $late] }
+    if {$row_level eq $level && $row_mode eq $compare_mode && $row_corner eq $corner} { lappend arrivals $clock [list $early $late] }
   }
   close $table
-  if {![llength $arrivals]} { fail "no reference arrival of $level in mode $mode at $corner in $::env(COMPARE_CLOCKS)" }
+  if {![llength $arrivals]} { fail "no reference arrival of $level in mode $compare_mode at $corner in $::env(COMPARE_CLOCKS)" }
 }
 
 # DESIGN
@@ -101,8 +102,8 @@ if {$on_netlist} {
 # in that mode, with sign-off's input drivers in both. With COMPARE_SDC the netlist reads that file in
 # their place.
 set ::clock_tree_built 1
-if {$mode ne ""} {
-  set ::env(SDC_MODE) $mode
+if {$compare_mode ne ""} {
+  set ::env(SDC_MODE) $compare_mode
   foreach {clock arrival} $arrivals {
     set_assigned_delay -cell -from u_${clock}_insertion/A -to u_${clock}_insertion/Y [lindex $arrival 1]
   }
@@ -136,7 +137,7 @@ foreach {clock arrival} $arrivals {
   }
 }
 
-set figures [open $out/${level}_[expr {$mode ne "" ? "${mode}_" : ""}]${corner}_$side.tsv w]
+set figures [open $out/${level}_[expr {$compare_mode ne "" ? "${compare_mode}_" : ""}]${corner}_$side.tsv w]
 proc figure {kind name value} {
   puts $::figures [format "%s\t%s\t%.2f" $kind $name $value]
 }
@@ -149,7 +150,7 @@ proc worst {side what args} {
 }
 
 # PORT SLACKS
-if {$mode ne ""} {
+if {$compare_mode ne ""} {
   set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
   set data_inputs {}
   foreach port [all_inputs] {
@@ -173,7 +174,7 @@ if {$mode ne ""} {
   # Every endpoint's worst path that starts or ends at a port, in the rows of sign-off's timing table, so
   # that a port's slack is read from both tables alike
   if {$on_netlist} {
-    set table [open $out/${level}_${mode}_${corner}_${side}_ends.tsv w]
+    set table [open $out/${level}_${compare_mode}_${corner}_${side}_ends.tsv w]
     foreach path_side {max min} {
       foreach end [sta::find_timing_paths -path_delay $path_side -group_path_count 10000000] {
         set pin [$end pin]
@@ -188,7 +189,7 @@ if {$mode ne ""} {
 
   # Paths of the ports named in COMPARE_REPORT, for reading a difference
   if {[info exists ::env(COMPARE_REPORT)]} {
-    set report $out/${level}_${mode}_${corner}_$side.rpt
+    set report $out/${level}_${compare_mode}_${corner}_$side.rpt
     foreach name $::env(COMPARE_REPORT) {
       set port [get_ports $name]
       set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
@@ -197,7 +198,7 @@ if {$mode ne ""} {
       }
     }
   }
-  puts "$check_name: mode $mode, [llength $data_inputs] inputs and [llength [all_outputs]] outputs written"
+  puts "$check_name: mode $compare_mode, [llength $data_inputs] inputs and [llength [all_outputs]] outputs written"
   exit 0
 }
 
