@@ -3,7 +3,9 @@ Hand-off
 
 Run HO1 collected the views that the chip receives and timed the top's own
 Liberty as the chip will (``make handoff``, ``make handoff-check``,
-``make handoff-check-selftest``) at commit ``2423ac1``. It read the layouts and
+``make handoff-check-selftest``) at commit ``2423ac1``, and ``make handoff`` and
+``make handoff-check`` of both revisions ran again with the same figures at
+commit ``d2e6e0b``. It read the layouts and
 sign-off runs of the base build G4 (commit ``f803f84``) and of the ECO
 revision that ``make signoff-eco`` then built in the same checkout, copied
 into the run's own build folder. All six sign-off runs passed (SIGNOFF PASS):
@@ -121,8 +123,11 @@ placement in place of the SS view. The check refused it::
 Not run
 -------
 
-- The partitions' views were not timed again here. They are the ones that
-  run G4's own ``make views-compare`` passed (largest difference 1.1 ps).
+- The partitions' views were checked only by ``make views-compare`` on the
+  base, which gave run G4's own figures (largest difference 1.1 ps). A first
+  version of the port-slack sessions broke it, because the level's SDC sets a
+  variable of the same name as the session's mode; this was fixed before the
+  final runs.
 - The delivered SDC was read only by the open timer, not by the chip's tools.
 - The selftests ran on the base revision only.
 - After main was merged into this branch (commit ``bca461c``), the base
