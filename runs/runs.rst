@@ -410,3 +410,5 @@ Records
   closure classes before and after (R1, with G4 and E3)
 - R1/: excerpts of the six sign-off reports of run R1, written by
   scripts/report_excerpt.py
+- handoff.rst: the views delivered for each revision, and the top's Liberty
+  timed against the top's own sign-off (HO1)

@@ -1,0 +1,138 @@
+Hand-off
+========
+
+Run HO1 collected the views that the chip receives and timed the top's own
+Liberty as the chip will (``make handoff``, ``make handoff-check``,
+``make handoff-check-selftest``) at commit ``2423ac1``, and ``make handoff`` and
+``make handoff-check`` of both revisions ran again with the same figures at
+commit ``d2e6e0b``. It read the layouts and
+sign-off runs of the base build G4 (commit ``f803f84``) and of the ECO
+revision that ``make signoff-eco`` then built in the same checkout, copied
+into the run's own build folder. All six sign-off runs passed (SIGNOFF PASS):
+the three base levels, ``prs_lane_eco``, ``prs_merge_eco`` and
+``prs_top_eco``. Nothing was rebuilt: every stamp of the lane, merge and top
+was refreshed and found unchanged, and ``make -n -o FORCE`` had nothing to do
+for their final layouts and views. The timing sessions ran on 4 threads at
+most.
+
+What was built
+--------------
+
+For each revision, ``build/handoff/base`` and ``build/handoff/eco`` hold 33
+files: for each of the three levels its GDS, LEF, netlist, Liberty and SPEF at
+SS, TT and FF, and its SDC in modes func and shift, with ``manifest.tsv`` and
+``clocks.tsv``. Between the revisions every partition file differs but the
+LEF. The ECO top keeps the base's LEF and netlist, and its SPEF differs only
+in its date line, since its layout is the base's. Its GDS holds the ECO
+partitions and its Liberty is timed against their views.
+
+- Every layout and GDS matched by sha256 what its level's run read, and the
+  partitions' GDS, LEF and three Liberty files what the top's run read. With
+  one line added to the lane's TT view the collection failed::
+
+    handoff base: FAIL, build/prs_lane/views/prs_lane_TC.lib is not the file that build/signoff/prs_top read
+
+- The top's Liberty was written one corner a session from the routed database
+  on the top's sign-off SPEF, from the flow constraints without drivers, as the
+  partitions' are. Its abstract was written again without the ten M7
+  blockages and without bloating, because the flow's abstract covers every
+  layer in use over the whole outline and would close the reserved bands::
+
+    handoff bands build/prs_top/views/prs_top.lef: pass, 947 M7 shapes, none in the 10 reserved bands
+    handoff bands build/checks/handoff/selftest/views/prs_top.lef: FAIL, 10 M7 shapes lie in reserved bands, the first x 0.00 to 322.92 in the band x 12.00 to 22.80
+
+- Each mode's SDC is written from the session at SS. Sign-off takes a
+  reference register for the port budgets at each corner. Our sessions' own
+  choice differed from sign-off's, with means 0.1 ps apart, so the written
+  constraints name sign-off's register of that corner. No driving cell names
+  a library.
+
+The top's view against sign-off
+-------------------------------
+
+At each corner and mode three sessions give every port's worst setup and
+hold slack. The netlist session is sign-off's own timing again: its table of
+endpoint slacks matched sign-off's on every row that starts or ends at a
+port, to 0.00 ps. The other two are compared with it.
+
+.. list-table:: Largest difference from the netlist session, mode func, both revisions (ps)
+   :header-rows: 1
+
+   * - corner
+     - port slacks matched with sign-off
+     - view
+     - ports over 5 ps
+     - delivered SDC
+   * - SS
+     - 3,447
+     - -19.2 (hold ``apb_paddr[2]``)
+     - 79
+     - 0.0
+   * - TT
+     - 3,443
+     - -9.8 (hold ``apb_paddr[2]``)
+     - 1
+     - -2.8 (setup ``port0_bytes[0]``)
+   * - FF
+     - 3,442
+     - -7.4 (hold ``apb_paddr[2]``)
+     - 1
+     - -1.5 (setup ``port0_data[103]``)
+
+The ECO revision gave the same figures to 0.1 ps at every corner, with the
+SDC's largest difference at TT on ``port0_bytes[2]`` in place of
+``port0_bytes[0]``. Mode shift gave the same view differences and SDC
+differences within 2.8 ps in both revisions. The check fails at every corner
+of both revisions, and stays in as a miss::
+
+    handoff check eco func SS: view -19.2 ps (hold apb_paddr[2]), constraints +0.0 ps (every port equal),
+      at most 5; netlist against sign-off +0.00 ps on 3447 port slacks; not compared in the view: presetn rst_n; FAIL
+      the view session differs by -19.2 ps (hold apb_paddr[2]), 79 port slacks by more than 5
+
+The differences are these:
+
+- ``apb_paddr[2]`` hold. The view's hold arc comes from the layout tool's
+  timer, which times two complex gates of the APB decode 6 and 10 ps faster
+  on the minimum path than sign-off's timer with the same slews and loads
+  (``_10899_`` OA331, ``_10909_`` AO221)::
+
+    sign-off's timer  0.40   12.40   44.66  596.88 ^ _10899_/Y (OA331x1_ASAP7_75t_R)
+    layout tool       0.40   12.40   38.75  591.12 ^ _10899_/Y (OA331x1_ASAP7_75t_R)
+
+  The view is pessimistic there, by 19.2 ps on a hold slack of 356 ps.
+- At SS, 78 outputs (``vec_data``, ``vec_meta``, ``scan_out[2]``) lose 5.0 to
+  5.5 ps of setup slack in the view. On ``vec_data[409]`` the view's arc from
+  the clock pin is 8.3 ps longer than sign-off's path from the pin, and the
+  ``BUFx4`` driver into the lumped pin 3.7 ps faster than into the top's
+  clock net. The cause of the longer arc was not found.
+- The resets are left out of the view's comparison. Their bound is a
+  ``set_max_delay -ignore_clock_latency`` from the port, which a timing model
+  cannot carry, and the view showed 62 ps (``rst_n``) and 252 ps
+  (``presetn``) more slack than the netlist at SS. The integration notes give
+  the bound instead.
+
+Two tries that were not kept: a view written in mode func in place of the
+flow constraints gave the same figures, and a view written by the open timer
+from sign-off's netlist was 17 to 47 ps optimistic on hold at the ports.
+
+``make handoff-check-selftest`` put a view of the base top written from its
+placement in place of the SS view. The check refused it::
+
+    handoff check base func SS: view +462.2 ps (setup scan_out[2]), ... FAIL
+
+Not run
+-------
+
+- The partitions' views were checked only by ``make views-compare`` on the
+  base, which gave run G4's own figures (largest difference 1.1 ps). A first
+  version of the port-slack sessions broke it, because the level's SDC sets a
+  variable of the same name as the session's mode; this was fixed before the
+  final runs.
+- The delivered SDC was read only by the open timer, not by the chip's tools.
+- The selftests ran on the base revision only.
+- After main was merged into this branch (commit ``bca461c``), the base
+  merge's stamps from the floorplan on see ``flow/prs_merge/config.mk`` and
+  the new ``flow/prs_merge/crossbar_padding.tcl`` as changed inputs, so
+  ``make final`` would build the merge again although the option is off. The
+  hand-off reads no stage stamp, and ``make handoff REVISION=base`` still
+  built nothing there. This was not pursued further.
