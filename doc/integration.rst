@@ -6,7 +6,9 @@ is delivered as a hardened top (``prs_top``) with its lanes and merge inside.
 These notes list what the chip receives, what it must provide and what it can
 rely on. The ports and registers are specified in the interface specification
 (doc/interface.rst). Figures come from run G4 (commit ``f803f84``), in which
-every level passed its whole sign-off.
+every level passed its whole sign-off. The release run R1 (commit
+``ae2883b``) made the same final layouts, DEF for DEF, with the same sign-off
+figures, and its hand-off (run HO2) gave the same check figures.
 
 Delivered views
 ---------------

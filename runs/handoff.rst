@@ -136,3 +136,19 @@ Not run
   ``make final`` would build the merge again although the option is off. The
   hand-off reads no stage stamp, and ``make handoff REVISION=base`` still
   built nothing there. This was not pursued further.
+
+Run HO2, on the release run
+---------------------------
+
+Run HO2 is ``make handoff handoff-check handoff-check-selftest`` at commit
+``fe21f36`` in the checkout of the release run R1, on its own build. Nothing
+of R1 was rebuilt. Both revisions were collected (33 files each, every
+verdict of the six sign-off runs PASS), and the check gave the figures of
+HO1 to 0.1 ps in both revisions and modes::
+
+  handoff check base func SS: view -19.2 ps (hold apb_paddr[2]), constraints +0.0 ps (every port equal), at most 5; netlist against sign-off +0.00 ps on 3447 port slacks; ... FAIL
+  handoff check eco func TT: view -9.8 ps (hold apb_paddr[2]), constraints -2.8 ps (setup port0_bytes[2]), at most 5; ... FAIL
+  handoff check selftest: pass, the placement view was refused
+  handoff bands selftest: pass, the bloated abstract was refused
+
+The check therefore fails in HO2 as in HO1, and stays a listed miss.

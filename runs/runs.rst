@@ -411,4 +411,4 @@ Records
 - R1/: excerpts of the six sign-off reports of run R1, written by
   scripts/report_excerpt.py
 - handoff.rst: the views delivered for each revision, and the top's Liberty
-  timed against the top's own sign-off (HO1)
+  timed against the top's own sign-off (HO1 on run G4, HO2 on run R1)
