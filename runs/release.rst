@@ -101,11 +101,11 @@ were not traced.
 After the command, ``make eco-checks`` (commit ``b33eebd``, now part of
 ``make signoff``) ran flat timing, the clock report and the SRAM power report
 on the ECO revision's sign-off runs, with the same results as on the base:
-flat setup +33.0 ps and hold +1.9 ps in both modes, partition latency spans
-of 26.8 and 29.8 ps, and the same 12 SRAMs over budget. Scan shift and the
-unknown-output check were not run on the ECO revision, since neither ECO
-adds a register. The ECO views lie within 1.1 ps of the ECO partitions' own
-timing.
+flat setup +33.0 ps in mode func, hold +1.9 ps in both modes, partition
+latency spans of 26.8 and 29.8 ps, and the same 12 SRAMs over budget. Scan
+shift and the unknown-output check were not run on the ECO revision, since
+neither ECO adds a register. The ECO views lie within 1.1 ps of the ECO
+partitions' own timing.
 
 Closure classes, before and after
 ---------------------------------
