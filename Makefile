@@ -163,7 +163,7 @@ HOLD_ECO_SETTINGS = HOLD_ECO_MARGIN=10 HOLD_ECO_CELL=BUFx2_ASAP7_75t_R HOLD_ECO_
 hold_eco = $(filter $(1),$(HOLD_ECO_STEMS))
 
 build/%/stamps/hold.sha: build/%/route.def FORCE
-	$(call refresh_stamp,build/$*/route.def $(FLOW_SCRIPTS) flow/hold_eco.tcl)
+	$(call refresh_stamp,build/$*/route.def $(FLOW_SCRIPTS) flow/hold_eco.tcl flow/filler_gaps.tcl)
 
 build/%/hold.def: build/%/stamps/hold.sha
 	$(HOLD_ECO_SETTINGS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl > build/$*/hold.log 2>&1 \

@@ -35,7 +35,7 @@ eco-prs_lane-final: $(ECO_LANE)/final.def
 eco-prs_lane-views: $(ECO_LANE)/views/list.txt
 
 $(ECO_LANE)/stamps/route.sha: build/prs_lane/final.def FORCE
-	$(call refresh_stamp,$(BASE_LANE_RESULTS)/6_final.odb $(BASE_LANE_RESULTS)/6_final.sdc $(ECO_SCRIPT) \
+	$(call refresh_stamp,$(BASE_LANE_RESULTS)/6_final.odb $(BASE_LANE_RESULTS)/6_final.sdc $(ECO_SCRIPT) flow/filler_gaps.tcl \
 	  flow/prs_lane/config.mk flow/outline.mk tools/tools.mk)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_LANE)/stamps/route.sha

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/filler_gaps.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -69,88 +70,18 @@ foreach path $paths {
 }
 
 # PLACEMENT
-# Each delay cell takes the place of the nearest filler that is wide enough, beside the pin it drives,
-# and joins the placement group of that pin's cell. A filler inside another group's region is no place
-# for it: legalization would move the cell out of the region, up to 117 um away in one try.
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  foreach pattern $::env(FILL_CELLS) {
-    if {[string match $pattern $master]} { lappend fillers $inst; break }
-  }
-}
-
-# A cell of no group must stay clear of every region, a cell of a group inside its region's boxes.
-proc fits {inst region} {
-  set cell [$inst getBBox]
-  foreach candidate [[ord::get_db_block] getRegions] {
-    foreach box [$candidate getBoundaries] {
-      set overlaps [expr {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin]
-        && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]}]
-      set inside [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]
-        && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
-      if {[$candidate getName] eq $region} {
-        if {$inside} { return 1 }
-      } elseif {$overlaps} {
-        return 0
-      }
-    }
-  }
-  return [expr {$region eq ""}]
-}
-
+# Each delay cell goes beside the pin it drives.
 set anchors {}
 foreach name $added {
-  set inst [$block findInst $name]
-  set width [[$inst getMaster] getWidth]
   set load [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
-  set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
-  set group [$load_inst getGroup]
-  set region ""
-  if {$group ne "NULL"} {
-    $group addInst $inst
-    set region [[$group getRegion] getName]
-  }
-  lassign [$load_inst getLocation] x y
-  dict set anchors $name [list $x $y]
-  set best ""
-  foreach filler $fillers {
-    if {[[$filler getMaster] getWidth] < $width} continue
-    if {![fits $filler $region]} continue
-    lassign [$filler getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $filler
-      set best_distance $distance
-    }
-  }
-  lassign [$best getLocation] fx fy
-  set orientation [$best getOrient]
-  set fillers [lsearch -all -inline -not -exact $fillers $best]
-  odb::dbInst_destroy $best
-  place_inst -name $name -location [list [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}]] \
-    -orientation $orientation -status PLACED
-  puts [format "HOLD ECO cell %s at (%.3f, %.3f), %.1f um from its load" $name \
-    [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] [expr {double($best_distance) / $dbu}]]
+  lappend anchors $name [get_full_name [get_cells -of_objects $load]]
 }
-
-# Only the new cells may move when the rows are legalized.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getName] in $added} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-check_placement
+place_in_filler_gaps "HOLD ECO" $anchors
 
 # A delay cell that legalization took far from its pin would need a repair of its own.
-foreach name $added {
+foreach {name load} $anchors {
   lassign [[$block findInst $name] getLocation] x y
-  lassign [dict get $anchors $name] load_x load_y
+  lassign [[$block findInst $load] getLocation] load_x load_y
   set distance [expr {double(abs($x - $load_x) + abs($y - $load_y)) / $dbu}]
   if {$distance > $::env(HOLD_ECO_REACH)} {
     error [format "delay cell %s stands %.1f um from its pin after legalization" $name $distance]

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/filler_gaps.tcl
 load_design 6_0_base.odb 6_0_base.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -155,59 +156,19 @@ lappend added eco_hit_buffer
 lappend touched eco_hit_n
 
 # PLACEMENT
-# Each new gate takes the place of the nearest filler that is wide enough, beside the pin it drives
-# (the buffer beside its driver), and the rest of that gap is filled again at the end.
-set fill_masters $::env(FILL_CELLS)
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  foreach pattern $fill_masters {
-    if {[string match $pattern $master]} { lappend fillers $inst; break }
-  }
-}
-
+# Each new gate goes beside the pin it drives, the buffer beside its driver, and the rest of each gap
+# is filled again at the end.
+set anchors {}
 foreach name $added {
-  set inst [$block findInst $name]
-  set width [[$inst getMaster] getWidth]
   if {$name eq "eco_hit_buffer"} {
     set anchor [get_cells $hit_register]
   } else {
     set load [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
     set anchor [get_cells -of_objects $load]
   }
-  lassign [[$block findInst [get_full_name $anchor]] getLocation] x y
-  set best ""
-  foreach filler $fillers {
-    if {[[$filler getMaster] getWidth] < $width} continue
-    lassign [$filler getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $filler
-      set best_distance $distance
-    }
-  }
-  lassign [$best getLocation] fx fy
-  set orientation [$best getOrient]
-  set fillers [lsearch -all -inline -not -exact $fillers $best]
-  odb::dbInst_destroy $best
-  place_inst -name $name -location [list [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}]] \
-    -orientation $orientation -status PLACED
-  puts [format "ECO cell %s at (%.3f, %.3f), %.1f um from its anchor" $name \
-    [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] [expr {double($best_distance) / $dbu}]]
+  lappend anchors $name [get_full_name $anchor]
 }
-
-# Only the new cells may move when the rows are legalized.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getName] in $added} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-check_placement
+place_in_filler_gaps ECO $anchors
 
 # ROUTING
 set rerouted [lsort -unique $touched]
@@ -226,7 +187,7 @@ foreach name $rerouted {
 puts "ECO nets rerouted [llength $rerouted] ([join $rerouted { }])"
 
 # FILL
-filler_placement -prefix ECO_FILL_ $fill_masters
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement
 
