@@ -43,7 +43,35 @@ endef
 .PHONY: FORCE
 FORCE:
 
-FLOW_SCRIPTS = $(sort $(wildcard flow/$(call level,$*)/*.tcl flow/$(call level,$*)/*.mk flow/$*/*.mk)) flow/outline.mk tools/tools.mk flow/report_stage.tcl flow/stage_summary.tcl flow/write_def.tcl
+# STAGE INPUTS
+# A stage's stamp names what its own step reads: the level's configuration and the common includes, the
+# flow's scripts and the level's hooks that the step sources, and the stamp of the stage before. That
+# stamp stands for the earlier stage's database, which keeps settings that its DEF does not show, such as
+# the routing layer adjustments that the floorplan step reads from FASTROUTE_TCL for the global route.
+STAGE_CONFIG = $(sort $(wildcard flow/$(call level,$*)/*.mk flow/$*/*.mk)) flow/outline.mk tools/tools.mk
+STAGE_REPORT = flow/report_stage.tcl flow/stage_summary.tcl
+
+# Each level's hooks, by the stage whose step sources them (the flow variables in its config.mk). The
+# merge's crossbar padding is sourced only when it is set.
+HOOK_STAGES = floorplan place_gp final
+HOOKS_floorplan_prs_lane = flow/prs_lane/macros.tcl flow/prs_lane/pins.tcl flow/partition_pdn.tcl
+HOOKS_floorplan_prs_merge = flow/prs_merge/pins.tcl flow/partition_pdn.tcl
+HOOKS_floorplan_prs_top = flow/prs_top/macros.tcl flow/prs_top/pins.tcl flow/prs_top/pdn.tcl flow/prs_top/fastroute.tcl
+HOOKS_place_gp_prs_merge = $(if $(PLACE_OPTIONS_prs_merge),flow/prs_merge/crossbar_padding.tcl)
+HOOKS_final_prs_top = flow/prs_top/final_rc.tcl
+hooks = $(HOOKS_$(1)_$(call level,$*))
+
+# A script in a level's folder that no hook list names would be in no stamp, so every stage stamp of the
+# level fails until it is listed.
+unlisted_hooks = $(strip $(foreach file,$(wildcard flow/$(1)/*.tcl),\
+  $(if $(findstring $(file),$(foreach stage,$(HOOK_STAGES),$(value HOOKS_$(stage)_$(1)))),,$(file))))
+
+# $(call stage_stamp,FILES,OPTIONS): the stamp of a layout stage, which also writes a DEF
+define stage_stamp
+$(if $(call unlisted_hooks,$(call level,$*)),@echo "stamps: $(call unlisted_hooks,$(call level,$*)) in no hook list of the Makefile"; exit 1)
+$(call refresh_stamp,$(1) $(STAGE_CONFIG) flow/write_def.tcl,$(2))
+endef
+
 # The flow's own make runs one step at a time: its do- goals do not depend on one another, so under -j
 # a later step would read the previous run's result of an earlier one.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk $(FLOW_TOOL_ARGS)
@@ -70,9 +98,8 @@ build/%/synth.v: build/%/stamps/synth.sha
 
 # FLOORPLAN
 build/%/stamps/floorplan.sha: build/%/synth.v FORCE
-	$(call refresh_stamp,build/$*/synth.v constraints/$(call level,$*).sdc $(FLOW_SCRIPTS) \
-	  flow/partition_pdn.tcl flow/edge_pins.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/ci_checks.tcl $(VIEWS_$*) \
-	  $$(cat /dev/null $(VIEWS_$*)))
+	$(call stage_stamp,build/$*/synth.v constraints/$(call level,$*).sdc flow/dont_use.tcl tools/pnr_settings.tcl \
+	  flow/scan_swap.tcl flow/edge_pins.tcl flow/ci_checks.tcl $(call hooks,floorplan) $(VIEWS_$*) $$(cat /dev/null $(VIEWS_$*)))
 
 build/prs_top/stamps/floorplan.sha: $(VIEWS_prs_top)
 build/prs_top/final/stamps/floorplan.sha: $(VIEWS_prs_top/final)
@@ -95,7 +122,8 @@ build/%/floorplan.def: build/%/stamps/floorplan.sha
 PLACE_OPTIONS_prs_merge = $(if $(filter-out 0,$(MERGE_CROSSBAR_PADDING)),MERGE_CROSSBAR_PADDING=$(MERGE_CROSSBAR_PADDING))
 
 build/%/stamps/place_gp.sha: build/%/floorplan.def FORCE
-	$(call refresh_stamp,build/$*/floorplan.def $(FLOW_SCRIPTS) flow/scan_stitch.tcl flow/port_buffers.tcl flow/ci_checks.tcl,$(PLACE_OPTIONS_$*))
+	$(call stage_stamp,build/$*/floorplan.def build/$*/stamps/floorplan.sha flow/scan_stitch.tcl flow/port_buffers.tcl \
+	  flow/ci_checks.tcl $(call hooks,place_gp),$(PLACE_OPTIONS_$*))
 
 build/%/place_gp.def: build/%/stamps/place_gp.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > build/$*/place_gp.log 2>&1 \
@@ -106,7 +134,7 @@ build/%/place_gp.def: build/%/stamps/place_gp.sha
 
 # DETAILED PLACEMENT
 build/%/stamps/place.sha: build/%/place_gp.def FORCE
-	$(call refresh_stamp,build/$*/place_gp.def $(FLOW_SCRIPTS) flow/place_repair.tcl)
+	$(call stage_stamp,build/$*/place_gp.def build/$*/stamps/place_gp.sha flow/place_repair.tcl $(STAGE_REPORT))
 
 build/%/place.def: build/%/stamps/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc > build/$*/place.log 2>&1 \
@@ -122,7 +150,8 @@ build/%/place.def: build/%/stamps/place.sha
 # CLOCK TREE
 # The tree, then setup repair at the slow corner and hold repair at the fast one, with the SDC read again.
 build/%/stamps/cts.sha: build/%/place.def FORCE
-	$(call refresh_stamp,build/$*/place.def constraints/$(call level,$*).sdc $(FLOW_SCRIPTS) flow/cts_setup.tcl flow/cts_repair.tcl)
+	$(call stage_stamp,build/$*/place.def build/$*/stamps/place.sha constraints/$(call level,$*).sdc flow/cts_setup.tcl \
+	  flow/cts_repair.tcl $(STAGE_REPORT) tools/pnr_procs.tcl)
 
 build/%/cts.def: build/%/stamps/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts > build/$*/cts.log 2>&1 || { tail -20 build/$*/cts.log; exit 1; }
@@ -135,7 +164,7 @@ build/%/cts.def: build/%/stamps/cts.sha
 # Repair on global-route wires and antenna repair. The summary comes from the step's own session, which
 # holds the routes.
 build/%/stamps/grt.sha: build/%/cts.def FORCE
-	$(call refresh_stamp,build/$*/cts.def $(FLOW_SCRIPTS) flow/grt_report.tcl)
+	$(call stage_stamp,build/$*/cts.def build/$*/stamps/cts.sha flow/grt_report.tcl flow/stage_summary.tcl tools/pnr_procs.tcl)
 
 build/%/grt.def: build/%/stamps/grt.sha
 	$(ORFS) do-5_1_grt > build/$*/grt.log 2>&1 || { tail -20 build/$*/grt.log; exit 1; }
@@ -145,7 +174,7 @@ build/%/grt.def: build/%/stamps/grt.sha
 # DETAILED ROUTE
 # Detailed routing with antenna repair, then filler cells.
 build/%/stamps/route.sha: build/%/grt.def FORCE
-	$(call refresh_stamp,build/$*/grt.def $(FLOW_SCRIPTS))
+	$(call stage_stamp,build/$*/grt.def build/$*/stamps/grt.sha)
 
 build/%/route.def: build/%/stamps/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/$*/route.log 2>&1 \
@@ -163,7 +192,7 @@ HOLD_ECO_SETTINGS = HOLD_ECO_MARGIN=10 HOLD_ECO_CELL=BUFx2_ASAP7_75t_R HOLD_ECO_
 hold_eco = $(filter $(1),$(HOLD_ECO_STEMS))
 
 build/%/stamps/hold.sha: build/%/route.def FORCE
-	$(call refresh_stamp,build/$*/route.def $(FLOW_SCRIPTS) flow/hold_eco.tcl flow/filler_gaps.tcl)
+	$(call stage_stamp,build/$*/route.def build/$*/stamps/route.sha flow/hold_eco.tcl flow/filler_gaps.tcl,$(HOLD_ECO_SETTINGS))
 
 build/%/hold.def: build/%/stamps/hold.sha
 	$(HOLD_ECO_SETTINGS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl > build/$*/hold.log 2>&1 \
@@ -178,7 +207,8 @@ build/%/hold.def: build/%/stamps/hold.sha
 # report starts from the ECO's database in place of the copy of the routed one.
 $(foreach stem,$(HOLD_ECO_STEMS),$(eval build/$(stem)/stamps/final.sha: build/$(stem)/hold.def))
 build/%/stamps/final.sha: build/%/route.def FORCE
-	$(call refresh_stamp,build/$*/route.def $(if $(call hold_eco,$*),build/$*/hold.def) $(FLOW_SCRIPTS) $(GDS_$*))
+	$(call stage_stamp,build/$*/route.def build/$*/stamps/route.sha $(if $(call hold_eco,$*),build/$*/hold.def build/$*/stamps/hold.sha) \
+	  $(STAGE_REPORT) tools/pnr_procs.tcl $(call hooks,final) $(GDS_$*))
 
 build/%/final.def: build/%/stamps/final.sha
 	$(ORFS) $(if $(call hold_eco,$*),do-6_final.sdc do-6_report,do-finish) do-gds > build/$*/final.log 2>&1 \
@@ -199,14 +229,14 @@ VIEW_RUN = build/signoff/$*
 VIEW_CORNERS = WC:SS TC:TT BC:FF
 
 build/%/stamps/views_place.sha: build/%/place.def FORCE
-	$(call refresh_stamp,build/$*/place.def constraints/$*.sdc $(FLOW_SCRIPTS) flow/write_views.tcl)
+	$(call refresh_stamp,build/$*/place.def build/$*/stamps/place.sha constraints/$*.sdc $(STAGE_CONFIG) flow/write_views.tcl)
 
 build/%/stamps/views.sha: build/%/final.def FORCE
 	@for file in $(VIEW_RUN)/layout/final.def $(foreach pair,$(VIEW_CORNERS),$(VIEW_RUN)/parasitics/$(lastword $(subst :, ,$(pair))).spef); do \
 	  [ -f $$file ] || { echo "views $*: missing $$file, run signoff-$* first"; exit 1; }; done
 	@cmp -s $(VIEW_RUN)/layout/final.def build/$*/final.def \
 	  || { echo "views $*: the sign-off run in $(VIEW_RUN) is of another layout than build/$*/final.def"; exit 1; }
-	$(call refresh_stamp,build/$*/final.def constraints/$*.sdc $(FLOW_SCRIPTS) flow/write_views.tcl \
+	$(call refresh_stamp,build/$*/final.def build/$*/stamps/final.sha constraints/$*.sdc $(STAGE_CONFIG) flow/write_views.tcl \
 	  $(VIEW_RUN)/parasitics/*.spef)
 
 # $(call write_views,SOURCE,FOLDER,PARASITICS)

@@ -49,6 +49,9 @@ handoff_block_libs = $(foreach block,$(HANDOFF_PARTITIONS),$(foreach corner,WC T
 handoff_spefs = $(foreach corner,SS TT FF,$(HANDOFF_RUN_$(1)_$(2))/parasitics/$(corner).spef)
 handoff_tables = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(HANDOFF_RUN_$(1)_$(2))/timing/$(mode)/$(corner)/sta.tsv))
 
+# $(call handoff_config,LEVEL): the flow configuration that the level's sessions read
+handoff_config = flow/$(1)/config.mk $(if $(filter prs_top,$(1)),flow/prs_top/final/config.mk) flow/outline.mk tools/tools.mk
+
 # $(call handoff_present,REVISION,FILES): fails the recipe on the first missing file
 handoff_present = for file in $(2); do [ -f $$file ] || { echo "handoff $(1): missing $$file"; exit 1; }; done
 
@@ -66,7 +69,7 @@ $(HANDOFF_HOME_prs_top_$(1))/stamps/views.sha: FORCE
 	  $(call handoff_block_libs,$(1)))
 	@python3 scripts/handoff.py run-read --run $(HANDOFF_RUN_prs_top_$(1)) build/prs_top/final.def $(call handoff_block_libs,$(1))
 	$$(call refresh_stamp,build/prs_top/final.def $(HANDOFF_DB_prs_top_$(1)) constraints/prs_top.sdc flow/write_views.tcl scripts/handoff_lef.tcl \
-	  flow/prs_top/config.mk flow/prs_top/final/config.mk $(call handoff_block_libs,$(1)) $(call handoff_spefs,prs_top,$(1)))
+	  $(call handoff_config,prs_top) $(call handoff_block_libs,$(1)) $(call handoff_spefs,prs_top,$(1)))
 
 $(HANDOFF_HOME_prs_top_$(1))/views/list.txt: $(HANDOFF_HOME_prs_top_$(1))/stamps/views.sha
 	@mkdir -p $$(@D)
@@ -97,8 +100,8 @@ define handoff_constraints
 $(HANDOFF_WORK)/$(2)/$(1)/stamps/constraints.sha: FORCE
 	@$$(call handoff_present,$(2),$(HANDOFF_DB_$(1)_$(2)) $(call handoff_spefs,$(1),$(2)) $(call handoff_tables,$(1),$(2)) \
 	  $(if $(filter prs_top,$(1)),$(call handoff_block_libs,$(2))))
-	$$(call refresh_stamp,$(HANDOFF_DB_$(1)_$(2)) constraints/$(1).sdc scripts/handoff_sdc.tcl $(call handoff_spefs,$(1),$(2)) \
-	  $(call handoff_tables,$(1),$(2)) $(if $(filter prs_top,$(1)),$(call handoff_block_libs,$(2))))
+	$$(call refresh_stamp,$(HANDOFF_DB_$(1)_$(2)) constraints/$(1).sdc scripts/handoff_sdc.tcl $(call handoff_config,$(1)) \
+	  $(call handoff_spefs,$(1),$(2)) $(call handoff_tables,$(1),$(2)) $(if $(filter prs_top,$(1)),$(call handoff_block_libs,$(2))))
 
 $(HANDOFF_WORK)/$(2)/$(1)/list.txt: $(HANDOFF_WORK)/$(2)/$(1)/stamps/constraints.sha
 	for mode in $(HANDOFF_MODES); do \
