@@ -45,9 +45,10 @@ FORCE:
 
 # STAGE INPUTS
 # A stage's stamp names what its own step reads: the level's configuration and the common includes, the
-# flow's scripts and the level's hooks that the step sources, and the stamp of the stage before. That
-# stamp stands for the earlier stage's database, which keeps settings that its DEF does not show, such as
-# the routing layer adjustments that the floorplan step reads from FASTROUTE_TCL for the global route.
+# flow's scripts and the level's hooks that the step sources, and the database and SDC that it loads.
+# The database keeps settings that the DEF does not show, such as the routing layer adjustments that
+# the floorplan step reads from FASTROUTE_TCL for the global route. Databases of the same run repeat
+# byte for byte, so a stage whose result did not change leaves the later stages alone.
 STAGE_CONFIG = $(sort $(wildcard flow/$(call level,$*)/*.mk flow/$*/*.mk)) flow/outline.mk tools/tools.mk
 STAGE_REPORT = flow/report_stage.tcl flow/stage_summary.tcl
 
@@ -122,8 +123,8 @@ build/%/floorplan.def: build/%/stamps/floorplan.sha
 PLACE_OPTIONS_prs_merge = $(if $(filter-out 0,$(MERGE_CROSSBAR_PADDING)),MERGE_CROSSBAR_PADDING=$(MERGE_CROSSBAR_PADDING))
 
 build/%/stamps/place_gp.sha: build/%/floorplan.def FORCE
-	$(call stage_stamp,build/$*/floorplan.def build/$*/stamps/floorplan.sha flow/scan_stitch.tcl flow/port_buffers.tcl \
-	  flow/ci_checks.tcl $(call hooks,place_gp),$(PLACE_OPTIONS_$*))
+	$(call stage_stamp,build/$*/floorplan.def $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
+	  flow/port_buffers.tcl flow/ci_checks.tcl $(call hooks,place_gp),$(PLACE_OPTIONS_$*))
 
 build/%/place_gp.def: build/%/stamps/place_gp.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > build/$*/place_gp.log 2>&1 \
@@ -134,7 +135,8 @@ build/%/place_gp.def: build/%/stamps/place_gp.sha
 
 # DETAILED PLACEMENT
 build/%/stamps/place.sha: build/%/place_gp.def FORCE
-	$(call stage_stamp,build/$*/place_gp.def build/$*/stamps/place_gp.sha flow/place_repair.tcl $(STAGE_REPORT))
+	$(call stage_stamp,build/$*/place_gp.def $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/place_repair.tcl \
+	  $(STAGE_REPORT))
 
 build/%/place.def: build/%/stamps/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc > build/$*/place.log 2>&1 \
@@ -150,8 +152,8 @@ build/%/place.def: build/%/stamps/place.sha
 # CLOCK TREE
 # The tree, then setup repair at the slow corner and hold repair at the fast one, with the SDC read again.
 build/%/stamps/cts.sha: build/%/place.def FORCE
-	$(call stage_stamp,build/$*/place.def build/$*/stamps/place.sha constraints/$(call level,$*).sdc flow/cts_setup.tcl \
-	  flow/cts_repair.tcl $(STAGE_REPORT) tools/pnr_procs.tcl)
+	$(call stage_stamp,build/$*/place.def $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/$(call level,$*).sdc \
+	  flow/cts_setup.tcl flow/cts_repair.tcl $(STAGE_REPORT) tools/pnr_procs.tcl)
 
 build/%/cts.def: build/%/stamps/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts > build/$*/cts.log 2>&1 || { tail -20 build/$*/cts.log; exit 1; }
@@ -164,7 +166,8 @@ build/%/cts.def: build/%/stamps/cts.sha
 # Repair on global-route wires and antenna repair. The summary comes from the step's own session, which
 # holds the routes.
 build/%/stamps/grt.sha: build/%/cts.def FORCE
-	$(call stage_stamp,build/$*/cts.def build/$*/stamps/cts.sha flow/grt_report.tcl flow/stage_summary.tcl tools/pnr_procs.tcl)
+	$(call stage_stamp,build/$*/cts.def $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_report.tcl flow/stage_summary.tcl \
+	  tools/pnr_procs.tcl)
 
 build/%/grt.def: build/%/stamps/grt.sha
 	$(ORFS) do-5_1_grt > build/$*/grt.log 2>&1 || { tail -20 build/$*/grt.log; exit 1; }
@@ -174,7 +177,7 @@ build/%/grt.def: build/%/stamps/grt.sha
 # DETAILED ROUTE
 # Detailed routing with antenna repair, then filler cells.
 build/%/stamps/route.sha: build/%/grt.def FORCE
-	$(call stage_stamp,build/$*/grt.def build/$*/stamps/grt.sha)
+	$(call stage_stamp,build/$*/grt.def $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc)
 
 build/%/route.def: build/%/stamps/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/$*/route.log 2>&1 \
@@ -192,7 +195,8 @@ HOLD_ECO_SETTINGS = HOLD_ECO_MARGIN=10 HOLD_ECO_CELL=BUFx2_ASAP7_75t_R HOLD_ECO_
 hold_eco = $(filter $(1),$(HOLD_ECO_STEMS))
 
 build/%/stamps/hold.sha: build/%/route.def FORCE
-	$(call stage_stamp,build/$*/route.def build/$*/stamps/route.sha flow/hold_eco.tcl flow/filler_gaps.tcl,$(HOLD_ECO_SETTINGS))
+	$(call stage_stamp,build/$*/route.def $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/hold_eco.tcl \
+	  flow/filler_gaps.tcl,$(HOLD_ECO_SETTINGS))
 
 build/%/hold.def: build/%/stamps/hold.sha
 	$(HOLD_ECO_SETTINGS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl > build/$*/hold.log 2>&1 \
@@ -207,8 +211,8 @@ build/%/hold.def: build/%/stamps/hold.sha
 # report starts from the ECO's database in place of the copy of the routed one.
 $(foreach stem,$(HOLD_ECO_STEMS),$(eval build/$(stem)/stamps/final.sha: build/$(stem)/hold.def))
 build/%/stamps/final.sha: build/%/route.def FORCE
-	$(call stage_stamp,build/$*/route.def build/$*/stamps/route.sha $(if $(call hold_eco,$*),build/$*/hold.def build/$*/stamps/hold.sha) \
-	  $(STAGE_REPORT) tools/pnr_procs.tcl $(call hooks,final) $(GDS_$*))
+	$(call stage_stamp,build/$*/route.def $(STAGE_REPORT) tools/pnr_procs.tcl $(call hooks,final) $(GDS_$*) \
+	  $(if $(call hold_eco,$*),build/$*/hold.def $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc))
 
 build/%/final.def: build/%/stamps/final.sha
 	$(ORFS) $(if $(call hold_eco,$*),do-6_final.sdc do-6_report,do-finish) do-gds > build/$*/final.log 2>&1 \
@@ -229,15 +233,16 @@ VIEW_RUN = build/signoff/$*
 VIEW_CORNERS = WC:SS TC:TT BC:FF
 
 build/%/stamps/views_place.sha: build/%/place.def FORCE
-	$(call refresh_stamp,build/$*/place.def build/$*/stamps/place.sha constraints/$*.sdc $(STAGE_CONFIG) flow/write_views.tcl)
+	$(call refresh_stamp,build/$*/place.def $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/$*.sdc $(STAGE_CONFIG) \
+	  flow/write_views.tcl)
 
 build/%/stamps/views.sha: build/%/final.def FORCE
 	@for file in $(VIEW_RUN)/layout/final.def $(foreach pair,$(VIEW_CORNERS),$(VIEW_RUN)/parasitics/$(lastword $(subst :, ,$(pair))).spef); do \
 	  [ -f $$file ] || { echo "views $*: missing $$file, run signoff-$* first"; exit 1; }; done
 	@cmp -s $(VIEW_RUN)/layout/final.def build/$*/final.def \
 	  || { echo "views $*: the sign-off run in $(VIEW_RUN) is of another layout than build/$*/final.def"; exit 1; }
-	$(call refresh_stamp,build/$*/final.def build/$*/stamps/final.sha constraints/$*.sdc $(STAGE_CONFIG) flow/write_views.tcl \
-	  $(VIEW_RUN)/parasitics/*.spef)
+	$(call refresh_stamp,build/$*/final.def $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc constraints/$*.sdc $(STAGE_CONFIG) \
+	  flow/write_views.tcl $(VIEW_RUN)/parasitics/*.spef)
 
 # $(call write_views,SOURCE,FOLDER,PARASITICS)
 define write_views
