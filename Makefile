@@ -95,7 +95,7 @@ build/%/floorplan.def: build/%/stamps/floorplan.sha
 PLACE_OPTIONS_prs_merge = $(if $(filter-out 0,$(MERGE_CROSSBAR_PADDING)),MERGE_CROSSBAR_PADDING=$(MERGE_CROSSBAR_PADDING))
 
 build/%/stamps/place_gp.sha: build/%/floorplan.def FORCE
-	$(call refresh_stamp,build/$*/floorplan.def $(FLOW_SCRIPTS) flow/scan_stitch.tcl flow/port_buffers.tcl flow/ci_checks.tcl,$(PLACE_OPTIONS_$*))
+	$(call refresh_stamp,build/$*/floorplan.def $(FLOW_SCRIPTS) flow/scan_stitch.tcl flow/port_buffers.tcl flow/tie_share.tcl flow/ci_checks.tcl,$(PLACE_OPTIONS_$*))
 
 build/%/place_gp.def: build/%/stamps/place_gp.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > build/$*/place_gp.log 2>&1 \

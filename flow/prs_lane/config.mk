@@ -44,6 +44,8 @@ export MACRO_ROWS_HALO_X = 4
 export SCAN_CHAINS = clk {0 1 2 3}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+# Ties are shared by nearby SRAM pins before the final global placement, which then places them.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tie_share.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 5
 # Repairs aim 20% inside Liberty's slew and capacitance limits: routed wires come out longer than the
