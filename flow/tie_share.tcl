@@ -95,28 +95,38 @@ proc ::tie_share {block} {
   }
 
   # GROUPS
-  # Loads are taken by x, then y, so that each SRAM's pin column comes in one run. A group closes at the
-  # fanout, or where its loads would spread over more than half the distance in width plus height. Every
-  # load then lies within a quarter of the distance of the group's centre, and the rest is left for placement
-  # to move the tie out of the macro's halo.
+  # The first load left, by x and then y, starts a group, and the loads nearest to it join while the group
+  # has room and its loads spread over no more than half the distance in width plus height. Every load then
+  # lies within a quarter of the distance of the group's centre, and the rest is left for placement to move
+  # the tie out of the macro's halo.
   set spread [expr {round($::tie_distance / 2 * $dbu)}]
   set groups {}
   foreach kind {CORE_TIEHIGH CORE_TIELOW} {
-    set group {}
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 [lsearch -all -inline -index 0 $entries $kind]]] {
-      if {[llength $group]} {
-        set xs [lmap member [concat $group [list $entry]] { lindex $member 1 }]
-        set ys [lmap member [concat $group [list $entry]] { lindex $member 2 }]
-        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {[llength $group] >= $::tie_fanout || $extent > $spread} {
-          lappend groups $group
-          set group {}
+    set left [lsearch -all -inline -index 0 $entries $kind]
+    while {[llength $left]} {
+      set left [lsort -integer -index 1 [lsort -integer -index 2 $left]]
+      lassign [lindex $left 0] - x_low y_low
+      set x_high $x_low
+      set y_high $y_low
+      set group [lrange $left 0 0]
+      set ranked [lsort -integer -index 0 [lmap entry [lrange $left 1 end] {
+        list [expr {abs([lindex $entry 1] - $x_low) + abs([lindex $entry 2] - $y_low)}] $entry
+      }]]
+      set left {}
+      foreach pair $ranked {
+        lassign [lindex $pair 1] - x y
+        set xs [list [expr {min($x_low, $x)}] [expr {max($x_high, $x)}]]
+        set ys [list [expr {min($y_low, $y)}] [expr {max($y_high, $y)}]]
+        if {[llength $group] < $::tie_fanout && [lindex $xs 1] - [lindex $xs 0] + [lindex $ys 1] - [lindex $ys 0] <= $spread} {
+          lappend group [lindex $pair 1]
+          lassign $xs x_low x_high
+          lassign $ys y_low y_high
+        } else {
+          lappend left [lindex $pair 1]
         }
       }
-      lappend group $entry
+      lappend groups $group
     }
-    if {[llength $group]} { lappend groups $group }
   }
 
   # SHARE

@@ -47,6 +47,8 @@ export GPL_TIMING_DRIVEN = 0
 # must stay beside their pins: a high density keeps the placer from pushing them out of the strips.
 export PLACE_DENSITY = 0.85
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+# Each lane's id is tied at its two pins, which stand side by side; ties of the same value share.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tie_share.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export HOLD_SLACK_MARGIN = 5
