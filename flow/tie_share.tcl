@@ -75,7 +75,7 @@ proc ::tie_check {block placed} {
 # SHARING
 proc ::tie_share {block} {
   # LOADS
-  # A tie on a port or on a net under dont_touch keeps its loads.
+  # A tie that is fixed or dont_touch, or whose net is dont_touch or reaches a port, keeps its loads.
   set dbu [$block getDbUnitsPerMicron]
   set before 0
   set entries {}
@@ -130,10 +130,9 @@ proc ::tie_share {block} {
   }
 
   # SHARE
-  # The first load's tie takes the group and starts global placement at the group's centre. Its net is kept
-  # under dont_touch, since the flow's repair otherwise gives every SRAM pin a tie of its own again.
+  # The first load's tie takes the group and starts global placement at the group's centre.
   set removed 0
-  set shared 0
+  set shared {}
   foreach group $groups {
     if {[llength $group] < 2} continue
     set keeper [lindex $group 0 4]
@@ -150,8 +149,7 @@ proc ::tie_share {block} {
         incr removed
       }
     }
-    $net setDoNotTouch 1
-    incr shared
+    lappend shared $net
 
     set xs [lmap member $group { lindex $member 1 }]
     set ys [lmap member $group { lindex $member 2 }]
@@ -160,7 +158,10 @@ proc ::tie_share {block} {
     set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2 - [$master getHeight] / 2}]
     $keeper setLocation $x $y
   }
-  puts "tie share: $before ties, [expr {$before - $removed}] after sharing, $shared of them shared"
+
+  # The flow's repair gives every SRAM pin a tie of its own again unless the shared nets are dont_touch.
+  foreach net $shared { $net setDoNotTouch 1 }
+  puts "tie share: $before ties, [expr {$before - $removed}] after sharing, [llength $shared] of them shared"
 }
 
 # In the flow the script shares the ties of the loaded design. Run on its own, it checks the saved
