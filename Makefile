@@ -124,7 +124,7 @@ PLACE_OPTIONS_prs_merge = $(if $(filter-out 0,$(MERGE_CROSSBAR_PADDING)),MERGE_C
 
 build/%/stamps/place_gp.sha: build/%/floorplan.def FORCE
 	$(call stage_stamp,build/$*/floorplan.def $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
-	  flow/port_buffers.tcl flow/ci_checks.tcl $(call hooks,place_gp),$(PLACE_OPTIONS_$*))
+	  flow/port_buffers.tcl flow/tie_share.tcl flow/ci_checks.tcl $(call hooks,place_gp),$(PLACE_OPTIONS_$*))
 
 build/%/place_gp.def: build/%/stamps/place_gp.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > build/$*/place_gp.log 2>&1 \
