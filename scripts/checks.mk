@@ -179,7 +179,8 @@ sram-power:
 
 # HOLD BUFFERS
 # Cells added since synthesis at the placement, tree and final stage of every level, by kind, with the
-# repair buffers split by the endpoint that they serve. HOLD_BUILD can name another build folder.
+# repair buffers split by the endpoint that they serve, setup repair and port buffers by kind, and every
+# added cell that serves no timing path, which fails the target. HOLD_BUILD can name another build folder.
 HOLD_BUILD ?= build
 HOLD_LAYOUT_prs_top := prs_top/final
 HOLD_BLOCKS_prs_top := $(foreach block,prs_lane prs_merge,--block $(HOLD_BUILD)/$(block)/synth.v)
@@ -196,8 +197,8 @@ hold-buffers:
 # BAD INPUTS
 # Each check on an input that it must refuse: a lane netlist with two chain links exchanged, a reset that
 # ends before either synchronizer sees it, RTL whose APB ready register has lost its reset, run folders
-# that are empty, and an SRAM power table with a missing row and one over budget. The target passes only
-# when every one of them fails.
+# that are empty, an SRAM power table with a missing row and one over budget, and a layout with added
+# cells that serve no path. The target passes only when every one of them fails.
 XCHECK_MUTANT := $(CHECKS)/xcheck/mutant
 EMPTY_RUNS := prs_lane $(CHECKS)/empty prs_merge $(CHECKS)/empty prs_top $(CHECKS)/empty
 
@@ -232,4 +233,7 @@ checks-selftest: $(TIMING_LIBERTY)
 	refused flat-timing-missing 'missing .*final.v' $$checks flat-timing CHECK_RUNS="$(EMPTY_RUNS)"; \
 	refused clock-report-missing 'missing .*SS.spef' $$checks clock-report CHECK_RUNS="$(EMPTY_RUNS)"; \
 	refused sram-power-over 'over its budget' $$checks sram-power CHECK_RUNS="prs_lane tests/cases/sram_power/over/prs_lane"; \
+	refused hold-buffers-no-path 'serve no path' python3 scripts/hold_buffers.py --level prs_lane \
+	  --synth tests/cases/hold_buffers/no_path/synth.v --stage final=tests/cases/hold_buffers/no_path/final.def \
+	  --cells $(KIT_VERILOG) --models $(SRAM_MODELS) --out $(CHECKS)/selftest/hold_buffers_no_path.txt; \
 	exit $$status

@@ -27,6 +27,25 @@ BUFFER_MASTERS = ("BUF", "HB", "CKBUF")
 CLOCK_PORTS = ("clk", "pclk")
 CLASSES = ("port input", "scan input", "SRAM pin", "partition pin", "port output", "internal")
 
+# SETUP REPAIR AND PORT BUFFERS BY KIND
+# Rebuffering inserts buffers and inverter pairs under one prefix, so the master tells them apart. The flow
+# names its port buffers inputN and outputN, and the inputs buffered after placement get the port's name.
+SETUP_KINDS = (
+    ("rebuffer buffers", r"rebuffer\d+", BUFFER_MASTERS),
+    ("rebuffer inverters", r"rebuffer\d+", ("INV",)),
+    ("rebuffer other", r"rebuffer\d+", None),
+    ("load split", r"split\d+", None),
+    ("gate clone", r"(gate_)?clone\d+", None),
+    ("remapped gate", r"remap\d+", None),
+)
+PORT_KINDS = (
+    ("input", r"input\d+"),
+    ("input after placement", r".*_input\d*"),
+    ("output", r"output\d+"),
+    ("scan out", r"scan_out_buffer_\d+"),
+)
+LISTED = 20
+
 
 class BitDirections(dict):
     """Pin directions that also answer for a single bit of a bus pin, as a DEF names it."""
@@ -57,6 +76,28 @@ def kind_of(name, master):
         if re.fullmatch(pattern, name):
             return kind
     return None
+
+
+def setup_kind(name, master):
+    for kind, pattern, masters in SETUP_KINDS:
+        if re.fullmatch(pattern, name) and (masters is None or rvt_name(master).startswith(masters)):
+            return kind
+    return "other"
+
+
+def port_kind(name):
+    for kind, pattern in PORT_KINDS:
+        if re.fullmatch(pattern, name):
+            return kind
+    return "other"
+
+
+def cell_size(master):
+    """(function, drive, threshold) of a kit cell name such as NAND2x1p5_ASAP7_75t_SL."""
+    match = re.fullmatch(r"(.*?)(x\d+\w*?)?_ASAP7_75t_(R|L|SL)", master)
+    if not match:
+        return master, "", ""
+    return match.group(1), match.group(2) or "", match.group(3)
 
 
 # DEF READER
@@ -157,6 +198,7 @@ def read_level(path, level):
 class Tracer:
     def __init__(self, module, directions_of, blocks):
         self.module = module
+        self.directions_of = directions_of
         self.graph = Graph(module, directions_of)
         self.blocks = blocks
         self.masters = {name: master for name, (master, _) in module.instances.items()}
@@ -212,6 +254,53 @@ class Tracer:
                 else:
                     found.append((load, pin))
         return found
+
+    def port_of(self, instance):
+        """The port that a port buffer serves, through buffers before or after it."""
+        kind, where = self.root(instance)
+        if kind == "port":
+            return where
+        for load, pin in self.sinks(instance):
+            if load == "port":
+                return pin
+        return None
+
+    def is_endpoint(self, instance):
+        """Registers, clock gates, latches, macros and partitions end a timing path at their inputs."""
+        if instance == "port":
+            return True
+        master = self.masters[instance]
+        if master.startswith("fake") or master in self.blocks:
+            return True
+        return "CLK" in self.directions_of(master)
+
+    def live_nets(self):
+        """Nets from which some timing endpoint can be reached through combinational cells."""
+        inputs = defaultdict(list)
+        for name, (master, pins) in self.module.instances.items():
+            directions = self.directions_of(master)
+            for pin, bits in pins.items():
+                if directions.get(pin) == "output":
+                    continue
+                inputs[name].extend(self.graph.net(bit) for bit in bits if bit is not None)
+        live = set()
+        stack = [net for net, loads in self.graph.loads.items() if any(self.is_endpoint(load) for load, _ in loads)]
+        while stack:
+            net = stack.pop()
+            if net in live:
+                continue
+            live.add(net)
+            driver = self.graph.driver.get(net)
+            if driver is None or driver[0] == "port" or self.is_endpoint(driver[0]):
+                continue
+            stack.extend(inputs[driver[0]])
+        return live
+
+    def output_nets(self, instance):
+        master, pins = self.module.instances[instance]
+        directions = self.directions_of(master)
+        return [self.graph.net(bit) for pin, bits in pins.items() if directions.get(pin) == "output"
+                for bit in bits if bit is not None]
 
     def classify(self, instance):
         sinks = self.sinks(instance)
@@ -274,7 +363,83 @@ def count_stage(level, label, module, synthesized, tracer):
     if others:
         lines.append(f"hold buffers: {level} {label}:   other by prefix: "
                      + ", ".join(f"{prefix} {count}" for prefix, count in others.most_common(10)))
-    return lines
+    kind_lines, idle = count_kinds(f"hold buffers: {level} {label}:  ", placed, synthesized, tracer)
+    return lines + kind_lines, idle
+
+
+def count_kinds(head, placed, synthesized, tracer):
+    setup = Counter()
+    ports = defaultdict(Counter)
+    for name, master in placed.items():
+        if name in synthesized:
+            continue
+        kind = kind_of(name, master)
+        if kind == "setup repair":
+            setup[setup_kind(name, master)] += 1
+        elif kind == "port buffer":
+            port = tracer.port_of(name)
+            ports[port_kind(name)][port_group(port) if port else "no port"] += 1
+    lines = []
+    if setup:
+        lines.append(f"{head} setup repair by kind: "
+                     + "; ".join(f"{kind} {setup[kind]}" for kind, _, _ in SETUP_KINDS + (("other", 0, 0),)
+                                 if setup[kind]))
+
+    # SIZING
+    # Repair also changes the master of cells that synthesis made, which adds no cell.
+    resized = Counter()
+    for name, master in synthesized.items():
+        if name not in placed or placed[name] == master:
+            continue
+        before, after = cell_size(master), cell_size(placed[name])
+        if before[0].startswith("DFF") and after[0].startswith("SDF"):
+            resized["scan flop"] += 1
+        elif before[0] != after[0]:
+            resized["function"] += 1
+        elif before[1] != after[1] and before[2] != after[2]:
+            resized["drive and threshold"] += 1
+        elif before[1] != after[1]:
+            resized["drive"] += 1
+        else:
+            resized["threshold"] += 1
+    lines.append(f"{head} resized since synthesis: {sum(resized.values())}"
+                 + (" (" + ", ".join(f"{kind} {count}" for kind, count in resized.most_common()) + ")" if resized else ""))
+
+    if ports:
+        lines.append(f"{head} port buffers by kind: " + "; ".join(
+            f"{kind} {sum(ports[kind].values())} (" + ", ".join(f"{group} {count}" for group, count in
+                                                          sorted(ports[kind].items())) + ")"
+            for kind, _ in PORT_KINDS + (("other", ""),) if ports[kind]))
+
+    # NO PATH
+    # An added cell whose outputs reach no register, clock gate, macro, partition or output port serves
+    # no timing path.
+    live = tracer.live_nets()
+    idle = []
+    for name, master in sorted(placed.items()):
+        if name in synthesized or is_tap(master) or master.startswith(("TIEHI", "TIELO")):
+            continue
+        nets = tracer.output_nets(name)
+        if nets and any(net in live for net in nets):
+            continue
+        loads = [load for net in nets for load in tracer.graph.loads.get(net, [])]
+        if not nets:
+            reason = "output not connected"
+        elif not loads:
+            reason = "output net has no load"
+        else:
+            reason = "loads reach no endpoint, such as " + "/".join(loads[0])
+        port = tracer.port_of(name) if kind_of(name, master) == "port buffer" else None
+        idle.append((name, master, kind_of(name, master) or "other", port, reason))
+    lines.append(f"{head} added cells that serve no path: {len(idle)}"
+                 + (" (" + ", ".join(f"{kind} {count}" for kind, count in
+                                     Counter(kind for _, _, kind, _, _ in idle).most_common()) + ")" if idle else ""))
+    for name, master, kind, port, reason in idle[:LISTED]:
+        lines.append(f"{head}   no path: {name} ({master}, {kind}" + (f", port {port}" if port else "")
+                     + f"): {reason}")
+    if len(idle) > LISTED:
+        lines.append(f"{head}   no path: {len(idle) - LISTED} more not listed")
+    return lines, len(idle)
 
 
 def main():
@@ -315,18 +480,23 @@ def main():
                 fail(f"no view of cell {master}")
         return views[master]
 
-    synthesized = set(read_level(args.synth, args.level).instances)
+    synthesized = {name: master for name, (master, _) in read_level(args.synth, args.level).instances.items()}
     lines = [f"hold buffers: {args.level} synthesis: {len(synthesized)} cells ({args.synth})"]
+    failures = []
     for entry in args.stage:
         label, path = entry.split("=", 1)
         module = read_level(path, args.level)
         tracer = Tracer(module, directions_of, set(blocks))
-        lines.extend(count_stage(args.level, f"{label}", module, synthesized, tracer))
+        stage_lines, idle = count_stage(args.level, f"{label}", module, synthesized, tracer)
+        lines.extend(stage_lines)
         lines.append(f"hold buffers: {args.level} {label}: read {path}")
+        if idle:
+            failures.append(f"hold buffers: FAIL, {idle} added cells of {args.level} {label} serve no path")
+    lines.extend(failures)
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 0
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
