@@ -32,7 +32,7 @@ CLASSES = ("port input", "scan input", "SRAM pin", "partition pin", "port output
 # names its port buffers inputN and outputN, and the inputs buffered after placement get the port's name.
 SETUP_KINDS = (
     ("rebuffer buffers", r"rebuffer\d+", BUFFER_MASTERS),
-    ("rebuffer inverters", r"rebuffer\d+", ("INV",)),
+    ("rebuffer inverters", r"rebuffer\d+", ("INV", "CKINV")),
     ("rebuffer other", r"rebuffer\d+", None),
     ("load split", r"split\d+", None),
     ("gate clone", r"(gate_)?clone\d+", None),
