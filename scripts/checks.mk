@@ -172,10 +172,24 @@ clock-report-standin: $(TIMING_LIBERTY) $(foreach level,$(LEVELS),$(CHECKS)/stan
 	$(call clock_report,$(STANDIN_RUNS),$(CHECKS)/standin/clocks)
 
 # SRAM POWER
-# Every SRAM of the lane's layout against its budget, from the power table of the lane's run.
+# Every SRAM of the lane's layout against its budget, from the power table of the lane's run, then each
+# SRAM at line rate from the views' energy, checked against lane 0's accesses in the bench's workload test.
+BENCH_FILES := tb/prs_model_pkg.sv tb/prs_bench_pkg.sv tb/prs_model_test_pkg.sv tb/prs_tb.sv
+SRAM_ACCESSES := $(CHECKS)/sram_accesses/workload.log
+SRAM_POWER_LIBERTY ?= $(SRAM_LIBERTY)
+SRAM_ACCESS_LOG ?= $(SRAM_ACCESSES)
+
+$(SRAM_ACCESSES): $(RTL_prs_top) $(SRAM_MODELS) $(BENCH_FILES) tests/cases/sram_accesses/sram_accesses.sv
+	@mkdir -p $(@D)
+	@$(call simulate,prs_tb --top sram_accesses,$@.run,$(addprefix -v ,$(KIT_MODELS)) $(SRAM_MODELS) $(RTL_prs_top) \
+	  $(BENCH_FILES) tests/cases/sram_accesses/sram_accesses.sv,+test=workload +period_ns=0.8333)
+	@grep -q '^BENCH PASS$$' $@.run || { echo "sram accesses: FAIL, the workload test did not pass ($@.run)"; exit 1; }
+	@mv $@.run $@
+
 .PHONY: sram-power
-sram-power:
-	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --out $(CHECKS)/sram_power.txt
+sram-power: $(SRAM_ACCESSES)
+	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --liberty $(SRAM_POWER_LIBERTY) --accesses $(SRAM_ACCESS_LOG) \
+	  --out $(CHECKS)/sram_power.txt
 
 # HOLD BUFFERS
 # Cells added since synthesis at the placement, tree and final stage of every level, by kind, with the
@@ -197,8 +211,9 @@ hold-buffers:
 # BAD INPUTS
 # Each check on an input that it must refuse: a lane netlist with two chain links exchanged, a reset that
 # ends before either synchronizer sees it, RTL whose APB ready register has lost its reset, run folders
-# that are empty, an SRAM power table with a missing row and one over budget, and a layout with added
-# cells that serve no path. The target passes only when every one of them fails.
+# that are empty, an SRAM power table with a missing row and one over budget, an SRAM view without
+# leakage, an access count that lacks an SRAM, and a layout with added cells that serve no path. The
+# target passes only when every one of them fails.
 XCHECK_MUTANT := $(CHECKS)/xcheck/mutant
 EMPTY_RUNS := prs_lane $(CHECKS)/empty prs_merge $(CHECKS)/empty prs_top $(CHECKS)/empty
 
@@ -233,6 +248,11 @@ checks-selftest: $(TIMING_LIBERTY)
 	refused flat-timing-missing 'missing .*final.v' $$checks flat-timing CHECK_RUNS="$(EMPTY_RUNS)"; \
 	refused clock-report-missing 'missing .*SS.spef' $$checks clock-report CHECK_RUNS="$(EMPTY_RUNS)"; \
 	refused sram-power-over 'over its budget' $$checks sram-power CHECK_RUNS="prs_lane tests/cases/sram_power/over/prs_lane"; \
+	refused sram-power-liberty 'no cell_leakage_power' $$checks sram-power \
+	  CHECK_RUNS="prs_lane tests/cases/sram_power/within/prs_lane" \
+	  SRAM_POWER_LIBERTY="tests/cases/sram_power/no_leakage.lib $(filter-out %/fakeregfile_64x64.lib,$(SRAM_LIBERTY))"; \
+	refused sram-power-accesses 'not a passing workload run' $$checks sram-power \
+	  CHECK_RUNS="prs_lane tests/cases/sram_power/within/prs_lane" SRAM_ACCESS_LOG=tests/cases/sram_power/accesses_short.log; \
 	refused hold-buffers-no-path 'serve no path' python3 scripts/hold_buffers.py --level prs_lane \
 	  --synth tests/cases/hold_buffers/no_path/synth.v --stage final=tests/cases/hold_buffers/no_path/final.def \
 	  --cells $(KIT_VERILOG) --models $(SRAM_MODELS) --out $(CHECKS)/selftest/hold_buffers_no_path.txt; \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -9,12 +10,213 @@ LARGE_WORDS = 256
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 SRAM_CELL = re.compile(r"^(fakeram|fakeregfile)\w*_(\d+)x(\d+)$")
 
+# LINE RATE
+# Minimum frames at 297.6 Mpps a port, each parsed in four transitions at the workload packet's header
+# offsets (Ethernet, VLAN, IPv4, UDP), with the workload tables' valid extractors per vector bank.
+LINE_RATE_MPPS = 297.6
+CLOCK_MHZ = 1200.0
+PACKET_BYTES = 64
+BEAT_BYTES = 32
+HEADER_OFFSETS = (0, 14, 18, 38)
+VECTOR_WRITES = (3, 3, 2, 2)
+RETIRE_READS = 2
+MATCH_PER_PACKET = 0.01                            # largest difference to the workload's count
+
+
+def group_read(bank, offset):
+    """Whether a transition at this offset reads the header bank: its group starts below the byte count."""
+    first = offset // 8
+    group = first + (bank - first) % 8
+    return 8 * group < PACKET_BYTES
+
+
+def accesses_per_packet(instance):
+    """(reads, writes) of one SRAM for one packet at line rate, by the specification's access rules."""
+    headers = len(HEADER_OFFSETS)
+    if instance == "u_context_ram.u_macro":
+        return headers - 1, headers - 1
+    if instance in ("u_field_table.u_macro",) or re.fullmatch(r"gen_tree\[\d+\]\.u_level\.u_macro", instance):
+        return headers, 0
+    match = re.fullmatch(r"gen_header\[(\d+)\]\.u_bank\.u_macro", instance)
+    if match:
+        bank = int(match.group(1))
+        beats = -(-PACKET_BYTES // BEAT_BYTES)
+        writes = sum(1 for beat in range(beats) if (beat % 2 == 1) == (bank >= 4))
+        return sum(1 for offset in HEADER_OFFSETS if group_read(bank, offset)), writes
+    match = re.fullmatch(r"gen_vector\[(\d+)\]\.u_bank\.u_macro", instance)
+    if match and int(match.group(1)) < len(VECTOR_WRITES):
+        return RETIRE_READS, VECTOR_WRITES[int(match.group(1))]
+    return None
+
+
+# SRAM LIBERTY
+# The clock pins' rise and fall energy make one access, and the cell's leakage is added. Both are converted
+# to pJ and mW from the library's units.
+TOKEN = re.compile(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+')
+CAPACITANCE_PF = {"pf": 1.0, "ff": 1e-3}
+VOLTAGE_V = {"1V": 1.0, "1mV": 1e-3}
+LEAKAGE_MW = {"1mW": 1.0, "1uW": 1e-3, "1nW": 1e-6, "1pW": 1e-9}
+
+
+def liberty_groups(text):
+    """Group tree of a Liberty file, each group as (kind, arguments, attributes, groups)."""
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    tokens = TOKEN.findall(text)
+    root = ("root", [], {}, [])
+    stack = [root]
+    at = 0
+    while at < len(tokens):
+        token = tokens[at]
+        following = tokens[at + 1] if at + 1 < len(tokens) else ""
+        if token == "}":
+            stack.pop()
+            if not stack:
+                raise ValueError("a closing brace without its group")
+            at += 1
+        elif token == ";":
+            at += 1
+        elif following == ":":
+            value = []
+            at += 2
+            while at < len(tokens) and tokens[at] not in (";", "}") and tokens[at + 1:at + 2] != [":"]:
+                value.append(tokens[at])
+                at += 1
+            stack[-1][2][token] = " ".join(value).strip('"')
+        elif following == "(" and ")" in tokens[at + 2:]:
+            close = tokens.index(")", at + 2)
+            arguments = [item.strip('"') for item in tokens[at + 2:close] if item != ","]
+            at = close + 1
+            if at < len(tokens) and tokens[at] == "{":
+                group = (token, arguments, {}, [])
+                stack[-1][3].append(group)
+                stack.append(group)
+                at += 1
+            else:
+                stack[-1][2][token] = arguments
+        else:
+            raise ValueError(f"cannot read {' '.join(tokens[at:at + 6])!r}")
+    if len(stack) != 1:
+        raise ValueError("the file ends inside a group")
+    return root
+
+
+def sram_views(paths, problems):
+    """{cell: (pJ an access, leakage mW, file)} of the SRAM Liberty files."""
+    views = {}
+    for path in paths:
+        if not Path(path).is_file():
+            problems.append(f"missing {path}")
+            continue
+        try:
+            libraries = [group for group in liberty_groups(Path(path).read_text())[3] if group[0] == "library"]
+        except ValueError as error:
+            problems.append(f"{path}: {error}")
+            continue
+        if len(libraries) != 1:
+            problems.append(f"{path} holds {len(libraries)} libraries, not one")
+            continue
+        _, _, units, cells = libraries[0]
+        capacitance = units.get("capacitive_load_unit", [None, None])
+        try:
+            pj = float(capacitance[0]) * CAPACITANCE_PF[capacitance[1].lower()] * VOLTAGE_V[units.get("voltage_unit")] ** 2
+            leakage_scale = LEAKAGE_MW[units.get("leakage_power_unit")]
+        except (KeyError, ValueError, TypeError, IndexError):
+            problems.append(f"{path}: units not read (capacitive_load_unit {capacitance}, voltage_unit "
+                            f"{units.get('voltage_unit')}, leakage_power_unit {units.get('leakage_power_unit')})")
+            continue
+        for kind, arguments, attributes, groups in cells:
+            if kind != "cell" or not SRAM_CELL.match(arguments[0] if arguments else ""):
+                continue
+            cell = arguments[0]
+            if "cell_leakage_power" not in attributes:
+                problems.append(f"{path}: cell {cell} has no cell_leakage_power")
+                continue
+            access = set()
+            for pin_kind, pin, pin_attributes, pin_groups in groups:
+                if pin_kind != "pin" or pin_attributes.get("clock") != "true":
+                    continue
+                edges = {}
+                for power in (group for group in pin_groups if group[0] == "internal_power"):
+                    for edge in (group for group in power[3] if group[0] in ("rise_power", "fall_power")):
+                        try:
+                            values = {float(value) for text in edge[2].get("values", []) for value in text.split(",")}
+                        except ValueError:
+                            values = set()
+                        if len(values) != 1:
+                            problems.append(f"{path}: {cell} pin {pin[0]} {edge[0]} has values {sorted(values)}, "
+                                            f"not one energy for every slew")
+                            continue
+                        edges[edge[0]] = values.pop() * pj
+                if set(edges) != {"rise_power", "fall_power"}:
+                    problems.append(f"{path}: {cell} clock pin {pin[0]} has no rise and fall energy")
+                    continue
+                access.add(round(edges["rise_power"] + edges["fall_power"], 6))
+            if len(access) != 1:
+                problems.append(f"{path}: {cell} has {len(access)} different access energies on its clock pins")
+                continue
+            try:
+                views[cell] = (access.pop(), float(attributes["cell_leakage_power"]) * leakage_scale, path)
+            except ValueError:
+                problems.append(f"{path}: {cell} leakage {attributes['cell_leakage_power']!r} is no number")
+    return views
+
+
+# WORKLOAD ACCESSES
+# The simulator's count of lane 0's SRAM accesses in the workload test (tests/cases/sram_accesses).
+COUNTED = {"context RAM": "u_context_ram.u_macro", "field table": "u_field_table.u_macro"}
+COUNTED.update({f"header bank {bank}": f"gen_header[{bank}].u_bank.u_macro" for bank in range(8)})
+COUNTED.update({f"tree level {level}": f"gen_tree[{level - 1}].u_level.u_macro" for level in range(1, 5)})
+COUNTED.update({f"vector bank {bank}": f"gen_vector[{bank}].u_bank.u_macro" for bank in range(4)})
+
+
+def workload_accesses(path, problems):
+    if not Path(path).is_file():
+        problems.append(f"missing {path}")
+        return None
+    text = Path(path).read_text()
+    totals = re.search(r"^sram accesses: (\d+) cycles of clk, (\d+) transition starts, (\d+) packets$", text, re.M)
+    window = re.search(r"^sram accesses: transition starts from cycle (\d+) to (\d+), (\d+) cycles, at ([\d.]+) ns "
+                       r"to ([\d.]+) ns$", text, re.M)
+    counts = {}
+    for match in re.finditer(r"^sram accesses: (.+?) +reads +(\d+) writes +(\d+), from the first start +(\d+) / +(\d+)$",
+                             text, re.M):
+        if match.group(1) not in COUNTED:
+            problems.append(f"{path}: unknown SRAM {match.group(1)!r}")
+            continue
+        counts[COUNTED[match.group(1)]] = tuple(int(value) for value in match.groups()[1:])
+    if not (re.search(r"^BENCH PASS$", text, re.M) and totals and window and len(counts) == len(COUNTED)):
+        problems.append(f"{path} is not a passing workload run with the cycle, window and {len(COUNTED)} SRAM lines")
+        return None
+    cycles, starts, packets = (int(value) for value in totals.groups())
+    if not packets:
+        problems.append(f"{path}: no packet was parsed")
+        return None
+    return {"cycles": cycles, "starts": starts, "packets": packets, "first": int(window.group(1)),
+            "last": int(window.group(2)), "window": int(window.group(3)), "first_ns": float(window.group(4)),
+            "last_ns": float(window.group(5)), "counts": counts}
+
+
+def basis_lines(counted):
+    lines = []
+    if counted:
+        lines.append(f"workload basis: the figures above average the workload run's {counted['cycles']} cycles of clk, "
+                     f"and the lane parses in only {counted['window']} of them (transition starts in cycles "
+                     f"{counted['first']} to {counted['last']}, {counted['first_ns']:.1f} ns to {counted['last_ns']:.1f} ns); "
+                     f"the rest is reset, table load and drain")
+    lines.append(f"line rate: {LINE_RATE_MPPS} Mpps of {PACKET_BYTES}-byte packets with {len(HEADER_OFFSETS)} headers "
+                 f"at {CLOCK_MHZ:.0f} MHz, {LINE_RATE_MPPS / CLOCK_MHZ:.3f} packets and "
+                 f"{len(HEADER_OFFSETS) * LINE_RATE_MPPS / CLOCK_MHZ:.3f} transitions a cycle; each access at the "
+                 f"view's clock-pin energy, plus the view's leakage")
+    return lines
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--runs", required=True, help="LEVEL FOLDER pairs, as CHECK_RUNS")
     parser.add_argument("--level", default="prs_lane", help="the level that holds the SRAMs")
     parser.add_argument("--copies", type=int, default=4, help="instances of that level in the top")
+    parser.add_argument("--liberty", nargs="+", required=True, help="the SRAMs' Liberty files")
+    parser.add_argument("--accesses", required=True, help="the simulator log of the counted workload run")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     words = args.runs.split()
@@ -89,6 +291,43 @@ def main():
     if extra:
         problems.append(f"{len(extra)} SRAM rows of the power table are not in the layout, such as {extra[0]}")
 
+    # LINE RATE PER SRAM
+    # A RAM that the parse never writes is written only by table commands, all of them before the first
+    # packet in the workload, so its writes before the first start are left out of the comparison.
+    views = sram_views(args.liberty, problems)
+    counted = workload_accesses(args.accesses, problems)
+    packets_per_cycle = LINE_RATE_MPPS / CLOCK_MHZ
+    line_rows = []
+    for instance, cell, size, milliwatts, budget, verdict in rows:
+        pattern = accesses_per_packet(instance)
+        if pattern is None:
+            problems.append(f"{instance}: no line-rate access rule for this SRAM")
+            continue
+        if cell not in views:
+            missing = f"no Liberty view of {cell} in {' '.join(args.liberty)}"
+            if missing not in problems:
+                problems.append(missing)
+            continue
+        energy, leakage, _ = views[cell]
+        per_packet = sum(pattern)
+        workload = None
+        if counted:
+            if instance not in counted["counts"]:
+                problems.append(f"{instance} has no count in {args.accesses}")
+                continue
+            reads, writes, parse_reads, parse_writes = counted["counts"][instance]
+            table_writes = writes - parse_writes if pattern[1] == 0 else 0
+            workload = (reads + writes - table_writes) / counted["packets"]
+            if abs(workload - per_packet) > MATCH_PER_PACKET:
+                problems.append(f"{instance}: the line-rate rule gives {per_packet} accesses a packet, the workload "
+                                f"{workload:.3f}")
+        rate = per_packet * LINE_RATE_MPPS * 1e6
+        line_mw = rate * energy * 1e-9 + leakage
+        allowed = (budget - leakage) * 1e9 / rate
+        line_rows.append((instance, cell, per_packet, workload, per_packet * packets_per_cycle, line_mw, budget,
+                          allowed, energy, leakage))
+    line_total = sum(row[5] for row in line_rows)
+
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     with out.open("w") as table:
@@ -99,10 +338,27 @@ def main():
             table.write(f"{instance}\t{cell}\t{size}\t{milliwatts:.3f}\t{budget:.1f}\t{verdict}\n")
         table.write(f"total\t{len(rows)} SRAMs\t\t{total:.3f}\t{budget_total:.1f}\t\n")
         table.write(f"top\t{args.copies} x {args.level}\t\t{args.copies * total:.3f}\t{args.copies * budget_total:.1f}\t\n")
+        for line in basis_lines(counted):
+            table.write(f"# {line}\n")
+        table.write("instance\tcell\taccesses_per_packet\tworkload_per_packet\taccesses_per_cycle\tline_rate_mw\t"
+                    "budget_mw\tallowed_pj\tview_pj\tleakage_mw\n")
+        for instance, cell, per_packet, workload, per_cycle, line_mw, budget, allowed, energy, leakage in line_rows:
+            table.write(f"{instance}\t{cell}\t{per_packet}\t{'' if workload is None else f'{workload:.3f}'}\t"
+                        f"{per_cycle:.3f}\t{line_mw:.3f}\t{budget:.1f}\t{allowed:.3f}\t{energy:.3f}\t{leakage:.4f}\n")
+        table.write(f"total\t{len(line_rows)} SRAMs\t\t\t\t{line_total:.3f}\t{budget_total:.1f}\t\t\t\n")
     for instance, cell, size, milliwatts, budget, verdict in rows:
         print(f"sram power: {instance:32s} {cell:18s} {milliwatts:7.3f} mW of {budget:.1f} mW, {verdict} (estimate)")
     print(f"sram power: {args.level} {len(rows)} SRAMs {total:.3f} mW of {budget_total:.1f} mW; "
           f"top {args.copies * total:.3f} mW of {args.copies * budget_total:.1f} mW (estimate)")
+    for line in basis_lines(counted):
+        print(f"sram power: {line}")
+    for instance, cell, per_packet, workload, per_cycle, line_mw, budget, allowed, energy, leakage in line_rows:
+        print(f"sram power: line rate {instance:32s} {per_packet} a packet"
+              + ("" if workload is None else f" ({workload:.2f} in the workload)")
+              + f", {per_cycle:.3f} a cycle, {line_mw:6.3f} mW of {budget:.1f} mW; the budget allows "
+              f"{allowed:.3f} pJ an access, the view {energy:.3f} pJ (estimate)")
+    print(f"sram power: line rate {args.level} {len(line_rows)} SRAMs {line_total:.3f} mW of {budget_total:.1f} mW; "
+          f"top {args.copies * line_total:.3f} mW of {args.copies * budget_total:.1f} mW (estimate)")
     for problem in problems:
         print(f"sram power: FAIL, {problem}")
     return 1 if problems else 0
