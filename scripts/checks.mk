@@ -191,6 +191,23 @@ sram-power: $(SRAM_ACCESSES)
 	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --liberty $(SRAM_POWER_LIBERTY) --accesses $(SRAM_ACCESS_LOG) \
 	  --out $(CHECKS)/sram_power.txt
 
+# POWER AT LINE RATE
+# The sign-off power check of a partition with its activity counted only over the parse window of the
+# counted workload run, from a copy of its configuration under build/, and the block at line rate from
+# those runs and the top's own sign-off run. The partitions' final layouts must already be built.
+WINDOW_RUNS ?= prs_lane build/signoff/prs_lane_parse prs_merge build/signoff/prs_merge_parse
+
+.PHONY: power-window-prs_lane power-window-prs_merge
+power-window-prs_lane power-window-prs_merge: power-window-%: $(SRAM_ACCESSES)
+	@python3 scripts/power_window.py --config signoff/$*.toml --accesses $(SRAM_ACCESSES) \
+	  --out build/power_window/$*_parse.toml
+	signoff run build/power_window/$*_parse.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/$*_parse
+
+.PHONY: line-rate-power
+line-rate-power: $(SRAM_ACCESSES)
+	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --window-runs "$(WINDOW_RUNS)" \
+	  --liberty $(SRAM_POWER_LIBERTY) --accesses $(SRAM_ACCESS_LOG) --out $(CHECKS)/line_rate_power.txt
+
 # HOLD BUFFERS
 # Cells added since synthesis at the placement, tree and final stage of every level, by kind, with the
 # repair buffers split by the endpoint that they serve, setup repair and port buffers by kind, and every

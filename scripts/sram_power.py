@@ -196,6 +196,105 @@ def workload_accesses(path, problems):
             "last_ns": float(window.group(5)), "counts": counts}
 
 
+# BLOCK AT LINE RATE
+# Each partition's power is taken from its sign-off power check with the activity counted over the parse
+# window alone. There the lanes start a transition in nearly every cycle, so the logic's dynamic power is
+# only scaled from the window's packets a cycle to line rate, and the lane's SRAMs take their line-rate
+# figures. The top's own cells have no such run: their dynamic power on the whole workload is scaled from
+# the workload's packets a cycle, which errs high for the parts that run in every cycle.
+PERIOD_NS = 1e3 / CLOCK_MHZ
+LOOP_CYCLES = 14                                   # from a transition's start to its write-back
+MATCH_WINDOW = 0.01                                # share of the counted window's length
+
+
+def level_parts(folder, levels, problems):
+    """{part: mW} of one level's run, with its partitions counted by level, or None."""
+    table_path = Path(folder) / "power" / "instances.tsv"
+    report_path = Path(folder) / "report.json"
+    missing = [path for path in (table_path, report_path) if not path.is_file()]
+    if missing:
+        problems.extend(f"missing {path}" for path in missing)
+        return None
+    try:
+        figures = json.loads(report_path.read_text()).get("figures", {})
+        figures = {name: value["value"] if isinstance(value, dict) else value for name, value in figures.items()}
+        power_mw, workload_ns = float(figures["power_mw"]), float(figures["workload_ns"])
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
+        problems.append(f"{report_path}: no power_mw and workload_ns figures ({error})")
+        return None
+    parts = {"leakage": 0.0, "dynamic": 0.0, "sram": 0.0, "total": 0.0, "workload_ns": workload_ns,
+             "partitions": {}}
+    lines = table_path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != COLUMNS:
+        problems.append(f"{table_path} does not begin with the columns {' '.join(COLUMNS)}")
+        return None
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS):
+            problems.append(f"{table_path} line {number} has {len(fields)} fields")
+            continue
+        try:
+            internal, switching, leakage, total = (float(value) * 1e3 for value in fields[2:6])
+        except ValueError:
+            problems.append(f"{table_path} line {number} is not four numbers after the instance and cell")
+            continue
+        parts["total"] += total
+        if fields[1] in levels:
+            parts["partitions"][fields[1]] = parts["partitions"].get(fields[1], 0) + 1
+        elif SRAM_CELL.match(fields[1]):
+            parts["sram"] += total
+        else:
+            parts["leakage"] += leakage
+            parts["dynamic"] += internal + switching
+    partitions_mw = parts["total"] - parts["sram"] - parts["leakage"] - parts["dynamic"]
+    if abs(parts["total"] - power_mw) > 0.001 * power_mw:
+        problems.append(f"{table_path} adds up to {parts['total']:.3f} mW, and {report_path} gives {power_mw:.3f} mW")
+    parts["own"] = parts["total"] - partitions_mw
+    return parts
+
+
+def block_lines(runs, window_runs, level, sram_line_mw, counted, problems):
+    """The block's power at line rate, as printed lines."""
+    if not counted:
+        return []
+    tops = {name: level_parts(folder, set(runs), problems) for name, folder in runs.items()}
+    windows = {name: level_parts(folder, set(runs), problems) for name, folder in window_runs.items()}
+    if any(parts is None for parts in list(tops.values()) + list(windows.values())):
+        return []
+    top = [name for name, parts in tops.items() if parts["partitions"]]
+    if len(top) != 1 or set(windows) != set(tops[top[0]]["partitions"]):
+        problems.append(f"the window runs ({' '.join(window_runs)}) are not the partitions of one top among the "
+                        f"runs ({' '.join(runs)})")
+        return []
+    top = top[0]
+    line_rate = LINE_RATE_MPPS / CLOCK_MHZ
+    window_ns = counted["last_ns"] - counted["first_ns"] + LOOP_CYCLES * PERIOD_NS
+    lines = [f"block at line rate: partitions from their power over the parse window, {window_ns:.1f} ns from "
+             f"{counted['first_ns']:.1f} ns; the top's own cells from the workload, scaled"]
+    block = 0.0
+    for name, parts in sorted(windows.items()):
+        if abs(parts["workload_ns"] - window_ns) > MATCH_WINDOW * window_ns:
+            problems.append(f"{name}: the window run counts {parts['workload_ns']:.1f} ns, the parse window lasts "
+                            f"{window_ns:.1f} ns")
+        scale = line_rate / (counted["packets"] / (parts["workload_ns"] / PERIOD_NS))
+        sram = sram_line_mw if name == level else parts["sram"]
+        line_mw = parts["leakage"] + parts["dynamic"] * scale + sram
+        copies = tops[top]["partitions"][name]
+        block += copies * line_mw
+        lines.append(f"block at line rate: {copies} x {name} {line_mw:.3f} mW (over the window {parts['total']:.3f} "
+                     f"mW: leakage {parts['leakage']:.3f}, logic {parts['dynamic']:.3f} x {scale:.4f}, SRAMs "
+                     f"{parts['sram']:.3f}" + (f", at line rate {sram:.3f}" if name == level else "") + ")")
+    own = tops[top]
+    scale = line_rate / (counted["packets"] / counted["cycles"])
+    top_mw = own["leakage"] + own["dynamic"] * scale + own["sram"]
+    block += top_mw
+    lines.append(f"block at line rate: {top} own cells {top_mw:.3f} mW (on the workload {own['own']:.3f} mW: "
+                 f"leakage {own['leakage']:.3f}, logic {own['dynamic']:.3f} x {scale:.3f})")
+    lines.append(f"block at line rate: {block:.1f} mW, on the workload {tops[top]['total']:.1f} mW "
+                 f"(estimate on the kit's SRAM views)")
+    return lines
+
+
 def basis_lines(counted):
     lines = []
     if counted:
@@ -217,6 +316,8 @@ def main():
     parser.add_argument("--copies", type=int, default=4, help="instances of that level in the top")
     parser.add_argument("--liberty", nargs="+", required=True, help="the SRAMs' Liberty files")
     parser.add_argument("--accesses", required=True, help="the simulator log of the counted workload run")
+    parser.add_argument("--window-runs", help="LEVEL FOLDER pairs of power runs over the parse window; the block "
+                        "at line rate is then given, and the workload figures are not judged")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     words = args.runs.split()
@@ -282,7 +383,7 @@ def main():
         if listed_cell != cell:
             problems.append(f"{instance} is {cell} in the layout and {listed_cell} in the power table")
         over = milliwatts > budget
-        if over:
+        if over and not args.window_runs:
             problems.append(f"{instance} ({cell}) draws {milliwatts:.3f} mW, over its budget of {budget:.1f} mW")
         total += milliwatts
         budget_total += budget
@@ -327,6 +428,9 @@ def main():
         line_rows.append((instance, cell, per_packet, workload, per_packet * packets_per_cycle, line_mw, budget,
                           allowed, energy, leakage))
     line_total = sum(row[5] for row in line_rows)
+    window_words = (args.window_runs or "").split()
+    block = block_lines(runs, dict(zip(window_words[0::2], window_words[1::2])), args.level, line_total, counted,
+                        problems) if args.window_runs else []
 
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
@@ -346,6 +450,8 @@ def main():
             table.write(f"{instance}\t{cell}\t{per_packet}\t{'' if workload is None else f'{workload:.3f}'}\t"
                         f"{per_cycle:.3f}\t{line_mw:.3f}\t{budget:.1f}\t{allowed:.3f}\t{energy:.3f}\t{leakage:.4f}\n")
         table.write(f"total\t{len(line_rows)} SRAMs\t\t\t\t{line_total:.3f}\t{budget_total:.1f}\t\t\t\n")
+        for line in block:
+            table.write(f"# {line}\n")
     for instance, cell, size, milliwatts, budget, verdict in rows:
         print(f"sram power: {instance:32s} {cell:18s} {milliwatts:7.3f} mW of {budget:.1f} mW, {verdict} (estimate)")
     print(f"sram power: {args.level} {len(rows)} SRAMs {total:.3f} mW of {budget_total:.1f} mW; "
@@ -359,6 +465,8 @@ def main():
               f"{allowed:.3f} pJ an access, the view {energy:.3f} pJ (estimate)")
     print(f"sram power: line rate {args.level} {len(line_rows)} SRAMs {line_total:.3f} mW of {budget_total:.1f} mW; "
           f"top {args.copies * line_total:.3f} mW of {args.copies * budget_total:.1f} mW (estimate)")
+    for line in block:
+        print(f"sram power: {line}")
     for problem in problems:
         print(f"sram power: FAIL, {problem}")
     return 1 if problems else 0
