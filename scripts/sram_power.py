@@ -223,7 +223,7 @@ def level_parts(folder, levels, problems):
         problems.append(f"{report_path}: no power_mw and workload_ns figures ({error})")
         return None
     parts = {"leakage": 0.0, "dynamic": 0.0, "sram": 0.0, "total": 0.0, "workload_ns": workload_ns,
-             "partitions": {}}
+             "power_mw": power_mw, "partitions": {}}
     lines = table_path.read_text().splitlines()
     if not lines or lines[0].split("\t") != COLUMNS:
         problems.append(f"{table_path} does not begin with the columns {' '.join(COLUMNS)}")
@@ -246,10 +246,9 @@ def level_parts(folder, levels, problems):
         else:
             parts["leakage"] += leakage
             parts["dynamic"] += internal + switching
-    partitions_mw = parts["total"] - parts["sram"] - parts["leakage"] - parts["dynamic"]
-    if abs(parts["total"] - power_mw) > 0.001 * power_mw:
+    # A partition's row is empty: sign-off adds the power of the partition's own run to the figure.
+    if not parts["partitions"] and abs(parts["total"] - power_mw) > 0.001 * power_mw:
         problems.append(f"{table_path} adds up to {parts['total']:.3f} mW, and {report_path} gives {power_mw:.3f} mW")
-    parts["own"] = parts["total"] - partitions_mw
     return parts
 
 
@@ -267,6 +266,11 @@ def block_lines(runs, window_runs, level, sram_line_mw, counted, problems):
                         f"runs ({' '.join(runs)})")
         return []
     top = top[0]
+    whole = tops[top]["total"] + sum(count * tops[name]["power_mw"] for name, count in tops[top]["partitions"].items()
+                                     if name in tops)
+    if abs(whole - tops[top]["power_mw"]) > 0.001 * tops[top]["power_mw"]:
+        problems.append(f"{top}: its own cells and its partitions' runs add up to {whole:.3f} mW, and its run gives "
+                        f"{tops[top]['power_mw']:.3f} mW")
     line_rate = LINE_RATE_MPPS / CLOCK_MHZ
     window_ns = counted["last_ns"] - counted["first_ns"] + LOOP_CYCLES * PERIOD_NS
     lines = [f"block at line rate: partitions from their power over the parse window, {window_ns:.1f} ns from "
@@ -288,9 +292,9 @@ def block_lines(runs, window_runs, level, sram_line_mw, counted, problems):
     scale = line_rate / (counted["packets"] / counted["cycles"])
     top_mw = own["leakage"] + own["dynamic"] * scale + own["sram"]
     block += top_mw
-    lines.append(f"block at line rate: {top} own cells {top_mw:.3f} mW (on the workload {own['own']:.3f} mW: "
+    lines.append(f"block at line rate: {top} own cells {top_mw:.3f} mW (on the workload {own['total']:.3f} mW: "
                  f"leakage {own['leakage']:.3f}, logic {own['dynamic']:.3f} x {scale:.3f})")
-    lines.append(f"block at line rate: {block:.1f} mW, on the workload {tops[top]['total']:.1f} mW "
+    lines.append(f"block at line rate: {block:.1f} mW, on the workload {tops[top]['power_mw']:.1f} mW "
                  f"(estimate on the kit's SRAM views)")
     return lines
 
