@@ -388,7 +388,11 @@ Records
 - hold_budgets.rst: partition port budgets for hold and the repair buffers
   of every level by endpoint (H1)
 - sram_power.rst: the lane's SRAM accesses against the function's need, and
-  the header reads that served none (SP1)
+  the header reads that served none (SP1); the workload basis of the power
+  figures, and each SRAM and the block at line rate, with the partitions'
+  power over the parse window (PW1, PW2)
+- added_cells.rst: setup repair and port buffers by kind on the rebuilt
+  release 1.0, and the added cells that serve no path
 - eco_prs_lane_trial.rst, eco_prs_merge_trial.rst: both ECOs tried on the
   routed partitions of run F2 (E1 and the merge trial)
 - eco_bench.rst: the ECO revision's bench cases and the model's switch

@@ -232,9 +232,9 @@ The budget splits the SRAMs by size, but the kit's views give every size the
 same energy per access.
 
 The figures are averages over a run in which the lane parses for a third of
-the cycles. At one transition per cycle the same accesses come to about
-65 mW per lane on the kit's views, three times the figure above, against
-the same 20.4 mW budget.
+the cycles. At line rate the same accesses come to 64.0 mW per lane on the
+kit's views, three times the figure above, against the same 20.4 mW budget
+(Power at line rate, below).
 
 Checks
 ------
@@ -286,3 +286,257 @@ Open and unchecked
 - The top was not rebuilt or run on the new lane.
 - The open-items row on SRAM power and the status in the README give 12 of
   18 SRAMs over their budget for run F2, where the report lists 13.
+
+Power at line rate
+------------------
+
+Every figure above averages the workload test over its whole run, and so
+does every power figure of sign-off. The run lasts 14,620 ns, about 17,550
+cycles of ``clk``, and the lane parses in 5,615 of them (transition starts
+in cycles 11,860 to 17,474). The 11,859 cycles before are reset, table load
+over APB and configuration, and the last 77 are the drain. A workload
+figure is therefore two-thirds reset and table load, and it cannot be held
+against a budget that the specification sets for the parse at line rate.
+
+The figures below come from the release 1.0 flow rebuilt at commit
+``9a0cb1d``. Its lane and merge sign-off runs both end in SIGNOFF PASS, with
+39.298 mW and 4.873 mW on the workload, the same as run R1. ``make
+sram-power`` on the lane's run still reports 22.326 mW for the SRAMs, 12 of
+18 over their own budget, and it still fails on that workload figure alone.
+It now also prints the basis of its figures and the table below.
+
+Accesses at line rate
+~~~~~~~~~~~~~~~~~~~~~
+
+Line rate is 297.6 Mpps of 64-byte frames, each parsed in four transitions,
+which is 0.248 packets and 0.992 transitions a cycle at 1.2 GHz. The
+accesses of a packet follow the specification's rules (Elblag-PRS
+specification, Power and Header store) for the workload's packet, with
+headers at offsets 0, 14, 18 and 38. The vector banks take the workload
+tables' extractors, three writes a packet in banks 0 and 1 and two in
+banks 2 and 3. The script derives these counts from the rules and compares
+them with lane 0's accesses in the bench's workload test, which the
+simulator counts beside the bench (``tests/cases/sram_accesses``). The two
+agree exactly for all 18 SRAMs, and the script fails on any difference
+above 0.01 a packet.
+
+Each access costs the clock pin's rise and fall energy, 1.345 pJ each, and
+each SRAM leaks 128.9 uW (``cell_leakage_power``). All four kit views
+(``fakeregfile_64x64``, ``fakeregfile_32x46``, ``fakeram_256x64``,
+``fakeram_256x128``) carry these values, and the script reads them from the
+views' Liberty. The budget allows an energy per access of
+(budget - 0.1289 mW) divided by the access rate, so a memory's views can be
+held against the last column.
+
+.. list-table:: SRAMs of one lane at line rate (estimate on the kit's views)
+   :header-rows: 1
+
+   * - SRAM
+     - reads / writes a packet
+     - accesses a cycle
+     - power (mW)
+     - budget (mW)
+     - energy the budget allows (pJ)
+   * - context RAM
+     - 3 / 3
+     - 1.488
+     - 4.932
+     - 0.8
+     - 0.376
+   * - header bank 0
+     - 1 / 1
+     - 0.496
+     - 1.730
+     - 0.8
+     - 1.128
+   * - header bank 1
+     - 2 / 1
+     - 0.744
+     - 2.531
+     - 0.8
+     - 0.752
+   * - header banks 2 and 3
+     - 3 / 1
+     - 0.992
+     - 3.331
+     - 0.8
+     - 0.564
+   * - header banks 4 to 7
+     - 4 / 1
+     - 1.240
+     - 4.132
+     - 0.8
+     - 0.451
+   * - field table
+     - 4 / 0
+     - 0.992
+     - 3.331
+     - 2.0
+     - 1.572
+   * - tree levels 1 to 4
+     - 4 / 0
+     - 0.992
+     - 3.331
+     - 2.0
+     - 1.572
+   * - vector banks 0 and 1
+     - 2 / 3
+     - 1.240
+     - 4.132
+     - 0.8
+     - 0.451
+   * - vector banks 2 and 3
+     - 2 / 2
+     - 0.992
+     - 3.331
+     - 0.8
+     - 0.564
+   * - lane
+     - 77 accesses
+     - 19.1
+     - 63.962
+     - 20.4
+     -
+   * - top (four lanes)
+     -
+     -
+     - 255.848
+     - 81.6
+     -
+
+Every SRAM is over its budget at line rate, the best by a factor of 1.7
+(tree levels and field table) and the worst by 6.2 (context RAM). A view
+must charge at most 0.376 pJ an access for the context RAM to meet its
+budget, 7.2 times less than the kit's 2.69 pJ. A table bubble adds at most
+one access in 256 cycles to one table bank, 0.013 mW, which the table
+leaves out.
+
+From ``make sram-power`` on the rebuilt lane::
+
+  sram power: line rate u_context_ram.u_macro            6 a packet (6.00 in the workload), 1.488 a cycle,  4.932 mW of 0.8 mW; the budget allows 0.376 pJ an access, the view 2.690 pJ (estimate)
+  sram power: line rate prs_lane 18 SRAMs 63.962 mW of 20.4 mW; top 255.848 mW of 81.6 mW (estimate)
+
+
+The block at line rate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The logic's power cannot be scaled from the workload figure alone, because
+part of it runs in every cycle and part follows the packets. We therefore
+measured each partition over the parse window. ``make
+power-window-prs_lane`` (and ``-prs_merge``) runs the sign-off power check
+of the level from a copy of its configuration with the activity counted
+from the first transition start to one loop after the last (9,879.0 to
+14,567.1 ns, 4,688 ns). Runs PW1 (lane) and PW2 (merge) are these, on the
+rebuilt release's final layouts, and both end in SIGNOFF PARTIAL with the
+power check passing. In that window the lanes start 5,600 transitions in
+5,626 cycles, so the logic is scaled by 0.997 to line rate, and the lane's
+SRAMs take their line-rate figures. The top's own cells have no such run.
+Their dynamic power on the whole workload is scaled by 3.109, the ratio of
+line rate's 0.248 packets a cycle to the workload's 1,400 packets in 17,551
+cycles. This errs high for the top's clock tree, which runs in every cycle.
+
+.. list-table:: Power at TT, workload and line rate (mW, estimate on the kit's SRAM views)
+   :header-rows: 1
+
+   * - level
+     - workload (sign-off)
+     - parse window (PW1, PW2)
+     - line rate
+   * - lane, SRAMs
+     - 22.326
+     - 64.604
+     - 63.962
+   * - lane, other cells
+     - 16.972
+     - 22.350
+     - 22.273
+   * - lane
+     - 39.298
+     - 86.953
+     - 86.235
+   * - merge
+     - 4.873
+     - 13.345
+     - 13.300
+   * - top's own cells
+     - 1.320
+     - not run
+     - 4.024
+   * - block (four lanes, merge, top)
+     - 163.4
+     -
+     - 362.3
+
+From ``make line-rate-power``::
+
+  sram power: block at line rate: 4 x prs_lane 86.235 mW (over the window 86.953 mW: leakage 0.019, logic 22.331 x 0.9966, SRAMs 64.604, at line rate 63.962)
+  sram power: block at line rate: 1 x prs_merge 13.300 mW (over the window 13.345 mW: leakage 0.015, logic 13.330 x 0.9966, SRAMs 0.000)
+  sram power: block at line rate: prs_top own cells 4.024 mW (on the workload 1.320 mW: leakage 0.037, logic 1.282 x 3.109)
+  sram power: block at line rate: 362.3 mW, on the workload 163.4 mW (estimate on the kit's SRAM views)
+
+The script checks that each window run counts the parse window. Given the
+lane's whole sign-off run in place of PW1, it fails::
+
+  sram power: FAIL, prs_lane: the window run counts 14620.0 ns, the parse window lasts 4688.1 ns
+
+The block draws 2.2 times its workload figure at line rate, and the lanes'
+SRAMs are 71% of it. Over the window the lane's SRAMs draw 1.0% more than
+their line-rate figure: 0.3% is the window's higher transition rate, and
+the rest is the enable, address and data pins, which the line-rate figure
+leaves out.
+
+We first tried to scale the workload figures without a window run. Leakage,
+the clock network and the registers' internal power were held, as if they
+ran in every cycle, and the rest was scaled by 3.109. This gave 84.9 mW for
+the lane and 9.0 mW for the merge. The lane is close, but the merge draws
+13.3 mW over the window. Its clock network rises from 1.03 to 2.38 mW and
+its registers' internal power from 1.89 to 4.96 mW, because its link buffer
+entries are clock gated and load only when a vector arrives. The method was
+dropped for the window runs.
+
+.. list-table:: Lane and merge by kind of cell, workload and parse window (mW)
+   :header-rows: 1
+
+   * - cells
+     - lane, workload
+     - lane, window
+     - merge, workload
+     - merge, window
+   * - clock network (tree cells and clock gates)
+     - 4.639
+     - 4.944
+     - 1.034
+     - 2.378
+   * - registers
+     - 10.801
+     - 12.668
+     - 2.110
+     - 5.643
+   * - combinational
+     - 1.534
+     - 4.738
+     - 1.729
+     - 5.325
+   * - SRAMs
+     - 22.326
+     - 64.604
+     - 0
+     - 0
+
+Open and unchecked at line rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every figure rests on the kit's placeholder SRAM views, and the block
+  figure on the window of one test, with one packet shape and the
+  workload's tables. Packets of other shapes change the header reads and
+  the vector writes, and are not estimated.
+- The top's own cells were not measured over the window. Their 4.0 mW is
+  scaled from the workload and errs high.
+- The activity of the window runs comes from a simulation without cell
+  delays, so glitch power is left out, as in sign-off.
+- PW1 and PW2 first ran from a hand-made copy of each configuration with
+  the window's end rounded to 14,567.1 ns. ``make power-window-prs_lane``
+  and ``make power-window-prs_merge`` then gave 86.953 mW and 13.345 mW
+  again with the end at 14,567.091 ns. The figures above are these.
+- The SRAM power check's verdict is unchanged. It judges the workload
+  figures and still fails on 12 of 18 SRAMs.
