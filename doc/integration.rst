@@ -305,7 +305,10 @@ The static drop within the block is budgeted at 1.5% of the supply in the
 top's grid and 1.0% in each partition, 2.5% on each rail in all. Sign-off
 measured 0.82% (5.7 mV) in the top, 0.64% in the lane and 0.16% in the merge
 on the workload (run G4). The block draws 163.4 mW on the workload, 162.1 mW
-of it in the partitions.
+of it in the partitions. The workload parses in 5,615 of its 17,550 cycles,
+so these figures are two-thirds reset and table load. At line rate the
+block is estimated at 362 mW, 255.8 mW of it in the lanes' SRAMs, on the
+kit's placeholder SRAM views (SRAM power of the lane, Power at line rate).
 
 Power and routing over the block
 --------------------------------
@@ -365,7 +368,37 @@ figures rest on them and must be taken again with the chip's memories:
 - all power figures and the static drop, and with them the bump plan's
   margin. Sign-off puts the lane's SRAMs at 22.3 mW on the workload (run G4),
   over the specification's budget of 2.0 mW per 256-word SRAM and 0.8 mW per
-  smaller one, 20.4 mW for the lane.
+  smaller one, 20.4 mW for the lane. At line rate they come to 64.0 mW per
+  lane. A memory meets its budget at line rate when its energy per access,
+  at the kit's 128.9 uW leakage, is at most the figure in the table below.
 - every timing path into or out of an SRAM, and the lanes' Liberty and the
   top's, since the SRAM clock pins are among the lanes' tree sinks.
 - the lane's outline and macro placement, which follow the models' LEF.
+
+.. list-table:: Energy per access that each SRAM's budget allows at line rate
+   :header-rows: 1
+
+   * - SRAM
+     - accesses a cycle
+     - budget (mW)
+     - energy per access (pJ)
+   * - context RAM (32x46)
+     - 1.488
+     - 0.8
+     - 0.376
+   * - header bank 0 / 1 / 2 and 3 / 4 to 7 (64x64)
+     - 0.496 / 0.744 / 0.992 / 1.240
+     - 0.8
+     - 1.128 / 0.752 / 0.564 / 0.451
+   * - vector banks 0 and 1 / 2 and 3 (64x64)
+     - 1.240 / 0.992
+     - 0.8
+     - 0.451 / 0.564
+   * - field table (256x128), tree levels (256x64)
+     - 0.992
+     - 2.0
+     - 1.572
+
+The rates are those of 297.6 Mpps per port with four headers a packet at
+offsets 0, 14, 18 and 38 and the workload's tables. The kit's views charge
+2.69 pJ an access.

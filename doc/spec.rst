@@ -1013,8 +1013,14 @@ The kit's SRAM views charge 1.345 pJ on every edge of a clock pin and almost
 nothing on the enables, addresses and data, whatever the SRAM's size. An
 access therefore costs 2.7 pJ, and a port that runs every cycle draws about
 3.2 mW at 1.2 GHz. These figures are placeholders, so the kit's SRAM power
-is reported beside the budget as an estimate. At one transition per cycle,
-with the packet above and ten container writes per packet, a lane makes
-about 19 SRAM accesses per cycle. On the kit's views that is 62 mW, plus
-2.3 mW of leakage, against the 20.4 mW budget, so the budget holds only for
-SRAMs with under a third of the kit's energy per access.
+is reported beside the budget as an estimate. At line rate (297.6 Mpps,
+0.248 packets a cycle), with the packet above and ten container writes per
+packet, a lane makes 77 SRAM accesses a packet, 19.1 a cycle. On the kit's
+views that is 61.6 mW, plus 2.3 mW of leakage, against the 20.4 mW budget,
+so the budget holds only for SRAMs with under a third of the kit's energy
+per access.
+
+The bench's workload test parses in 5,615 of its 17,550 cycles, and its
+power figures average the whole run. They are therefore two-thirds reset
+and table load, and only a figure at line rate can be held against the
+budget.
