@@ -172,14 +172,46 @@ clock-report-standin: $(TIMING_LIBERTY) $(foreach level,$(LEVELS),$(CHECKS)/stan
 	$(call clock_report,$(STANDIN_RUNS),$(CHECKS)/standin/clocks)
 
 # SRAM POWER
-# Every SRAM of the lane's layout against its budget, from the power table of the lane's run.
+# Every SRAM of the lane's layout against its budget, from the power table of the lane's run, then each
+# SRAM at line rate from the views' energy, checked against lane 0's accesses in the bench's workload test.
+BENCH_FILES := tb/prs_model_pkg.sv tb/prs_bench_pkg.sv tb/prs_model_test_pkg.sv tb/prs_tb.sv
+SRAM_ACCESSES := $(CHECKS)/sram_accesses/workload.log
+SRAM_POWER_LIBERTY ?= $(SRAM_LIBERTY)
+SRAM_ACCESS_LOG ?= $(SRAM_ACCESSES)
+
+$(SRAM_ACCESSES): $(RTL_prs_top) $(SRAM_MODELS) $(BENCH_FILES) tests/cases/sram_accesses/sram_accesses.sv
+	@mkdir -p $(@D)
+	@$(call simulate,prs_tb --top sram_accesses,$@.run,$(addprefix -v ,$(KIT_MODELS)) $(SRAM_MODELS) $(RTL_prs_top) \
+	  $(BENCH_FILES) tests/cases/sram_accesses/sram_accesses.sv,+test=workload +period_ns=0.8333)
+	@grep -q '^BENCH PASS$$' $@.run || { echo "sram accesses: FAIL, the workload test did not pass ($@.run)"; exit 1; }
+	@mv $@.run $@
+
 .PHONY: sram-power
-sram-power:
-	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --out $(CHECKS)/sram_power.txt
+sram-power: $(SRAM_ACCESSES)
+	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --liberty $(SRAM_POWER_LIBERTY) --accesses $(SRAM_ACCESS_LOG) \
+	  --out $(CHECKS)/sram_power.txt
+
+# POWER AT LINE RATE
+# The sign-off power check of a partition with its activity counted only over the parse window of the
+# counted workload run, from a copy of its configuration under build/, and the block at line rate from
+# those runs and the top's own sign-off run. The partitions' final layouts must already be built.
+WINDOW_RUNS ?= prs_lane build/signoff/prs_lane_parse prs_merge build/signoff/prs_merge_parse
+
+.PHONY: power-window-prs_lane power-window-prs_merge
+power-window-prs_lane power-window-prs_merge: power-window-%: $(SRAM_ACCESSES)
+	@python3 scripts/power_window.py --config signoff/$*.toml --accesses $(SRAM_ACCESSES) \
+	  --out build/power_window/$*_parse.toml
+	signoff run build/power_window/$*_parse.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/$*_parse
+
+.PHONY: line-rate-power
+line-rate-power: $(SRAM_ACCESSES)
+	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --window-runs "$(WINDOW_RUNS)" \
+	  --liberty $(SRAM_POWER_LIBERTY) --accesses $(SRAM_ACCESS_LOG) --out $(CHECKS)/line_rate_power.txt
 
 # HOLD BUFFERS
 # Cells added since synthesis at the placement, tree and final stage of every level, by kind, with the
-# repair buffers split by the endpoint that they serve. HOLD_BUILD can name another build folder.
+# repair buffers split by the endpoint that they serve, setup repair and port buffers by kind, and every
+# added cell that serves no timing path, which fails the target. HOLD_BUILD can name another build folder.
 HOLD_BUILD ?= build
 HOLD_LAYOUT_prs_top := prs_top/final
 HOLD_BLOCKS_prs_top := $(foreach block,prs_lane prs_merge,--block $(HOLD_BUILD)/$(block)/synth.v)
@@ -196,8 +228,9 @@ hold-buffers:
 # BAD INPUTS
 # Each check on an input that it must refuse: a lane netlist with two chain links exchanged, a reset that
 # ends before either synchronizer sees it, RTL whose APB ready register has lost its reset, run folders
-# that are empty, and an SRAM power table with a missing row and one over budget. The target passes only
-# when every one of them fails.
+# that are empty, an SRAM power table with a missing row and one over budget, an SRAM view without
+# leakage, an access count that lacks an SRAM, and a layout with added cells that serve no path. The
+# target passes only when every one of them fails.
 XCHECK_MUTANT := $(CHECKS)/xcheck/mutant
 EMPTY_RUNS := prs_lane $(CHECKS)/empty prs_merge $(CHECKS)/empty prs_top $(CHECKS)/empty
 
@@ -232,4 +265,12 @@ checks-selftest: $(TIMING_LIBERTY)
 	refused flat-timing-missing 'missing .*final.v' $$checks flat-timing CHECK_RUNS="$(EMPTY_RUNS)"; \
 	refused clock-report-missing 'missing .*SS.spef' $$checks clock-report CHECK_RUNS="$(EMPTY_RUNS)"; \
 	refused sram-power-over 'over its budget' $$checks sram-power CHECK_RUNS="prs_lane tests/cases/sram_power/over/prs_lane"; \
+	refused sram-power-liberty 'no cell_leakage_power' $$checks sram-power \
+	  CHECK_RUNS="prs_lane tests/cases/sram_power/within/prs_lane" \
+	  SRAM_POWER_LIBERTY="tests/cases/sram_power/no_leakage.lib $(filter-out %/fakeregfile_64x64.lib,$(SRAM_LIBERTY))"; \
+	refused sram-power-accesses 'not a passing workload run' $$checks sram-power \
+	  CHECK_RUNS="prs_lane tests/cases/sram_power/within/prs_lane" SRAM_ACCESS_LOG=tests/cases/sram_power/accesses_short.log; \
+	refused hold-buffers-no-path 'serve no path' python3 scripts/hold_buffers.py --level prs_lane \
+	  --synth tests/cases/hold_buffers/no_path/synth.v --stage final=tests/cases/hold_buffers/no_path/final.def \
+	  --cells $(KIT_VERILOG) --models $(SRAM_MODELS) --out $(CHECKS)/selftest/hold_buffers_no_path.txt; \
 	exit $$status
