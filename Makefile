@@ -122,7 +122,7 @@ build/%/place.def: build/%/stamps/place.sha
 # CLOCK TREE
 # The tree, then setup repair at the slow corner and hold repair at the fast one, with the SDC read again.
 build/%/stamps/cts.sha: build/%/place.def FORCE
-	$(call refresh_stamp,build/$*/place.def constraints/$(call level,$*).sdc $(FLOW_SCRIPTS) flow/cts_setup.tcl flow/cts_repair.tcl)
+	$(call refresh_stamp,build/$*/place.def constraints/$(call level,$*).sdc $(FLOW_SCRIPTS) flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl)
 
 build/%/cts.def: build/%/stamps/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts > build/$*/cts.log 2>&1 || { tail -20 build/$*/cts.log; exit 1; }

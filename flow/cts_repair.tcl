@@ -10,6 +10,7 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/scan_order.tcl
 
 proc ::count_cells {} { llength [[ord::get_db_block] getInsts] }
 
