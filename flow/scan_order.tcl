@@ -316,7 +316,9 @@ foreach flop $crossings {
   $delay setLocation {*}[$flop getLocation]
   $delay setPlacementStatus PLACED
   set input [[$flop findITerm SI] getNet]
-  set output [odb::dbNet_create $block scan_delay_$delays]
+
+  # A net named as its cell breaks the written netlist, and sign-off then found no parasitics on it.
+  set output [odb::dbNet_create $block scan_delay_net_$delays]
   [$flop findITerm SI] disconnect
   [$flop findITerm SI] connect $output
   [$delay findITerm A] connect $input
