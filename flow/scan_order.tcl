@@ -129,10 +129,10 @@ dict for {flop chain} $on_chain {
 
 # ORDER
 # Each chain visits the tree depth first, so that it crosses between branches only where it leaves a
-# subtree, and goes on to the sibling subtree with the flop nearest to where it stands. Sorting the
-# siblings by clock arrival instead gave longer wire and more crossings near the hold margin in the
-# merge, where a tree's leaves interleave. Within a group the flops follow the nearest neighbour,
-# improved by exchanging segments (2-opt).
+# subtree, and goes on to the sibling subtree with the flop nearest to where it stands. Siblings sorted
+# by clock arrival, latest first, gave a fifth more chain wire in the merge, whose leaf groups
+# interleave, and no fewer crossings under the hold margin. Within a group the flops follow the nearest
+# neighbour, improved by exchanging segments (2-opt).
 proc ::order_gap {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -274,7 +274,6 @@ dict for {chain entry} $chains {
   $tail setDoNotTouch 0
   $tail_pin disconnect
   set previous $head
-  set count 0
   foreach flop $order {
     [$flop findITerm SI] connect $previous
     set source [$flop findITerm QN]
