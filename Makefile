@@ -153,7 +153,7 @@ build/%/place.def: build/%/stamps/place.sha
 # The tree, then setup repair at the slow corner and hold repair at the fast one, with the SDC read again.
 build/%/stamps/cts.sha: build/%/place.def FORCE
 	$(call stage_stamp,build/$*/place.def $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/$(call level,$*).sdc \
-	  flow/cts_setup.tcl flow/cts_repair.tcl $(STAGE_REPORT) tools/pnr_procs.tcl)
+	  flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl $(STAGE_REPORT) tools/pnr_procs.tcl)
 
 build/%/cts.def: build/%/stamps/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts > build/$*/cts.log 2>&1 || { tail -20 build/$*/cts.log; exit 1; }
