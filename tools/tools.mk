@@ -16,11 +16,12 @@ synthesize = NUM_CORES=$(NUM_CORES) $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) 
 # PLACE AND ROUTE
 # The flow's own DONT_USE_CELLS is set by the platform after the design's configuration, so it goes on
 # the command line. DFFHQx4 has no scan twin. The tree builder's own options bound the skew of every tree
-# to 30 ps and build the latencies set on SRAM clock pins into the tree as skew.
+# to 30 ps and build the latencies set on SRAM clock pins into the tree as skew. The hook before global
+# routing keeps that stage's hold repair to the ends that miss the margin (route_hold.tcl).
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*' \
   PNR_SETTINGS_TCL=$(CURDIR)/tools/pnr_settings.tcl PNR_PROCS_TCL=$(CURDIR)/tools/pnr_procs.tcl \
-  CTS_TOOL_ARGS='-max_skew 30 -latency_as_skew'
+  CTS_TOOL_ARGS='-max_skew 30 -latency_as_skew' PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/route_hold.tcl
 
 # $(call pnr_script,SCRIPT,LOG)
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
