@@ -135,7 +135,7 @@ build/%/cts.def: build/%/stamps/cts.sha
 # Repair on global-route wires and antenna repair. The summary comes from the step's own session, which
 # holds the routes.
 build/%/stamps/grt.sha: build/%/cts.def FORCE
-	$(call refresh_stamp,build/$*/cts.def $(FLOW_SCRIPTS) flow/grt_report.tcl)
+	$(call refresh_stamp,build/$*/cts.def $(FLOW_SCRIPTS) flow/grt_report.tcl tools/route_hold.tcl)
 
 build/%/grt.def: build/%/stamps/grt.sha
 	$(ORFS) do-5_1_grt > build/$*/grt.log 2>&1 || { tail -20 build/$*/grt.log; exit 1; }
