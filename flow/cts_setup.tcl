@@ -27,20 +27,37 @@ if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
 # HARDENED BLOCK CLOCKS
 # The tree builder balances a block's clock pin against the latest arrival in the block's view
 # (max_clock_tree_path, late and derated), which lies well after the mean arrival at the block's flops.
-# BLOCK_CLOCK_LEADS gives a lead (ps) for each block master, negative for a lag, so that the mean
-# arrival at the blocks' flops meets that at the top's own flops.
+# BLOCK_CLOCK_LEADS gives a lead (ps) for each block, named by its master or its instance, negative for a
+# lag, so that the mean arrival at the blocks' flops meets that at the top's own flops.
 if {[info exists ::env(BLOCK_CLOCK_LEADS)]} {
-  foreach {master lead} $::env(BLOCK_CLOCK_LEADS) {
+  foreach {block lead} $::env(BLOCK_CLOCK_LEADS) {
     set block_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] getName] ne $master} continue
+      if {[[$inst getMaster] getName] ne $block && [$inst getName] ne $block} continue
       foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
         if {[sta::is_clock $pin]} { lappend block_pins $pin }
       }
     }
-    if {![llength $block_pins]} { error "cts setup: no clock pin of a $master instance" }
+    if {![llength $block_pins]} { error "cts setup: no clock pin of a block $block" }
     set_clock_latency [expr {-$lead}] $block_pins
     lappend ::lead_pins {*}$block_pins
-    puts "cts setup: [llength $block_pins] clock pins of $master built $lead ps early"
+    puts "cts setup: [llength $block_pins] clock pins of $block built $lead ps early"
+  }
+}
+
+# REGISTER CLOCKS
+# REGISTER_CLOCK_LEADS gives a lead (ps) for the registers whose instance names match a pattern, negative
+# for a lag.
+if {[info exists ::env(REGISTER_CLOCK_LEADS)]} {
+  foreach {pattern lead} $::env(REGISTER_CLOCK_LEADS) {
+    set register_pins {}
+    foreach cell [get_cells $pattern] {
+      if {![[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isSequential]} continue
+      lappend register_pins {*}[get_pins -of_objects $cell -filter "is_clock"]
+    }
+    if {![llength $register_pins]} { error "cts setup: no register matches $pattern" }
+    set_clock_latency [expr {-$lead}] $register_pins
+    lappend ::lead_pins {*}$register_pins
+    puts "cts setup: [llength $register_pins] registers of $pattern built $lead ps early"
   }
 }

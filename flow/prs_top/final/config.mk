@@ -10,6 +10,15 @@ export GDS_ALLOW_EMPTY = fake.*
 # CLOCK TREE
 # The tree builder balances each block's clock pin against the latest arrival in the block's view, while
 # the clock report balances the mean arrival at the blocks' flops. A lag on the blocks' clock pins makes
-# up the difference. The values were found by trial (runs/partition_views.rst): the builder's answer to a
-# lag is not monotonic, so the clock report must be run again after any change to the top.
-export BLOCK_CLOCK_LEADS = prs_lane -45 prs_merge -55
+# up the difference. The chip's stream budget counts from the mean arrival at the top's own registers,
+# and the lanes' stream registers must not be clocked much after it, so the blocks lag less than that
+# balance asks. The retiming registers that face the blocks move with them: those that take the
+# partitions' answers lead, and those that send commands lag by about as much, which keeps the top's mean.
+# The values were found by trial at the tree stage (runs/port_hold.rst): the builder's answer to a lag is
+# not monotonic, so the clock report must be run again after any change to the top.
+export BLOCK_CLOCK_LEADS = prs_lane -25 prs_merge -35
+export REGISTER_CLOCK_LEADS = \
+  g_lane_bus*.u_answer.first_q* 20 g_lane_bus*.u_answer.second_q* 20 g_lane_bus*.u_answer.valid_q* 20 \
+  u_merge_answer.first_q* 20 u_merge_answer.second_q* 20 u_merge_answer.valid_q* 20 \
+  g_lane_bus*.u_command.first_q* -18 g_lane_bus*.u_command.second_q* -18 g_lane_bus*.u_command.valid_q* -18 \
+  u_merge_command.first_q* -18 u_merge_command.second_q* -18 u_merge_command.valid_q* -18
