@@ -65,9 +65,14 @@ set_output_delay {*}$outside -min -10 $link_out
 set_input_delay {*}$outside -max 475 [get_ports link_credit]
 set_input_delay {*}$outside -min 5 [get_ports link_credit]
 
-set table_in [get_ports {tbl_enable tbl_valid tbl_write tbl_target* tbl_index* tbl_wdata* rst_n lane_id*}]
+# The table bus comes from the top's command retiming registers over about 200 um of wire, and changes no
+# earlier than 25 ps after the mean arrival at FF (flat timing, runs/port_hold.rst).
+set table_in [get_ports {tbl_enable tbl_valid tbl_write tbl_target* tbl_index* tbl_wdata*}]
 set_input_delay {*}$outside -max 400 $table_in
-set_input_delay {*}$outside -min 0 $table_in
+set_input_delay {*}$outside -min 25 $table_in
+set reset_in [get_ports {rst_n lane_id*}]
+set_input_delay {*}$outside -max 400 $reset_in
+set_input_delay {*}$outside -min 0 $reset_in
 set table_out [get_ports {tbl_ack tbl_rdata*}]
 set_output_delay {*}$outside -max 400 $table_out
 set_output_delay {*}$outside -min 0 $table_out

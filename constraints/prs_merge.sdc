@@ -49,7 +49,7 @@ set link_in [get_ports {link*_valid link*_vector* link*_meta* link*_backlog*}]
 set_input_delay {*}$outside -max 475 $link_in
 # Each lane's link changes no earlier than these times after the mean arrival at FF. They differ by lane
 # because the top clocks each lane a different time ahead of the merge.
-foreach {lane hold} {0 25 1 15 2 10 3 15} {
+foreach {lane hold} {0 35 1 15 2 20 3 50} {
   set_input_delay {*}$outside -min $hold [get_ports "link${lane}_valid link${lane}_vector* link${lane}_meta* link${lane}_backlog*"]
 }
 set_output_delay {*}$outside -max 475 [get_ports link*_credit]
@@ -61,9 +61,13 @@ set_output_delay {*}$outside -min 0 $vector_out
 set_input_delay {*}$outside -max 400 [get_ports vec_credit]
 set_input_delay {*}$outside -min 0 [get_ports vec_credit]
 
-set config_in [get_ports {cfg_enable cfg_valid cfg_write cfg_target* cfg_index* cfg_wdata* rst_n}]
+# The configuration bus comes from the top's command retiming registers and changes no earlier than 30 ps
+# after the mean arrival at FF (flat timing, runs/port_hold.rst).
+set config_in [get_ports {cfg_enable cfg_valid cfg_write cfg_target* cfg_index* cfg_wdata*}]
 set_input_delay {*}$outside -max 400 $config_in
-set_input_delay {*}$outside -min 0 $config_in
+set_input_delay {*}$outside -min 30 $config_in
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set config_out [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$outside -max 400 $config_out
 set_output_delay {*}$outside -min 0 $config_out
