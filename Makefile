@@ -166,7 +166,7 @@ build/%/cts.def: build/%/stamps/cts.sha
 # Repair on global-route wires and antenna repair. The summary comes from the step's own session, which
 # holds the routes.
 build/%/stamps/grt.sha: build/%/cts.def FORCE
-	$(call stage_stamp,build/$*/cts.def $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_report.tcl flow/stage_summary.tcl \
+	$(call stage_stamp,build/$*/cts.def $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_report.tcl tools/route_hold.tcl flow/stage_summary.tcl \
 	  tools/pnr_procs.tcl)
 
 build/%/grt.def: build/%/stamps/grt.sha
