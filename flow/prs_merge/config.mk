@@ -22,6 +22,7 @@ export DIE_AREA = 0 0 $(MERGE_WIDTH) $(MERGE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(MERGE_WIDTH) - 1.08" | bc) $(shell echo "$(MERGE_HEIGHT) - 1.08" | bc)
 export IO_CONSTRAINTS = $(FLOW_DIR)/prs_merge/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
+export PDN_M5_PITCH = 10.8
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
