@@ -35,16 +35,20 @@ foreach level $levels {
 link_design $top
 
 # PARASITICS
-# A block's file is read once for each of its instances, with the divider that its header gives.
-foreach level $levels {
-  set spef [dict get $runs $level]/parasitics/$corner.spef
+# A block's file is read once for each of its instances, with the divider that its header gives. The top's
+# file goes first. A net that crosses a partition's edge is annotated in two pieces, and the timer joins
+# the partition's piece to the top's only when the top's is already there. Read the other way round, every
+# such net, the clock into each partition among them, was timed on its pin loads alone, without wire.
+set order [concat [list $top] [lsearch -all -inline -not -exact $levels $top]]
+foreach part $order {
+  set spef [dict get $runs $part]/parasitics/$corner.spef
   set header [open $spef]
   set divider /
   while {[gets $header line] >= 0} {
     if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match {\*D_NET*} $line]} break
   }
   close $header
-  set paths [expr {$level eq $top ? {{}} : [dict get $block_instances $level]}]
+  set paths [expr {$part eq $top ? {{}} : [dict get $block_instances $part]}]
   foreach path $paths {
     sta::set_path_divider $divider
     if {$path eq ""} {
@@ -55,3 +59,21 @@ foreach level $levels {
     sta::set_path_divider /
   }
 }
+
+# ANNOTATION
+# A driver whose net is annotated only in part is timed without any of its wire, so one such driver ends
+# the session. A driver without a net in the parasitics is counted.
+sta::with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "$check_name: FAIL, the parasitic annotation could not be read:\n$annotation"
+  exit 1
+}
+if {$partial} {
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set lines [split [string range $annotation [string first "partially unannotated" $annotation] end] \n]
+  puts "$check_name: FAIL, $partial drivers are annotated only in part, the first [string trim [lindex $lines 1]],\
+    whose wire does not reach [string trim [lindex $lines 2]]"
+  exit 1
+}
+puts "$check_name: parasitics of [join $order {, }] read, $unannotated drivers without a net in them"
