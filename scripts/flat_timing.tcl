@@ -31,6 +31,14 @@ if {$ideal} {
 set check [dict get {SS setup FF hold} $corner]
 set min_max [dict get {setup max hold min} $check]
 report_checks -path_delay $min_max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/${mode}_$corner.rpt
+# Paths to the pins named in CHECK_REPORT_TO, in full, for tracing a difference from a level's own timing
+file delete $out/${mode}_${corner}_traced.rpt
+if {[info exists ::env(CHECK_REPORT_TO)]} {
+  foreach pin $::env(CHECK_REPORT_TO) {
+    report_checks -path_delay $min_max -to [get_pins $pin] -format full_clock_expanded -fields {slew capacitance input_pins} \
+      -digits 2 >> $out/${mode}_${corner}_traced.rpt
+  }
+}
 set worst [sta::worst_slack -$min_max]
 set total [sta::total_negative_slack -$min_max]
 set ends [sta::endpoint_violation_count $min_max]
