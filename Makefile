@@ -355,6 +355,50 @@ views-compare-selftest:
 	  || { echo "views compare selftest: FAIL, no failure of the comparison itself"; tail -5 $(CHECKS)/views_selftest.log; exit 1; }
 	@echo "views compare selftest: pass, the placement views were refused"
 
+# VIEWS AT THE TOP
+# The top's routed netlist on its sign-off parasitics with the partitions' views, as the top's sign-off times
+# it, against all levels flat: hold at FF and setup at SS at every partition pin. The views may be at most
+# 5 ps optimistic. Pins on paths to the top's ports are listed but not judged, because the two sessions take
+# the mean clock arrival of the port budgets over different registers.
+TOP_VIEWS_OUT ?= $(CHECKS)/views_top
+TOP_VIEWS_PORTS := ^u_lane[0-3]/(in_|scan_in)|^u_merge/(vec_|scan_out)
+
+# $(call top_views_session,CORNER,SIDE,VIEW CORNER)
+top_views_session = CHECK_CORNER=$(1) COMPARE_SIDE=$(2) $(call timing_env,$(CHECK_RUNS),$(TOP_VIEWS_OUT)) \
+  COMPARE_BLOCK_LIBS="$(foreach level,$(COMPARE_LEVELS),$(subst %,$(level),$(COMPARE_VIEWS))/$(level)_$(3).lib)" \
+  $(call timer,scripts/compare_views_top.tcl,$(TOP_VIEWS_OUT)/$(1)_$(2).log)
+
+.PHONY: views-top-compare
+views-top-compare: $(TIMING_LIBERTY)
+	@mkdir -p $(TOP_VIEWS_OUT)
+	@rm -f $(TOP_VIEWS_OUT)/*.tsv
+	@status=0; sessions=; \
+	for pair in SS:WC FF:BC; do \
+	  for side in flat views; do \
+	    $(call top_views_session,$${pair%:*},$$side,$${pair#*:}) & sessions="$$sessions $$!"; \
+	  done; \
+	done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	grep -h '^views at the top' $(TOP_VIEWS_OUT)/*.log; \
+	for corner in SS FF; do \
+	  $(call parasitics_fit,$(TOP_VIEWS_OUT)/$${corner}_flat.log,views at the top $$corner); \
+	  python3 scripts/compare_views_top.py --corner $$corner --flat $(TOP_VIEWS_OUT)/pins_$${corner}_flat.tsv \
+	    --views $(TOP_VIEWS_OUT)/pins_$${corner}_views.tsv --ports '$(TOP_VIEWS_PORTS)' --tolerance 5 \
+	    --out $(TOP_VIEWS_OUT)/table_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
+# The placement views, whose clocks are ideal and wires estimated, must fail it.
+.PHONY: views-top-compare-selftest
+views-top-compare-selftest:
+	@if $(MAKE) --no-print-directory views-top-compare COMPARE_VIEWS='build/%/views_place' \
+	  TOP_VIEWS_OUT=$(CHECKS)/views_top_selftest > $(CHECKS)/views_top_selftest.log 2>&1; then \
+	  echo "views at the top selftest: FAIL, the placement views passed"; exit 1; fi
+	@grep -q '^views at the top [SF][SF]: FAIL, the views are' $(CHECKS)/views_top_selftest.log \
+	  || { echo "views at the top selftest: FAIL, no failure of the comparison itself"; tail -5 $(CHECKS)/views_top_selftest.log; exit 1; }
+	@grep -h '^views at the top [SF][SF]: ' $(CHECKS)/views_top_selftest.log
+	@echo "views at the top selftest: pass, the placement views were refused"
+
 include scripts/handoff.mk
 
 # The CI checks: sign-off's function checks, the flow of every level through placement with the
