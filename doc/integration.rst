@@ -71,6 +71,17 @@ what it was written from.
 The top's own views are checked as the chip will use them by
 ``make handoff-check`` (see Timing the top by its view).
 
+The partitions' Liberty stands in for the lanes and the merge in the top's
+sign-off. ``make views-top-compare`` times the top on them and the three
+levels flat, and compares the worst slack through each of the 7,575
+partition pins. Off the paths to the top's ports the views are at most
+2.7 ps optimistic on hold at FF (the lanes' ``link_vector`` outputs) and
+0.1 ps on setup at SS (run VA1). On the port paths the two sessions take the
+port budgets from different mean arrivals (341.6 ps flat, 331.1 ps in the
+top's sign-off at FF), so those pins are not compared. A flow that times the
+block flat must read the top's SPEF before the partitions': read the other
+way round, OpenSTA drops the wire of every net across a partition's edge.
+
 Clocks
 ------
 
@@ -234,10 +245,16 @@ and its ECO revision):
   the complex gates of the APB decode are shorter than sign-off's (6 ps and
   10 ps on two gates of the ``apb_paddr[2]`` path at SS).
 - At SS the outputs' setup slack in the view is 4.5 to 5.5 ps short
-  (``vec_data``, ``scan_out``, ``portN_ready``). On ``vec_data[409]`` the
-  view's arc from the clock pin is 8.3 ps longer than sign-off's path from
-  the pin, and the driver into the pin 3.7 ps faster than into the top's
-  clock net. We have not found why the arc is longer.
+  (``vec_data``, ``scan_out``, ``portN_ready``). The view's arcs from ``clk``
+  are timed from an ideal ramp at the clock port, so they hold the whole
+  delay of the clock input wire (5.3 ps at SS) and its slew degradation,
+  while sign-off books that wire into the ``BUFx4`` on the port. The view
+  therefore clocks the block about 4.6 ps late at SS against sign-off (run
+  VA1, runs/view_accuracy.rst). Output setup and input hold are pessimistic
+  by that much. Output hold and input setup are optimistic: by at most
+  3.0 ps at SS (``vec_meta[8]`` hold, ``port1_data[88]`` setup), 2.3 ps at
+  TT and 2.4 ps at FF (``vec_meta[19]`` hold). The chip should keep 3 ps of
+  hold margin on the block's outputs when it times them from the view.
 - The resets are not compared. Their bound (see Resets) ignores clock
   latency, which a timing model folds into its arcs, so the view shows
   ``rst_n`` 62 ps and ``presetn`` 252 ps more slack than the netlist at SS.

@@ -104,7 +104,8 @@ The differences are these:
   5.5 ps of setup slack in the view. On ``vec_data[409]`` the view's arc from
   the clock pin is 8.3 ps longer than sign-off's path from the pin, and the
   ``BUFx4`` driver into the lumped pin 3.7 ps faster than into the top's
-  clock net. The cause of the longer arc was not found.
+  clock net. Run VA1 traced the longer arc to the clock input wire (see
+  below).
 - The resets are left out of the view's comparison. Their bound is a
   ``set_max_delay -ignore_clock_latency`` from the port, which a timing model
   cannot carry, and the view showed 62 ps (``rst_n``) and 252 ps
@@ -152,3 +153,22 @@ HO1 to 0.1 ps in both revisions and modes::
   handoff bands selftest: pass, the bloated abstract was refused
 
 The check therefore fails in HO2 as in HO1, and stays a listed miss.
+
+Run VA1, the clock pin of the top's view
+----------------------------------------
+
+Run VA1 (runs/view_accuracy.rst) ran ``make handoff handoff-check
+REVISION=base`` at commit ``7e862b4`` on a rebuild of the release 1.0 flow,
+and got HO2's figures at every corner and in both modes. It traced the longer
+arc on ``vec_data[409]`` at SS term by term. The view is written without
+input drivers, so its arcs from ``clk`` are timed from an ideal ramp at the
+port, and the timer adds the full 5.3 ps of the clock input wire to the root
+buffer and 16.1 ps of slew degradation. Sign-off drives the same wire from a
+``BUFx4``, books the wire into the driver's delay and reports no wire delay.
+Of the 8.3 ps, 5.3 ps are the wire, 2.2 ps the root buffer's slower input and
+0.7 ps the view's table against the timer. Less the 3.7 ps by which the
+driver is faster into the lumped pin, the view clocks the block 4.6 ps late at
+SS. The view was left as it is, because a view fitted to sign-off's ``BUFx4``
+would be wrong for the chip's own driver. The bound is given in the
+integration notes, and the check stays a listed miss. The ECO revision was
+not checked in VA1.
