@@ -157,7 +157,7 @@ The check therefore fails in HO2 as in HO1, and stays a listed miss.
 Run VA1, the clock pin of the top's view
 ----------------------------------------
 
-Run VA1 (runs/view_accuracy.rst) ran ``make handoff handoff-check
+Run VA1 (record View accuracy) ran ``make handoff handoff-check
 REVISION=base`` at commit ``7e862b4`` on a rebuild of the release 1.0 flow,
 and got HO2's figures at every corner and in both modes. It traced the longer
 arc on ``vec_data[409]`` at SS term by term. The view is written without
