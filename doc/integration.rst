@@ -250,8 +250,8 @@ and its ECO revision):
   delay of the clock input wire (5.3 ps at SS) and its slew degradation,
   while sign-off books that wire into the ``BUFx4`` on the port. The view
   therefore clocks the block about 4.6 ps late at SS against sign-off (run
-  VA1, in the record View accuracy). Output setup and input hold are pessimistic
-  by that much. Output hold and input setup are optimistic: by at most
+  VA1, in the record View accuracy). Output setup and input hold are
+  pessimistic by that much. Output hold and input setup are optimistic: by at most
   3.0 ps at SS (``vec_meta[8]`` hold, ``port1_data[88]`` setup), 2.3 ps at
   TT and 2.4 ps at FF (``vec_meta[19]`` hold). The chip should keep 3 ps of
   hold margin on the block's outputs when it times them from the view.
