@@ -418,7 +418,7 @@ signoff:
 	$(MAKE) -j2 signoff-prs_lane signoff-prs_merge SIGNOFF_JOBS=7 || status=1; \
 	$(MAKE) final-prs_top || exit 1; \
 	$(MAKE) -j2 -k signoff-prs_top views-compare SIGNOFF_JOBS=11 || status=1; \
-	for check in scan-sim xcheck flat-timing clock-report sram-power hold-buffers; do $(MAKE) $$check || status=1; done; \
+	for check in scan-sim xcheck flat-timing clock-report views-top-compare sram-power hold-buffers; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
