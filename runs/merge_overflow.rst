@@ -162,6 +162,58 @@ Neither value removed the overflow, so the option stays off and the base
 build is unchanged. X2 is the better of the two, but it still moves part of
 the overflow onto the lane links at the north edge.
 
+Third try: half the M5 straps (run X3)
+--------------------------------------
+
+Release 1.1 took most hold buffers out of the merge (scan order by the clock
+tree, link budgets from flat timing), and the merge of the integrated flow
+(commit ``9b3683f``, 6 threads) ended global routing with 25 tracks over: M2
+4, M3 1 and M4 20, counted on the router's gcell grid. Its congestion report
+put 21 of them on the strap columns again, at x 103.2 to 104.3 and 108.9 to
+109.4 in the crossbar's west block and at x 157.3 to 158.5::
+
+  capacity:21 usage:22 congestion:1
+  bbox = (108.8700, 17.6700) - (109.4400, 18.2400) on Layer -
+
+The merge's static drop was 0.16% against its 1.0% share, so its M5 straps
+were set to twice the lane's pitch (10.8 um, ``PDN_M5_PITCH`` in the merge's
+configuration). The strap pairs at x 104 and every other column are gone,
+and with them the via stacks to each M2 rail whose M4 landings blocked the
+horizontal M4 tracks. The lane keeps 5.4 um.
+
+.. list-table:: The merge of the integrated flow, before and after (6 threads)
+   :header-rows: 1
+
+   * - figure
+     - M5 pitch 5.4 um
+     - X3, M5 pitch 10.8 um
+   * - overflow at global route
+     - 25 (M2 4, M3 1, M4 20)
+     - 15 (M2 3, M4 11, M6 1)
+   * - setup / hold WNS at global route (ps)
+     - +10.4 / +5.9
+     - +14.9 / +6.8
+   * - cells at global route
+     - 31,798
+     - 32,280
+   * - utilization after detailed placement
+     - 51.7%
+     - 51.8%
+   * - router violations, final setup / hold (ps)
+     - 0, +21.2 / +7.6
+     - 0, +34.7 / +5.4
+   * - static drop (``signoff run --only ir``)
+     - not run
+     - 0.43% (limit 1.0%)
+
+Eleven of the 15 tracks lie on the column at x 108.9 to 109.4, next to the
+remaining strap pair of the west block; the others are single edges at x
+119.7, 130.5, 141.4 and 162.5. Detailed routing cleared them. The overflow
+is lower, but not zero, so the item stays open with 15 as its best figure:
+the crossbar's broadcast nets still cross a strap column in its west block,
+and a wider pitch would leave no strap over parts of the crossbar. The
+change stays, because it also left timing at global route better.
+
 Not run and open
 ----------------
 
