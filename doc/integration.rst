@@ -150,6 +150,12 @@ and latest arrival.
 - The skew of the port registers about their mean arrival is held to 30 ps
   inside the block. Sign-off measured 9.4 ps in the top, 7.8 ps in the lane
   and 13.4 ps in the merge (run G4).
+- Release 1.1 builds the top's tree with leads on the partitions' clock pins
+  and on the retiming registers (runs/port_hold.rst). Its mean ``clk``
+  arrival in sign-off rises to 363.8 ps at FF and 615.0 ps at SS, and the
+  port register skew to 21.4 ps (run PH3, mode func). The table above is
+  release 1.0's until the hand-off views are built again. The port budgets
+  do not change.
 - In test, both clocks are driven by the tester at 100 MHz.
 
 Port budgets

@@ -783,118 +783,114 @@ wire and the receiving level's input budget.
 Inputs are driven by a ``BUFx4`` cell. Outputs carry 5 fF at a partition and
 10 fF at the top.
 
-The minimum delays are set for hold at FF. A partition input driven by
-another partition's register gets the time that this register, its output
-buffer and the top's wire take at FF, less the difference between the two
-clocks. We measure it in the flat hold timing of run F2 at FF: for each input
-register, the flat slack less the slack in its own level's sign-off is the
-input delay that the other levels really give (the equivalent input delay
-below). A link budget is that figure less 7.6 ps, by which a rebuilt lane's
-link registers may reach their pins sooner, and less 8 ps, rounded down to
-5 ps.
+The minimum delays are set for hold at FF. Each port budget counts from the
+reference register that sign-off picks nearest the mean arrival, and the
+hold check launches an input at that register's early arrival and captures
+it at the port register's late arrival, with no common path credited. In the
+lane this takes about 21 ps of the tree's OCV at FF on top of the 8 ps of
+uncertainty and the flop's hold time, so an input with a budget of 0 needs
+about 25 ps of delay after its port buffer.
+
+A partition input driven by another partition's register, or by the top's
+retiming registers, gets the time that the driving path really gives. We
+measure it in flat hold timing at FF: for each input register, the flat
+slack less the slack in its own level's sign-off is the input delay that the
+other levels give (the equivalent input delay below). Where the own
+sign-off already has a budget, it is added back. A budget is at most the
+worst equivalent input delay less 7.6 ps, by which a rebuilt level's
+registers may move, and less 8 ps, rounded down to 5 ps. Inputs from chip
+pins keep the top's own budget of 0.
 
 A link or credit output has a minimum output delay of -10 ps, so it must not
 change until 18 ps after the driver's mean arrival at FF. This is what the
-lane's flow keeps without hold buffers. Its hold repair at the tree stage
-sets the lane's own clock OCV against a reference register on another
-branch, and there the link outputs of run F2 changed only 39.6 ps after the
-lane's mean arrival, against 60.6 ps at sign-off. At -25 ps the flow put a
-hold buffer on 213 of the lane's 512 vector outputs. The lane's check
-therefore holds little of the link budget. The rest rests on the link
-register's own clock-to-output (the flop, an inverter and the output buffer,
-58.3 ps at the least), and the flat hold timing at FF covers it. The credit
-budget counts on no more than the merge's 18 ps, because the credit's 104 ps
-from register to pin follow the merge's placement.
+lane's flow keeps without hold buffers. The rest of the link budgets rests
+on the link register's own clock-to-output, and the flat hold timing at FF
+covers it.
 
-.. list-table:: Partition hold budgets at FF (ps, run F2)
+.. list-table:: Partition hold budgets at FF (ps)
    :header-rows: 1
 
    * - port group
      - driver
      - receiver
-     - register to pin, equivalent input delay
-     - margin
+     - worst equivalent input delay, run PH2 / PH3
      - minimum input delay
      - minimum output delay
    * - merge ``link0_*``
      - lane 0 link registers
      - merge link registers
-     - 61.8, 43.6
-     - 7.6 + 8
-     - 25
+     - 80.5 / 63.7
+     - 35
      - -10 (lane ``link_*``)
    * - merge ``link1_*``
      - lane 1 link registers
      - merge link registers
-     - 61.3, 33.5
-     - 7.6 + 8
+     - 48.5 / 53.6
      - 15
      - -10 (lane ``link_*``)
    * - merge ``link2_*``
      - lane 2 link registers
      - merge link registers
-     - 58.3, 26.6
-     - 7.6 + 8
-     - 10
+     - 46.6 / 63.0
+     - 20
      - -10 (lane ``link_*``)
    * - merge ``link3_*``
      - lane 3 link registers
      - merge link registers
-     - 60.3, 34.6
-     - 7.6 + 8
-     - 15
+     - 80.6 / 73.1
+     - 50
      - -10 (lane ``link_*``)
    * - lane ``link_credit``
      - merge credit registers
      - lane credit register
-     - 104.1, 102.7
-     - 85.2 + 8
+     - 87.6 / 69.4
      - 5
      - -10 (merge ``link*_credit``)
-   * - lane ``tbl_*``, ``rst_n``
-     - top retiming and reset registers
-     - lane table and reset registers
-     - -, -2.4
-     - -
-     - 0
+   * - lane ``tbl_*``
+     - top command retiming registers
+     - lane table registers
+     - 40.9 / 34.9
+     - 25
      - 0 (lane ``tbl_ack``, ``tbl_rdata``)
-   * - merge ``cfg_*``, ``rst_n``
-     - top retiming and reset registers
+   * - merge ``cfg_*``
+     - top command retiming registers
      - merge configuration registers
-     - -, 0.0
+     - 49.2 / 65.4
+     - 30
+     - 0 (merge ``cfg_ack``, ``cfg_rdata``)
+   * - lane and merge ``rst_n``, lane ``lane_id``
+     - top reset registers, ties
+     - reset registers
      - -
      - 0
-     - 0 (merge ``cfg_ack``, ``cfg_rdata``)
+     - -
    * - lane ``in_*``, merge ``vec_credit``
      - chip pins through the top's port buffers
      - lane stream registers, merge credit register
-     - -, -13.8 (lane ``in_*``)
-     - -
+     - -12.8 / -21.2 (lane ``in_*``)
      - 0
      - 0 (lane ``in_ready``, merge ``vec_*``)
    * - scan ports, both modes
      - scan flops of the neighbouring level
      - scan flops
      - -
-     - -
      - 0
      - 0
 
-The register-to-pin figure is the earliest path from a driver register's
-clock pin to its partition pin. The top's wire between two partition pins
-adds no delay of its own at FF (0.0 ps on the four links), because its load
-is counted in the driver's output buffer. The merge's link budgets differ by
-lane because the merge's check sees the link registers of lanes 0 to 3
-clocked 18.2, 27.8, 31.7 and 25.7 ps ahead of its own reference, as the top
-builds its clock. Where the equivalent input delay
-is no larger than the margin, the budget stays at 0, and inputs from chip pins
-keep the top's own budget.
+Run PH2 is the partitions of run PH1 timed flat with the top of run PH2,
+and run PH3 the levels rebuilt with these budgets (runs/port_hold.rst). The
+link budgets lie below what run PH2 allows. The credit budget stays at 5 ps,
+since the credit's path follows the merge's placement. In run PH3 the table
+bus of lane 2 gives 34.9 ps, which keeps the 8 ps margin over its 25 ps
+budget but not the 7.6 ps for a rebuilt level. The stream inputs give less
+than their budget in flat timing, and the lane's own hold slack covers the
+difference.
 
-These budgets hold for the top's clock as built in run F2. Counted with OCV and
-reconvergence, a lane's link registers are clocked 38 to 51 ps before the
-merge's at FF, so the 50 ps skew between partitions of the setup budget would
-leave no hold budget above 0. A rebuilt top must therefore keep every link and
-credit path met in the flat hold timing at FF of both modes.
+These budgets hold for the top's clock as built in release 1.1. The top's
+tree builds the partitions' clock pins and its retiming registers with leads
+(``BLOCK_CLOCK_LEADS`` and ``REGISTER_CLOCK_LEADS``), and the builder's
+answer to a lead is not monotonic. A rebuilt top must therefore keep every
+link, table and credit path met in the flat hold timing at FF of both modes.
 
 The clock crossing is timed by ``set_max_delay`` of one ``clk`` period with
 the clock latencies ignored, and its hold is not checked. It covers the

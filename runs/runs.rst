@@ -412,3 +412,6 @@ Records
   scripts/report_excerpt.py
 - handoff.rst: the views delivered for each revision, and the top's Liberty
   timed against the top's own sign-off (HO1 on run G4, HO2 on run R1)
+- port_hold.rst: the hold buffers of the port groups and the top's retiming
+  registers traced to their causes, the route stage's padding, the top's
+  clock leads and the budgets of the table and link buses (PH1 to PH3)
