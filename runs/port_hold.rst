@@ -110,8 +110,8 @@ The top's other hold buffers (839 in R1)
   They serve the top's retiming registers: 545 on the answer bus from the
   lanes into ``u_answer.first_q``, 227 on the hop from ``first_q`` to
   ``second_q``, 37 on the command registers, 19 on the merge's answer and 10
-  on the access logic's answer register, and one other. 631 of them were route-stage pads.
-  The rest have two causes. The answer registers sit deep behind their clock
+  on the access logic's answer register, and one other. 631 of them were
+  route-stage pads. The rest have two causes. The answer registers sit deep behind their clock
   gates, so lane 1's answer launched 49 ps before its capture in R1::
 
     u_lane1/u_table.tbl_rdata[82]/CLK (early)            310.7
@@ -157,6 +157,10 @@ at FF, estimated on placement wires.
    * - per lane 15 / 25 / 25 / 15, merge 30
      - +11.9 / +6.7 / +13.2 / +16.6
      - 281
+
+A misspelt pattern stops the tree stage, as it must::
+
+  Error: cts.tcl, 6 cts setup: no register matches g_lane_bus*.u_answr.first_q*
 
 The tree stage then repaired 522 stream inputs, not 114, because the
 reference register changed between the count and the repair: before repair
