@@ -158,14 +158,13 @@ at FF, estimated on placement wires.
      - +11.9 / +6.7 / +13.2 / +16.6
      - 281
 
-A misspelt pattern stops the tree stage, as it must::
+With the lags of 25 and 35 ps the flow's tree stage then repaired 522
+stream inputs, not 114, because the reference register changed between the
+count and the repair: before repair it was ``lane_rst_n_q[0]`` (early
+arrival 299.2 ps), in the repaired database a leading answer register
+(281.5 ps). A misspelt pattern stops the tree stage, as it must::
 
   Error: cts.tcl, 6 cts setup: no register matches g_lane_bus*.u_answr.first_q*
-
-The tree stage then repaired 522 stream inputs, not 114, because the
-reference register changed between the count and the repair: before repair
-it was ``lane_rst_n_q[0]`` (early arrival 299.2 ps), in the repaired
-database a leading answer register (281.5 ps).
 
 Results
 -------
