@@ -159,10 +159,11 @@ at FF, estimated on placement wires.
      - 281
 
 With the lags of 25 and 35 ps the flow's tree stage then repaired 522
-stream inputs, not 114, because the reference register changed between the
-count and the repair: before repair it was ``lane_rst_n_q[0]`` (early
-arrival 299.2 ps), in the repaired database a leading answer register
-(281.5 ps). A misspelt pattern stops the tree stage, as it must::
+stream inputs, not 114. The count's session took ``lane_rst_n_q[0]`` as
+the reference register (early arrival 299.2 ps), while a session on the
+repaired database takes a leading answer register (281.5 ps), which asks
+about 18 ps more of every stream input. We have not shown which of the two
+the repair itself used. A misspelt pattern stops the tree stage, as it must::
 
   Error: cts.tcl, 6 cts setup: no register matches g_lane_bus*.u_answr.first_q*
 
