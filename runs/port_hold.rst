@@ -315,11 +315,11 @@ Its routed utilization is 53.4%, not within one point of 50%.
 Not run and weaknesses
 ----------------------
 
-- No whole sign-off run at any level. The lane and the top ran the timing
-  group and placement. The merge's PH3 run read parasitics, slack,
-  electrical, corners and placement; its clocks, sdc, constrained and
-  exceptions checks were left to a later run, because that audit took 26
-  minutes in PH1 (where it passed with the budgets of release 1.0).
+- No whole sign-off run at any level: each level of PH3 ran the timing
+  group and placement only (SIGNOFF PARTIAL, every check run passed). The
+  merge's timing group was run a second time on the same layout for its
+  clocks, sdc, constrained and exceptions checks, which passed; the flat
+  timing read the parasitics of its first run.
 - The budgets are proved by the flat hold timing at FF of PH3 in both modes,
   and that only for this top. The table bus of lane 2 gives 34.9 ps in PH3
   against its 25 ps budget, less than the 15.6 ps the rule keeps for a
