@@ -419,3 +419,6 @@ Records
 - Flow corrections: the global-route report's count from the router's grid,
   one placement procedure for both ECO stages, and stage stamps by the files
   that each step reads, checked on the lane (FC1)
+- port_hold.rst: the hold buffers of the port groups and the top's retiming
+  registers traced to their causes, the route stage's padding, the top's
+  clock leads and the budgets of the table and link buses (PH1 to PH3)
