@@ -67,10 +67,11 @@ hooks = $(HOOKS_$(1)_$(call level,$*))
 unlisted_hooks = $(strip $(foreach file,$(wildcard flow/$(1)/*.tcl),\
   $(if $(findstring $(file),$(foreach stage,$(HOOK_STAGES),$(value HOOKS_$(stage)_$(1)))),,$(file))))
 
-# $(call stage_stamp,FILES,OPTIONS): the stamp of a layout stage, which also writes a DEF
+# $(call stage_stamp,FILES,OPTIONS): the stamp of a layout stage, which also writes a DEF. At the top every
+# stage reads the partitions' timing views, so each stage names them and their files.
 define stage_stamp
 $(if $(call unlisted_hooks,$(call level,$*)),@echo "stamps: $(call unlisted_hooks,$(call level,$*)) in no hook list of the Makefile"; exit 1)
-$(call refresh_stamp,$(1) $(STAGE_CONFIG) flow/write_def.tcl,$(2))
+$(call refresh_stamp,$(1) $(STAGE_CONFIG) flow/write_def.tcl $(VIEWS_$*) $$(cat /dev/null $(VIEWS_$*)),$(2))
 endef
 
 # The flow's own make runs one step at a time: its do- goals do not depend on one another, so under -j
