@@ -367,6 +367,50 @@ second_pass.rst).
      - 0
      - 14,575
      - 2,087
+   * - X3
+     - ``4f00ae3``
+     - merge
+     - GDS, M5 straps at 10.8 um, drop only (0.43%)
+     - +34.7 (flow)
+     - 0
+     - +5.4 (flow)
+     - 15
+     - 0
+     - 32,280
+     - 6,425
+   * - I1
+     - ``4f00ae3``
+     - lane
+     - GDS, whole sign-off, all but record passed
+     - +28.5
+     - 0
+     - +2.5
+     - 53
+     - 0
+     - 29,862
+     - 4,718
+   * - I1
+     - ``4f00ae3``
+     - merge
+     - GDS, whole sign-off, all but record passed
+     - +33.8
+     - 0
+     - +4.6
+     - 15
+     - 0
+     - 32,280
+     - 6,424
+   * - I1
+     - ``8847c3a``
+     - top
+     - GDS, whole sign-off, all but record and levels passed
+     - +26.2
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 12,596
+     - 1,954
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -422,3 +466,6 @@ Records
 - port_hold.rst: the hold buffers of the port groups and the top's retiming
   registers traced to their causes, the route stage's padding, the top's
   clock leads and the budgets of the table and link buses (PH1 to PH3)
+- integration_i1.rst: release 1.1's classes at every level before and
+  after, from ``make signoff`` on the integrated flow in a working build
+  (I1), and what it leaves open
