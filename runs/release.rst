@@ -96,7 +96,11 @@ the lane's table read-data register (``u_table.tbl_rdata[82]``) to the top's
 answer register ``g_lane_bus[1].u_answer.first_q[82]``. The top's sign-off,
 which times the lane through its view, reads +7.8 ps at its worst endpoint.
 The 6 ps between the flat netlist and the view-based timing on this path
-were not traced.
+were not traced here. They were later found to be an error of the flat
+timing loader, which dropped the wires of every net that crosses a
+partition edge (view accuracy record, run VA1). With the loader corrected,
+the same layouts give flat hold +3.0 ps in both modes, inside the merge,
+and partition latency spans of 27.0 and 30.0 ps.
 
 After the command, ``make eco-checks`` (commit ``b33eebd``, now part of
 ``make signoff``) ran flat timing, the clock report and the SRAM power report
