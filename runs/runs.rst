@@ -416,6 +416,8 @@ Records
   scripts/report_excerpt.py
 - handoff.rst: the views delivered for each revision, and the top's Liberty
   timed against the top's own sign-off (HO1 on run G4, HO2 on run R1)
+- lane_overflow.rst: the lane's global-route overflow traced to the strip
+  below the SRAM columns, and those columns raised 1.7 um (L0 to L2)
 - Flow corrections: the global-route report's count from the router's grid,
   one placement procedure for both ECO stages, and stage stamps by the files
   that each step reads, checked on the lane (FC1)
