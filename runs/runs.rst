@@ -378,6 +378,17 @@ second_pass.rst).
      - 0
      - 32,280
      - 6,425
+   * - L2
+     - ``1982528``
+     - lane
+     - GDS, 4 threads, drop only (0.57%)
+     - +14.9 (flow)
+     - 0
+     - +2.1 (flow)
+     - 13
+     - 0
+     - 29,875 (at global route)
+     - 4,715
    * - I1
      - ``4f00ae3``
      - lane
