@@ -169,7 +169,16 @@ The top's 849 other hold buffers serve the command bus's hop from
 ``u_answer.first_q`` and ``second_q`` (259), ``u_access.answer_q`` (25) and
 13 single ends. The leads of the answer registers were set against the
 partitions of run PH3, and the tree builder gave the I1 top a different
-answer. The command hop is the open part of this class.
+answer. The command hop is the open part of this class. In the I1 netlist
+each ``first_q`` bit is clocked through ``u_command.u_first_gate`` and two
+tree buffers, and each ``second_q`` bit through ``u_command.u_second_gate``
+and two others, so launch and capture share nothing below the gates' common
+input. The 5% early and late derates on those cells open about 20 ps that
+the timer cannot give back, on a hop with no logic between the registers.
+A lead on ``second_q`` would take the same time from the lanes' table inputs
+that it drives, whose budget keeps only 10 ps over flat timing, and one
+clock gate for both stages is an RTL change, which this release does not
+make.
 
 Own checks
 ----------
