@@ -186,7 +186,7 @@ Open and not run
   (+1,549 cells there against +84 here).
 - The sign-off's timing alone (``signoff run --only slack``) on L2's final
   layout gave setup +22.3 ps at SS and hold +3.7 ps at FF (I1's lane: +28.5
-  and +2.5 ps). It is no sign-off, and it ran at commit ``13984dc``'s flow.
+  and +2.5 ps). It is no sign-off. The layout was built at commit ``1982528``.
 - Not run: the lane's whole sign-off, equivalence, scan shift, flat timing,
   and the merge and the top. The lane's views change with the macro
   positions, so the top has not been rebuilt against them.
