@@ -49,7 +49,7 @@ output_ns = [-0.01, 0.475]
 
 [[timing.port]]
 name = "tbl_*"
-input_ns = [0.0, 0.4]
+input_ns = [0.025, 0.4]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]

@@ -39,7 +39,7 @@ model = ["models/fakeram_256x64.sv"]
 
 [[timing.port]]
 name = "link0_*"
-input_ns = [0.025, 0.475]
+input_ns = [0.035, 0.475]
 output_ns = [-0.01, 0.475]
 
 [[timing.port]]
@@ -49,12 +49,12 @@ output_ns = [-0.01, 0.475]
 
 [[timing.port]]
 name = "link2_*"
-input_ns = [0.01, 0.475]
+input_ns = [0.02, 0.475]
 output_ns = [-0.01, 0.475]
 
 [[timing.port]]
 name = "link3_*"
-input_ns = [0.015, 0.475]
+input_ns = [0.05, 0.475]
 output_ns = [-0.01, 0.475]
 
 [[timing.port]]
@@ -64,7 +64,7 @@ output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.4]
+input_ns = [0.03, 0.4]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
