@@ -197,6 +197,50 @@ Own checks
   about 170 um2 (1.4 points) and the hold buffers 58 um2. The port buffers
   were not changed here, so this aim is missed.
 
+ECO revision on the new base
+----------------------------
+
+Both ECO stages ran by script on I1's routed partitions. The lane's added 6
+cells and removed one register bit (none resized), and the merge's added 84
+and resized 26, against at most 150 each. Both passed the frozen check
+against the new base and were proved equal to the patched RTL with the scan
+enable at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane ECO R1
+     - lane ECO I1
+     - merge ECO R1
+     - merge ECO I1
+   * - setup / hold (ps)
+     - +35.0 / +12.3
+     - +28.5 / +2.5
+     - +30.4 / +3.0
+     - +34.1 / +4.5
+   * - cell area (um2)
+     - 4,819
+     - 4,718
+     - 6,794
+     - 6,432
+   * - power (mW)
+     - 39.30
+     - 38.92
+     - 4.87
+     - 4.82
+
+Both ECO sign-offs failed the ``sdc`` check beside ``record``: the ECO
+configurations still held release 1.0's minimum input delays of the table,
+link and configuration buses, while the ECO stages time with the base's
+SDC, whose budgets release 1.1 raised. The ECO configurations now carry the
+base's budgets (commit ``50ae098``), and the ``sdc`` check alone (``signoff
+run --only sdc``) then passed on both ECO stages' layouts.
+The top's ECO configuration (the unchanged I1 top on the ECO partitions'
+views) was still in its sign-off run when these records were written; its
+verdict is not recorded, and the own checks of the ECO revision
+(``make eco-checks``) had not started.
+
 Not run in I1
 -------------
 

@@ -422,6 +422,28 @@ second_pass.rst).
      - 0
      - 12,596
      - 1,954
+   * - I1
+     - ``4f00ae3``
+     - lane ECO
+     - ECO stage on I1's lane, whole sign-off, all but sdc and record passed
+     - +28.5
+     - 0
+     - +2.5
+     - not routed again
+     - 0
+     - 6 added
+     - 4,718
+   * - I1
+     - ``4f00ae3``
+     - merge ECO
+     - ECO stage on I1's merge, whole sign-off, all but sdc and record passed
+     - +34.1
+     - 0
+     - +4.5
+     - not routed again
+     - 0
+     - 84 added, 26 resized
+     - 6,432
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
