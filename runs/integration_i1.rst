@@ -237,9 +237,9 @@ SDC, whose budgets release 1.1 raised. The ECO configurations now carry the
 base's budgets (commit ``50ae098``), and the ``sdc`` check alone (``signoff
 run --only sdc``) then passed on both ECO stages' layouts.
 The top's ECO configuration (the unchanged I1 top on the ECO partitions'
-views) was still in its sign-off run when these records were written; its
-verdict is not recorded, and the own checks of the ECO revision
-(``make eco-checks``) had not started.
+views) passed 29 checks and failed ``levels`` and ``record`` only, like the
+base top, with +26.2 ps setup, +12.1 ps hold and 161.9 mW. The own checks of the ECO revision (``make eco-checks``) had not
+finished when these records were written.
 
 Not run in I1
 -------------
