@@ -1,3 +1,4 @@
+import hashlib
 import re
 from collections import defaultdict
 
@@ -175,6 +176,53 @@ def read_netlist(path):
                 raise ValueError(f"{path}: cannot read instance {name} of {master}")
             module.instances[name] = (master, _connections(module, body[1:-1]))
     return modules
+
+
+DECLARATIONS = ("input", "output", "inout", "wire", "assign")
+
+
+def _sorted_pins(statement):
+    """An instance statement with its connections in pin order; other statements as they are."""
+    keyword = statement.split(None, 1)[0]
+    if keyword in DECLARATIONS:
+        return statement
+    master, rest = statement.split(None, 1)
+    name, end = _identifier(rest, 0)
+    body = rest[end:].strip()
+    if not body.startswith("(") or not body.endswith(")"):
+        raise ValueError(f"cannot read instance {name} of {master}")
+    pins = sorted(item.strip() for item in _split_top(body[1:-1]))
+    return f"{master} {rest[:end]} ({', '.join(pins)})"
+
+
+def content_sum(path):
+    """sha256 of a netlist's content: each module's header, then its statements sorted, with every
+    instance's connections sorted by pin. Two writes of one design that order their declarations or
+    an instance's pins differently give the same sum."""
+    modules = []
+    body = None
+    for statement in _statements(_clean(open(path).read())):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        if statement.startswith("module "):
+            body = []
+            modules.append((statement, body))
+        elif statement == "endmodule":
+            body = None
+        elif body is None:
+            raise ValueError(f"{path}: statement outside a module: {statement[:60]!r}")
+        else:
+            body.append(_sorted_pins(statement))
+    if not modules:
+        raise ValueError(f"{path}: no module")
+    digest = hashlib.sha256()
+    for header, statements in sorted(modules):
+        digest.update((header + ";\n").encode())
+        for statement in sorted(statements):
+            digest.update((statement + ";\n").encode())
+        digest.update(b"endmodule\n")
+    return digest.hexdigest()
 
 
 def read_kit_pins(folder):

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -7,7 +8,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import Graph, read_kit_pins, read_netlist, rvt_name  # noqa: E402
+from netlist import Graph, content_sum, read_kit_pins, read_netlist, rvt_name  # noqa: E402
 
 SHIFT_NS = 10.0
 FLUSH_BITS = 160                 # bits checked at the output of each chain beyond its length
@@ -147,12 +148,14 @@ def main():
                     front.append((graph.pin_net(instance, "Y"), inverted ^ 1))
         return reached
 
+    # Each stage's parity is that of the inversions from the scan input to the stage's own scan input.
     chains = {}
     visited = {}
     for number in sorted(expected):
         port = f"scan_in[{number}]"
         net = graph.net(port)
         length, inversions, buffers, path, ended = 0, 0, 0, [], None
+        parity, block_chains = [], {}
         while True:
             reached = next_stage(net)
             if len(reached) != 1:
@@ -177,11 +180,15 @@ def main():
                     problems.append(f"chain {number}: {instance}/{pin} starts no chain of {block_instances[instance]}")
                     break
                 length += inner["walked"]
+                parity.append(inversions % 2)
                 inversions += inner["inversions"]
                 path.append(instance)
+                block_chains[instance] = {"block": block_instances[instance], "chain": int(pin[len("scan_in["):-1]),
+                                          "walked": inner["walked"], "inversions": inner["inversions"]}
                 net = graph.pin_net(instance, "scan_out" + pin[len("scan_in"):])
             else:
                 length += 1
+                parity.append(inversions % 2)
                 inversions += 1
                 path.append(instance)
                 net = graph.pin_net(instance, "QN")
@@ -190,9 +197,11 @@ def main():
                 break
         if ended is not None and ended != f"scan_out[{number}]":
             problems.append(f"chain {number}: ends at {ended}")
+        clock = next((clock for clock, numbers in chains_of.items() if number in numbers), None)
         chains[str(number)] = {"expected": expected[number], "walked": length, "inversions": inversions % 2,
                                "first": path[0] if path else None, "last": path[-1] if path else None,
-                               "ends": ended, "flops": sum(1 for item in path if item not in block_instances), "order": path}
+                               "ends": ended, "flops": sum(1 for item in path if item not in block_instances), "order": path,
+                               "clock": clock, "parity": parity, "block_chains": block_chains}
         if length != expected[number]:
             problems.append(f"chain {number}: walked {length} flops from {port}, expected {expected[number]}")
 
@@ -219,7 +228,12 @@ def main():
     (out / "shift_tb.sv").write_text(bench(args.level, top, chains))
 
     ports = {port: top.directions.get(port, "") for port in top.ports}
-    report = {"level": args.level, "netlist": args.netlist, "ports": ports, "flops": len(flops),
+    # The sums tie the walk to the netlist that it read, and to those that the blocks' walks read.
+    walked_blocks = {name: {"walk": str(Path(folder) / "chains.json"), "content_sha256": blocks[name].get("content_sha256")}
+                     for name, folder in (entry.split("=", 1) for entry in args.block)}
+    report = {"level": args.level, "netlist": args.netlist,
+              "netlist_sha256": hashlib.sha256(Path(args.netlist).read_bytes()).hexdigest(),
+              "content_sha256": content_sum(args.netlist), "blocks": walked_blocks, "ports": ports, "flops": len(flops),
               "domains": {str(clock): len(members) for clock, members in domains.items()},
               "chains": chains, "problems": problems}
     (out / "chains.json").write_text(json.dumps(report, indent=1) + "\n")
