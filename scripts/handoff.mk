@@ -122,6 +122,27 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),\
   $(eval $(call handoff_constraints,$(level),$(revision)))))
 
+# SCAN CHAINS
+# Each level's chains, written from a walk of its delivered netlist, or of a netlist of the same content.
+# The base takes the walks of make scan-sim. Scan-sim does not cover the ECO revision, whose netlists
+# are walked here, the partitions before the top.
+handoff_netlist = $(HANDOFF_RUN_$(1)_$(2))/layout/final.v
+$(foreach level,$(LEVELS),$(eval HANDOFF_WALK_$(level)_base := $(CHECKS)/scan/$(level)/walk/$(level)))
+$(foreach level,$(LEVELS),$(eval HANDOFF_WALK_$(level)_eco := $(HANDOFF_WORK)/eco/scan/$(level)))
+
+define handoff_scan
+$(HANDOFF_WORK)/$(2)/$(1)/$(1)_scan.txt: $(if $(filter eco,$(2)),$(foreach block,$(SCAN_BLOCKS_$(1)),$(HANDOFF_WORK)/$(2)/$(block)/$(block)_scan.txt)) FORCE
+	@mkdir -p $$(@D) && rm -f $$@
+	$(if $(filter eco,$(2)),rm -rf $(HANDOFF_WALK_$(1)_$(2)) && mkdir -p $(HANDOFF_WALK_$(1)_$(2)) && \
+	  $(call scan_walk,$(1),$(call handoff_netlist,$(1),$(2)),$(HANDOFF_WALK_$(1)_$(2)),$(foreach block,$(SCAN_BLOCKS_$(1)),$(HANDOFF_WALK_$(block)_$(2)))) \
+	  > $(HANDOFF_WALK_$(1)_$(2)).log 2>&1 || { grep FAIL $(HANDOFF_WALK_$(1)_$(2)).log || tail -5 $(HANDOFF_WALK_$(1)_$(2)).log; exit 1; })
+	python3 scripts/handoff.py scan --level $(1) --revision $(2) --walk $(HANDOFF_WALK_$(1)_$(2))/chains.json \
+	  --source $(if $(filter eco,$(2)),handoff,scan-sim) --netlist $(call handoff_netlist,$(1),$(2)) \
+	  $(foreach block,$(SCAN_BLOCKS_$(1)),--block $(block)=$(call handoff_netlist,$(block),$(2))) --out $$@
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),\
+  $(eval $(call handoff_scan,$(level),$(revision)))))
+
 # COLLECTION
 # Every file is checked before it is copied: each level's layout and GDS are the ones its sign-off run
 # read, its views were written from that layout on that run's parasitics, and each partition's GDS, LEF
@@ -130,7 +151,8 @@ handoff_level = $(1),$(HANDOFF_CONFIG_$(1)_$(2)),$(HANDOFF_RUN_$(1)_$(2)),$(HAND
 
 define handoff_rule
 .PHONY: handoff-$(1)
-handoff-$(1): $(HANDOFF_HOME_prs_top_$(1))/views/list.txt $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(1)/$(level)/list.txt)
+handoff-$(1): $(HANDOFF_HOME_prs_top_$(1))/views/list.txt $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(1)/$(level)/list.txt \
+  $(HANDOFF_WORK)/$(1)/$(level)/$(level)_scan.txt)
 	python3 scripts/handoff.py assemble --revision $(1) --top prs_top --out build/handoff/$(1) \
 	  $(foreach level,$(LEVELS),--level $(call handoff_level,$(level),$(1)))
 endef

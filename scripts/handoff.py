@@ -7,9 +7,15 @@ import re
 import shutil
 import sys
 import tomllib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist import content_sum  # noqa: E402
 
 CORNERS = [("SS", "WC", "slow"), ("TT", "TC", "typical"), ("FF", "BC", "fast")]
 MODES = ["func", "shift"]
+# Values in shift, capture and function of the ports that put a level into test
+SCAN_CONTROLS = {"scan_en": ("1", "0", "0"), "test_mode": ("1", "1", "0")}
 CLOCK_COLUMNS = ["level", "clock", "mode", "corner", "reference register", "early (ps)", "late (ps)", "mean (ps)",
                  "sign-off mean (ps)", "earliest (ps)", "latest (ps)"]
 
@@ -91,6 +97,7 @@ class Handoff:
             found[f"{corner}.spef"] = os.path.join(level.run, "parasitics", f"{corner}.spef")
         for mode in MODES:
             found[f"{mode}.sdc"] = os.path.join(level.constraints, f"{level.name}_{mode}_SS.sdc")
+        found["scan.txt"] = os.path.join(level.constraints, f"{level.name}_scan.txt")
         return found
 
     def clock_tables(self, level):
@@ -148,6 +155,22 @@ class Handoff:
                     if re.match(r"\s*source\b", line) or "SDC_MODE" in line:
                         self.fail(f"{files[f'{mode}.sdc']}:{number} needs more than the file itself")
 
+    def check_scan(self, level, files):
+        path = files["scan.txt"]
+        fields = {}
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if words[:1] == ["chain"]:
+                    break
+                if words and words[0] in ("level", "revision", "netlist"):
+                    fields[words[0]] = words[1:]
+        if fields.get("level") != [level.name] or fields.get("revision") != [self.arguments.revision]:
+            self.fail(f"{path} is not the scan chain file of {level.name} in revision {self.arguments.revision}")
+        netlist = fields.get("netlist", [])
+        if len(netlist) < 3 or netlist[1] != "sha256" or netlist[2] != self.sum(files["v"]):
+            self.fail(f"{path} was not written from this {files['v']}")
+
     def read_clocks(self, level):
         rows = []
         for path in self.clock_tables(level):
@@ -174,6 +197,8 @@ class Handoff:
             return f"timing model of {layout} on {level.run}/parasitics/{stem}.spef"
         if kind.endswith(".spef"):
             return f"extracted by {level.run} from {layout}"
+        if kind == "scan.txt":
+            return f"scan chains of the netlist written by {level.run}, from the walk named in the file"
         return f"constraints/{level.name}.sdc in mode {stem}, as read at SS on {layout} with the parasitics of {level.run}"
 
     def header(self, level, mode):
@@ -198,6 +223,7 @@ class Handoff:
             self.check_run(level)
             self.check_views(level, files_by_level[level.name])
             self.check_constraints(level, files_by_level[level.name])
+            self.check_scan(level, files_by_level[level.name])
         self.check_macros(files_by_level)
         clocks = [row for level in self.levels for row in self.read_clocks(level)]
         if self.problems:
@@ -256,6 +282,112 @@ def run_read(arguments):
             print(f"handoff: FAIL, {arguments.run} did not read this {path}")
             status = 1
     return status
+
+
+# SCAN CHAINS
+def scan_text(arguments, walk, netlist_sum, content):
+    level = arguments.level
+    source = {"scan-sim": "make scan-sim", "handoff": "walked by the hand-off, scan shift not simulated"}[arguments.source]
+    lines = [f"# Scan chains of {level} in hand-off revision {arguments.revision}, written by scripts/handoff.py scan.",
+             "# Format: Elblag-PRS integration notes, section Scan chains.",
+             f"# walk {arguments.walk} ({source}), of {walk['netlist']}",
+             f"level {level}",
+             f"revision {arguments.revision}",
+             f"netlist {level}.v sha256 {netlist_sum} content {content}"]
+    for block, sums in sorted(walk["blocks"].items()):
+        lines.append(f"partition {block} {block}.v content {sums['content_sha256']}")
+    for port, values in SCAN_CONTROLS.items():
+        if walk["ports"].get(port) == "input":
+            lines.append(f"control {port} shift {values[0]} capture {values[1]} function {values[2]}")
+    for number in sorted(walk["chains"], key=int):
+        chain = walk["chains"][number]
+        lines += ["", f"chain {number} clock {chain['clock']} in scan_in[{number}] out {chain['ends']} "
+                      f"length {chain['walked']} parity {chain['inversions']}"]
+        position = 1
+        for stage, parity in zip(chain["order"], chain["parity"]):
+            inner = chain["block_chains"].get(stage)
+            if inner is None:
+                lines.append(f"cell {position} {parity} {stage}")
+                position += 1
+            else:
+                lines.append(f"segment {position} {parity} {stage} {inner['block']} {inner['chain']} {inner['walked']}")
+                position += inner["walked"]
+    return "\n".join(lines) + "\n"
+
+
+def scan_problems(arguments, walk):
+    found = walk.get("problems", [])
+    problems = [f"the walk found: {problem}" for problem in found[:5]]
+    if len(found) > 5:
+        problems.append(f"the walk found {len(found) - 5} more problems")
+    if walk.get("level") != arguments.level:
+        problems.append(f"the walk is of {walk.get('level')}, not {arguments.level}")
+    if "scan_en" not in walk.get("ports", {}):
+        problems.append("the level has no scan_en port")
+    for number, chain in walk.get("chains", {}).items():
+        if any(key not in chain for key in ("clock", "parity", "block_chains")):
+            problems.append(f"chain {number} of the walk has no clock, parities or partition chains; walk it again")
+        elif chain["clock"] is None or len(chain["parity"]) != len(chain["order"]):
+            problems.append(f"chain {number} of the walk has no clock or a parity short of its order")
+        elif chain["ends"] != f"scan_out[{number}]" or chain["walked"] != chain["expected"]:
+            problems.append(f"chain {number} of the walk ends at {chain['ends']} after {chain['walked']} of "
+                            f"{chain['expected']} cells")
+    if not walk.get("chains"):
+        problems.append("the walk has no chain")
+    return problems
+
+
+def scan(arguments):
+    name = f"handoff scan {arguments.revision} {arguments.level}"
+    # A file of an earlier run must not outlive a failure.
+    if os.path.exists(arguments.out):
+        os.remove(arguments.out)
+    if not os.path.isfile(arguments.walk):
+        hint = ", run make scan-sim" if arguments.source == "scan-sim" else ""
+        print(f"{name}: FAIL, no walk {arguments.walk}{hint}")
+        return 1
+    with open(arguments.walk) as stream:
+        walk = json.load(stream)
+    problems = scan_problems(arguments, walk)
+
+    # The walk's netlist and the delivered one may be two writes of one design, so their contents are compared.
+    netlists = {arguments.level: arguments.netlist}
+    for entry in arguments.block:
+        block, path = entry.split("=", 1)
+        netlists[block] = path
+    walked = {arguments.level: walk.get("content_sha256")}
+    walked.update({block: sums.get("content_sha256") for block, sums in walk.get("blocks", {}).items()})
+    used = {inner["block"] for chain in walk.get("chains", {}).values()
+            for inner in chain.get("block_chains", {}).values()}
+    if used - set(walk.get("blocks", {})):
+        problems.append(f"the walk passes {', '.join(sorted(used - set(walk.get('blocks', {}))))} without its walk")
+    content = {}
+    for level, recorded in sorted(walked.items()):
+        if level not in netlists:
+            problems.append(f"no delivered netlist of {level} given (--block)")
+        elif not os.path.isfile(netlists[level]):
+            problems.append(f"missing netlist {netlists[level]}")
+        elif recorded is None:
+            problems.append(f"the walk of {level} records no sum of the netlist that it read; walk it again")
+        else:
+            content[level] = content_sum(netlists[level])
+            if content[level] != recorded:
+                problems.append(f"the walk of {level} read another netlist than {netlists[level]} "
+                                f"(content {recorded[:12]}, delivered {content[level][:12]})")
+    if problems:
+        for problem in problems:
+            print(f"{name}: FAIL, {problem}")
+        return 1
+
+    text = scan_text(arguments, walk, sha256(arguments.netlist), content[arguments.level])
+    with open(arguments.out + ".new", "w") as out:
+        out.write(text)
+    os.replace(arguments.out + ".new", arguments.out)
+    for number in sorted(walk["chains"], key=int):
+        chain = walk["chains"][number]
+        print(f"{name}: chain {number} on {chain['clock']}, {chain['walked']} cells, parity {chain['inversions']}")
+    print(f"{name}: pass, {arguments.out} from {arguments.walk}")
+    return 0
 
 
 # RESERVED BANDS
@@ -449,6 +581,14 @@ def main():
     check.add_argument("--tolerance", type=float, required=True, help="ps")
     check.add_argument("--match", type=float, required=True, help="ps, netlist session against sign-off's table")
     check.add_argument("--out", required=True)
+    chains = commands.add_parser("scan", help="the scan chain file of a level from a walk of its delivered netlist")
+    chains.add_argument("--level", required=True)
+    chains.add_argument("--revision", required=True)
+    chains.add_argument("--walk", required=True, help="chains.json of scripts/scan_chains.py")
+    chains.add_argument("--source", choices=("scan-sim", "handoff"), required=True, help="what made the walk")
+    chains.add_argument("--netlist", required=True, help="the level's delivered netlist")
+    chains.add_argument("--block", action="append", default=[], help="PARTITION=NETLIST, the partition's delivered netlist")
+    chains.add_argument("--out", required=True)
     reserved = commands.add_parser("bands", help="fail if an abstract has shapes of a layer in its reserved bands")
     reserved.add_argument("--lef", required=True)
     reserved.add_argument("--layer", required=True)
@@ -463,6 +603,8 @@ def main():
         return run_read(arguments)
     if arguments.command == "compare":
         return compare(arguments)
+    if arguments.command == "scan":
+        return scan(arguments)
 
     handoff = Handoff(arguments)
     handoff.assemble()
