@@ -205,17 +205,26 @@ python3 scripts/handoff.py compare --name "handoff check $(1) $(5) $(6)" \
   --tolerance $(HANDOFF_TOLERANCE) --match $(HANDOFF_MATCH) --out $(4)/prs_top_$(5)_$(6).txt || status=1;
 endef
 
+# $(call handoff_listed,REVISION,HAND-OFF): each level's scan chain file, with the sum that the manifest gives
+handoff_listed = python3 scripts/handoff.py listed --name "handoff check $(1) scan" --folder $(2) \
+  $(foreach level,$(LEVELS),$(level)/$(level)_scan.txt)
+
 # $(call handoff_check,REVISION,HAND-OFF,VIEWS,OUT,MODES,CORNERS)
 define handoff_check
 @test -f $(2)/manifest.tsv || { echo "handoff check $(1): FAIL, no hand-off in $(2), run make handoff-$(1)"; exit 1; }
 @rm -rf $(4) && mkdir -p $(4)
 @status=0; \
+$(call handoff_listed,$(1),$(2)) || status=1; \
 $(foreach mode,$(5),$(foreach corner,$(6),$(call handoff_corner,$(1),$(2),$(3),$(4),$(mode),$(corner)))) \
 cat $(foreach mode,$(5),$(foreach corner,$(6),$(4)/prs_top_$(mode)_$(corner).txt)) > $(4)/table.txt; \
 exit $$status
 endef
 
 define handoff_check_rule
+.PHONY: handoff-check-scan-$(1)
+handoff-check-scan-$(1):
+	@$(call handoff_listed,$(1),build/handoff/$(1))
+
 .PHONY: handoff-check-$(1)
 handoff-check-$(1): $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call corner_liberty,$(corner)))
 	$$(call handoff_check,$(1),build/handoff/$(1),build/handoff/$(1)/prs_top/prs_top_%.lib,$(CHECKS)/handoff/$(1),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_CORNERS))

@@ -390,6 +390,42 @@ def scan(arguments):
     return 0
 
 
+def read_manifest(path, problems):
+    sums = {}
+    with open(path) as manifest:
+        for number, line in enumerate(manifest, 1):
+            if line.startswith("#") or line.startswith("file\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or len(fields[1]) != 64:
+                problems.append(f"{path}:{number} cannot be read")
+                continue
+            sums[fields[0]] = fields[1]
+    return sums
+
+
+def listed(arguments):
+    manifest = os.path.join(arguments.folder, "manifest.tsv")
+    if not os.path.isfile(manifest):
+        print(f"{arguments.name}: FAIL, no {manifest}")
+        return 1
+    problems = []
+    sums = read_manifest(manifest, problems)
+    for name in arguments.files:
+        path = os.path.join(arguments.folder, name)
+        if not os.path.isfile(path):
+            problems.append(f"missing {path}")
+        elif name not in sums:
+            problems.append(f"{name} is not in {manifest}")
+        elif sums[name] != sha256(path):
+            problems.append(f"{path} is not the file that {manifest} lists")
+    for problem in problems:
+        print(f"{arguments.name}: FAIL, {problem}")
+    if not problems:
+        print(f"{arguments.name}: pass, {' '.join(arguments.files)} as {manifest} lists them")
+    return 1 if problems else 0
+
+
 # RESERVED BANDS
 def lef_rectangles(path, layer):
     found = []
@@ -589,6 +625,10 @@ def main():
     chains.add_argument("--netlist", required=True, help="the level's delivered netlist")
     chains.add_argument("--block", action="append", default=[], help="PARTITION=NETLIST, the partition's delivered netlist")
     chains.add_argument("--out", required=True)
+    present = commands.add_parser("listed", help="fail unless each file is in the hand-off with the manifest's sum")
+    present.add_argument("--name", required=True)
+    present.add_argument("--folder", required=True, help="the revision's hand-off folder")
+    present.add_argument("files", nargs="+", help="paths inside the folder")
     reserved = commands.add_parser("bands", help="fail if an abstract has shapes of a layer in its reserved bands")
     reserved.add_argument("--lef", required=True)
     reserved.add_argument("--layer", required=True)
@@ -605,6 +645,8 @@ def main():
         return compare(arguments)
     if arguments.command == "scan":
         return scan(arguments)
+    if arguments.command == "listed":
+        return listed(arguments)
 
     handoff = Handoff(arguments)
     handoff.assemble()
