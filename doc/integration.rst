@@ -48,6 +48,9 @@ what it was written from.
      - the level's constraints in that mode, read at SS as sign-off reads
        them and written out whole; each port budget names its reference
        register, and no driving cell names a library
+   * - ``L_scan.txt``
+     - the level's scan chains, from a walk of a netlist of the same content
+       as ``L.v`` (see Scan chains)
    * - ``clocks.tsv``
      - the clock arrivals of every level, mode and corner (see Clocks)
 
@@ -301,6 +304,103 @@ Test
   100 MHz.
 - In ``test_mode`` the reset synchronizers are bypassed, so the tester drives
   the resets directly.
+
+Scan chains
+-----------
+
+Each level's ``L_scan.txt`` gives its chains for pattern generation and
+pattern translation at the chip. The file is written from the walk of the
+project's scan check, which follows every chain from its ``scan_in`` port
+through buffers, inverters, scan flops and partitions to its ``scan_out``
+port. The hand-off refuses a walk that found any problem, and a walk of a
+netlist whose content differs from the delivered ``L.v``. The content is
+compared rather than the file's sum, because the scan check writes its
+netlist from the final database and sign-off writes ``L.v`` from the final
+DEF, and the two order their declarations and pins differently.
+
+- The base revision takes the walks of ``make scan-sim``, which also
+  simulates the shift on the netlists that it walked. The hand-off does not
+  read the result of that simulation.
+- ``make scan-sim`` does not cover the ECO revision, so the hand-off walks
+  the ECO netlists itself. Scan shift was not simulated on them.
+- ``make handoff-check`` fails unless each level's file is in the hand-off
+  with the sum that ``manifest.tsv`` lists. ``make handoff-check-scan-base``
+  runs that part alone.
+
+The file holds lines of words separated by single spaces. Lines that start
+with ``#`` are comments, and the first of them names the script that wrote
+the file.
+
+.. list-table:: Lines of ``L_scan.txt``
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``level L``, ``revision R``
+     - the level and the hand-off revision (``base`` or ``eco``)
+   * - ``netlist L.v sha256 S content C``
+     - the delivered netlist, with its sha256 as ``manifest.tsv`` lists it and
+       the content sum that the walk matched
+   * - ``partition P P.v content C``
+     - at the top only, each partition's delivered netlist that the top's
+       chains pass through
+   * - ``control PORT shift V capture V function V``
+     - a port that puts the level into test, with its value in shift, in
+       capture and in function
+   * - ``chain N clock CLK in PORT out PORT length L parity P``
+     - chain ``N``, followed by its cells from the scan input on
+   * - ``cell POSITION PARITY INSTANCE``
+     - a scan flop of the level, by its instance name in ``L.v``
+   * - ``segment POSITION PARITY INSTANCE P N L``
+     - at the top only, chain ``N`` of the partition ``P`` placed as
+       ``INSTANCE``, which holds ``L`` cells from ``POSITION`` on
+
+A position counts cells from 1 at the scan input. The parity of a cell or a
+segment is the number of inversions, modulo 2, from the chain's scan input
+port to the scan input of that cell or partition, and the parity of a chain
+is that from its scan input to its scan output. Every scan flop is an
+``SDFH`` cell, whose only output is ``QN``, so each flop inverts the bit that
+it passes on. A chain of parity 1 gives out the complement of what was
+shifted in.
+
+.. list-table:: Test control ports
+   :header-rows: 1
+
+   * - port
+     - levels
+     - shift
+     - capture
+     - function
+   * - ``scan_en``
+     - all
+     - 1
+     - 0
+     - 0
+   * - ``test_mode``
+     - ``prs_top``
+     - 1
+     - 1
+     - 0
+
+The top's file keeps the partitions as segments instead of flattening them,
+because the chip receives each partition as a netlist of its own and the
+four lanes share one. Chains 0 to 3 of the top pass through the chain of
+the same number in ``u_lane0`` to ``u_lane3`` and then ``u_merge``, before
+the top's own cells. Chain 4 holds the top's ``pclk`` cells alone. The
+cells of a segment are the lines of chain ``N`` in the partition's file, in
+the same order. The cell at position ``p`` there stands at position
+``POSITION + p - 1`` of the top's chain, under the instance ``INSTANCE``.
+Its parity in the top's chain is the segment's parity added modulo 2 to its
+parity in the partition's file. The first chain of the base top reads, on
+the netlists of integration run I1::
+
+  chain 0 clock clk in scan_in[0] out scan_out[0] length 10666 parity 0
+  segment 1 0 u_lane0 prs_lane 0 1755
+  segment 1756 1 u_lane1 prs_lane 0 1755
+  segment 3511 0 u_lane2 prs_lane 0 1755
+  segment 5266 1 u_lane3 prs_lane 0 1755
+  segment 7021 0 u_merge prs_merge 0 2954
+  cell 9975 0 u_merge_command.second_q[71]$_DFF_P_
 
 Supply
 ------

@@ -26,6 +26,9 @@ LEF. The ECO top keeps the base's LEF and netlist, and its SPEF differs only
 in its date line, since its layout is the base's. Its GDS holds the ECO
 partitions and its Liberty is timed against their views.
 
+From commit ``9d65a21`` on, the hand-off also gives each level's scan chain
+file (integration notes, section Scan chains), which runs HO1 and HO2 predate.
+
 - Every layout and GDS matched by sha256 what its level's run read, and the
   partitions' GDS, LEF and three Liberty files what the top's run read. With
   one line added to the lane's TT view the collection failed::
