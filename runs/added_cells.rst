@@ -149,3 +149,11 @@ Not checked
   does not look for it.
 - ``make checks-selftest`` as a whole was not run. Its new cases were run on
   their own.
+
+Release run
+-----------
+
+In the release run R2 (record "Release 1.1 run") setup repair is 2,438 cells in
+each lane, 1,934 in the merge and 2,271 at the top (13,957 in the block),
+port buffers 1,129, 3,055 and 1,747 (9,318), and no added cell serves no
+path at any level.

@@ -344,3 +344,15 @@ Not run and weaknesses
   -5.5 ps on the same kind of path.
 - Scan shift, the unknown-output check, the equivalence check and the view
   comparison were not run on these layouts.
+
+Release run
+-----------
+
+In the release run R2 (record "Release 1.1 run") the port inputs carry 334 hold
+buffers in each lane, 768 in the merge and 337 at the top (R1: 907, 1,552
+and 792), the top's outputs none (R1: 326) and its partition pins 35 (R1:
+44). The top's other hold buffers fell from 839 to 219, none of them on the
+command hop, and flat timing gives +7.1 ps of hold in both modes. The
+partitions' mean latencies at the top span 51.5 ps at SS in R2, over the
+clock report's 50 ps, so the leads found here no longer balance the top
+against the lane's raised-column views.

@@ -444,6 +444,72 @@ second_pass.rst).
      - 0
      - 84 added, 26 resized
      - 6,432
+   * - R2
+     - ``d7ff021``
+     - lane
+     - routed, GDS, whole sign-off passed
+     - +22.3
+     - 0
+     - +3.7
+     - 13 (cleared by detailed routing)
+     - 0
+     - 29,946
+     - 4,718
+   * - R2
+     - ``d7ff021``
+     - merge
+     - routed, GDS, whole sign-off passed
+     - +33.8
+     - 0
+     - +4.6
+     - 15 (cleared by detailed routing)
+     - 0
+     - 32,280
+     - 6,424
+   * - R2
+     - ``d7ff021``
+     - top
+     - routed, hold ECO stage (3 cells), GDS, whole sign-off passed
+     - +38.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 11,662
+     - 1,847
+   * - R2
+     - ``d7ff021``
+     - lane ECO
+     - ECO stage on the base lane, GDS, whole sign-off passed
+     - +22.3
+     - 0
+     - +3.6
+     - not routed again
+     - 0
+     - 29,951 (6 added)
+     - 4,719
+   * - R2
+     - ``d7ff021``
+     - merge ECO
+     - ECO stage on the base merge, GDS, whole sign-off passed
+     - +34.1
+     - 0
+     - +4.5
+     - not routed again
+     - 0
+     - 32,364 (84 added, 26 resized)
+     - 6,432
+   * - R2
+     - ``d7ff021``
+     - top ECO
+     - base top on the ECO views, GDS merged again, whole sign-off passed
+     - +38.5
+     - 0
+     - +10.0
+     - not routed again
+     - 0
+     - 11,662
+     - 1,847
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -504,3 +570,8 @@ Records
 - integration_i1.rst: release 1.1's classes at every level before and
   after, from ``make signoff`` on the integrated flow in a working build
   (I1), and what it leaves open
+- release_1_1.rst: release 1.1's run, ``make signoff`` in one command from a
+  clean checkout, with both revisions' verdicts, every level and class
+  before and after, the own checks and the hand-off (R2, HO3)
+- R2/: excerpts of the six sign-off reports of run R2, written by
+  scripts/report_excerpt.py

@@ -385,3 +385,10 @@ What was not run or is still open
   scan input ports still need hold buffers for their 0 ps input budget.
 - The lane's worst hold fell from +12.3 to +9.0 ps, on a scan link inside one
   leaf group.
+
+Release run
+-----------
+
+In the release run R2 (record "Release 1.1 run") the scan inputs carry 3 hold
+buffers in each lane, 14 in the merge and 4 at the top (R1: 289, 4,231 and
+1,357), and scan shift passes through every chain of every level.

@@ -232,3 +232,9 @@ Not run and open
   from 0.64% to 0.73% (limit 1.0%). Neither was traced to a cause.
 - Every later repair step warns that the shared ties are held, seven times
   in a lane run. The layout tool states no limit behind the warning.
+
+Release run
+-----------
+
+In the release run R2 (record "Release 1.1 run") each lane has 71 tie cells and
+the top 6 (R1: 559 and 8), and every level passed its whole sign-off.
