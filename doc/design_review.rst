@@ -6,7 +6,9 @@ and had only the requirements and the plan. They worked concrete cases through
 it and reported the faults they could show. A second review of the plan
 followed later. Each row gives the failing case, its severity, the fix now in
 the specification, and the bench run or flow run that covers it. Bench runs
-are named by their ``+test=`` argument.
+are named by their ``+test=`` argument. Each of them passed in the bench
+check of every level's sign-off in the release run R2 (release 1.1), as in
+run R1 (release 1.0).
 
 First review
 ------------
@@ -84,23 +86,23 @@ First review
      - The base carries the end flags to the write-back and the received
        count into the offset-update stage.
      - Carried flags and count in the base (``ends``, ``windows``); the lane
-       ECO built by its stage on the routed lane of run R1 with 6 new cells
+       ECO built by its stage on the routed lane of run R2 with 6 new cells
        and no flop, proved equal to the patched RTL, SIGNOFF PASS as
-       ``prs_lane_eco`` with the layout frozen (run R1).
+       ``prs_lane_eco`` with the layout frozen (runs R1 and R2).
    * - R9
      - Clock insertion was counted against the east port budget.
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers.
        Insertion is published in the timing model.
      - The top's sign-off clocks and sdc checks, which passed in runs F1, F2,
-       G1 and R1, and the top's timing view with its clock insertion per
-       corner in the hand-off (run HO2).
+       G1, R1 and R2, and the top's timing view with its clock insertion per
+       corner in the hand-off (runs HO2 and HO3).
    * - R10
      - 578 vector pins do not fit on a 40 um merge edge.
      - medium
      - The middle row is about 60 um tall and the pins use M4 and M6.
      - The floorplan check (``make check-floorplan``) and the merge's and
-       top's routing in run R1 (no router violation, the merge's pins
+       top's routing in runs R1 and R2 (no router violation, the merge's pins
        frozen through its ECO).
    * - R11
      - The kit's SRAM clock energy gives about three times the planned SRAM
@@ -110,17 +112,19 @@ First review
        the higher of the two for most SRAMs. Every SRAM clock is gated when
        idle, and a header bank is read only for a group within the received
        bytes.
-     - The lane's sign-off power and drop checks in run R1 (0.64% drop, with
-       the kit's 22.3 mW of SRAM power against the 20.4 mW budget), and the
-       SRAM power report (``make sram-power``), which fails on that budget.
+     - The lane's sign-off power and drop checks in run R2 (0.57% drop, with
+       the kit's 22.3 mW of SRAM power against the 20.4 mW budget; run R1
+       0.64%), and the SRAM power report (``make sram-power``), which fails
+       on that budget.
    * - R12
      - The SRAM hold of 50 ps against a flop's clock-to-output at FF needs
        one to two thousand hold buffers per lane.
      - medium
      - SRAM clock pins sit on the register tree ahead of their flops, and
        channels beside the pin edges leave room for buffers.
-     - The lane's clock tree and hold repair in run R1: 1,263 hold buffers,
-       32 of them on SRAM pins, hold slack +12.3 ps (``make hold-buffers``).
+     - The lane's clock tree and hold repair in run R2: 346 hold buffers,
+       6 of them on SRAM pins, hold slack +3.7 ps (``make hold-buffers``;
+       run R1 1,263, 32 and +12.3 ps).
 
 Second review
 -------------
@@ -170,9 +174,10 @@ Second review
      - The base carries the received count into the offset-update stage and
        uses it for the length overrun flag in the metadata.
      - ``windows`` and ``ends`` (overrun flag). The lane ECO takes 6 cells
-       at the leaf and leaves the offset-update stage untouched, at 49.9 ps
-       of setup slack in sign-off; the 83.3 ps planned for a compare there
-       are not needed (run R1).
+       at the leaf and leaves the offset-update stage untouched, at 22.3 ps
+       of setup slack in sign-off in run R2 (49.9 ps in R1), which is now
+       the lane's worst path; the 83.3 ps planned for a compare there are
+       not needed.
 
 ECO revision
 ------------
@@ -199,8 +204,8 @@ same cases as the base, with the cases below added.
        so no compare is added, and the base's status priority applies.
      - The ECO bench cases (in range, exactly at the window, one past it,
        zero, a field in the window's last byte, each with every other end
-       condition) in ``prs_lane_eco`` and ``prs_top_eco`` of run R1, both
-       SIGNOFF PASS.
+       condition) in ``prs_lane_eco`` and ``prs_top_eco`` of runs R1 and
+       R2, both SIGNOFF PASS.
    * - EC2
      - The deepest backlog must win, ties must rotate, and a lane that stays
        shallowest must still be served once the others drain.
@@ -211,7 +216,7 @@ same cases as the base, with the cases below added.
      - The ECO bench cases (strict order, every pair tied, all four equal,
        the shallowest lane, credits withheld and released, the workload at
        299.5 Mpps on the slowest port) in ``prs_merge_eco`` and
-       ``prs_top_eco`` of run R1, both SIGNOFF PASS.
+       ``prs_top_eco`` of runs R1 and R2, both SIGNOFF PASS.
    * - EC3
      - An ECO that moves frozen cells or the clock tree changes the views
        that the top was signed off with.
@@ -220,4 +225,4 @@ same cases as the base, with the cases below added.
        gaps, swaps thresholds in place and routes the touched nets alone.
      - The ``frozen`` check of each ECO configuration (ports, pins, pin
        order, outline, clock tree and placement unchanged), 6 and 84 cells
-       added plus moved against at most 150 (run R1).
+       added plus moved against at most 150 (runs R1 and R2).
