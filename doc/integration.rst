@@ -5,7 +5,7 @@ The chip carries sixteen Elblag-PRS blocks, one per four-port pipe. Each block
 is delivered as a hardened top (``prs_top``) with its lanes and merge inside.
 These notes list what the chip receives, what it must provide and what it can
 rely on. The ports and registers are specified in the interface specification
-(doc/interface.rst). Figures come from run G4 (commit ``f803f84``), in which
+(Elblag-PRS interface). Figures come from run G4 (commit ``f803f84``), in which
 every level passed its whole sign-off. The release run R1 (commit
 ``ae2883b``) made the same final layouts, DEF for DEF, with the same sign-off
 figures, and its hand-off (run HO2) gave the same check figures.
@@ -78,12 +78,13 @@ The partitions' Liberty stands in for the lanes and the merge in the top's
 sign-off. ``make views-top-compare`` times the top on them and the three
 levels flat, and compares the worst slack through each of the 7,575
 partition pins. Off the paths to the top's ports the views are at most
-2.7 ps optimistic on hold at FF (the lanes' ``link_vector`` outputs) and
-0.1 ps on setup at SS (run VA1). On the port paths the two sessions take the
-port budgets from different mean arrivals (341.6 ps flat, 331.1 ps in the
-top's sign-off at FF), so those pins are not compared. A flow that times the
-block flat must read the top's SPEF before the partitions': read the other
-way round, OpenSTA drops the wire of every net across a partition's edge.
+1.0 ps optimistic on hold at FF (``u_lane1/link_meta[4]``) and 0.1 ps on
+setup at SS (``u_lane3/link_vector[65]``) in run R2. On the port paths the
+two sessions take the port budgets from different mean arrivals (330.2 ps
+flat and 335.9 ps on the views at FF in R2), so those pins are not
+compared. A flow that times the block flat must read the top's SPEF before
+the partitions': read the other way round, OpenSTA drops the wire of every
+net across a partition's edge.
 
 Clocks
 ------
@@ -278,8 +279,8 @@ Resets
   pulse may be missed by one of the clock domains.
 - Inside the block each reset must reach its synchronizers within one core
   cycle (833.3 ps) of its arrival at the pin, counted without clock latency,
-  and within one shift cycle in shift. The block leaves 89.9 ps of that for
-  ``rst_n`` and 305.6 ps for ``presetn`` at SS (run G4).
+  and within one shift cycle in shift. The block leaves 88.4 ps of that for
+  ``rst_n`` and 280.6 ps for ``presetn`` at SS (run R2).
 - The four MACs and the first match-action stage must be reset with
   ``rst_n``. The block clears its downstream credit count and its contexts on
   a core reset and cannot know what a neighbour still holds.
@@ -425,13 +426,40 @@ domains. It is timed at the kit's three corners:
      - 0
 
 The static drop within the block is budgeted at 1.5% of the supply in the
-top's grid and 1.0% in each partition, 2.5% on each rail in all. Sign-off
-measured 0.82% (5.7 mV) in the top, 0.64% in the lane and 0.16% in the merge
-on the workload (run G4). The block draws 163.4 mW on the workload, 162.1 mW
-of it in the partitions. The workload parses in 5,615 of its 17,550 cycles,
-so these figures are two-thirds reset and table load. At line rate the
-block is estimated at 362 mW, 255.8 mW of it in the lanes' SRAMs, on the
-kit's placeholder SRAM views (SRAM power of the lane, Power at line rate).
+top's grid and 1.0% in each partition, 2.5% on each rail in all. On the
+workload, sign-off measured these drops in run R2:
+
+.. list-table:: Static drop in sign-off, run R2
+   :header-rows: 1
+
+   * - level
+     - budget (%)
+     - VDD (%)
+     - VSS (%)
+     - largest (mV)
+   * - ``prs_top``
+     - 1.5
+     - 0.78
+     - 0.80
+     - 5.6
+   * - ``prs_lane``
+     - 1.0
+     - 0.57
+     - 0.53
+     - 4.0
+   * - ``prs_merge``
+     - 1.0
+     - 0.43
+     - 0.34
+     - 3.0
+
+The block draws 161.3 mW on the workload in run R2, 160.1 mW of it in the
+partitions. The workload parses in 5,615 of its 17,551 cycles, so these
+figures are two-thirds reset and table load. At line rate the block is
+estimated at 362 mW on the kit's placeholder SRAM views, from runs PW1 and
+PW2 on the rebuilt release 1.0 (SRAM power of the lane, The block at line
+rate). The lanes' SRAMs take 255.8 mW of it, which run R2's SRAM power check
+gives again.
 
 Power and routing over the block
 --------------------------------
@@ -489,11 +517,12 @@ timing, energy and abstracts are not those of a real memory. The following
 figures rest on them and must be taken again with the chip's memories:
 
 - all power figures and the static drop, and with them the bump plan's
-  margin. Sign-off puts the lane's SRAMs at 22.3 mW on the workload (run G4),
+  margin. Sign-off puts the lane's SRAMs at 22.3 mW on the workload (run R2),
   over the specification's budget of 2.0 mW per 256-word SRAM and 0.8 mW per
   smaller one, 20.4 mW for the lane. At line rate they come to 64.0 mW per
-  lane. A memory meets its budget at line rate when its energy per access,
-  at the kit's 128.9 uW leakage, is at most the figure in the table below.
+  lane (run R2). A memory meets its budget at line rate when its energy per
+  access, at the kit's 128.9 uW leakage, is at most the figure in the table
+  below.
 - every timing path into or out of an SRAM, and the lanes' Liberty and the
   top's, since the SRAM clock pins are among the lanes' tree sinks.
 - the lane's outline and macro placement, which follow the models' LEF.
