@@ -5,10 +5,9 @@ The chip carries sixteen Elblag-PRS blocks, one per four-port pipe. Each block
 is delivered as a hardened top (``prs_top``) with its lanes and merge inside.
 These notes list what the chip receives, what it must provide and what it can
 rely on. The ports and registers are specified in the interface specification
-(Elblag-PRS interface). Figures come from run G4 (commit ``f803f84``), in which
-every level passed its whole sign-off. The release run R1 (commit
-``ae2883b``) made the same final layouts, DEF for DEF, with the same sign-off
-figures, and its hand-off (run HO2) gave the same check figures.
+(Elblag-PRS interface). Figures come from the release 1.1 run R2 (commit
+``d7ff021``), in which all six sign-off configurations passed, and from its
+hand-off, run HO3. A figure from any other run names that run.
 
 Delivered views
 ---------------
@@ -115,7 +114,7 @@ that balances the block's clock pin against ``max_clock_tree_path`` clocks
 the block early; the chip should balance its MACs and the match-action stage
 against the mean.
 
-.. list-table:: Clock insertion of ``prs_top`` (ps), run G4
+.. list-table:: Clock insertion of ``prs_top`` (ps), runs R2 and HO3
    :header-rows: 1
 
    * - clock
@@ -125,52 +124,96 @@ against the mean.
      - mean arrival in sign-off
    * - ``clk``
      - SS
-     - 441.9
-     - 589.5
-     - 558.8
+     - 433.7
+     - 625.2
+     - 585.9
    * - ``clk``
      - TT
-     - 331.5
-     - 454.2
-     - 414.0
+     - 318.2
+     - 467.0
+     - 426.5
    * - ``clk``
      - FF
-     - 266.8
-     - 376.6
-     - 331.5
+     - 250.2
+     - 375.4
+     - 336.2
    * - ``pclk``
      - SS
-     - 276.2
-     - 331.6
-     - 318.8
+     - 251.9
+     - 305.8
+     - 284.0
    * - ``pclk``
      - TT
-     - 204.9
-     - 249.8
-     - 236.6
+     - 186.7
+     - 230.0
+     - 211.6
    * - ``pclk``
      - FF
-     - 163.8
-     - 202.5
-     - 189.6
+     - 149.0
+     - 186.5
+     - 169.9
 
-The ECO revision's top gives the same figures within 0.01 ps. The tree paths
-come from the Liberty, which is written without input drivers. The mean arrival is sign-off's and includes the ``BUFx4`` that
-sign-off puts on the clock port, which adds about 30 ps at SS on the top's
-clock net. ``clocks.tsv`` gives, for every level, clock, mode and corner, the
-reference register of the budgets, its early and late arrival, the mean in
-our session and in sign-off (they agree within 0.14 ps), and the earliest
-and latest arrival.
+The tree paths are the rising edge at zero input slew in the Liberty of the
+hand-off, which is written without input drivers. The ECO revision's top
+gives the same figures within 0.1 ps. The mean arrival is sign-off's and
+includes the ``BUFx4`` that sign-off puts on the clock port, which adds
+about 30 ps at SS on the top's clock net. ``clocks.tsv`` gives, for every
+level, clock, mode and corner, the reference register of the budgets, its
+early and late arrival, the mean in our session and in sign-off, and the
+earliest and latest arrival. In HO3 the two means agree within 0.2 ps for
+``clk`` and 0.72 ps for ``pclk`` (at SS).
 
-- The skew of the port registers about their mean arrival is held to 30 ps
-  inside the block. Sign-off measured 9.4 ps in the top, 7.8 ps in the lane
-  and 13.4 ps in the merge (run G4).
-- Release 1.1 builds the top's tree with leads on the partitions' clock pins
-  and on the retiming registers (runs/port_hold.rst). Its mean ``clk``
-  arrival in sign-off rises to 363.8 ps at FF and 615.0 ps at SS, and the
-  port register skew to 21.4 ps (run PH3, mode func). The table above is
-  release 1.0's until the hand-off views are built again. The port budgets
-  do not change.
+- Sign-off keeps every port register of a level within 5% of the clock
+  period of the level's mean arrival, which is 41.7 ps for ``clk`` in
+  function. In run R2 the top's ``clk`` port registers lie up to 32.2 ps
+  from the mean at SS, 27.0 ps at TT and 23.6 ps at FF, and its ``pclk``
+  registers 8.9 ps. The lane's lie up to 9.0 ps and the merge's 6.8 ps from
+  their means at SS.
+- The top's tree leads the partitions' clock pins and the retiming
+  registers on purpose (Port hold buffers, Groups). Its port registers
+  therefore stand further from the mean than the partitions' and than the
+  30 ps skew to which the tree builder holds each tree. The furthest in R2
+  is the answer register ``g_lane_bus[3].u_answer.second_q[76]``, 32.2 ps
+  early at SS. The port budgets do not change.
+- The project's clock report fails at SS in run R2. The mean latencies of
+  the top's own flops and of the partitions' flops must lie within 50 ps of
+  each other, because the link budgets leave 50 ps for the skew between
+  partitions (Elblag-PRS specification, Timing plan). At SS they span
+  51.5 ps:
+
+  .. list-table:: Mean ``clk`` latency of the flops, run R2 (ps)
+     :header-rows: 1
+
+     * - corner
+       - own
+       - ``u_lane0``
+       - ``u_lane1``
+       - ``u_lane2``
+       - ``u_lane3``
+       - ``u_merge``
+       - span
+     * - SS
+       - 585.9
+       - 546.7
+       - 541.6
+       - 557.6
+       - 564.1
+       - 593.1
+       - 51.5 (fail)
+     * - FF
+       - 336.2
+       - 319.2
+       - 312.1
+       - 326.6
+       - 336.9
+       - 344.7
+       - 32.5
+
+  Flat timing of the three levels together on R2's layouts passes in both
+  modes: setup +22.3 ps at SS and hold +7.1 ps at FF in function, +606.1 ps
+  and +7.1 ps in shift. The paths as built therefore meet their checks, but
+  the 50 ps allowance is exceeded by 1.5 ps at SS and the clock report stays
+  failed. The ECO revision's top spans 51.6 ps at SS and 32.6 ps at FF.
 - In test, both clocks are driven by the tester at 100 MHz.
 
 Port budgets
@@ -224,13 +267,14 @@ ways: its routed netlist on its sign-off SPEF with the partitions' Liberty,
 its own Liberty alone with the budgets counted from a register of the chip
 clocked at the reference arrival of ``clocks.tsv``, and the netlist again
 with the delivered SDC. The netlist session matches sign-off's own table on
-every port slack that the table holds (3,447 at SS, 0.00 ps). The delivered
-SDC agrees with it within 2.8 ps at every corner. The view agrees within 5 ps
-at TT and FF on every port but one, and not at SS. The base and the ECO
-revision give the same figures to 0.1 ps (run HO1 on the layouts of run G4
-and its ECO revision):
+every port slack that the table holds (3,430 at SS, 0.00 ps). The delivered
+SDC agrees with it within 2.6 ps at every corner. The view agrees within
+5 ps on every port but ``apb_paddr[2]`` at TT and FF, and at SS it also
+misses on ``scan_out[0]`` to ``scan_out[2]``. The base and the ECO revision
+give the same differences to 0.1 ps, and mode shift gives those of mode
+func (run HO3 on the layouts of run R2 and its ECO revision):
 
-.. list-table:: View against the netlist, mode func, largest difference (ps)
+.. list-table:: View against the netlist, mode func, largest difference (ps), run HO3
    :header-rows: 1
 
    * - corner
@@ -238,37 +282,40 @@ and its ECO revision):
      - ports over 5 ps
      - SDC
    * - SS
-     - -19.2 (hold ``apb_paddr[2]``)
-     - 79
+     - -19.8 (hold ``apb_paddr[2]``)
+     - 4
      - 0.0
    * - TT
-     - -9.8 (hold ``apb_paddr[2]``)
+     - -11.3 (hold ``apb_paddr[2]``)
      - 1
-     - -2.8
+     - +2.6 (hold ``port0_bytes[3]``)
    * - FF
-     - -7.4 (hold ``apb_paddr[2]``)
+     - -5.9 (hold ``apb_paddr[2]``)
      - 1
-     - -1.5
+     - -1.4 (setup ``apb_paddr[11]``)
 
 - The view is pessimistic on hold of the APB inputs, because the timing
   model is built by the place-and-route tool, whose minimum delays through
   the complex gates of the APB decode are shorter than sign-off's (6 ps and
-  10 ps on two gates of the ``apb_paddr[2]`` path at SS).
-- At SS the outputs' setup slack in the view is 4.5 to 5.5 ps short
-  (``vec_data``, ``scan_out``, ``portN_ready``). The view's arcs from ``clk``
-  are timed from an ideal ramp at the clock port, so they hold the whole
-  delay of the clock input wire (5.3 ps at SS) and its slew degradation,
-  while sign-off books that wire into the ``BUFx4`` on the port. The view
-  therefore clocks the block about 4.6 ps late at SS against sign-off (run
-  VA1, in the record View accuracy). Output setup and input hold are
-  pessimistic by that much. Output hold and input setup are optimistic: by at most
-  3.0 ps at SS (``vec_meta[8]`` hold, ``port1_data[88]`` setup), 2.3 ps at
-  TT and 2.4 ps at FF (``vec_meta[19]`` hold). The chip should keep 3 ps of
-  hold margin on the block's outputs when it times them from the view.
+  10 ps on two gates of the ``apb_paddr[2]`` path at SS in run HO1).
+- At SS the outputs' setup slack in the view is short by 4.2 to 4.9 ps on
+  ``vec_data``, ``vec_meta`` and ``vec_valid``, 4.3 to 4.4 ps on
+  ``portN_ready`` and 4.96 to 5.28 ps on ``scan_out[0]`` to ``scan_out[3]``.
+  The view's arcs from ``clk`` are timed from an ideal ramp at the clock
+  port, so they hold the whole delay of the clock input wire and its slew
+  degradation, while sign-off books that wire into the ``BUFx4`` on the
+  port. On the layouts of release 1.0 the wire took 5.3 ps at SS and the
+  view clocked the block about 4.6 ps late against sign-off (run VA1, in
+  the record View accuracy). Output setup and input hold are pessimistic by
+  about that much. Output hold and input setup are optimistic, by at most 3.0 ps at SS
+  (``vec_data[476]`` hold, 2.9 ps on ``scan_in[0]`` setup), 2.2 ps at TT
+  (``scan_in[0]`` setup) and 2.2 ps at FF (``vec_data[463]`` hold). The
+  chip should keep 3 ps of hold margin on the block's outputs when it times
+  them from the view.
 - The resets are not compared. Their bound (see Resets) ignores clock
   latency, which a timing model folds into its arcs, so the view shows
-  ``rst_n`` 62 ps and ``presetn`` 252 ps more slack than the netlist at SS.
-  The chip must not take the reset slack from the view.
+  ``rst_n`` 8.3 ps and ``presetn`` 213.3 ps more slack than the netlist at
+  SS in HO3. The chip must not take the reset slack from the view.
 
 Resets
 ------
