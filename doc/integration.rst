@@ -374,6 +374,9 @@ DEF, and the two order their declarations and pins differently.
 - ``make handoff-check`` fails unless each level's file is in the hand-off
   with the sum that ``manifest.tsv`` lists. ``make handoff-check-scan-base``
   runs that part alone.
+- The scan chain files came into the hand-off after commit ``d7ff021``, so
+  the hand-off of release 1.1 (run HO3) holds none. Each of its revisions
+  holds the 33 other files listed under Delivered views.
 
 The file holds lines of words separated by single spaces. Lines that start
 with ``#`` are comments, and the first of them names the script that wrote
@@ -449,6 +452,11 @@ the netlists of integration run I1::
   segment 5266 1 u_lane3 prs_lane 0 1755
   segment 7021 0 u_merge prs_merge 0 2954
   cell 9975 0 u_merge_command.second_q[71]$_DFF_P_
+
+The scan check of run R2 walked the same chain on R2's netlists with the
+same length, 10,666 cells, and the same partitions in the same order, but
+its first cell of the top is ``u_merge_command.second_q[68]``. No scan chain
+file was written from R2's walk.
 
 Supply
 ------
