@@ -27,7 +27,7 @@ in its date line, since its layout is the base's. Its GDS holds the ECO
 partitions and its Liberty is timed against their views.
 
 From commit ``9d65a21`` on, the hand-off also gives each level's scan chain
-file (integration notes, section Scan chains), which runs HO1 and HO2 predate.
+file (integration notes, section Scan chains), which runs HO1 to HO3 predate.
 
 - Every layout and GDS matched by sha256 what its level's run read, and the
   partitions' GDS, LEF and three Liberty files what the top's run read. With
@@ -156,6 +156,98 @@ HO1 to 0.1 ps in both revisions and modes::
   handoff bands selftest: pass, the bloated abstract was refused
 
 The check therefore fails in HO2 as in HO1, and stays a listed miss.
+
+Run HO3, on release 1.1
+-----------------------
+
+Run HO3 is ``make handoff handoff-check`` on the build of the release 1.1
+run R2, in its clean checkout at commit ``d7ff021``, straight after ``make
+signoff SIGNOFF_ARGS=--record``. All six sign-off runs of R2 passed
+(SIGNOFF PASS). ``make signoff`` itself ended with status 2, because the
+project's clock report (51.5 ps at SS against at most 50) and the SRAM
+power check failed in both revisions. The scan chain files came into the
+hand-off after ``d7ff021``, so HO3's hand-off holds none and its check did
+not look for them. ``make handoff-check-selftest`` was not run.
+
+What passed:
+
+- Both revisions were collected, 33 files each, and every verdict read was
+  PASS. No layout was rebuilt. The hand-off wrote only the top's Liberty
+  and LEF, which R2's sign-off does not write, and each level's
+  constraints. As in HO1, the partitions' LEF and the top's LEF and netlist
+  are the same files in both revisions.
+- The top's abstract keeps the reserved bands open in both revisions::
+
+    handoff bands build/prs_top/views/prs_top.lef: pass, 923 M7 shapes, none in the 10 reserved bands
+
+- The netlist session matched sign-off's table to 0.00 ps on 3,430 port
+  slacks at SS and 3,428 at TT and FF (3,447, 3,443 and 3,442 in HO2).
+  ``apb_paddr[0]``, ``apb_paddr[1]``, ``scan_en`` and ``test_mode`` are
+  untimed in every session.
+- The delivered SDC agreed with the netlist within 2.6 ps at every corner.
+- In ``clocks.tsv`` our mean arrival and sign-off's agree within 0.16 ps
+  for ``clk`` and 0.72 ps for ``pclk`` at SS.
+
+The check failed at every corner, in both revisions and both modes, on the
+view session alone::
+
+  handoff check base func SS: view -19.8 ps (hold apb_paddr[2]), constraints +0.0 ps (every port equal), at most 5; netlist against sign-off +0.00 ps on 3430 port slacks; not compared in the view: presetn rst_n; FAIL
+    the view session differs by -19.8 ps (hold apb_paddr[2]), 4 port slacks by more than 5
+  handoff check eco func TT: view -11.3 ps (hold apb_paddr[2]), constraints +2.6 ps (hold port1_data[190]), at most 5; netlist against sign-off +0.00 ps on 3428 port slacks; not compared in the view: presetn rst_n; FAIL
+    the view session differs by -11.3 ps (hold apb_paddr[2]), 1 port slacks by more than 5
+
+.. list-table:: Largest difference of the view from the netlist session, mode func (ps)
+   :header-rows: 1
+
+   * - corner
+     - HO2
+     - HO3
+     - ports over 5 ps, HO2 / HO3
+     - delivered SDC, HO3
+   * - SS
+     - -19.2 (hold ``apb_paddr[2]``)
+     - -19.8 (hold ``apb_paddr[2]``)
+     - 79 / 4
+     - 0.0
+   * - TT
+     - -9.8 (hold ``apb_paddr[2]``)
+     - -11.3 (hold ``apb_paddr[2]``)
+     - 1 / 1
+     - +2.6 (hold ``port0_bytes[3]``)
+   * - FF
+     - -7.4 (hold ``apb_paddr[2]``)
+     - -5.9 (hold ``apb_paddr[2]``)
+     - 1 / 1
+     - -1.4 (setup ``apb_paddr[11]``)
+
+The ECO revision gave the same differences to 0.02 ps, with the SDC's
+largest difference at TT on ``port1_data[190]`` in place of
+``port0_bytes[3]``. Mode shift gave the view differences of mode func to
+0.02 ps.
+
+Against HO2 the listed miss recurs in part:
+
+- ``apb_paddr[2]`` hold is again the largest difference at every corner,
+  0.6 ps larger at SS, 1.5 ps larger at TT and 1.5 ps smaller at FF. The
+  two gates that HO1 traced were not traced again on R2's netlist.
+- The 78 outputs at SS do not recur at that size. ``vec_data``,
+  ``vec_meta`` and ``vec_valid`` lose 4.2 to 4.9 ps of setup slack in the
+  view (5.0 to 5.5 ps in HO2) and ``portN_ready`` 4.3 to 4.4 ps. Only
+  ``scan_out[0]`` to ``scan_out[2]`` lose more than 5 ps (5.04 to 5.28 ps),
+  so 4 ports fail at SS against 79. The sign and size still fit the clock
+  input wire that VA1 traced, but HO3 did not trace it, and we have no cause
+  for the smaller loss.
+- Output hold and input setup are optimistic in the view by at most 3.0 ps
+  at SS (``vec_data[476]`` hold), 2.2 ps at TT (``scan_in[0]`` setup) and
+  2.2 ps at FF (``vec_data[463]`` hold).
+- The resets, left out of the comparison, show 8.3 ps (``rst_n``) and
+  213.3 ps (``presetn``) more slack in the view than in the netlist at SS,
+  against 62 and 252 ps in HO2.
+
+The check therefore stays a listed miss in HO3. Not run or not checked in
+HO3: the selftests, the scan chain files and their check, the delivered SDC
+in any timer but the open one, and the clock input wire of the new top's
+view.
 
 Run VA1, the clock pin of the top's view
 ----------------------------------------
