@@ -5,10 +5,9 @@ The chip carries sixteen Elblag-PRS blocks, one per four-port pipe. Each block
 is delivered as a hardened top (``prs_top``) with its lanes and merge inside.
 These notes list what the chip receives, what it must provide and what it can
 rely on. The ports and registers are specified in the interface specification
-(doc/interface.rst). Figures come from run G4 (commit ``f803f84``), in which
-every level passed its whole sign-off. The release run R1 (commit
-``ae2883b``) made the same final layouts, DEF for DEF, with the same sign-off
-figures, and its hand-off (run HO2) gave the same check figures.
+(Elblag-PRS interface). Figures come from the release 1.1 run R2 (commit
+``d7ff021``), in which all six sign-off configurations passed, and from its
+hand-off, run HO3. A figure from any other run names that run.
 
 Delivered views
 ---------------
@@ -78,12 +77,13 @@ The partitions' Liberty stands in for the lanes and the merge in the top's
 sign-off. ``make views-top-compare`` times the top on them and the three
 levels flat, and compares the worst slack through each of the 7,575
 partition pins. Off the paths to the top's ports the views are at most
-2.7 ps optimistic on hold at FF (the lanes' ``link_vector`` outputs) and
-0.1 ps on setup at SS (run VA1). On the port paths the two sessions take the
-port budgets from different mean arrivals (341.6 ps flat, 331.1 ps in the
-top's sign-off at FF), so those pins are not compared. A flow that times the
-block flat must read the top's SPEF before the partitions': read the other
-way round, OpenSTA drops the wire of every net across a partition's edge.
+1.0 ps optimistic on hold at FF (``u_lane1/link_meta[4]``) and 0.1 ps on
+setup at SS (``u_lane3/link_vector[65]``) in run R2. On the port paths the
+two sessions take the port budgets from different mean arrivals (330.2 ps
+flat and 335.9 ps on the views at FF in R2), so those pins are not
+compared. A flow that times the block flat must read the top's SPEF before
+the partitions': read the other way round, OpenSTA drops the wire of every
+net across a partition's edge.
 
 Clocks
 ------
@@ -114,7 +114,7 @@ that balances the block's clock pin against ``max_clock_tree_path`` clocks
 the block early; the chip should balance its MACs and the match-action stage
 against the mean.
 
-.. list-table:: Clock insertion of ``prs_top`` (ps), run G4
+.. list-table:: Clock insertion of ``prs_top`` (ps), runs R2 and HO3
    :header-rows: 1
 
    * - clock
@@ -124,52 +124,96 @@ against the mean.
      - mean arrival in sign-off
    * - ``clk``
      - SS
-     - 441.9
-     - 589.5
-     - 558.8
+     - 433.7
+     - 625.2
+     - 585.9
    * - ``clk``
      - TT
-     - 331.5
-     - 454.2
-     - 414.0
+     - 318.2
+     - 467.0
+     - 426.5
    * - ``clk``
      - FF
-     - 266.8
-     - 376.6
-     - 331.5
+     - 250.2
+     - 375.4
+     - 336.2
    * - ``pclk``
      - SS
-     - 276.2
-     - 331.6
-     - 318.8
+     - 251.9
+     - 305.8
+     - 284.0
    * - ``pclk``
      - TT
-     - 204.9
-     - 249.8
-     - 236.6
+     - 186.7
+     - 230.0
+     - 211.6
    * - ``pclk``
      - FF
-     - 163.8
-     - 202.5
-     - 189.6
+     - 149.0
+     - 186.5
+     - 169.9
 
-The ECO revision's top gives the same figures within 0.01 ps. The tree paths
-come from the Liberty, which is written without input drivers. The mean arrival is sign-off's and includes the ``BUFx4`` that
-sign-off puts on the clock port, which adds about 30 ps at SS on the top's
-clock net. ``clocks.tsv`` gives, for every level, clock, mode and corner, the
-reference register of the budgets, its early and late arrival, the mean in
-our session and in sign-off (they agree within 0.14 ps), and the earliest
-and latest arrival.
+The tree paths are the rising edge at zero input slew in the Liberty of the
+hand-off, which is written without input drivers. The ECO revision's top
+gives the same figures within 0.1 ps. The mean arrival is sign-off's and
+includes the ``BUFx4`` that sign-off puts on the clock port, which adds
+about 30 ps at SS on the top's clock net. ``clocks.tsv`` gives, for every
+level, clock, mode and corner, the reference register of the budgets, its
+early and late arrival, the mean in our session and in sign-off, and the
+earliest and latest arrival. In HO3 the two means agree within 0.2 ps for
+``clk`` and 0.72 ps for ``pclk`` (at SS).
 
-- The skew of the port registers about their mean arrival is held to 30 ps
-  inside the block. Sign-off measured 9.4 ps in the top, 7.8 ps in the lane
-  and 13.4 ps in the merge (run G4).
-- Release 1.1 builds the top's tree with leads on the partitions' clock pins
-  and on the retiming registers (runs/port_hold.rst). Its mean ``clk``
-  arrival in sign-off rises to 363.8 ps at FF and 615.0 ps at SS, and the
-  port register skew to 21.4 ps (run PH3, mode func). The table above is
-  release 1.0's until the hand-off views are built again. The port budgets
-  do not change.
+- Sign-off keeps every port register of a level within 5% of the clock
+  period of the level's mean arrival, which is 41.7 ps for ``clk`` in
+  function. In run R2 the top's ``clk`` port registers lie up to 32.2 ps
+  from the mean at SS, 27.0 ps at TT and 23.6 ps at FF, and its ``pclk``
+  registers 8.9 ps. The lane's lie up to 9.0 ps and the merge's 6.8 ps from
+  their means at SS.
+- The top's tree leads the partitions' clock pins and the retiming
+  registers on purpose (Port hold buffers, Groups). Its port registers
+  therefore stand further from the mean than the partitions' and than the
+  30 ps skew to which the tree builder holds each tree. The furthest in R2
+  is the answer register ``g_lane_bus[3].u_answer.second_q[76]``, 32.2 ps
+  early at SS. The port budgets do not change.
+- The project's clock report fails at SS in run R2. The mean latencies of
+  the top's own flops and of the partitions' flops must lie within 50 ps of
+  each other, because the link budgets leave 50 ps for the skew between
+  partitions (Elblag-PRS specification, Timing plan). At SS they span
+  51.5 ps:
+
+  .. list-table:: Mean ``clk`` latency of the flops, run R2 (ps)
+     :header-rows: 1
+
+     * - corner
+       - own
+       - ``u_lane0``
+       - ``u_lane1``
+       - ``u_lane2``
+       - ``u_lane3``
+       - ``u_merge``
+       - span
+     * - SS
+       - 585.9
+       - 546.7
+       - 541.6
+       - 557.6
+       - 564.1
+       - 593.1
+       - 51.5 (fail)
+     * - FF
+       - 336.2
+       - 319.2
+       - 312.1
+       - 326.6
+       - 336.9
+       - 344.7
+       - 32.5
+
+  Flat timing of the three levels together on R2's layouts passes in both
+  modes: setup +22.3 ps at SS and hold +7.1 ps at FF in function, +606.1 ps
+  and +7.1 ps in shift. The paths as built therefore meet their checks, but
+  the 50 ps allowance is exceeded by 1.5 ps at SS and the clock report stays
+  failed. The ECO revision's top spans 51.6 ps at SS and 32.6 ps at FF.
 - In test, both clocks are driven by the tester at 100 MHz.
 
 Port budgets
@@ -223,13 +267,14 @@ ways: its routed netlist on its sign-off SPEF with the partitions' Liberty,
 its own Liberty alone with the budgets counted from a register of the chip
 clocked at the reference arrival of ``clocks.tsv``, and the netlist again
 with the delivered SDC. The netlist session matches sign-off's own table on
-every port slack that the table holds (3,447 at SS, 0.00 ps). The delivered
-SDC agrees with it within 2.8 ps at every corner. The view agrees within 5 ps
-at TT and FF on every port but one, and not at SS. The base and the ECO
-revision give the same figures to 0.1 ps (run HO1 on the layouts of run G4
-and its ECO revision):
+every port slack that the table holds (3,430 at SS, 0.00 ps). The delivered
+SDC agrees with it within 2.6 ps at every corner. The view agrees within
+5 ps on every port but ``apb_paddr[2]`` at TT and FF, and at SS it also
+misses on ``scan_out[0]`` to ``scan_out[2]``. The base and the ECO revision
+give the same differences to 0.1 ps, and mode shift gives those of mode
+func (run HO3 on the layouts of run R2 and its ECO revision):
 
-.. list-table:: View against the netlist, mode func, largest difference (ps)
+.. list-table:: View against the netlist, mode func, largest difference (ps), run HO3
    :header-rows: 1
 
    * - corner
@@ -237,37 +282,40 @@ and its ECO revision):
      - ports over 5 ps
      - SDC
    * - SS
-     - -19.2 (hold ``apb_paddr[2]``)
-     - 79
+     - -19.8 (hold ``apb_paddr[2]``)
+     - 4
      - 0.0
    * - TT
-     - -9.8 (hold ``apb_paddr[2]``)
+     - -11.3 (hold ``apb_paddr[2]``)
      - 1
-     - -2.8
+     - +2.6 (hold ``port0_bytes[3]``)
    * - FF
-     - -7.4 (hold ``apb_paddr[2]``)
+     - -5.9 (hold ``apb_paddr[2]``)
      - 1
-     - -1.5
+     - -1.4 (setup ``apb_paddr[11]``)
 
 - The view is pessimistic on hold of the APB inputs, because the timing
   model is built by the place-and-route tool, whose minimum delays through
   the complex gates of the APB decode are shorter than sign-off's (6 ps and
-  10 ps on two gates of the ``apb_paddr[2]`` path at SS).
-- At SS the outputs' setup slack in the view is 4.5 to 5.5 ps short
-  (``vec_data``, ``scan_out``, ``portN_ready``). The view's arcs from ``clk``
-  are timed from an ideal ramp at the clock port, so they hold the whole
-  delay of the clock input wire (5.3 ps at SS) and its slew degradation,
-  while sign-off books that wire into the ``BUFx4`` on the port. The view
-  therefore clocks the block about 4.6 ps late at SS against sign-off (run
-  VA1, in the record View accuracy). Output setup and input hold are
-  pessimistic by that much. Output hold and input setup are optimistic: by at most
-  3.0 ps at SS (``vec_meta[8]`` hold, ``port1_data[88]`` setup), 2.3 ps at
-  TT and 2.4 ps at FF (``vec_meta[19]`` hold). The chip should keep 3 ps of
-  hold margin on the block's outputs when it times them from the view.
+  10 ps on two gates of the ``apb_paddr[2]`` path at SS in run HO1).
+- At SS the outputs' setup slack in the view is short by 4.2 to 4.9 ps on
+  ``vec_data``, ``vec_meta`` and ``vec_valid``, 4.3 to 4.4 ps on
+  ``portN_ready`` and 4.96 to 5.28 ps on ``scan_out[0]`` to ``scan_out[3]``.
+  The view's arcs from ``clk`` are timed from an ideal ramp at the clock
+  port, so they hold the whole delay of the clock input wire and its slew
+  degradation, while sign-off books that wire into the ``BUFx4`` on the
+  port. On the layouts of release 1.0 the wire took 5.3 ps at SS and the
+  view clocked the block about 4.6 ps late against sign-off (run VA1, in
+  the record View accuracy). Output setup and input hold are pessimistic by
+  about that much. Output hold and input setup are optimistic, by at most 3.0 ps at SS
+  (``vec_data[476]`` hold, 2.9 ps on ``scan_in[0]`` setup), 2.2 ps at TT
+  (``scan_in[0]`` setup) and 2.2 ps at FF (``vec_data[463]`` hold). The
+  chip should keep 3 ps of hold margin on the block's outputs when it times
+  them from the view.
 - The resets are not compared. Their bound (see Resets) ignores clock
   latency, which a timing model folds into its arcs, so the view shows
-  ``rst_n`` 62 ps and ``presetn`` 252 ps more slack than the netlist at SS.
-  The chip must not take the reset slack from the view.
+  ``rst_n`` 8.3 ps and ``presetn`` 213.3 ps more slack than the netlist at
+  SS in HO3. The chip must not take the reset slack from the view.
 
 Resets
 ------
@@ -278,8 +326,8 @@ Resets
   pulse may be missed by one of the clock domains.
 - Inside the block each reset must reach its synchronizers within one core
   cycle (833.3 ps) of its arrival at the pin, counted without clock latency,
-  and within one shift cycle in shift. The block leaves 89.9 ps of that for
-  ``rst_n`` and 305.6 ps for ``presetn`` at SS (run G4).
+  and within one shift cycle in shift. The block leaves 88.4 ps of that for
+  ``rst_n`` and 280.6 ps for ``presetn`` at SS (run R2).
 - The four MACs and the first match-action stage must be reset with
   ``rst_n``. The block clears its downstream credit count and its contexts on
   a core reset and cannot know what a neighbour still holds.
@@ -326,6 +374,9 @@ DEF, and the two order their declarations and pins differently.
 - ``make handoff-check`` fails unless each level's file is in the hand-off
   with the sum that ``manifest.tsv`` lists. ``make handoff-check-scan-base``
   runs that part alone.
+- The scan chain files came into the hand-off after commit ``d7ff021``, so
+  the hand-off of release 1.1 (run HO3) holds none. Each of its revisions
+  holds the 33 other files listed under Delivered views.
 
 The file holds lines of words separated by single spaces. Lines that start
 with ``#`` are comments, and the first of them names the script that wrote
@@ -402,6 +453,11 @@ the netlists of integration run I1::
   segment 7021 0 u_merge prs_merge 0 2954
   cell 9975 0 u_merge_command.second_q[71]$_DFF_P_
 
+The scan check of run R2 walked the same chain on R2's netlists with the
+same length, 10,666 cells, and the same partitions in the same order, but
+its first cell of the top is ``u_merge_command.second_q[68]``. No scan chain
+file was written from R2's walk.
+
 Supply
 ------
 
@@ -425,13 +481,40 @@ domains. It is timed at the kit's three corners:
      - 0
 
 The static drop within the block is budgeted at 1.5% of the supply in the
-top's grid and 1.0% in each partition, 2.5% on each rail in all. Sign-off
-measured 0.82% (5.7 mV) in the top, 0.64% in the lane and 0.16% in the merge
-on the workload (run G4). The block draws 163.4 mW on the workload, 162.1 mW
-of it in the partitions. The workload parses in 5,615 of its 17,550 cycles,
-so these figures are two-thirds reset and table load. At line rate the
-block is estimated at 362 mW, 255.8 mW of it in the lanes' SRAMs, on the
-kit's placeholder SRAM views (SRAM power of the lane, Power at line rate).
+top's grid and 1.0% in each partition, 2.5% on each rail in all. On the
+workload, sign-off measured these drops in run R2:
+
+.. list-table:: Static drop in sign-off, run R2
+   :header-rows: 1
+
+   * - level
+     - budget (%)
+     - VDD (%)
+     - VSS (%)
+     - largest (mV)
+   * - ``prs_top``
+     - 1.5
+     - 0.78
+     - 0.80
+     - 5.6
+   * - ``prs_lane``
+     - 1.0
+     - 0.57
+     - 0.53
+     - 4.0
+   * - ``prs_merge``
+     - 1.0
+     - 0.43
+     - 0.34
+     - 3.0
+
+The block draws 161.3 mW on the workload in run R2, 160.1 mW of it in the
+partitions. The workload parses in 5,615 of its 17,551 cycles, so these
+figures are two-thirds reset and table load. At line rate the block is
+estimated at 362 mW on the kit's placeholder SRAM views, from runs PW1 and
+PW2 on the rebuilt release 1.0 (SRAM power of the lane, The block at line
+rate). The lanes' SRAMs take 255.8 mW of it, which run R2's SRAM power check
+gives again.
 
 Power and routing over the block
 --------------------------------
@@ -489,11 +572,12 @@ timing, energy and abstracts are not those of a real memory. The following
 figures rest on them and must be taken again with the chip's memories:
 
 - all power figures and the static drop, and with them the bump plan's
-  margin. Sign-off puts the lane's SRAMs at 22.3 mW on the workload (run G4),
+  margin. Sign-off puts the lane's SRAMs at 22.3 mW on the workload (run R2),
   over the specification's budget of 2.0 mW per 256-word SRAM and 0.8 mW per
   smaller one, 20.4 mW for the lane. At line rate they come to 64.0 mW per
-  lane. A memory meets its budget at line rate when its energy per access,
-  at the kit's 128.9 uW leakage, is at most the figure in the table below.
+  lane (run R2). A memory meets its budget at line rate when its energy per
+  access, at the kit's 128.9 uW leakage, is at most the figure in the table
+  below.
 - every timing path into or out of an SRAM, and the lanes' Liberty and the
   top's, since the SRAM clock pins are among the lanes' tree sinks.
 - the lane's outline and macro placement, which follow the models' LEF.
