@@ -357,7 +357,21 @@ records.
 Hand-off
 --------
 
-@HANDOFF@
+``make handoff`` collected both revisions from R2's layouts, 33 files each,
+with every layout, GDS and view matched to what its sign-off run read (run
+HO3, hand-off record). ``make handoff-check`` fails, as listed. The netlist
+session matches sign-off's port slacks to 0.00 ps and the delivered SDC
+agrees within 2.6 ps, but the top's own Liberty differs by more than 5 ps
+on a few ports::
+
+  handoff check base func SS: view -19.8 ps (hold apb_paddr[2]), constraints +0.0 ps (every port equal), at most 5; netlist against sign-off +0.00 ps on 3430 port slacks; not compared in the view: presetn rst_n; FAIL
+  handoff check base func FF: view -5.9 ps (hold apb_paddr[2]), constraints -1.4 ps (setup apb_paddr[11]), at most 5; netlist against sign-off +0.00 ps on 3428 port slacks; not compared in the view: presetn rst_n; FAIL
+
+The hold of ``apb_paddr[2]`` is read pessimistic at every corner, as in
+HO2, and at SS only ``scan_out[0]`` to ``scan_out[2]`` lose more than 5 ps
+of setup (5.0 to 5.3 ps; 78 outputs in HO2). The view is at most 3.0 ps
+optimistic at SS. HO3 ran at ``d7ff021`` and holds no scan chain file, which
+the hand-off gives from the release commit on.
 
 What was not run
 ----------------

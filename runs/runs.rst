@@ -558,7 +558,7 @@ Records
 - R1/: excerpts of the six sign-off reports of run R1, written by
   scripts/report_excerpt.py
 - handoff.rst: the views delivered for each revision, and the top's Liberty
-  timed against the top's own sign-off (HO1 on run G4, HO2 on run R1)
+  timed against the top's own sign-off (HO1 on run G4, HO2 on run R1, HO3 on run R2)
 - lane_overflow.rst: the lane's global-route overflow traced to the strip
   below the SRAM columns, and those columns raised 1.7 um (L0 to L2)
 - Flow corrections: the global-route report's count from the router's grid,
