@@ -444,6 +444,17 @@ second_pass.rst).
      - 0
      - 84 added, 26 resized
      - 6,432
+   * - B4
+     - ``e68b1ac``
+     - top
+     - GDS, 4 threads, sign-off timing group only, all passed
+     - +65.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,385
+     - 1,837
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -504,3 +515,6 @@ Records
 - integration_i1.rst: release 1.1's classes at every level before and
   after, from ``make signoff`` on the integrated flow in a working build
   (I1), and what it leaves open
+- top_balance.rst: the partitions' mean clock latencies at the top after
+  the lane's clock root moved to its port, traced to the lane's view, and a
+  lag for each block tried at the tree stage (B0 to B4)
