@@ -510,6 +510,17 @@ second_pass.rst).
      - 0
      - 11,662
      - 1,847
+   * - B4
+     - ``e68b1ac``
+     - top
+     - GDS, 4 threads, whole sign-off of the top, all but record passed
+     - +65.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,385
+     - 1,837
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -575,3 +586,6 @@ Records
   before and after, the own checks and the hand-off (R2, HO3)
 - R2/: excerpts of the six sign-off reports of run R2, written by
   scripts/report_excerpt.py
+- top_balance.rst: the partitions' mean clock latencies at the top after
+  the lane's clock root moved to its port, traced to the lane's view, and a
+  lag for each block tried at the tree stage (B0 to B4)
