@@ -267,3 +267,22 @@ SS. The view was left as it is, because a view fitted to sign-off's ``BUFx4``
 would be wrong for the chip's own driver. The bound is given in the
 integration notes, and the check stays a listed miss. The ECO revision was
 not checked in VA1.
+
+Run HO4, the scan chain files on release 1.1
+--------------------------------------------
+
+Run HO4 is ``make scan-sim``, ``make handoff`` and ``make
+handoff-check-scan-base handoff-check-scan-eco`` at commit ``e052d1c`` on
+the build of run R2, whose layouts it left as they were. Scan shift passed
+again at every level with the walk that records each chain's clock,
+parities and partition chains. Each revision's hand-off now holds 36
+files, the 33 of HO3 and one scan chain file a level, and both scan checks
+passed::
+
+  handoff check base scan: pass, prs_lane/prs_lane_scan.txt prs_merge/prs_merge_scan.txt prs_top/prs_top_scan.txt as build/handoff/base/manifest.tsv lists them
+  handoff check eco scan: pass, prs_lane/prs_lane_scan.txt prs_merge/prs_merge_scan.txt prs_top/prs_top_scan.txt as build/handoff/eco/manifest.tsv lists them
+
+The base files come from the walks of scan-sim and the ECO files from the
+hand-off's own walks of the ECO netlists. The top's chain 0 is 10,666 cells
+long in both. The view comparison of ``make handoff-check`` was not run
+again, since no view changed after HO3.
