@@ -344,7 +344,10 @@ with the views. The limit of 50 ps is the skew that the partitions' port
 budgets leave between partitions. Flat timing across the levels, which
 times every crossing with the real arrivals, passes with +22.3 ps of setup
 and +7.1 ps of hold, so no path misses. The check stays failed, and the
-top's balance is listed as open.
+top's balance is listed as open. The cause was traced after the release (top clock balance
+record): with the raised columns the lane's clock root sits at its clock
+port, so its view, timed from an ideal pin, gained about 40 ps of insertion
+while the lane's real latency rose 9 ps.
 
 Global-route overflow
 ---------------------
