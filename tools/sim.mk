@@ -17,6 +17,13 @@ simulate_gates = $(SIM_EXE) sim --top $(1) --threads $(CHECK_THREADS) -nospecify
 # $(call check_pnr,SCRIPT,LOG): a script of the project's checks in the place-and-route tool.
 check_pnr = $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) $(1) > $(2) 2>&1
 
+# TIMING VIEWS
+# The timer settings of every session that writes a timing view, and of the cell cases. They stand here
+# and not in tools.mk, because any change of tools.mk runs each layout stage again. The views' stamps
+# name the file.
+VIEW_TIMING := tools/view_timing.tcl
+export VIEW_TIMING_TCL := $(CURDIR)/$(VIEW_TIMING)
+
 # TIMER
 # Flat timing and the clock report run in OpenSTA.
 TIMER_EXE := sta
