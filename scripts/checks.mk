@@ -225,12 +225,59 @@ hold-buffers:
 	  --models $(SRAM_MODELS) --out $(CHECKS)/hold_buffers/$(level).txt || status=1;) \
 	exit $$status
 
+# CELL CASES
+# The top's APB decode gates on the hold path of apb_paddr[2], each wired as there and timed at SS from
+# the port of the path, at the gate's input slew and load on that path in sign-off (record Hand-off timing
+# model): from the kit's tables by hand, by OpenSTA, by the place-and-route tool with the view sessions'
+# timer settings, and by OpenSTA on the timing model that the tool writes of the case. Every earliest and
+# latest delay must lie within CELL_TOLERANCE of the tables'.
+# A case is its netlist's top, the gate's cell, the port, the gate's pins on the port's signal, the edge
+# in and out, the slew (ps) and the load (fF). Its netlist is tests/cases/cell_model/CASE.v.
+CELL_CASES := oa331 ao221
+CELL_TOLERANCE := 0.5
+CELL_LIBERTY = $(call corner_liberty,SS)
+CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_oa331 := oa331_case OA331x1_ASAP7_75t_R paddr B2 rise rise 89.61 0.92
+CELL_ao221 := ao221_case AO221x2_ASAP7_75t_SL shared A1,B1 rise rise 32.12 2.71
+cell_field = $(word $(2),$(CELL_$(1)))
+
+# $(call cell_env,CASE,SIDE)
+cell_env = CELL_CASE=$(1) CELL_SIDE=$(2) CELL_TOP=$(call cell_field,$(1),1) \
+  CELL_NETLIST=tests/cases/cell_model/$(1).v CELL_FROM=$(call cell_field,$(1),3) CELL_TO=y \
+  CELL_EDGE=$(call cell_field,$(1),5) CELL_OUT_EDGE=$(call cell_field,$(1),6) CELL_SLEW=$(call cell_field,$(1),7) \
+  CELL_LOAD=$(call cell_field,$(1),8) CELL_LIBS="$(CELL_LIBERTY)" CELL_LEFS="$(CELL_LEFS)" CELL_OUT=$(CHECKS)/cell_model/$(1)
+
+define cell_case
+.PHONY: cell-model-$(1)
+cell-model-$(1): $(CELL_LIBERTY)
+	@rm -rf $(CHECKS)/cell_model/$(1) && mkdir -p $(CHECKS)/cell_model/$(1)
+	@status=0; \
+	python3 scripts/cell_model.py liberty --case $(1) --libs $(CELL_LIBERTY) --cell $(call cell_field,$(1),2) \
+	  --pins $(call cell_field,$(1),4) --edge $(call cell_field,$(1),5) --out-edge $(call cell_field,$(1),6) \
+	  --slew $(call cell_field,$(1),7) --load $(call cell_field,$(1),8) --out $(CHECKS)/cell_model/$(1) || status=1; \
+	$(call cell_env,$(1),sta) $(call timer,scripts/cell_timing.tcl,$(CHECKS)/cell_model/$(1)/sta.log) || status=1; \
+	$(call cell_env,$(1),router) $(call check_pnr,tools/cell_model.tcl,$(CHECKS)/cell_model/$(1)/router.log) || status=1; \
+	$(call cell_env,$(1),model) CELL_MODEL=$(CHECKS)/cell_model/$(1)/model.lib \
+	  $(call timer,scripts/cell_timing.tcl,$(CHECKS)/cell_model/$(1)/model.log) || status=1; \
+	grep -h '^cell case' $(CHECKS)/cell_model/$(1)/*.log; \
+	python3 scripts/cell_model.py compare --case $(1) --out $(CHECKS)/cell_model/$(1) --tolerance $(CELL_TOLERANCE) \
+	  || status=1; \
+	exit $$$$status
+endef
+$(foreach case,$(CELL_CASES),$(eval $(call cell_case,$(case))))
+
+.PHONY: cell-model
+cell-model:
+	@status=0; for case in $(CELL_CASES); do $(MAKE) --no-print-directory cell-model-$$case || status=1; done; exit $$status
+
 # BAD INPUTS
 # Each check on an input that it must refuse: a lane netlist with two chain links exchanged, a reset that
 # ends before either synchronizer sees it, RTL whose APB ready register has lost its reset, run folders
 # that are empty, an SRAM power table with a missing row and one over budget, an SRAM view without
-# leakage, an access count that lacks an SRAM, and a layout with added cells that serve no path. The
-# target passes only when every one of them fails.
+# leakage, an access count that lacks an SRAM, the cell cases timed by the place-and-route tool with its
+# default timer settings, and a layout with added cells that serve no path. The target passes only when
+# every one of them fails.
 XCHECK_MUTANT := $(CHECKS)/xcheck/mutant
 EMPTY_RUNS := prs_lane $(CHECKS)/empty prs_merge $(CHECKS)/empty prs_top $(CHECKS)/empty
 
@@ -270,6 +317,7 @@ checks-selftest: $(TIMING_LIBERTY)
 	  SRAM_POWER_LIBERTY="tests/cases/sram_power/no_leakage.lib $(filter-out %/fakeregfile_64x64.lib,$(SRAM_LIBERTY))"; \
 	refused sram-power-accesses 'not a passing workload run' $$checks sram-power \
 	  CHECK_RUNS="prs_lane tests/cases/sram_power/within/prs_lane" SRAM_ACCESS_LOG=tests/cases/sram_power/accesses_short.log; \
+	refused cell-model-default 'cell case .*: FAIL' $$checks cell-model VIEW_TIMING_TCL=; \
 	refused hold-buffers-no-path 'serve no path' python3 scripts/hold_buffers.py --level prs_lane \
 	  --synth tests/cases/hold_buffers/no_path/synth.v --stage final=tests/cases/hold_buffers/no_path/final.def \
 	  --cells $(KIT_VERILOG) --models $(SRAM_MODELS) --out $(CHECKS)/selftest/hold_buffers_no_path.txt; \

@@ -43,10 +43,11 @@ step floorplan make check-floorplan
 step equivalence make ci-equivalence
 
 # OWN CHECKS
-# Scan shift through every chain, no unknown control output after reset, and each check
-# refusing its planted bad input.
+# Scan shift through every chain, no unknown control output after reset, the cell cases of the
+# timing views, and each check refusing its planted bad input.
 step scan_sim make scan-sim
 step xcheck make xcheck
+step cell_model make cell-model
 step checks_selftest make checks-selftest
 
 # EARLY SIGN-OFF
