@@ -235,7 +235,7 @@ VIEW_CORNERS = WC:SS TC:TT BC:FF
 
 build/%/stamps/views_place.sha: build/%/place.def FORCE
 	$(call refresh_stamp,build/$*/place.def $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/$*.sdc $(STAGE_CONFIG) \
-	  flow/write_views.tcl)
+	  flow/write_views.tcl $(VIEW_TIMING))
 
 build/%/stamps/views.sha: build/%/final.def FORCE
 	@for file in $(VIEW_RUN)/layout/final.def $(foreach pair,$(VIEW_CORNERS),$(VIEW_RUN)/parasitics/$(lastword $(subst :, ,$(pair))).spef); do \
@@ -243,7 +243,7 @@ build/%/stamps/views.sha: build/%/final.def FORCE
 	@cmp -s $(VIEW_RUN)/layout/final.def build/$*/final.def \
 	  || { echo "views $*: the sign-off run in $(VIEW_RUN) is of another layout than build/$*/final.def"; exit 1; }
 	$(call refresh_stamp,build/$*/final.def $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc constraints/$*.sdc $(STAGE_CONFIG) \
-	  flow/write_views.tcl $(VIEW_RUN)/parasitics/*.spef)
+	  flow/write_views.tcl $(VIEW_TIMING) $(VIEW_RUN)/parasitics/*.spef)
 
 # $(call write_views,SOURCE,FOLDER,PARASITICS)
 define write_views

@@ -32,7 +32,7 @@ define eco_views_stamp
 @cmp -s build/signoff/$(1)_eco/layout/final.def build/eco/$(1)/final.def \
   || { echo "views $(1) ECO: the sign-off run in build/signoff/$(1)_eco is of another layout than build/eco/$(1)/final.def"; exit 1; }
 $(call refresh_stamp,build/eco/$(1)/final.def constraints/$(1).sdc flow/$(1)/config.mk flow/outline.mk tools/tools.mk \
-  flow/write_views.tcl build/signoff/$(1)_eco/parasitics/*.spef)
+  flow/write_views.tcl $(VIEW_TIMING) build/signoff/$(1)_eco/parasitics/*.spef)
 endef
 
 # $(call eco_views,LEVEL,FLOW)

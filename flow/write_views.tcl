@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+# The tool's timer is set to time gates as sign-off's timer does.
+source $::env(VIEW_TIMING_TCL)
 # The timing model would fold the input driving cells into every arc, so the SDC is read without them.
 # Each session loads one corner, so that each view holds that corner's own delays.
 set ::env(SDC_NO_DRIVERS) 1

@@ -68,7 +68,7 @@ $(HANDOFF_HOME_prs_top_$(1))/stamps/views.sha: FORCE
 	@$$(call handoff_present,$(1),build/prs_top/final.def $(HANDOFF_DB_prs_top_$(1)) $(call handoff_spefs,prs_top,$(1)) \
 	  $(call handoff_block_libs,$(1)))
 	@python3 scripts/handoff.py run-read --run $(HANDOFF_RUN_prs_top_$(1)) build/prs_top/final.def $(call handoff_block_libs,$(1))
-	$$(call refresh_stamp,build/prs_top/final.def $(HANDOFF_DB_prs_top_$(1)) constraints/prs_top.sdc flow/write_views.tcl scripts/handoff_lef.tcl \
+	$$(call refresh_stamp,build/prs_top/final.def $(HANDOFF_DB_prs_top_$(1)) constraints/prs_top.sdc flow/write_views.tcl $(VIEW_TIMING) scripts/handoff_lef.tcl \
 	  $(call handoff_config,prs_top) $(call handoff_block_libs,$(1)) $(call handoff_spefs,prs_top,$(1)))
 
 $(HANDOFF_HOME_prs_top_$(1))/views/list.txt: $(HANDOFF_HOME_prs_top_$(1))/stamps/views.sha
@@ -240,7 +240,7 @@ handoff-check:
 # are bloated over the whole outline, must fail the check of the reserved bands.
 HANDOFF_SELFTEST := $(CHECKS)/handoff/selftest
 
-$(HANDOFF_SELFTEST)/views/prs_top_WC.lib: build/prs_top/final.def flow/write_views.tcl
+$(HANDOFF_SELFTEST)/views/prs_top_WC.lib: build/prs_top/final.def flow/write_views.tcl $(VIEW_TIMING)
 	@mkdir -p $(@D)
 	VIEW_SOURCE=3_place VIEW_DIR=$(CURDIR)/$(@D) $(HANDOFF_FLOW_prs_top_base) NUM_CORES=$(HANDOFF_THREADS) CORNERS=WC \
 	  RUN_LOG_NAME_STEM=handoff_selftest run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > $(@D)/views.log 2>&1 \
