@@ -589,3 +589,7 @@ Records
 - top_balance.rst: the partitions' mean clock latencies at the top after
   the lane's clock root moved to its port, traced to the lane's view, and a
   lag for each block tried at the tree stage (B0 to B4)
+- handoff_model.rst: the top's hand-off view against sign-off on the hold of
+  ``apb_paddr[2]``, traced to the layout tool's timing of a gate's inputs on
+  one signal, with each gate of the path as a case of its own and the views
+  timed as sign-off times them (TM1, TM2)
