@@ -57,7 +57,7 @@ Cause
 The layout tool's timer takes two inputs of a gate as one signal where they
 are driven by the same net or by a net and its inverter, and times them as
 switching together. That is its default, and a command of its own turns it
-off (tools/README.rst, section Timing views). OpenSTA, and with it sign-off,
+off (Tools notes, section Timing views). OpenSTA, and with it sign-off,
 times every arc by its tables alone. The layout tool's table lookup of each
 arc gives the tables' figures, and the shorter delay comes after it.
 
@@ -199,7 +199,8 @@ the setting.
      - 1 / 0
      - +2.2 (hold ``vec_meta[12]``)
 
-With the setting the comparison passes at every corner in mode func::
+With the setting the comparison, run by hand under the name ``preview``,
+passes at every corner in mode func::
 
   preview fixed func SS: view -4.7 ps (setup vec_data[86]), constraints +0.0 ps (every port equal), at most 5; netlist against sign-off +0.00 ps on 3434 port slacks; not compared in the view: presetn rst_n; pass
 
