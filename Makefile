@@ -233,6 +233,14 @@ build/%/final.gds: build/%/final.def ;
 VIEW_RUN = build/signoff/$*
 VIEW_CORNERS = WC:SS TC:TT BC:FF
 
+# The clock transition (ps) that each level's routed views are timed at, by corner and clock: at a
+# partition the top's leaf slew at its clock pin, the mean of the four lanes for the lane, and at the top
+# the chip's clock (Elblag-PRS integration notes, Clocks). The partitions' figures are the rising late
+# slews at the pins in the top's sign-off timing of run CV0.
+VIEW_CLOCK_SLEW_prs_lane = WC {clk 17.3} TC {clk 12.6} BC {clk 10.4}
+VIEW_CLOCK_SLEW_prs_merge = WC {clk 14.3} TC {clk 10.1} BC {clk 8.2}
+VIEW_CLOCK_SLEW_prs_top = WC {clk 51.4 pclk 14.9} TC {clk 33.5 pclk 10.0} BC {clk 23.5 pclk 7.4}
+
 build/%/stamps/views_place.sha: build/%/place.def FORCE
 	$(call refresh_stamp,build/$*/place.def $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/$*.sdc $(STAGE_CONFIG) \
 	  flow/write_views.tcl)
@@ -243,14 +251,15 @@ build/%/stamps/views.sha: build/%/final.def FORCE
 	@cmp -s $(VIEW_RUN)/layout/final.def build/$*/final.def \
 	  || { echo "views $*: the sign-off run in $(VIEW_RUN) is of another layout than build/$*/final.def"; exit 1; }
 	$(call refresh_stamp,build/$*/final.def $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc constraints/$*.sdc $(STAGE_CONFIG) \
-	  flow/write_views.tcl $(VIEW_RUN)/parasitics/*.spef)
+	  flow/write_views.tcl $(VIEW_RUN)/parasitics/*.spef,VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$*))
 
 # $(call write_views,SOURCE,FOLDER,PARASITICS)
 define write_views
 @mkdir -p build/$*/$(2)
 for pair in $(VIEW_CORNERS); do \
   corner=$${pair%:*}; \
-  VIEW_SOURCE=$(1) VIEW_DIR=$(CURDIR)/build/$*/$(2) $(if $(3),VIEW_SPEF=$(abspath $(3))/$${pair#*:}.spef) \
+  VIEW_SOURCE=$(1) VIEW_DIR=$(CURDIR)/build/$*/$(2) \
+    $(if $(3),VIEW_SPEF=$(abspath $(3))/$${pair#*:}.spef VIEW_CLOCK_SLEW='$(VIEW_CLOCK_SLEW_$*)') \
     $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > build/$*/$(2)_$$corner.log 2>&1 \
     || { tail -20 build/$*/$(2)_$$corner.log; exit 1; }; \
   $(if $(3),! grep -E 'not found|\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*spef' build/$*/$(2)_$$corner.log \

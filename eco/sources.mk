@@ -22,7 +22,8 @@ $(ECO_SRC)/.applied: build/eco/stamps/sources.sha
 
 # ECO PARTITION VIEWS
 # Made as the base's views are: one session a corner from the routed ECO database, each timed on the SPEF
-# of the ECO's own whole sign-off run at that corner. A sign-off run of another layout is refused.
+# of the ECO's own whole sign-off run at that corner and at the base's clock transition, since the top's
+# layout is the base's. A sign-off run of another layout is refused.
 
 # $(call eco_views_stamp,LEVEL)
 define eco_views_stamp
@@ -32,7 +33,7 @@ define eco_views_stamp
 @cmp -s build/signoff/$(1)_eco/layout/final.def build/eco/$(1)/final.def \
   || { echo "views $(1) ECO: the sign-off run in build/signoff/$(1)_eco is of another layout than build/eco/$(1)/final.def"; exit 1; }
 $(call refresh_stamp,build/eco/$(1)/final.def constraints/$(1).sdc flow/$(1)/config.mk flow/outline.mk tools/tools.mk \
-  flow/write_views.tcl build/signoff/$(1)_eco/parasitics/*.spef)
+  flow/write_views.tcl build/signoff/$(1)_eco/parasitics/*.spef,VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$(1)))
 endef
 
 # $(call eco_views,LEVEL,FLOW)
@@ -41,7 +42,7 @@ define eco_views
 for pair in $(VIEW_CORNERS); do \
   corner=$${pair%:*}; \
   VIEW_SOURCE=6_final VIEW_DIR=$(CURDIR)/build/eco/$(1)/views \
-    VIEW_SPEF=$(CURDIR)/build/signoff/$(1)_eco/parasitics/$${pair#*:}.spef \
+    VIEW_SPEF=$(CURDIR)/build/signoff/$(1)_eco/parasitics/$${pair#*:}.spef VIEW_CLOCK_SLEW='$(VIEW_CLOCK_SLEW_$(1))' \
     $(2) FLOW_VARIANT=eco CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
     > build/eco/$(1)/views_$$corner.log 2>&1 || { tail -20 build/eco/$(1)/views_$$corner.log; exit 1; }; \
   ! grep -E 'not found|\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*spef' build/eco/$(1)/views_$$corner.log \

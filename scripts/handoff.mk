@@ -58,7 +58,7 @@ handoff_present = for file in $(2); do [ -f $$file ] || { echo "handoff $(1): mi
 # TOP VIEWS
 # The top's LEF abstract and one timing view a corner, written as the partitions' are: one corner a
 # session, from the routed database on the SPEF of the top's own sign-off run at that corner, and from
-# constraints without input drivers. Only the partitions' views of that corner are loaded. The abstract
+# constraints without input drivers, with the chip's clock transition on the clock ports. Only the partitions' views of that corner are loaded. The abstract
 # is then written again with its shapes as drawn, and no M7 shape may lie in a reserved band.
 handoff_bands = python3 scripts/handoff.py bands --lef $(1) --layer M7 --x0 $(M7_BAND_X0) --width $(M7_BAND_WIDTH) \
   --pitch $(M7_BAND_PITCH) --count $(M7_BAND_COUNT)
@@ -69,14 +69,14 @@ $(HANDOFF_HOME_prs_top_$(1))/stamps/views.sha: FORCE
 	  $(call handoff_block_libs,$(1)))
 	@python3 scripts/handoff.py run-read --run $(HANDOFF_RUN_prs_top_$(1)) build/prs_top/final.def $(call handoff_block_libs,$(1))
 	$$(call refresh_stamp,build/prs_top/final.def $(HANDOFF_DB_prs_top_$(1)) constraints/prs_top.sdc flow/write_views.tcl scripts/handoff_lef.tcl \
-	  $(call handoff_config,prs_top) $(call handoff_block_libs,$(1)) $(call handoff_spefs,prs_top,$(1)))
+	  $(call handoff_config,prs_top) $(call handoff_block_libs,$(1)) $(call handoff_spefs,prs_top,$(1)),VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_prs_top))
 
 $(HANDOFF_HOME_prs_top_$(1))/views/list.txt: $(HANDOFF_HOME_prs_top_$(1))/stamps/views.sha
 	@mkdir -p $$(@D)
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$$$${pair%:*}; \
 	  VIEW_SOURCE=6_final VIEW_DIR=$(CURDIR)/$$(@D) VIEW_SPEF=$(CURDIR)/$(HANDOFF_RUN_prs_top_$(1))/parasitics/$$$${pair#*:}.spef \
-	    $(HANDOFF_FLOW_prs_top_$(1)) NUM_CORES=$(HANDOFF_THREADS) CORNERS=$$$$corner RUN_LOG_NAME_STEM=handoff_views_$$$$corner \
+	    VIEW_CLOCK_SLEW='$(VIEW_CLOCK_SLEW_prs_top)' $(HANDOFF_FLOW_prs_top_$(1)) NUM_CORES=$(HANDOFF_THREADS) CORNERS=$$$$corner RUN_LOG_NAME_STEM=handoff_views_$$$$corner \
 	    run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl > $$(@D)_$$$$corner.log 2>&1 \
 	    || { tail -20 $$(@D)_$$$$corner.log; exit 1; }; \
 	  ! grep -E 'not found|\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*spef' $$(@D)_$$$$corner.log \
