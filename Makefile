@@ -154,7 +154,7 @@ build/%/place.def: build/%/stamps/place.sha
 # The tree, then setup repair at the slow corner and hold repair at the fast one, with the SDC read again.
 build/%/stamps/cts.sha: build/%/place.def FORCE
 	$(call stage_stamp,build/$*/place.def $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/$(call level,$*).sdc \
-	  flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl $(STAGE_REPORT) tools/pnr_procs.tcl)
+	  flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl $(STAGE_REPORT) tools/pnr_procs.tcl $(CTS_INPUTS_$*))
 
 build/%/cts.def: build/%/stamps/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts > build/$*/cts.log 2>&1 || { tail -20 build/$*/cts.log; exit 1; }
@@ -351,6 +351,50 @@ ci-equivalence: build/prs_lane/place_gp.v
 # ============================================================================
 
 include scripts/checks.mk
+
+# BLOCK CLOCKS
+# Each partition's flop latencies at SS and FF on its own sign-off run, in the clock report's session with
+# its clock port at the top's leaf slew, as its views are timed. They stand beside the views.
+BLOCK_CLOCK_CORNERS = SS:WC FF:BC
+
+build/%/stamps/clocks.sha: build/%/views/list.txt FORCE
+	$(call refresh_stamp,$(VIEW_RUN)/layout/final.v $(foreach pair,$(BLOCK_CLOCK_CORNERS),$(VIEW_RUN)/parasitics/$(firstword $(subst :, ,$(pair))).spef) \
+	  constraints/$*.sdc scripts/clock_report.tcl scripts/load_levels.tcl,VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$*))
+
+build/%/views/clocks.txt: build/%/stamps/clocks.sha $(TIMING_LIBERTY)
+	@status=0; \
+	for pair in $(BLOCK_CLOCK_CORNERS); do \
+	  corner=$${pair%:*}; \
+	  CLOCK_SLEW='$(VIEW_CLOCK_SLEW_$*)' CLOCK_VIEW_CORNER=$${pair#*:} CLOCK_LEVEL=$* CHECK_CORNER=$$corner \
+	    $(call timing_env,$* $(VIEW_RUN),build/$*/views) $(call timer,scripts/clock_report.tcl,build/$*/views/clock_$$corner.log) \
+	    || status=1; \
+	  grep -h '^clock report.*\(flop\|FAIL\)' build/$*/views/clock_$$corner.log; \
+	  $(call parasitics_fit,build/$*/views/clock_$$corner.log,block clocks $* $$corner); \
+	done; \
+	[ $$status -eq 0 ] || exit 1
+	ls build/$*/views/clock_$*_*.txt > $@
+
+# BLOCK CLOCK LAGS
+# The top's final tree stage lags each block's clock pin by what flow/block_lags.py computes from the
+# block's WC view and its flop mean at SS, so that the builder balances the block's mean arrival rather
+# than its view's latest. BLOCK_CLOCK_AIM is the top's own target, how far ahead of the top's own flops
+# the blocks' flops are aimed (ps). It is 0 because the clock report balances the means: a lead of 5 ps
+# did not save stream hold buffers, since the builder's own tree moved by more (Clock views record, run
+# CV2). A change of a view, a block's clock figures or the aim reruns the tree stage.
+BLOCK_CLOCK_AIM = 0
+BLOCK_LAGS = build/prs_top/final/block_lags.txt
+BLOCK_LAG_INPUTS = $(foreach block,prs_lane prs_merge,build/$(block)/views/$(block)_WC.lib build/$(block)/views/clock_$(block)_SS.txt)
+
+build/prs_top/final/stamps/lags.sha: build/prs_lane/views/clocks.txt build/prs_merge/views/clocks.txt FORCE
+	$(call refresh_stamp,flow/block_lags.py $(BLOCK_LAG_INPUTS),BLOCK_CLOCK_AIM=$(BLOCK_CLOCK_AIM))
+
+$(BLOCK_LAGS): build/prs_top/final/stamps/lags.sha
+	python3 flow/block_lags.py $(foreach block,prs_lane prs_merge,\
+	  --block $(block)=build/$(block)/views/$(block)_WC.lib,build/$(block)/views/clock_$(block)_SS.txt) \
+	  --aim $(BLOCK_CLOCK_AIM) --out $@
+
+CTS_INPUTS_prs_top/final = $(BLOCK_LAGS)
+build/prs_top/final/stamps/cts.sha: $(BLOCK_LAGS)
 
 # VIEWS AGAINST THE PARTITIONS
 # Each view at each corner against its partition's routed netlist on sign-off's parasitics (the run in

@@ -25,12 +25,16 @@ if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
 }
 
 # HARDENED BLOCK CLOCKS
-# The tree builder balances a block's clock pin against the latest arrival in the block's view
-# (max_clock_tree_path, late and derated), which lies well after the mean arrival at the block's flops.
-# BLOCK_CLOCK_LEADS gives a lead (ps) for each block, named by its master or its instance, negative for a
-# lag, so that the mean arrival at the blocks' flops meets that at the top's own flops.
-if {[info exists ::env(BLOCK_CLOCK_LEADS)]} {
-  foreach {block lead} $::env(BLOCK_CLOCK_LEADS) {
+# The tree builder balances a block's clock pin against the latest arrival in the block's view at zero
+# slew (max_clock_tree_path, late and derated), which lies well after the mean arrival at the block's
+# flops. BLOCK_CLOCK_LAGS names a file of lags (ps), a block a line by its master or its instance, which
+# flow/block_lags.py computes so that the mean arrival at the blocks' flops meets the top's own.
+if {[info exists ::env(BLOCK_CLOCK_LAGS)]} {
+  set channel [open $::env(BLOCK_CLOCK_LAGS)]
+  set lags [read $channel]
+  close $channel
+  if {![llength $lags] || [llength $lags] % 2} { error "cts setup: no block and lag pairs in $::env(BLOCK_CLOCK_LAGS)" }
+  foreach {block lag} $lags {
     set block_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] getName] ne $block && [$inst getName] ne $block} continue
@@ -39,9 +43,9 @@ if {[info exists ::env(BLOCK_CLOCK_LEADS)]} {
       }
     }
     if {![llength $block_pins]} { error "cts setup: no clock pin of a block $block" }
-    set_clock_latency [expr {-$lead}] $block_pins
+    set_clock_latency $lag $block_pins
     lappend ::lead_pins {*}$block_pins
-    puts "cts setup: [llength $block_pins] clock pins of $block built $lead ps early"
+    puts "cts setup: [llength $block_pins] clock pins of $block built $lag ps late"
   }
 }
 

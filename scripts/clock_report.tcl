@@ -8,10 +8,22 @@ set check_name "clock report $level $corner"
 source [file join [file dirname [info script]] load_levels.tcl]
 
 # CONSTRAINTS
+# With CLOCK_SLEW the level's clock ports are driven as its parent drives them, as its views are timed:
+# no driving cells, and on each clock port the transition that CLOCK_SLEW gives (in the views' form:
+# view corner, then clock and ps) at the view corner CLOCK_VIEW_CORNER.
 set ::env(SDC_MODE) func
 set ::clock_tree_built 1
+if {[info exists ::env(CLOCK_SLEW)]} { set ::env(SDC_NO_DRIVERS) 1 }
 source constraints/$level.sdc
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_SLEW)]} {
+  set slews [dict get $::env(CLOCK_SLEW) $::env(CLOCK_VIEW_CORNER)]
+  foreach clock [all_clocks] {
+    set slew [dict get $slews [get_name $clock]]
+    set_input_transition $slew [get_ports [get_full_name [lindex [get_property $clock sources] 0]]]
+    puts "$check_name: [get_name $clock] driven at $slew ps of transition, without a driving cell"
+  }
+}
 
 # SINKS
 # Flops are grouped by the partition that holds them. Clock gates are no sinks of the tree and SRAMs are
@@ -33,22 +45,25 @@ if {![dict size $groups]} {
 
 # LATENCY
 # The latency of a pin is the mean of its early and late arrival of the rising clock edge. Pins are
-# counted under the clock that reaches them.
+# counted under the clock that reaches them. The latest late arrival is kept as well, since a timing
+# view's max_clock_tree_path gives that one.
 proc rise_arrival {pin} {
   sta::with_output_to_variable report [list report_arrival -digits 3 $pin]
   if {![regexp {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $report -> clock early late]} { return "" }
-  list $clock [expr {($early + $late) / 2.0}]
+  list $clock [expr {($early + $late) / 2.0}] $late
 }
 
 set failed 0
 set latencies {}
+set lates {}
 dict for {key pins} $groups {
   set unread 0
   foreach pin $pins {
     set arrival [rise_arrival $pin]
     if {$arrival eq ""} { incr unread; continue }
-    lassign $arrival clock value
+    lassign $arrival clock value late
     dict lappend latencies [list {*}$key $clock] $value
+    dict lappend lates [list {*}$key $clock] $late
   }
   if {$unread} {
     puts "$check_name: FAIL, $unread [lindex $key 1] clock pins of [lindex $key 0] have no arrival"
@@ -57,8 +72,8 @@ dict for {key pins} $groups {
 }
 
 set table [open $out/clock_${level}_$corner.txt w]
-puts $table [format "%-10s %-6s %-6s %-6s %7s %9s %9s %9s %9s" partition kind clock corner sinks min_ps mean_ps max_ps \
-               spread_ps]
+puts $table [format "%-10s %-6s %-6s %-6s %7s %9s %9s %9s %9s %9s" partition kind clock corner sinks min_ps mean_ps max_ps \
+               spread_ps late_ps]
 set means {}
 foreach key [lsort [dict keys $latencies]] {
   lassign $key partition kind clock
@@ -67,8 +82,8 @@ foreach key [lsort [dict keys $latencies]] {
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   if {$kind eq "flop" && $clock eq "clk"} { dict set means $partition $mean }
-  set line [format "%-10s %-6s %-6s %-6s %7d %9.1f %9.1f %9.1f %9.1f" $partition $kind $clock $corner [llength $values] \
-              $low $mean $high [expr {$high - $low}]]
+  set line [format "%-10s %-6s %-6s %-6s %7d %9.1f %9.1f %9.1f %9.1f %9.1f" $partition $kind $clock $corner [llength $values] \
+              $low $mean $high [expr {$high - $low}] [tcl::mathfunc::max {*}[dict get $lates $key]]]
   puts $table $line
   puts "clock report $level: $line"
 }
