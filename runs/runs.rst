@@ -521,6 +521,17 @@ second_pass.rst).
      - 0
      - 11,385
      - 1,837
+   * - CV1
+     - ``4463c2a``
+     - top
+     - GDS, 3 threads, sign-off's timing group only
+     - +91.9
+     - 0
+     - +10.0
+     - 1
+     - 0
+     - 12,014
+     - 1,916
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -589,3 +600,7 @@ Records
 - top_balance.rst: the partitions' mean clock latencies at the top after
   the lane's clock root moved to its port, traced to the lane's view, and a
   lag for each block tried at the tree stage (B0 to B4)
+- clock_views.rst: the views timed at the parent's clock transition, their
+  insertion against the partitions' flop means, the block lags computed
+  before the tree stage, the routed top (CV0, CV1), an aim of 5 ps (CV2) and
+  a shifted lane view (CV3)
