@@ -94,15 +94,26 @@ Clocks
    * - clock
      - frequency
      - source
+     - transition at the port, SS / TT / FF
      - notes
    * - ``clk``
      - 1.2 GHz
      - pipe clock, west edge
+     - 51.4 / 33.5 / 23.5 ps
      - shared with the four MACs and the first match-action stage
    * - ``pclk``
      - 100 MHz
      - APB fabric, north edge
+     - 14.9 / 10.0 / 7.4 ps
      - asynchronous to ``clk``
+
+The transitions are those that a ``BUFx4_ASAP7_75t_R`` gives on each clock
+port's load, as sign-off drives the ports, read in a timing session of the
+top of run CV0 on its sign-off parasitics (Clock views record). We take them as the chip's clock at the
+block's edge. The top's views are written with them on the clock ports, and
+without driving cells. A chip whose clock arrives with another transition
+reads the view's tables at its own, since every clock arc of the view is a
+table over the clock pin's transition from 0 to 320 ps.
 
 The port budgets count from the mean clock arrival at the block's own
 registers. ``min_clock_tree_path`` and ``max_clock_tree_path`` in the top's
@@ -154,7 +165,9 @@ against the mean.
      - 169.9
 
 The tree paths are the rising edge at zero input slew in the Liberty of the
-hand-off, which is written without input drivers. The ECO revision's top
+hand-off, which is written without input drivers. From run CV1 on, the
+tables are scaled to sign-off's latencies at the transitions above instead
+of at zero slew, which moves the ``clk`` figures by up to 0.4 ps. The ECO revision's top
 gives the same figures within 0.1 ps. The mean arrival is sign-off's and
 includes the ``BUFx4`` that sign-off puts on the clock port, which adds
 about 30 ps at SS on the top's clock net. ``clocks.tsv`` gives, for every
@@ -169,8 +182,11 @@ earliest and latest arrival. In HO3 the two means agree within 0.2 ps for
   from the mean at SS, 27.0 ps at TT and 23.6 ps at FF, and its ``pclk``
   registers 8.9 ps. The lane's lie up to 9.0 ps and the merge's 6.8 ps from
   their means at SS.
-- The top's tree leads the partitions' clock pins and the retiming
-  registers on purpose (Port hold buffers, Groups). Its port registers
+- The top's tree lags each partition's clock pin by its view's insertion
+  at zero slew less the mean latency of its flops, so that the builder
+  balances the partition's mean (29.1 ps for the lanes and 23.1 ps for the
+  merge in run CV1). It leads or lags the retiming registers on purpose
+  (Port hold buffers, Groups). Its port registers
   therefore stand further from the mean than the partitions' and than the
   30 ps skew to which the tree builder holds each tree. The furthest in R2
   is the answer register ``g_lane_bus[3].u_answer.second_q[76]``, 32.2 ps
@@ -214,6 +230,8 @@ earliest and latest arrival. In HO3 the two means agree within 0.2 ps for
   and +7.1 ps in shift. The paths as built therefore meet their checks, but
   the 50 ps allowance is exceeded by 1.5 ps at SS and the clock report stays
   failed. The ECO revision's top spans 51.6 ps at SS and 32.6 ps at FF.
+  With the lags computed from the views (run CV1, on R2's partitions), the
+  span is 24.4 ps at SS and 10.5 ps at FF.
 - In test, both clocks are driven by the tester at 100 MHz.
 
 Port budgets
@@ -301,12 +319,14 @@ func (run HO3 on the layouts of run R2 and its ECO revision):
 - At SS the outputs' setup slack in the view is short by 4.2 to 4.9 ps on
   ``vec_data``, ``vec_meta`` and ``vec_valid``, 4.3 to 4.4 ps on
   ``portN_ready`` and 4.96 to 5.28 ps on ``scan_out[0]`` to ``scan_out[3]``.
-  The view's arcs from ``clk`` are timed from an ideal ramp at the clock
-  port, so they hold the whole delay of the clock input wire and its slew
-  degradation, while sign-off books that wire into the ``BUFx4`` on the
-  port. On the layouts of release 1.0 the wire took 5.3 ps at SS and the
-  view clocked the block about 4.6 ps late against sign-off (run VA1, in
-  the record View accuracy). Output setup and input hold are pessimistic by
+  The view's arcs from ``clk`` are tables over the transition at the clock
+  port, driven there as by an ideal source, so they hold the whole delay of
+  the clock input wire, while sign-off books that wire into the ``BUFx4``
+  on the port. On the layouts of release 1.0 the wire took 5.3 ps at SS and
+  the view clocked the block about 4.6 ps late against sign-off (run VA1,
+  in the record View accuracy). Writing the view at the chip's transition
+  changes none of these arcs (run CV1), so it does not close the
+  difference. Output setup and input hold are pessimistic by
   about that much. Output hold and input setup are optimistic, by at most 3.0 ps at SS
   (``vec_data[476]`` hold, 2.9 ps on ``scan_in[0]`` setup), 2.2 ps at TT
   (``scan_in[0]`` setup) and 2.2 ps at FF (``vec_data[463]`` hold). The

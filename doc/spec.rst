@@ -744,7 +744,13 @@ Setup is closed at SS (0.63 V, 100 C) with 25 ps of uncertainty and 5% OCV
 on cells and nets, and 10% on the SRAMs, whose views are typical only. Hold
 is closed at SS and FF with 8 ps. Every port budget counts from the mean clock
 arrival at the port registers, so the clock insertion of each level is
-published in its timing view and balanced by the level above.
+published in its timing view and balanced by the level above. Each view is
+timed at the clock transition that its parent delivers: the top's leaf slew
+at a partition's clock pin, and at the top the chip's clock as the
+integration notes state it. The top's tree builder balances a partition's
+pin against the view's latest arrival at zero slew, so the top lags each
+pin by that figure less the mean latency of the partition's flops at SS,
+computed before the tree stage.
 
 Every level registers its ports. A path between two levels is therefore one
 flop to one flop, shared out as the sending level's output budget, the top's
@@ -887,10 +893,12 @@ than their budget in flat timing, and the lane's own hold slack covers the
 difference.
 
 These budgets hold for the top's clock as built in release 1.1. The top's
-tree builds the partitions' clock pins and its retiming registers with leads
-(``BLOCK_CLOCK_LEADS`` and ``REGISTER_CLOCK_LEADS``), and the builder's
-answer to a lead is not monotonic. A rebuilt top must therefore keep every
-link, table and credit path met in the flat hold timing at FF of both modes.
+tree builds the partitions' clock pins with computed lags
+(``BLOCK_CLOCK_LAGS``) and its retiming registers with leads
+(``REGISTER_CLOCK_LEADS``), and the builder's own tree moves by tens of ps
+between builds that differ only in these. A rebuilt top must therefore keep
+every link, table and credit path met in the flat hold timing at FF of both
+modes.
 
 The clock crossing is timed by ``set_max_delay`` of one ``clk`` period with
 the clock latencies ignored, and its hold is not checked. It covers the
