@@ -379,8 +379,8 @@ build/%/views/clocks.txt: build/%/stamps/clocks.sha $(TIMING_LIBERTY)
 # block's WC view and its flop mean at SS, so that the builder balances the block's mean arrival rather
 # than its view's latest. BLOCK_CLOCK_AIM is the top's own target, how far ahead of the top's own flops
 # the blocks' flops are aimed (ps). It is 0 because the clock report balances the means: a lead of 5 ps
-# did not save stream hold buffers, since the builder's own tree moved by more (Clock views record, run
-# CV2). A change of a view, a block's clock figures or the aim reruns the tree stage.
+# did not save stream hold buffers, since the builder's own tree moved by more (run CV2, record Clock
+# views and block lags). A change of a view, a block's clock figures or the aim reruns the tree stage.
 BLOCK_CLOCK_AIM = 0
 BLOCK_LAGS = build/prs_top/final/block_lags.txt
 BLOCK_LAG_INPUTS = $(foreach block,prs_lane prs_merge,build/$(block)/views/$(block)_WC.lib build/$(block)/views/clock_$(block)_SS.txt)
