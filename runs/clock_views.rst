@@ -261,6 +261,17 @@ same content and left every stage.
      - +606.2 / +7.1
      - +604.0 / +7.1
 
+``make views-top-compare`` on CV1 times the top on the new views and the
+three levels flat, and ``make views-compare`` each view against its
+partition (the merge at SS only, see below)::
+
+  views at the top SS: setup, the views at most +0.2 ps optimistic (u_lane0/tbl_rdata[40]), +16.1 ps on port paths (u_lane1/in_ready, not judged), at most 5; pass
+  views at the top FF: hold, the views at most +0.9 ps optimistic (u_lane3/link_meta[0]), +1.3 ps on port paths (u_merge/vec_data[85], not judged), at most 5; pass
+  views compare prs_lane SS: largest difference +1.0 ps (input_hold lane_id[0]), at most 5, pass
+  views compare prs_lane TT: largest difference +0.6 ps (output_max link_vector[244]), at most 5, pass
+  views compare prs_lane FF: largest difference +0.4 ps (output_max link_vector[140]), at most 5, pass
+  views compare prs_merge SS: largest difference +0.9 ps (output_max vec_data[73]), at most 5, pass
+
 The span is within the 50 ps at both corners and narrower than B4's, and
 sign-off's setup and hold are better. The hold buffers are not: with the
 same kind of lag the builder built a tree two levels deeper, 20 ps later at
@@ -326,3 +337,6 @@ Not run and weaknesses
   not explained by the ideal ramp and stay open.
 - CV2 and CV3 are tree-stage and hold-buffer figures only, and CV3 times
   the lanes' means by estimate, not routed.
+- ``make views-compare`` was stopped after the merge at SS, to leave the
+  machine to the top's comparison, so the merge's TT and FF views were not
+  compared. Their tables moved by 0.02 ps at most.
