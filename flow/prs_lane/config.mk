@@ -65,3 +65,7 @@ export HOLD_DELAY_CELLS = */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+# Setup repair at global route changes only the cells of failing paths. Sized all together at a margin
+# of 0, cells on paths that met were slowed until the offset-update stage had +22.3 ps at sign-off, in
+# place of +62.5 ps without that sizing (record "Lane setup margin").
+export ROUTE_SETUP_FAILING_ONLY = 1
