@@ -521,6 +521,28 @@ second_pass.rst).
      - 0
      - 11,385
      - 1,837
+   * - LS0
+     - ``ae2883b``
+     - lane
+     - GDS, 3 threads, sign-off timing only
+     - +35.0
+     - 0
+     - +12.3
+     - 80
+     - 0 (router)
+     - 30,771
+     - 4,794
+   * - LS5
+     - ``e043a8f``
+     - lane
+     - GDS, 3 threads, sign-off timing and power only
+     - +41.1
+     - 0
+     - +3.6
+     - 13
+     - 0 (router)
+     - 29,789
+     - 4,690
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -589,3 +611,6 @@ Records
 - top_balance.rst: the partitions' mean clock latencies at the top after
   the lane's clock root moved to its port, traced to the lane's view, and a
   lag for each block tried at the tree stage (B0 to B4)
+- lane_setup.rst: the lane's setup margin from R1 to R2 traced to the
+  global-route repair's sizing of paths that met, the flow changes between
+  them bisected (LS0 to LS4), and that repair kept to failing paths (LS5)
