@@ -532,6 +532,28 @@ second_pass.rst).
      - 0
      - 12,014
      - 1,916
+   * - LS0
+     - ``ae2883b``
+     - lane
+     - GDS, 3 threads, sign-off timing only
+     - +35.0
+     - 0
+     - +12.3
+     - 80
+     - 0 (router)
+     - 30,771
+     - 4,794
+   * - LS5
+     - ``e043a8f``
+     - lane
+     - GDS, 3 threads, sign-off timing and power only
+     - +41.1
+     - 0
+     - +3.6
+     - 13
+     - 0 (router)
+     - 29,789
+     - 4,690
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -608,3 +630,6 @@ Records
   insertion against the partitions' flop means, the block lags computed
   before the tree stage, the routed top (CV0, CV1), an aim of 5 ps (CV2) and
   a shifted lane view (CV3)
+- lane_setup.rst: the lane's setup margin from R1 to R2 traced to the
+  global-route repair's sizing of paths that met, the flow changes between
+  them bisected (LS0 to LS4), and that repair kept to failing paths (LS5)
