@@ -295,15 +295,13 @@ signoff-prs_top: final-prs_top
 	signoff run signoff/prs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/prs_top
 
 # RECORD PICTURES
-# A small picture of each level's final layout for the run records.
+# A picture of each level's final layout for the run records, with its cells and signal wires. A pixel
+# must be no larger than the 0.27 um row, or the viewer draws no standard cell.
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),runs/$(level)_final.png)
 
-# The lane's picture leaves the signal wires out, so that its macro columns and link pins show; the
-# others keep them: the top's show the link corridors and the reserved M7 bands.
-IMAGE_WIRES_prs_lane = 0
 runs/%_final.png: build/%/final.def
-	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< STAGE_IMAGE=$@ IMAGE_RESOLUTION=0.5 IMAGE_WIRES=$(or $(IMAGE_WIRES_$*),1) \
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< STAGE_IMAGE=$@ IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LEFS="$(MACRO_LEFS) $(or $(IMAGE_LEFS_$*/final),$(IMAGE_LEFS_$*))" \
 	  openroad -exit -no_init flow/save_image.tcl > build/$*/picture.log 2>&1
 

@@ -7,9 +7,18 @@ foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
 }
 read_def $::env(STAGE_DEF)
+set block [ord::get_db_block]
 
-# The picture shows cells and macros: the grid's wires are taken out of this session's copy.
-foreach net [[ord::get_db_block] getNets] {
+# The viewer leaves out every instance less than one pixel high, so a resolution coarser than the row
+# height draws macros and wires but no standard cell. Such a picture is refused.
+set resolution $::env(IMAGE_RESOLUTION)
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+if {$resolution > $row_height} {
+  error "save_image: $resolution um a pixel is coarser than the $row_height um rows, so no standard cell would be drawn"
+}
+
+# The picture shows cells, macros and signal wires: the grid's wires are taken out of this session's copy.
+foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
     foreach bterm [$net getBTerms] {
@@ -17,12 +26,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-# IMAGE_WIRES=0 takes the signal wires out too, so that the macros and the cells' channels show.
-if {[info exists ::env(IMAGE_WIRES)] && !$::env(IMAGE_WIRES)} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(STAGE_IMAGE)
+save_image -resolution $resolution $::env(STAGE_IMAGE)
