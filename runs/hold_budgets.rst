@@ -13,7 +13,7 @@ top.
 Where the added cells come from
 -------------------------------
 
-``make hold-buffers HOLD_BUILD=/work/main/build`` counts the cells of each
+``make hold-buffers HOLD_BUILD=build`` counts the cells of each
 F2 stage that are not in the level's synthesized netlist, by the prefix that
 the layout tool gives them, and follows every repair buffer through buffers
 to the pins it serves. Cells exclude macros, partitions, taps and fill, as the
