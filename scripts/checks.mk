@@ -127,6 +127,29 @@ endef
 flat-timing: $(TIMING_LIBERTY)
 	$(call flat_timing,$(CHECK_RUNS),$(CHECKS)/flat,0)
 
+# The lane's run with the parasitics of one net between two cells taken out, which flat timing must refuse
+# among the drivers that have no wire by nature. It needs the lane's sign-off run, which CI does not make,
+# so it stands apart from checks-selftest.
+LANE_RUN = $(word 2,$(CHECK_RUNS))
+LOST_NET_RUN := $(CHECKS)/lost_net/prs_lane
+
+$(LOST_NET_RUN)/parasitics/SS.spef: $(LANE_RUN)/parasitics/SS.spef $(LANE_RUN)/parasitics/FF.spef tests/cases/drop_spef_net.py
+	python3 tests/cases/drop_spef_net.py $(LANE_RUN) $(LOST_NET_RUN) SS FF
+
+.PHONY: flat-timing-lost-net
+flat-timing-lost-net: $(TIMING_LIBERTY) $(LOST_NET_RUN)/parasitics/SS.spef
+	$(call flat_timing,prs_lane $(LOST_NET_RUN) $(wordlist 3,$(words $(CHECK_RUNS)),$(CHECK_RUNS)),$(CHECKS)/lost_net/flat,0)
+
+.PHONY: flat-timing-selftest
+flat-timing-selftest:
+	@mkdir -p $(CHECKS)/lost_net
+	@if $(MAKE) --no-print-directory flat-timing-lost-net > $(CHECKS)/lost_net/selftest.log 2>&1; then \
+	  echo "flat timing selftest: FAIL, the run without one net's parasitics passed"; exit 1; fi
+	@grep -q '^flat timing .*: FAIL, [0-9]* drivers with loads have no net' $(CHECKS)/lost_net/selftest.log \
+	  || { echo "flat timing selftest: FAIL, no failure of the check itself"; tail -5 $(CHECKS)/lost_net/selftest.log; exit 1; }
+	@grep -h '^drop net\|^flat timing' $(CHECKS)/lost_net/selftest.log
+	@echo "flat timing selftest: pass, the lost net was refused"
+
 # Stand-ins for the routed runs, from each level's latest stage: its netlist and wire estimates from the
 # placement. They test the script before routing; their clocks are ideal.
 define standin_rules

@@ -62,18 +62,64 @@ foreach part $order {
 
 # ANNOTATION
 # A driver whose net is annotated only in part is timed without any of its wire, so one such driver ends
-# the session. A driver without a net in the parasitics is counted.
-sta::with_output_to_variable annotation { report_parasitic_annotation }
+# the session.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   puts "$check_name: FAIL, the parasitic annotation could not be read:\n$annotation"
   exit 1
 }
 if {$partial} {
-  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   set lines [split [string range $annotation [string first "partially unannotated" $annotation] end] \n]
   puts "$check_name: FAIL, $partial drivers are annotated only in part, the first [string trim [lindex $lines 1]],\
     whose wire does not reach [string trim [lindex $lines 2]]"
   exit 1
 }
-puts "$check_name: parasitics of [join $order {, }] read, $unannotated drivers without a net in them"
+
+# DRIVERS WITHOUT A NET
+# The extraction writes no net for a driver without a wire, which is timed on its pin loads alone. That
+# is right only for a pin or port that drives nothing and for a tie cell, whose net is constant. Any other
+# driver lost its net's parasitics and ends the session.
+set names [regexp -all -inline -line {^ (\S+)$} [string range $annotation 0 [string first "partially unannotated" $annotation]]]
+set kinds [dict create]
+set lost {}
+foreach {line name} $names {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    puts "$check_name: FAIL, the driver $name of the annotation report is not in the netlist"
+    exit 1
+  }
+  set loads 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && ([$other is_top_level_port] || ([$other is_leaf] && [$other is_load]))} { incr loads }
+  }
+  $iterator finish
+  if {[$pin is_top_level_port]} {
+    set kind [expr {$loads ? "lost" : "input [get_full_name $pin] driving no pin"}]
+  } elseif {!$loads} {
+    set kind "[get_property [$pin instance] ref_name]/[get_property $pin lib_pin_name] driving no pin"
+  } elseif {[[$pin liberty_port] function] in {0 1}} {
+    set kind "[get_property [$pin instance] ref_name]/[get_property $pin lib_pin_name] tied"
+  } else {
+    set kind lost
+  }
+  if {$kind eq "lost"} {
+    lappend lost "$name ($loads loads)"
+  } else {
+    dict incr kinds $kind
+  }
+}
+if {[llength $names] / 2 != $unannotated} {
+  puts "$check_name: FAIL, [expr {[llength $names] / 2}] of $unannotated drivers without a net could be read from the annotation report"
+  exit 1
+}
+if {[llength $lost]} {
+  puts "$check_name: FAIL, [llength $lost] drivers with loads have no net in the parasitics, the first [lindex $lost 0]"
+  exit 1
+}
+set listing {}
+dict for {kind count} $kinds { lappend listing "$count $kind" }
+puts "$check_name: parasitics of [join $order {, }] read, $unannotated drivers without a net in them,\
+  none with a wire: [join [lsort -dictionary $listing] {, }]"
