@@ -34,13 +34,35 @@ signoff-eco:
 	exit $$status
 
 # OWN CHECKS
-# Flat timing, the clock report and the SRAM power report on the ECO revision's sign-off runs, with the
-# ECO top on the ECO partitions, in a check folder of their own. The scan chains and the reset logic are
-# those of the base, since neither ECO adds a register.
+# Flat timing, the clock report and the SRAM power report on the ECO revision's sign-off runs, and the scan
+# shift through every chain, with the ECO top on the ECO partitions, in a check folder of their own. The
+# reset logic is checked on the base's RTL only.
+ECO_CHECKS = build/checks/eco
 ECO_CHECK_RUNS = prs_lane build/signoff/prs_lane_eco prs_merge build/signoff/prs_merge_eco prs_top build/signoff/prs_top_eco
 
 .PHONY: eco-checks
 eco-checks:
 	@status=0; for check in flat-timing clock-report sram-power; do \
-	  $(MAKE) --no-print-directory $$check CHECK_RUNS="$(ECO_CHECK_RUNS)" CHECKS=build/checks/eco || status=1; done; \
+	  $(MAKE) --no-print-directory $$check CHECK_RUNS="$(ECO_CHECK_RUNS)" CHECKS=$(ECO_CHECKS) || status=1; done; \
+	$(MAKE) --no-print-directory eco-scan-sim || status=1; \
 	exit $$status
+
+# SCAN SHIFT
+# The base's scan-sim on the ECO partitions' final databases and on the ECO top's copy of the base top's.
+# The ECO top's database is written by eco-prs_top-gds.
+ECO_SCAN = CHECKS=$(ECO_CHECKS) SCAN_DB_prs_lane=$(ECO_RESULTS)/6_final.odb SCAN_DB_prs_merge=$(ECO_MERGE_RESULTS)/6_final.odb \
+  SCAN_DB_prs_top=$(ECO_TOP_RESULTS)/6_final.odb
+
+.PHONY: eco-scan-sim eco-scan-sim-selftest
+eco-scan-sim:
+	$(MAKE) --no-print-directory scan-sim $(ECO_SCAN)
+
+# The ECO lane with two links of chain 0 exchanged must fail.
+eco-scan-sim-selftest:
+	@mkdir -p $(ECO_CHECKS)/scan
+	@if $(MAKE) --no-print-directory scan-sim-swapped $(ECO_SCAN) > $(ECO_CHECKS)/scan/selftest.log 2>&1; then \
+	  echo "ECO scan shift selftest: FAIL, the swapped links passed"; exit 1; fi
+	@grep -q 'the chain shows a delay' $(ECO_CHECKS)/scan/selftest.log \
+	  || { echo "ECO scan shift selftest: FAIL, no failure of the shift itself"; tail -5 $(ECO_CHECKS)/scan/selftest.log; exit 1; }
+	@grep -h '^swap\|^scan shift' $(ECO_CHECKS)/scan/selftest.log
+	@echo "ECO scan shift selftest: pass, the swapped links were refused"

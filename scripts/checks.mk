@@ -11,11 +11,12 @@ SRAM_MODELS := $(sort $(wildcard models/*.sv))
 # Each level's netlist is written from its latest stage database, and its chains are walked and then
 # shifted in simulation. The top's chains run through the lanes and the merge, so its run walks and
 # simulates their netlists too.
-# The top's routed database is that of its final variant (build/prs_top/final).
+# The top's routed database is that of its final variant (build/prs_top/final). SCAN_DB_LEVEL names
+# another database of a level, such as the ECO revision's (eco/revision.mk).
 SCAN_STAGES := 6_final 5_route 4_cts 3_place
-scan_stage = $(firstword $(wildcard $(foreach stage,$(SCAN_STAGES),build/$(1)/final/results/asap7/$(1)/base/$(stage).odb)) \
+scan_stage = $(or $(SCAN_DB_$(1)),$(firstword $(wildcard $(foreach stage,$(SCAN_STAGES),build/$(1)/final/results/asap7/$(1)/base/$(stage).odb)) \
   $(wildcard $(foreach stage,$(SCAN_STAGES),build/$(1)/results/asap7/$(1)/base/$(stage).odb)) \
-  build/$(1)/results/asap7/$(1)/base/3_place.odb)
+  build/$(1)/results/asap7/$(1)/base/3_place.odb))
 SCAN_BLOCKS_prs_top := prs_lane prs_merge
 
 # $(call scan_walk,LEVEL,NETLIST,FOLDER,BLOCK FOLDERS)
