@@ -366,11 +366,10 @@ compared rather than the file's sum, because the scan check writes its
 netlist from the final database and sign-off writes ``L.v`` from the final
 DEF, and the two order their declarations and pins differently.
 
-- The base revision takes the walks of ``make scan-sim``, which also
-  simulates the shift on the netlists that it walked. The hand-off does not
-  read the result of that simulation.
-- ``make scan-sim`` does not cover the ECO revision, so the hand-off walks
-  the ECO netlists itself. Scan shift was not simulated on them.
+- Both revisions take the walks of their scan check, ``make scan-sim`` for
+  the base and ``make eco-scan-sim`` for the ECO revision, which also
+  simulate the shift on the netlists that they walked. The hand-off does
+  not read the result of that simulation.
 - ``make handoff-check`` fails unless each level's file is in the hand-off
   with the sum that ``manifest.tsv`` lists. ``make handoff-check-scan-base``
   runs that part alone.

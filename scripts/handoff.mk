@@ -124,20 +124,18 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),\
 
 # SCAN CHAINS
 # Each level's chains, written from a walk of its delivered netlist, or of a netlist of the same content.
-# The base takes the walks of make scan-sim. Scan-sim does not cover the ECO revision, whose netlists
-# are walked here, the partitions before the top.
+# Both revisions take the walks of their scan shift check, make scan-sim and make eco-scan-sim.
 handoff_netlist = $(HANDOFF_RUN_$(1)_$(2))/layout/final.v
+HANDOFF_SCAN_SIM_base := scan-sim
+HANDOFF_SCAN_SIM_eco := eco-scan-sim
 $(foreach level,$(LEVELS),$(eval HANDOFF_WALK_$(level)_base := $(CHECKS)/scan/$(level)/walk/$(level)))
-$(foreach level,$(LEVELS),$(eval HANDOFF_WALK_$(level)_eco := $(HANDOFF_WORK)/eco/scan/$(level)))
+$(foreach level,$(LEVELS),$(eval HANDOFF_WALK_$(level)_eco := $(ECO_CHECKS)/scan/$(level)/walk/$(level)))
 
 define handoff_scan
-$(HANDOFF_WORK)/$(2)/$(1)/$(1)_scan.txt: $(if $(filter eco,$(2)),$(foreach block,$(SCAN_BLOCKS_$(1)),$(HANDOFF_WORK)/$(2)/$(block)/$(block)_scan.txt)) FORCE
+$(HANDOFF_WORK)/$(2)/$(1)/$(1)_scan.txt: FORCE
 	@mkdir -p $$(@D) && rm -f $$@
-	$(if $(filter eco,$(2)),rm -rf $(HANDOFF_WALK_$(1)_$(2)) && mkdir -p $(HANDOFF_WALK_$(1)_$(2)) && \
-	  $(call scan_walk,$(1),$(call handoff_netlist,$(1),$(2)),$(HANDOFF_WALK_$(1)_$(2)),$(foreach block,$(SCAN_BLOCKS_$(1)),$(HANDOFF_WALK_$(block)_$(2)))) \
-	  > $(HANDOFF_WALK_$(1)_$(2)).log 2>&1 || { grep FAIL $(HANDOFF_WALK_$(1)_$(2)).log || tail -5 $(HANDOFF_WALK_$(1)_$(2)).log; exit 1; })
 	python3 scripts/handoff.py scan --level $(1) --revision $(2) --walk $(HANDOFF_WALK_$(1)_$(2))/chains.json \
-	  --source $(if $(filter eco,$(2)),handoff,scan-sim) --netlist $(call handoff_netlist,$(1),$(2)) \
+	  --source $(HANDOFF_SCAN_SIM_$(2)) --netlist $(call handoff_netlist,$(1),$(2)) \
 	  $(foreach block,$(SCAN_BLOCKS_$(1)),--block $(block)=$(call handoff_netlist,$(block),$(2))) --out $$@
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),\

@@ -287,10 +287,9 @@ def run_read(arguments):
 # SCAN CHAINS
 def scan_text(arguments, walk, netlist_sum, content):
     level = arguments.level
-    source = {"scan-sim": "make scan-sim", "handoff": "walked by the hand-off, scan shift not simulated"}[arguments.source]
     lines = [f"# Scan chains of {level} in hand-off revision {arguments.revision}, written by scripts/handoff.py scan.",
              "# Format: Elblag-PRS integration notes, section Scan chains.",
-             f"# walk {arguments.walk} ({source}), of {walk['netlist']}",
+             f"# walk {arguments.walk} (make {arguments.source}), of {walk['netlist']}",
              f"level {level}",
              f"revision {arguments.revision}",
              f"netlist {level}.v sha256 {netlist_sum} content {content}"]
@@ -343,8 +342,7 @@ def scan(arguments):
     if os.path.exists(arguments.out):
         os.remove(arguments.out)
     if not os.path.isfile(arguments.walk):
-        hint = ", run make scan-sim" if arguments.source == "scan-sim" else ""
-        print(f"{name}: FAIL, no walk {arguments.walk}{hint}")
+        print(f"{name}: FAIL, no walk {arguments.walk}, run make {arguments.source}")
         return 1
     with open(arguments.walk) as stream:
         walk = json.load(stream)
@@ -621,7 +619,7 @@ def main():
     chains.add_argument("--level", required=True)
     chains.add_argument("--revision", required=True)
     chains.add_argument("--walk", required=True, help="chains.json of scripts/scan_chains.py")
-    chains.add_argument("--source", choices=("scan-sim", "handoff"), required=True, help="what made the walk")
+    chains.add_argument("--source", choices=("scan-sim", "eco-scan-sim"), required=True, help="the target that made the walk")
     chains.add_argument("--netlist", required=True, help="the level's delivered netlist")
     chains.add_argument("--block", action="append", default=[], help="PARTITION=NETLIST, the partition's delivered netlist")
     chains.add_argument("--out", required=True)
