@@ -589,3 +589,6 @@ Records
 - top_balance.rst: the partitions' mean clock latencies at the top after
   the lane's clock root moved to its port, traced to the lane's view, and a
   lag for each block tried at the tree stage (B0 to B4)
+- handover.rst: the ECO revision's scan shift through every chain and its
+  scan chain files from that check, the drivers that flat timing reads
+  without a net, and the pictures drawn with their cells (HV1)
