@@ -633,3 +633,6 @@ Records
 - lane_setup.rst: the lane's setup margin from R1 to R2 traced to the
   global-route repair's sizing of paths that met, the flow changes between
   them bisected (LS0 to LS4), and that repair kept to failing paths (LS5)
+- handover.rst: the ECO revision's scan shift through every chain and its
+  scan chain files from that check, the drivers that flat timing reads
+  without a net, and the pictures drawn with their cells (HV1)
