@@ -376,25 +376,22 @@ build/%/views/clocks.txt: build/%/stamps/clocks.sha $(TIMING_LIBERTY)
 
 # BLOCK CLOCK LAGS
 # The top's final tree stage lags each block's clock pin by what flow/block_lags.py computes from the
-# block's WC view and its flop mean at FF, so that the builder balances the block's mean arrival at the
-# fast corner rather than its view's latest at the slow one. The lanes' stream inputs are launched at
-# the top's own mean and met the lane's 0 ps hold budget with 3.7 ps at FF in the lane's sign-off,
-# under the top's hold repair margin of 5 ps, so the blocks are aimed that margin ahead of the top's own
-# flops at FF (BLOCK_CLOCK_AIM, ps). BLOCK_CLOCK_SCALE is the top's own flop mean at FF over that at SS,
-# 0.576 in run CV1 (0.573 to 0.579 in I1, R2 and B4). A change of a view, a block's clock figures, the
-# aim or the scale reruns the tree stage (record Clock views and block lags).
-BLOCK_CLOCK_AIM = 5
-BLOCK_CLOCK_SCALE = 0.576
+# block's WC view and its flop mean at SS, so that the builder balances the block's mean arrival rather
+# than its view's latest. BLOCK_CLOCK_AIM is the top's own target, how far ahead of the top's own flops
+# the blocks' flops are aimed (ps). It is 0 because the clock report balances the means: a lead of 5 ps
+# did not save stream hold buffers, since the builder's own tree moved by more (run CV2, record Clock
+# views and block lags). A change of a view, a block's clock figures or the aim reruns the tree stage.
+BLOCK_CLOCK_AIM = 0
 BLOCK_LAGS = build/prs_top/final/block_lags.txt
-BLOCK_LAG_INPUTS = $(foreach block,prs_lane prs_merge,build/$(block)/views/$(block)_WC.lib build/$(block)/views/clock_$(block)_FF.txt)
+BLOCK_LAG_INPUTS = $(foreach block,prs_lane prs_merge,build/$(block)/views/$(block)_WC.lib build/$(block)/views/clock_$(block)_SS.txt)
 
 build/prs_top/final/stamps/lags.sha: build/prs_lane/views/clocks.txt build/prs_merge/views/clocks.txt FORCE
-	$(call refresh_stamp,flow/block_lags.py $(BLOCK_LAG_INPUTS),BLOCK_CLOCK_AIM=$(BLOCK_CLOCK_AIM) BLOCK_CLOCK_SCALE=$(BLOCK_CLOCK_SCALE))
+	$(call refresh_stamp,flow/block_lags.py $(BLOCK_LAG_INPUTS),BLOCK_CLOCK_AIM=$(BLOCK_CLOCK_AIM))
 
 $(BLOCK_LAGS): build/prs_top/final/stamps/lags.sha
 	python3 flow/block_lags.py $(foreach block,prs_lane prs_merge,\
-	  --block $(block)=build/$(block)/views/$(block)_WC.lib,build/$(block)/views/clock_$(block)_FF.txt) \
-	  --aim $(BLOCK_CLOCK_AIM) --scale $(BLOCK_CLOCK_SCALE) --out $@
+	  --block $(block)=build/$(block)/views/$(block)_WC.lib,build/$(block)/views/clock_$(block)_SS.txt) \
+	  --aim $(BLOCK_CLOCK_AIM) --out $@
 
 CTS_INPUTS_prs_top/final = $(BLOCK_LAGS)
 build/prs_top/final/stamps/cts.sha: $(BLOCK_LAGS)

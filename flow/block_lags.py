@@ -36,13 +36,13 @@ def view_insertion(path):
 
 
 # FLOP MEAN
-# The mean clk latency of the block's flops from its clock report table at one corner.
-def flop_mean(path, corner):
+# The mean clk latency of the block's flops from its clock report table.
+def flop_mean(path):
     for line in read(path).splitlines():
         fields = line.split()
         if fields[:3] == ["own", "flop", "clk"]:
-            if fields[3:4] != [corner]:
-                fail(f"{path} is no table at {corner}: {line}")
+            if fields[3:4] != ["SS"]:
+                fail(f"{path} is no table at SS: {line}")
             try:
                 return float(fields[6])
             except (IndexError, ValueError):
@@ -53,30 +53,21 @@ def flop_mean(path, corner):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--block", action="append", required=True,
-                        help="NAME=VIEW,CLOCKS: the block's WC view and its FF clock table")
+                        help="NAME=VIEW,CLOCKS: the block's WC view and its SS clock table")
     parser.add_argument("--aim", type=float, required=True)
-    parser.add_argument("--scale", type=float, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    if args.scale <= 0:
-        fail(f"scale {args.scale} is not positive")
 
     # LAGS
     # The builder puts a block's pin where the pin's arrival plus the view's insertion V meets the arrival
-    # that it aims the top's own registers at, and it does so at WC alone. The lanes' stream inputs come
-    # straight from the top's ports, launched at the top's own mean, and the lane meets them against its
-    # own mean with only a few ps, so their hold is set by where the lanes land against the top's own
-    # flops at FF. There the blocks' trees are slower against the top's tree than at SS (flop means at FF
-    # over SS of 0.61 for the lane and 0.58 for the top), and a block balanced at SS lands about 12 ps
-    # after the top's own flops. The lag therefore balances the block's mean at FF, taken back to WC by
-    # the top's tree scale S, and aims it A ahead of the top's own mean at FF:
+    # that it aims the top's own registers at. The block's flops then arrive at their mean M after the
+    # pin, V - M before that aim. A lag of V - M - A on the pin brings them to A ahead of it:
     #
-    #   lag = V - (M + A) / S
+    #   lag = V - M - A
     #
     #   V  the view's rising max_clock_tree_path at zero slew, WC
-    #   M  the mean clk latency of the block's flops at FF, its pin at the top's leaf slew
-    #   A  the top's own target at FF, how far ahead of the top's own flops the blocks' flops are aimed
-    #   S  the top's own flop mean at FF over that at SS
+    #   M  the mean clk latency of the block's flops at SS, its pin at the top's leaf slew
+    #   A  the top's own target, how far ahead of the top's own flops the blocks' flops are aimed
     lags = []
     for entry in args.block:
         name, _, files = entry.partition("=")
@@ -84,10 +75,10 @@ def main():
         if not name or not view or not clocks:
             fail(f"--block {entry} is not NAME=VIEW,CLOCKS")
         insertion = view_insertion(view)
-        mean = flop_mean(clocks, "FF")
-        lag = insertion - (mean + args.aim) / args.scale
-        print(f"block lags: {name} view {insertion:.1f} ps, flop mean at FF {mean:.1f} ps, aim {args.aim:.1f} ps, "
-              f"scale {args.scale:.3f}, lag {lag:.1f} ps")
+        mean = flop_mean(clocks)
+        lag = insertion - mean - args.aim
+        print(f"block lags: {name} view {insertion:.1f} ps, flop mean {mean:.1f} ps, aim {args.aim:.1f} ps, "
+              f"lag {lag:.1f} ps")
         lags.append(f"{name} {lag:.1f}")
 
     with open(args.out, "w") as out:
