@@ -340,3 +340,190 @@ Not run and weaknesses
 - ``make views-compare`` was stopped after the merge at SS, to leave the
   machine to the top's comparison, so the merge's TT and FF views were not
   compared. Their tables moved by 0.02 ps at most.
+
+Stream hold under the computed lags (runs TH1 and TH2)
+------------------------------------------------------
+
+The lanes' stream inputs (``in_valid``, ``in_data``, ``in_last``,
+``in_bytes``, ``in_tenant``) come straight from the top's ports
+``port0_*`` to ``port3_*``, with no register of the top between. The top's
+constraints launch them 0 ps after the top's own mean arrival (the reference
+register that ``at_mean_arrival`` picks), and the lane's constraints budget
+them 0 ps after the lane's own mean. Inside the lane they are captured by
+``u_ingress.port_data`` flops, which sit about 23 ps after the lane's
+reference at FF and are padded by the lane's own repair. In the lane's
+sign-off on CV1 the worst of them (``in_data[246]``) meets hold at FF with
+3.7 ps, under the top's repair margin of 5 ps (``HOLD_SLACK_MARGIN``). A
+lane whose flop mean at FF lies after the top's own mean therefore has its
+stream inputs padded at the top's tree stage.
+
+We timed CV1's tree-stage database in a session of the router with the
+top's constraints read again after the tree, as the repair reads them. The
+lanes' estimated flop means (pin arrival midway between early and late,
+plus the lane's flop mean at the top's slew) lie against the top's own
+flops as follows (ps, SS at WC and FF at BC against the reference register):
+
+.. list-table:: CV1 at the tree stage
+   :header-rows: 1
+
+   * - block
+     - estimated offset at SS
+     - estimated offset at FF
+     - stream hold buffers (final)
+   * - ``u_lane0``
+     - -14.2
+     - +8.7
+     - 264
+   * - ``u_lane1``
+     - -17.7
+     - +1.8
+     - 152
+   * - ``u_lane2``
+     - -20.4
+     - +0.1
+     - 30
+   * - ``u_lane3``
+     - -8.1
+     - +10.7
+     - 264
+
+Two causes add up:
+
+- The lags balance at SS, but the lane's tree scales from SS to FF by
+  0.613 (181.1 against 295.5 ps) and the top's own by 0.576 (316.5 against
+  549.8 ps in CV1, 0.573 to 0.579 in I1, R2 and B4). A lane balanced at SS
+  lands about 12 ps after the top's own flops at FF, and the pins' own
+  path adds about 5 ps more.
+- The builder places a block pin so that the pin's late arrival (derated
+  by 1.05) plus the view's insertion less the lag meets the top's own mean.
+  That sum lies within 7 ps of the own mean for every lane in CV1 and
+  TH1, and within 13 ps in TH2. The clock report times the flops midway between early and late, so
+  every block lands about 5 % of its pin arrival (14 to 18 ps at WC) ahead
+  of the aim. This is the lead that B4 and CV1 showed at SS.
+
+The lanes are also bounded from the other side. The top's answer registers
+(``g_lane_bus*.u_answer.*``, ``u_merge_answer.*``) are built 20 ps early by
+``REGISTER_CLOCK_LEADS`` and capture the lanes' table answers, so a lane
+that lies far ahead of the top at FF breaks hold there. For few hold
+buffers a lane's mean at FF must stay between about 20 ps before the top's
+own mean and the mean itself.
+
+Tries
+-----
+
+Commit ``747f716`` balanced each block's flop mean at FF, taken back to
+WC by the top's scale::
+
+  lag = V - (M_FF + A) / S     S = 0.576
+
+TH1 ran with ``A`` = 5 ps (the top's hold margin over the lane's 3.7 ps)
+and TH2 with ``A`` = 0 given to the script. Both rebuilt the tree stage on CV1's placement in a
+copy of CV1's build, then global route, route, the hold ECO and the final
+stage. TH1 was signed off with ``--only timing -j 3``, followed by ``make
+clock-report`` and ``make hold-buffers``. TH2 ran to the final stage and
+``make hold-buffers`` only.
+
+::
+
+  block lags: prs_lane view 324.6 ps, flop mean at FF 181.1 ps, aim 5.0 ps, scale 0.576, lag 1.5 ps
+  block lags: prs_merge view 290.6 ps, flop mean at FF 156.9 ps, aim 5.0 ps, scale 0.576, lag 9.5 ps
+  clock report prs_top: SS mean latencies of the partitions span 66.8 ps (at most 50), FAIL
+  clock report prs_top: FF mean latencies of the partitions span 42.1 ps (at most 50), pass
+
+.. list-table:: The top before and after
+   :header-rows: 1
+
+   * - figure
+     - CV1
+     - TH1, aim 5 ps
+     - TH2, aim 0 ps
+   * - lags, lanes / merge (ps)
+     - 29.1 / 23.1
+     - 1.5 / 9.5
+     - 10.2 / 18.2
+   * - clock buffers and levels of ``clk`` at the tree stage
+     - 376, 15
+     - 239, 14
+     - 384, 18
+   * - tree-stage own mean at WC (ps), setup WNS (ps)
+     - 567.5, -40.4
+     - 609.4, -77.6
+     - 662.7, -146.4
+   * - tree-stage hold buffers (repair's count)
+     - 704
+     - 17
+     - 82
+   * - estimated lane offsets at FF, lanes 0 / 1 / 2 / 3 (ps)
+     - +8.7 / +1.8 / +0.1 / +10.7
+     - -14.1 / -24.8 / -15.6 / -4.3
+     - -7.8 / -6.7 / -21.5 / -11.6
+   * - hold buffers at global route (repair's count)
+     - 134
+     - 1,221
+     - 626
+   * - hold buffers (``make hold-buffers``, final)
+     - 845
+     - 1,238 (miss)
+     - 708 (miss)
+   * - of these on stream inputs, lanes 0 / 1 / 2 / 3
+     - 710 (264 / 152 / 30 / 264)
+     - 13 (0 / 0 / 0 / 13)
+     - 24 (9 / 9 / 0 / 6)
+   * - of these on port outputs, internal ends
+     - 0, 134
+     - 120, 1,098
+     - 1, 679
+   * - final-stage setup WNS in the flow (ps)
+     - +1.5
+     - -71.6
+     - -98.2
+   * - span SS / FF (``make clock-report``, ps)
+     - 24.4 / 10.5
+     - 66.8 (FAIL) / 42.1
+     - not run
+   * - sign-off setup at SS / hold at FF (ps)
+     - +91.9 / +10.0
+     - +67.8 / +8.2
+     - not run
+   * - sign-off port register skew (ps)
+     - 29.6
+     - 28.2
+     - not run
+
+Balancing at FF removed the stream hold buffers in both tries, as the
+cause predicts. The builder took the lower lags as a reason to build the
+top's own tree later (609.4 and 662.7 ps against 567.5 ps at WC), since it
+reaches the lane pins no earlier than about 250 ps at WC. The lanes then
+lay 47 to 67 ps ahead of the top's own flops at SS in TH1, and 12 to 42 ps
+at FF, past the answer registers' 20 ps. Global route's repair padded the
+answer registers (worst ``g_lane_bus[1].u_answer.first_q[67]``, -57.7 ps in
+TH1, ``g_lane_bus[2].u_answer.first_q[64]`` in TH2). Neither try meets the
+span and the hold count together, so commit ``3e27a61`` takes the formula
+back to CV1's and the aim stays at 0 ps.
+
+The window is about 20 ps wide at FF, while the builder scatters the four
+lanes over 11 to 21 ps at FF by the estimate (30 ps routed in TH1), and
+moved its own mean by 53 ps between lags 8.7 ps apart (TH1 and TH2). A lag computed before the tree cannot put
+all four lanes inside it. The lanes' answer registers and their stream
+inputs would both have to move with the lanes, by leads that follow the
+built tree, which no run here tried.
+
+Not run and weaknesses
+----------------------
+
+- Both tries are misses against R2's 595 hold buffers and B4's 300. TH1
+  also fails the clock report's span at SS. Nothing of them stays in the
+  flow.
+- The tries ran on CV1's partitions and placement. The integration build's
+  partitions (LS5 lane) gave their views and clock figures after the tries
+  had started, and were not used. With TH1's formula they would give lags
+  of -0.6 ps (lane, flop mean 182.4 ps at FF) and 9.5 ps (merge).
+- The estimated offsets come from a session of the router on the
+  tree-stage databases, not from a make target, and read the lane's flop
+  mean at the top's slew of CV0.
+- TH2 was not signed off, and its span was not reported.
+- The stages from the tree on were run by the flow's stage commands as the
+  make run gives them, not by make, because the branch's lane settings
+  (LS5) would have rebuilt CV1's lane in the copy.
+- The whole sign-off, scan shift, the unknown-output check and the
+  hand-off were not run on TH1.
