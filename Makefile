@@ -154,7 +154,7 @@ build/%/place.def: build/%/stamps/place.sha
 # The tree, then setup repair at the slow corner and hold repair at the fast one, with the SDC read again.
 build/%/stamps/cts.sha: build/%/place.def FORCE
 	$(call stage_stamp,build/$*/place.def $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/$(call level,$*).sdc \
-	  flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl $(STAGE_REPORT) tools/pnr_procs.tcl)
+	  flow/cts_setup.tcl flow/cts_repair.tcl flow/port_delay.tcl flow/scan_order.tcl $(STAGE_REPORT) tools/pnr_procs.tcl)
 
 build/%/cts.def: build/%/stamps/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts > build/$*/cts.log 2>&1 || { tail -20 build/$*/cts.log; exit 1; }
@@ -167,7 +167,8 @@ build/%/cts.def: build/%/stamps/cts.sha
 # Repair on global-route wires and antenna repair. The summary comes from the step's own session, which
 # holds the routes.
 build/%/stamps/grt.sha: build/%/cts.def FORCE
-	$(call stage_stamp,build/$*/cts.def $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_report.tcl tools/route_hold.tcl flow/stage_summary.tcl \
+	$(call stage_stamp,build/$*/cts.def $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_report.tcl tools/route_hold.tcl flow/port_delay.tcl \
+	  flow/stage_summary.tcl \
 	  tools/pnr_procs.tcl)
 
 build/%/grt.def: build/%/stamps/grt.sha

@@ -24,6 +24,8 @@ set setup_cells [expr {[::count_cells] - $before}]
 # as several buffers. Hold repair alone may use them.
 set before [::count_cells]
 if {[info exists ::env(HOLD_DELAY_CELLS)]} { unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)] }
+source $::env(FLOW_DIR)/port_delay.tcl
+set port_delay_cells [::port_delay_cells]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
 set hold_buffers [expr {[::count_cells] - $before}]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -34,5 +36,6 @@ estimate_parasitics -placement
 set channel [open $::env(REPORTS_DIR)/4_cts_repair.txt w]
 puts $channel "setup_cells_added $setup_cells"
 puts $channel "hold_buffers $hold_buffers"
+puts $channel "port_delay_cells $port_delay_cells"
 close $channel
 puts "cts repair: $setup_cells cells from setup repair, $hold_buffers hold buffers"

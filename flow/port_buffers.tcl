@@ -54,8 +54,11 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $moved moved beside their pins"
 
 # KEEP
-# Timing repair may fold a port's buffer into the gate behind it, which leaves the port on logic. The
-# port buffers are kept as they are; their nets can still be buffered and their loads resized.
+# Sign-off asks for a buffer at every digital port that switches, so each port keeps exactly one, also
+# where its wire and load would not need it. Timing repair may fold a port's buffer into the gate behind
+# it, which leaves the port on logic, so the port buffers are kept as they are. Their nets can still be
+# buffered and their loads resized. An input that needs hold delay gets no second cell: its buffer
+# becomes a delay cell before each hold repair (flow/port_delay.tcl).
 set kept 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
