@@ -1,7 +1,11 @@
 # Hook before global routing: the stage's hold repair mends only the ends under HOLD_SLACK_MARGIN.
 # Without -hold_missed_only, laypnr's repair_timing also pads every end that meets the margin narrowly
 # (RSZ-9495, "for coupling and variation"), a margin that no check of the project asks for.
+# The ports' delay cells are resized first (flow/port_delay.tcl), so that a port that falls under the
+# margin on the global routes keeps one cell.
+source $::env(FLOW_DIR)/port_delay.tcl
 rename repair_timing ::route_stage_repair_timing
 proc repair_timing {args} {
+  ::port_delay_cells
   ::route_stage_repair_timing {*}$args -hold_missed_only
 }
