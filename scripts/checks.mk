@@ -208,6 +208,42 @@ line-rate-power: $(SRAM_ACCESSES)
 	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --window-runs "$(WINDOW_RUNS)" \
 	  --liberty $(SRAM_POWER_LIBERTY) --accesses $(SRAM_ACCESS_LOG) --out $(CHECKS)/line_rate_power.txt
 
+# PORT SURVEY
+# Each port of each level's routed layout on the parasitics of its run in CHECK_RUNS: the cells that the
+# layout added at the port, the wire to the first cell, the capacitance that the view shows, the slew at
+# SS, hold at FF and setup at SS. A session a corner, in the level's own flow configuration. SURVEY_BUILD
+# can name another build folder, whose partitions' views then time the top.
+SURVEY_OUT ?= $(CHECKS)/ports
+SURVEY_BUILD ?= build
+SURVEY_LEVELS ?= $(LEVELS)
+SURVEY_CONFIG_prs_lane := flow/prs_lane/config.mk
+SURVEY_CONFIG_prs_merge := flow/prs_merge/config.mk
+SURVEY_CONFIG_prs_top := flow/prs_top/final/config.mk
+SURVEY_ARGS_prs_top = BLOCK_VIEWS="$(foreach block,prs_lane prs_merge,$(abspath $(SURVEY_BUILD)/$(block)/views))"
+survey_odb = $(abspath $(SURVEY_BUILD)/$(or $(HOLD_LAYOUT_$(1)),$(1))/results/asap7/$(1)/base/6_final.odb)
+
+# $(call port_survey,LEVEL)
+define port_survey
+run=$$(set -- $(CHECK_RUNS); while [ $$# -gt 1 ]; do [ "$$1" = $(1) ] && echo $$2; shift 2; done); \
+for pair in FF:BC SS:WC; do \
+  $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SURVEY_CONFIG_$(1)) $(FLOW_TOOL_ARGS) \
+    NUM_CORES=$(CHECK_THREADS) CORNERS=$${pair#*:} $(SURVEY_ARGS_$(1)) SURVEY_CORNER=$${pair%:*} \
+    SURVEY_ODB=$(call survey_odb,$(1)) SURVEY_RUN=$$(realpath -m $${run:-none}) SURVEY_OUT=$(CURDIR)/$(SURVEY_OUT) run RUN_SCRIPT=$(CURDIR)/scripts/port_survey.tcl \
+    > $(SURVEY_OUT)/$(1)_$${pair%:*}.log 2>&1 || status=1; \
+  grep -h '^port survey' $(SURVEY_OUT)/$(1)_$${pair%:*}.log || { echo "port survey: $(1): FAIL, no result"; status=1; }; \
+done; \
+python3 scripts/port_survey.py --level $(1) --fast $(SURVEY_OUT)/$(1)_FF.tsv --slow $(SURVEY_OUT)/$(1)_SS.tsv \
+  --out $(SURVEY_OUT)/$(1).txt || status=1;
+endef
+
+.PHONY: port-survey
+port-survey:
+	@mkdir -p $(SURVEY_OUT)
+	@rm -f $(SURVEY_OUT)/*.tsv
+	@status=0; \
+	$(foreach level,$(SURVEY_LEVELS),$(call port_survey,$(level))) \
+	exit $$status
+
 # HOLD BUFFERS
 # Cells added since synthesis at the placement, tree and final stage of every level, by kind, with the
 # repair buffers split by the endpoint that they serve, setup repair and port buffers by kind, and every

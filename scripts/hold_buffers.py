@@ -370,6 +370,7 @@ def count_stage(level, label, module, synthesized, tracer):
 def count_kinds(head, placed, synthesized, tracer):
     setup = Counter()
     ports = defaultdict(Counter)
+    delay_cells = Counter()
     for name, master in placed.items():
         if name in synthesized:
             continue
@@ -379,6 +380,8 @@ def count_kinds(head, placed, synthesized, tracer):
         elif kind == "port buffer":
             port = tracer.port_of(name)
             ports[port_kind(name)][port_group(port) if port else "no port"] += 1
+            if rvt_name(master).startswith("HB"):
+                delay_cells[port_group(port) if port else "no port"] += 1
     lines = []
     if setup:
         lines.append(f"{head} setup repair by kind: "
@@ -410,6 +413,9 @@ def count_kinds(head, placed, synthesized, tracer):
             f"{kind} {sum(ports[kind].values())} (" + ", ".join(f"{group} {count}" for group, count in
                                                           sorted(ports[kind].items())) + ")"
             for kind, _ in PORT_KINDS + (("other", ""),) if ports[kind]))
+        lines.append(f"{head} port buffers that are delay cells: {sum(delay_cells.values())}"
+                     + (" (" + ", ".join(f"{group} {count}" for group, count in sorted(delay_cells.items())) + ")"
+                        if delay_cells else ""))
 
     # NO PATH
     # An added cell whose outputs reach no register, clock gate, macro, partition or output port serves
