@@ -1,16 +1,16 @@
 # PORT BUFFERS AS DELAY CELLS
 # Every port keeps exactly one buffer of its own (flow/port_buffers.tcl). Where an input misses the hold
 # margin, hold repair would put a second cell behind that buffer. Before each hold repair the port's
-# buffer becomes instead the smallest delay cell of HOLD_DELAY_CELLS that meets the margin, or the
-# next larger one if it is one already, as long as the port's setup slack stays at or above its margin.
-# Hold repair adds a cell only where even the largest falls short.
+# buffer becomes instead the smallest delay cell of HOLD_DELAY_CELLS that meets PORT_HOLD_MARGIN, or
+# the next larger one if it is one already, as long as the port's setup slack stays at or above its
+# margin. Hold repair adds a cell only where even the largest falls short of HOLD_SLACK_MARGIN.
 proc ::port_delay_cells {} {
   set ladder {}
   foreach pattern $::env(HOLD_DELAY_CELLS) {
     set cells [get_lib_cells -quiet $pattern]
     if {[llength $cells]} { lappend ladder [get_name [lindex $cells 0]] }
   }
-  set hold_margin $::env(HOLD_SLACK_MARGIN)
+  set hold_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
   set setup_margin [expr {max($::env(SETUP_SLACK_MARGIN), 0)}]
   set changed 0
   foreach bterm [[ord::get_db_block] getBTerms] {
