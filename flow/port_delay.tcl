@@ -1,6 +1,6 @@
 # PORT BUFFERS AS DELAY CELLS
-# Every port keeps exactly one buffer of its own (flow/port_buffers.tcl). Where an input misses the hold
-# margin, hold repair would put a second cell behind that buffer. Before each hold repair the port's
+# Every port keeps exactly one buffer of its own (flow/port_buffers.tcl). Where a port's path misses the
+# hold margin, hold repair would put a second cell beside that buffer. Before each hold repair the port's
 # buffer becomes instead the smallest delay cell of HOLD_DELAY_CELLS that meets PORT_HOLD_MARGIN, or
 # the next larger one if it is one already, as long as the port's setup slack stays at or above its
 # margin. Hold repair adds a cell only where even the largest falls short of HOLD_SLACK_MARGIN.
@@ -15,14 +15,16 @@ proc ::port_delay_cells {} {
   set changed 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} continue
-    set inst [[lindex $loads 0] getInst]
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
     set name [$inst getName]
     set original [[$inst getMaster] getName]
     set step [lsearch -exact $ladder $original]
-    if {![regexp {^input\d+$|_input\d*$} $name] || ($step < 0 && ![string match BUF* $original])} continue
+    set own [expr {$direction eq "INPUT" ? [regexp {^input\d+$|_input\d*$} $name] : [regexp {^output\d+$} $name]}]
+    if {!$own || ($step < 0 && ![string match BUF* $original])} continue
     set hold [get_property [get_pins $name/Y] slack_min]
     if {![string is double -strict $hold] || $hold >= $hold_margin} continue
 
