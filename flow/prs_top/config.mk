@@ -67,7 +67,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
 export HOLD_DELAY_CELLS = */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
 # A port buffer made a delay cell aims at more hold slack than repair does: from the global routes to
-# sign-off's extraction, port paths lost up to 9.6 ps at FF (run P2). A BUFx2 and an HB2xp67 take the
+# sign-off's extraction, port paths lost up to 9.6 ps at FF (run PB2). A BUFx2 and an HB2xp67 take the
 # same sites.
 export PORT_HOLD_MARGIN = 10
 
