@@ -521,6 +521,39 @@ second_pass.rst).
      - 0
      - 11,385
      - 1,837
+   * - PB4
+     - ``476bb21``
+     - lane
+     - routed, GDS, sign-off's timing group passed
+     - +50.8
+     - 0
+     - +1.2
+     - 15 (cleared by detailed routing)
+     - 0
+     - 29,527
+     - 4,682
+   * - PB4
+     - ``476bb21``
+     - merge
+     - routed, GDS, sign-off's timing group passed
+     - +33.2
+     - 0
+     - +4.0
+     - 14 (cleared by detailed routing)
+     - 0
+     - 31,691
+     - 6,373
+   * - PB4
+     - ``476bb21``
+     - top
+     - routed, hold ECO stage (4 cells), GDS, sign-off's timing group passed
+     - +68.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,230
+     - 1,807
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -589,3 +622,6 @@ Records
 - top_balance.rst: the partitions' mean clock latencies at the top after
   the lane's clock root moved to its port, traced to the lane's view, and a
   lag for each block tried at the tree stage (B0 to B4)
+- port_buffers.rst: what each port group's buffer serves, every port kept
+  to one buffer with the hold buffers behind it folded into it as a delay
+  cell, and the merge's utilization (PB0 to PB4)
