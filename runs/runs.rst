@@ -554,6 +554,39 @@ second_pass.rst).
      - 0 (router)
      - 29,789
      - 4,690
+   * - PB4
+     - ``476bb21``
+     - lane
+     - routed, GDS, sign-off's timing group passed
+     - +50.8
+     - 0
+     - +1.2
+     - 15 (cleared by detailed routing)
+     - 0
+     - 29,527
+     - 4,682
+   * - PB4
+     - ``476bb21``
+     - merge
+     - routed, GDS, sign-off's timing group passed
+     - +33.2
+     - 0
+     - +4.0
+     - 14 (cleared by detailed routing)
+     - 0
+     - 31,691
+     - 6,373
+   * - PB4
+     - ``476bb21``
+     - top
+     - routed, hold ECO stage (4 cells), GDS, sign-off's timing group passed
+     - +68.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,230
+     - 1,807
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -636,3 +669,6 @@ Records
 - handover.rst: the ECO revision's scan shift through every chain and its
   scan chain files from that check, the drivers that flat timing reads
   without a net, and the pictures drawn with their cells (HV1)
+- port_buffers.rst: what each port group's buffer serves, every port kept
+  to one buffer with the hold buffers behind it folded into it as a delay
+  cell, and the merge's utilization (PB0 to PB4)
