@@ -124,7 +124,9 @@ First review
        channels beside the pin edges leave room for buffers.
      - The lane's clock tree and hold repair in run R2: 346 hold buffers,
        6 of them on SRAM pins, hold slack +3.7 ps (``make hold-buffers``;
-       run R1 1,263, 32 and +12.3 ps).
+       run R1 1,263, 32 and +12.3 ps). After release 1.1, run K1 places 41,
+       6 on SRAM pins, with +2.7 ps, since ports take delay cells as their
+       port buffers.
 
 Second review
 -------------

@@ -184,8 +184,8 @@ earliest and latest arrival. In HO3 the two means agree within 0.2 ps for
   their means at SS.
 - The top's tree lags each partition's clock pin by its view's insertion
   at zero slew less the mean latency of its flops, so that the builder
-  balances the partition's mean (29.1 ps for the lanes and 23.1 ps for the
-  merge in run CV1). It leads or lags the retiming registers on purpose
+  balances the partition's mean (26.7 ps for the lanes and 23.9 ps for the
+  merge in run K1). It leads or lags the retiming registers on purpose
   (Port hold buffers, Groups). Its port registers
   therefore stand further from the mean than the partitions' and than the
   30 ps skew to which the tree builder holds each tree. The furthest in R2
@@ -230,8 +230,10 @@ earliest and latest arrival. In HO3 the two means agree within 0.2 ps for
   and +7.1 ps in shift. The paths as built therefore meet their checks, but
   the 50 ps allowance is exceeded by 1.5 ps at SS and the clock report stays
   failed. The ECO revision's top spans 51.6 ps at SS and 32.6 ps at FF.
-  With the lags computed from the views (run CV1, on R2's partitions), the
-  span is 24.4 ps at SS and 10.5 ps at FF.
+  With the lags computed from the views, run K1 spans 28.0 ps at SS and
+  16.6 ps at FF. Run K0, whose lags differed from K1's by under 1 ps,
+  spanned 50.1 ps at SS, since the builder's own tree moved (Release 1.2
+  candidate record).
 - In test, both clocks are driven by the tester at 100 MHz.
 
 Port budgets
@@ -312,10 +314,21 @@ func (run HO3 on the layouts of run R2 and its ECO revision):
      - 1
      - -1.4 (setup ``apb_paddr[11]``)
 
-- The view is pessimistic on hold of the APB inputs, because the timing
-  model is built by the place-and-route tool, whose minimum delays through
-  the complex gates of the APB decode are shorter than sign-off's (6 ps and
-  10 ps on two gates of the ``apb_paddr[2]`` path at SS in run HO1).
+After release 1.1 the view sessions time the inputs of a gate that carry
+one signal one by one, as sign-off does (record Hand-off timing model). On
+the base revision of run K1 (commit ``ed514de``, no release run) the check
+passes at every corner in mode func. The view differs from the netlist by
+at most -4.5 ps at SS (setup ``vec_data[401]``), -3.4 ps at TT and -3.4 ps
+at FF, ``apb_paddr[2]`` hold by -2.0, -1.1 and -0.9 ps, and
+``scan_out[0]`` to ``scan_out[2]`` setup by -3.9 to -4.3 ps at SS. It is at
+most 2.7 ps optimistic at SS (``scan_in[1]`` setup), 2.3 ps at TT and
+2.1 ps at FF. The ECO revision was not handed off on K1.
+
+- In release 1.1 the view is pessimistic on hold of the APB inputs,
+  because the place-and-route tool by default times two inputs of a gate
+  that carry one signal as switching together, which makes the complex
+  gates of the APB decode faster than their tables (6 ps and 10 ps on two
+  gates of the ``apb_paddr[2]`` path at SS in run HO1).
 - At SS the outputs' setup slack in the view is short by 4.2 to 4.9 ps on
   ``vec_data``, ``vec_meta`` and ``vec_valid``, 4.3 to 4.4 ps on
   ``portN_ready`` and 4.96 to 5.28 ps on ``scan_out[0]`` to ``scan_out[3]``.

@@ -587,6 +587,39 @@ second_pass.rst).
      - 0
      - 11,230
      - 1,807
+   * - K1
+     - ``ed514de``
+     - lane
+     - GDS, whole sign-off: 28 passed, record failed
+     - +44.2
+     - 0
+     - +2.7
+     - 23 (cleared by detailed routing)
+     - 0
+     - 29,485
+     - 4,670
+   * - K1
+     - ``ed514de``
+     - merge
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +33.2
+     - 0
+     - +4.0
+     - 14 (cleared by detailed routing)
+     - 0
+     - 31,691
+     - 6,373
+   * - K1
+     - ``ed514de``
+     - top
+     - GDS, whole sign-off: 28 passed, levels and record failed; hand-off check passed
+     - +80.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 11,418
+     - 1,833
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -672,3 +705,6 @@ Records
 - port_buffers.rst: what each port group's buffer serves, every port kept
   to one buffer with the hold buffers behind it folded into it as a delay
   cell, and the merge's utilization (PB0 to PB4)
+- candidate_1_2.rst: the changes after release 1.1 built together, with
+  the computed block lags, cells by kind at every level against R2, the
+  whole sign-off of every level and the hand-off check (K0 to K2)
