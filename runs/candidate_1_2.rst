@@ -214,7 +214,8 @@ Hand-off
 --------
 
 ``make handoff REVISION=base`` wrote 36 files, and ``make handoff-check
-REVISION=base`` passed the scan files and mode func at every corner::
+REVISION=base`` passed, with the scan files and both modes at every
+corner (mode shift gives mode func's figures within 0.1 ps)::
 
   handoff check base func SS: view -4.5 ps (setup vec_data[401]), constraints +0.0 ps (every port equal), at most 5; ... pass
   handoff check base func TT: view -3.4 ps (setup vec_data[490]), constraints -3.4 ps (setup port0_bytes[1]), at most 5; ... pass
@@ -252,3 +253,9 @@ Not run and weaknesses
   partition can bring that back, and the clock report and flat timing are
   the only guard.
 - K2 was only timed, not signed off whole.
+- The hand-off was made after the partitions' whole runs were moved into
+  build/signoff with the timing-only runs' SPEF files (see Other checks);
+  the top's whole run had read the partitions' views written from those
+  files.
+- The lane's and the merge's hold at sign-off, +2.7 and +4.0 ps, are
+  thinner than in R2 (+3.7 and +4.6 ps).
