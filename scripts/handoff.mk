@@ -233,6 +233,16 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_check_rule,$(revis
 handoff-check:
 	@status=0; for revision in $(REVISION); do $(MAKE) --no-print-directory handoff-check-$$revision || status=1; done; exit $$status
 
+# The check's tables summed up by port group (bus), for the records: scripts/handoff_groups.py. It reads
+# the tables that make handoff-check left and judges nothing.
+.PHONY: handoff-groups
+handoff-groups:
+	@for revision in $(REVISION); do \
+	  python3 scripts/handoff_groups.py --out $(CHECKS)/handoff/$$revision/groups.txt \
+	    $(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(CHECKS)/handoff/$$revision/prs_top_$(mode)_$(corner).txt)) \
+	    || exit 1; \
+	done
+
 # A view of the top written from its placement, whose clocks are ideal and wires estimated, in place of
 # the base's view at SS, must fail the check, and the abstract written beside it, whose layers in use
 # are bloated over the whole outline, must fail the check of the reserved bands.
