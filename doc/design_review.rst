@@ -7,8 +7,8 @@ it and reported the faults they could show. A second review of the plan
 followed later. Each row gives the failing case, its severity, the fix now in
 the specification, and the bench run or flow run that covers it. Bench runs
 are named by their ``+test=`` argument. Each of them passed in the bench
-check of every level's sign-off in the release run R2 (release 1.1), as in
-run R1 (release 1.0).
+check of every level's sign-off in the release run R3 (release 1.2), as in
+runs R2 (release 1.1) and R1 (release 1.0).
 
 First review
 ------------
@@ -124,8 +124,8 @@ First review
        channels beside the pin edges leave room for buffers.
      - The lane's clock tree and hold repair in run R2: 346 hold buffers,
        6 of them on SRAM pins, hold slack +3.7 ps (``make hold-buffers``;
-       run R1 1,263, 32 and +12.3 ps). After release 1.1, run K1 places 41,
-       6 on SRAM pins, with +2.7 ps, since ports take delay cells as their
+       run R1 1,263, 32 and +12.3 ps). Release 1.2 (run R3) places 41, 6
+       on SRAM pins, with +2.7 ps, since ports take delay cells as their
        port buffers.
 
 Second review
@@ -176,10 +176,10 @@ Second review
      - The base carries the received count into the offset-update stage and
        uses it for the length overrun flag in the metadata.
      - ``windows`` and ``ends`` (overrun flag). The lane ECO takes 6 cells
-       at the leaf and leaves the offset-update stage untouched, at 22.3 ps
-       of setup slack in sign-off in run R2 (49.9 ps in R1), which is now
-       the lane's worst path; the 83.3 ps planned for a compare there are
-       not needed.
+       at the leaf and leaves the offset-update stage untouched, at 62.9 ps
+       of setup slack in sign-off in run R3 (22.3 ps in R2, where it was the
+       lane's worst path, and 49.9 ps in R1); the 83.3 ps planned for a
+       compare there are not needed.
 
 ECO revision
 ------------
@@ -206,8 +206,8 @@ same cases as the base, with the cases below added.
        so no compare is added, and the base's status priority applies.
      - The ECO bench cases (in range, exactly at the window, one past it,
        zero, a field in the window's last byte, each with every other end
-       condition) in ``prs_lane_eco`` and ``prs_top_eco`` of runs R1 and
-       R2, both SIGNOFF PASS.
+       condition) in ``prs_lane_eco`` and ``prs_top_eco`` of runs R1,
+       R2 and R3, SIGNOFF PASS in each.
    * - EC2
      - The deepest backlog must win, ties must rotate, and a lane that stays
        shallowest must still be served once the others drain.
@@ -218,7 +218,7 @@ same cases as the base, with the cases below added.
      - The ECO bench cases (strict order, every pair tied, all four equal,
        the shallowest lane, credits withheld and released, the workload at
        299.5 Mpps on the slowest port) in ``prs_merge_eco`` and
-       ``prs_top_eco`` of runs R1 and R2, both SIGNOFF PASS.
+       ``prs_top_eco`` of runs R1, R2 and R3, SIGNOFF PASS in each.
    * - EC3
      - An ECO that moves frozen cells or the clock tree changes the views
        that the top was signed off with.
@@ -227,4 +227,4 @@ same cases as the base, with the cases below added.
        gaps, swaps thresholds in place and routes the touched nets alone.
      - The ``frozen`` check of each ECO configuration (ports, pins, pin
        order, outline, clock tree and placement unchanged), 6 and 84 cells
-       added plus moved against at most 150 (runs R1 and R2).
+       added plus moved against at most 150 (runs R1, R2 and R3).

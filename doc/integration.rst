@@ -5,9 +5,10 @@ The chip carries sixteen Elblag-PRS blocks, one per four-port pipe. Each block
 is delivered as a hardened top (``prs_top``) with its lanes and merge inside.
 These notes list what the chip receives, what it must provide and what it can
 rely on. The ports and registers are specified in the interface specification
-(Elblag-PRS interface). Figures come from the release 1.1 run R2 (commit
-``d7ff021``), in which all six sign-off configurations passed, and from its
-hand-off, run HO3. A figure from any other run names that run.
+(Elblag-PRS interface). Figures come from the release 1.2 run R3 (commit
+``36cdc93``), in which all six sign-off configurations passed, and from its
+hand-off, run HO5. A figure from any other run, such as release 1.1's run
+R2 and its hand-off HO3, names that run.
 
 Delivered views
 ---------------
@@ -77,11 +78,11 @@ The partitions' Liberty stands in for the lanes and the merge in the top's
 sign-off. ``make views-top-compare`` times the top on them and the three
 levels flat, and compares the worst slack through each of the 7,575
 partition pins. Off the paths to the top's ports the views are at most
-1.0 ps optimistic on hold at FF (``u_lane1/link_meta[4]``) and 0.1 ps on
-setup at SS (``u_lane3/link_vector[65]``) in run R2. On the port paths the
-two sessions take the port budgets from different mean arrivals (330.2 ps
-flat and 335.9 ps on the views at FF in R2), so those pins are not
-compared. A flow that times the block flat must read the top's SPEF before
+1.2 ps optimistic on hold at FF (``u_lane0/link_meta[0]``) and 0.1 ps on
+setup at SS (``u_lane0/tbl_wdata[68]``) in run R3 (R2: 1.0 and 0.1 ps). On
+the port paths the two sessions take the port budgets from different mean
+arrivals (329.9 ps flat and 334.0 ps on the views at FF in R3), so those
+pins are not compared. A flow that times the block flat must read the top's SPEF before
 the partitions': read the other way round, OpenSTA drops the wire of every
 net across a partition's edge.
 
@@ -125,7 +126,7 @@ that balances the block's clock pin against ``max_clock_tree_path`` clocks
 the block early; the chip should balance its MACs and the match-action stage
 against the mean.
 
-.. list-table:: Clock insertion of ``prs_top`` (ps), runs R2 and HO3
+.. list-table:: Clock insertion of ``prs_top`` (ps), runs R3 and HO5
    :header-rows: 1
 
    * - clock
@@ -135,72 +136,77 @@ against the mean.
      - mean arrival in sign-off
    * - ``clk``
      - SS
-     - 433.7
-     - 625.2
-     - 585.9
+     - 446.7
+     - 632.9
+     - 582.0
    * - ``clk``
      - TT
-     - 318.2
-     - 467.0
-     - 426.5
+     - 333.7
+     - 473.0
+     - 422.4
    * - ``clk``
      - FF
-     - 250.2
-     - 375.4
-     - 336.2
+     - 267.0
+     - 381.5
+     - 334.4
    * - ``pclk``
      - SS
-     - 251.9
-     - 305.8
-     - 284.0
+     - 260.5
+     - 306.0
+     - 289.9
    * - ``pclk``
      - TT
-     - 186.7
-     - 230.0
-     - 211.6
+     - 193.5
+     - 230.8
+     - 217.2
    * - ``pclk``
      - FF
-     - 149.0
-     - 186.5
-     - 169.9
+     - 154.9
+     - 187.5
+     - 175.5
 
 The tree paths are the rising edge at zero input slew in the Liberty of the
 hand-off, which is written without input drivers. From run CV1 on, the
 tables are scaled to sign-off's latencies at the transitions above instead
 of at zero slew, which moves the ``clk`` figures by up to 0.4 ps. The ECO revision's top
-gives the same figures within 0.1 ps. The mean arrival is sign-off's and
+gives the same figures within 0.2 ps in HO5. The mean arrival is sign-off's and
 includes the ``BUFx4`` that sign-off puts on the clock port, which adds
 about 30 ps at SS on the top's clock net. ``clocks.tsv`` gives, for every
 level, clock, mode and corner, the reference register of the budgets, its
 early and late arrival, the mean in our session and in sign-off, and the
-earliest and latest arrival. In HO3 the two means agree within 0.2 ps for
-``clk`` and 0.72 ps for ``pclk`` (at SS).
+earliest and latest arrival. In HO5 the two means agree within 0.82 ps for
+``clk`` (at TT) and 0.04 ps for ``pclk``. In release 1.1 (runs R2 and HO3)
+the top's ``clk`` tree paths at SS were 433.7 and 625.2 ps, with a mean of
+585.9 ps.
 
 - Sign-off keeps every port register of a level within 5% of the clock
   period of the level's mean arrival, which is 41.7 ps for ``clk`` in
-  function. In run R2 the top's ``clk`` port registers lie up to 32.2 ps
-  from the mean at SS, 27.0 ps at TT and 23.6 ps at FF, and its ``pclk``
-  registers 8.9 ps. The lane's lie up to 9.0 ps and the merge's 6.8 ps from
-  their means at SS.
+  function. In run R3 the top's ``clk`` port registers lie up to 35.4 ps
+  from the mean at SS, 28.9 ps at TT and 24.7 ps at FF, and its ``pclk``
+  registers 6.8 ps. The lane's lie up to 7.8 ps and the merge's 6.5 ps from
+  their means at SS (R2: top 32.2 ps, lane 9.0 ps, merge 6.8 ps).
 - The top's tree lags each partition's clock pin by its view's insertion
   at zero slew less the mean latency of its flops, so that the builder
   balances the partition's mean (26.7 ps for the lanes and 23.9 ps for the
-  merge in run K1). It leads or lags the retiming registers on purpose
+  merge in run R3, computed by ``flow/block_lags.py`` before the tree
+  stage). It leads or lags the retiming registers on purpose
   (Port hold buffers, Groups). Its port registers
   therefore stand further from the mean than the partitions' and than the
-  30 ps skew to which the tree builder holds each tree. The furthest in R2
-  is the answer register ``g_lane_bus[3].u_answer.second_q[76]``, 32.2 ps
-  early at SS. The port budgets do not change.
-- The project's clock report fails at SS in run R2. The mean latencies of
-  the top's own flops and of the partitions' flops must lie within 50 ps of
-  each other, because the link budgets leave 50 ps for the skew between
-  partitions (Elblag-PRS specification, Timing plan). At SS they span
-  51.5 ps:
+  30 ps skew to which the tree builder holds each tree. The furthest in R3
+  is the merge command register ``u_merge_command.valid_q[0]``, 35.4 ps
+  late at SS (in R2 the answer register
+  ``g_lane_bus[3].u_answer.second_q[76]``, 32.2 ps early). The port budgets
+  do not change.
+- The project's clock report holds the mean latencies of the top's own
+  flops and of the partitions' flops within 50 ps of each other, because
+  the link budgets leave 50 ps for the skew between partitions (Elblag-PRS
+  specification, Timing plan). In run R3 (release 1.2) they span 28.0 ps at
+  SS and 16.6 ps at FF, and the ECO revision's 28.1 and 16.4 ps:
 
-  .. list-table:: Mean ``clk`` latency of the flops, run R2 (ps)
+  .. list-table:: Mean ``clk`` latency of the flops (ps)
      :header-rows: 1
 
-     * - corner
+     * - run, corner
        - own
        - ``u_lane0``
        - ``u_lane1``
@@ -208,7 +214,23 @@ earliest and latest arrival. In HO3 the two means agree within 0.2 ps for
        - ``u_lane3``
        - ``u_merge``
        - span
-     * - SS
+     * - R3, SS
+       - 581.4
+       - 555.6
+       - 557.3
+       - 553.4
+       - 572.6
+       - 566.5
+       - 28.0
+     * - R3, FF
+       - 334.3
+       - 328.7
+       - 327.3
+       - 328.3
+       - 341.8
+       - 325.3
+       - 16.6
+     * - R2, SS
        - 585.9
        - 546.7
        - 541.6
@@ -216,7 +238,7 @@ earliest and latest arrival. In HO3 the two means agree within 0.2 ps for
        - 564.1
        - 593.1
        - 51.5 (fail)
-     * - FF
+     * - R2, FF
        - 336.2
        - 319.2
        - 312.1
@@ -225,15 +247,15 @@ earliest and latest arrival. In HO3 the two means agree within 0.2 ps for
        - 344.7
        - 32.5
 
-  Flat timing of the three levels together on R2's layouts passes in both
-  modes: setup +22.3 ps at SS and hold +7.1 ps at FF in function, +606.1 ps
-  and +7.1 ps in shift. The paths as built therefore meet their checks, but
-  the 50 ps allowance is exceeded by 1.5 ps at SS and the clock report stays
-  failed. The ECO revision's top spans 51.6 ps at SS and 32.6 ps at FF.
-  With the lags computed from the views, run K1 spans 28.0 ps at SS and
-  16.6 ps at FF. Run K0, whose lags differed from K1's by under 1 ps,
-  spanned 50.1 ps at SS, since the builder's own tree moved (Release 1.2
-  candidate record).
+  Flat timing of the three levels together on R3's layouts passes in both
+  modes: setup +44.2 ps at SS and hold +4.0 ps at FF in function, +582.7 ps
+  and +4.0 ps in shift (ECO revision: +37.6 and +4.0 ps in function). In
+  release 1.1 (R2) the span was 51.5 ps at SS, 1.5 ps over, with lags found
+  by trial against views timed from an ideal clock pin. The tree builder's
+  answer to the computed lags is not stable: a build with lags within 0.8 ps
+  of R3's (run K0) spanned 50.1 ps at SS and failed flat setup by 15.3 ps
+  (Release 1.2 candidate record). A chip that changes a partition's view
+  should rebuild the top and read the clock report and flat timing again.
 - In test, both clocks are driven by the tester at 100 MHz.
 
 Port budgets
@@ -286,52 +308,62 @@ Timing the top by its view
 ways: its routed netlist on its sign-off SPEF with the partitions' Liberty,
 its own Liberty alone with the budgets counted from a register of the chip
 clocked at the reference arrival of ``clocks.tsv``, and the netlist again
-with the delivered SDC. The netlist session matches sign-off's own table on
-every port slack that the table holds (3,430 at SS, 0.00 ps). The delivered
-SDC agrees with it within 2.6 ps at every corner. The view agrees within
-5 ps on every port but ``apb_paddr[2]`` at TT and FF, and at SS it also
-misses on ``scan_out[0]`` to ``scan_out[2]``. The base and the ECO revision
-give the same differences to 0.1 ps, and mode shift gives those of mode
-func (run HO3 on the layouts of run R2 and its ECO revision):
+with the delivered SDC. In run HO5 (the hand-off of release 1.2's run R3)
+the check passes on both revisions, in both modes, at every corner. The
+netlist session matches sign-off's own table on every port slack that the
+table holds (3,447 at SS, 0.00 ps), the delivered SDC agrees with it within
+3.4 ps, and the view within 4.5 ps. The ECO revision gives the base's
+differences to 0.1 ps, and mode shift gives those of mode func.
 
-.. list-table:: View against the netlist, mode func, largest difference (ps), run HO3
+.. list-table:: View against the netlist by port group, both modes, SS to FF (ps), run HO5
    :header-rows: 1
 
-   * - corner
-     - view
-     - ports over 5 ps
-     - SDC
-   * - SS
-     - -19.8 (hold ``apb_paddr[2]``)
-     - 4
-     - 0.0
-   * - TT
-     - -11.3 (hold ``apb_paddr[2]``)
-     - 1
-     - +2.6 (hold ``port0_bytes[3]``)
-   * - FF
-     - -5.9 (hold ``apb_paddr[2]``)
-     - 1
-     - -1.4 (setup ``apb_paddr[11]``)
+   * - ports
+     - setup
+     - hold
+   * - APB inputs
+     - +0.3 to +1.4
+     - -2.0 to -0.7
+   * - APB outputs
+     - -2.5 to -0.8
+     - +0.1 to +1.2
+   * - stream inputs and ``vec_credit``
+     - +1.9 to +2.6
+     - -3.4 to -2.4
+   * - ``portN_ready``
+     - -4.1 to -3.1
+     - +1.5 to +2.6
+   * - ``vec_data``, ``vec_meta``, ``vec_valid``
+     - -4.5 to -2.8
+     - +1.7 to +2.7
+   * - ``scan_in``
+     - +0.5 to +2.7
+     - -3.5 to -0.8
+   * - ``scan_out``
+     - -4.3 to -1.1
+     - +0.5 to +2.5
 
-After release 1.1 the view sessions time the inputs of a gate that carry
-one signal one by one, as sign-off does (record Hand-off timing model). On
-the base revision of run K1 (commit ``ed514de``, no release run) the check
-passes at every corner in mode func. The view differs from the netlist by
-at most -4.5 ps at SS (setup ``vec_data[401]``), -3.4 ps at TT and -3.4 ps
-at FF, ``apb_paddr[2]`` hold by -2.0, -1.1 and -0.9 ps, and
-``scan_out[0]`` to ``scan_out[2]`` setup by -3.9 to -4.3 ps at SS. It is at
-most 2.7 ps optimistic at SS (``scan_in[1]`` setup), 2.3 ps at TT and
-2.1 ps at FF. The ECO revision was not handed off on K1.
+A negative difference reads the port pessimistic in the view. The view is
+at most 2.7 ps optimistic at SS (``scan_in[1]`` setup), 2.3 ps at TT and
+2.1 ps at FF; the chip should keep 3 ps of hold margin on the block's
+outputs and of setup margin on its inputs when it times them from the
+view. ``make handoff-groups`` gives these ranges for each bus, corner and
+mode from the check's tables.
 
-- In release 1.1 the view is pessimistic on hold of the APB inputs,
+In release 1.1 (run HO3, on R2's layouts) the view missed the 5 ps on
+``apb_paddr[2]`` hold (-19.8 ps at SS, -11.3 at TT, -5.9 at FF) and at SS on
+``scan_out[0]`` to ``scan_out[2]`` setup (-5.0 to -5.3 ps). In HO5 they read
+-2.0, -1.1 and -0.9 ps, and -3.9 to -4.3 ps.
+
+- In release 1.1 the view was pessimistic on hold of the APB inputs,
   because the place-and-route tool by default times two inputs of a gate
   that carry one signal as switching together, which makes the complex
   gates of the APB decode faster than their tables (6 ps and 10 ps on two
   gates of the ``apb_paddr[2]`` path at SS in run HO1).
-- At SS the outputs' setup slack in the view is short by 4.2 to 4.9 ps on
-  ``vec_data``, ``vec_meta`` and ``vec_valid``, 4.3 to 4.4 ps on
-  ``portN_ready`` and 4.96 to 5.28 ps on ``scan_out[0]`` to ``scan_out[3]``.
+- At SS the outputs' setup slack in the view is short by 3.9 to 4.5 ps on
+  ``vec_data``, ``vec_meta`` and ``vec_valid``, 4.0 to 4.1 ps on
+  ``portN_ready`` and up to 4.3 ps on ``scan_out`` in HO5 (4.96 to 5.28 ps
+  on the scan outputs in HO3).
   The view's arcs from ``clk`` are tables over the transition at the clock
   port, driven there as by an ideal source, so they hold the whole delay of
   the clock input wire, while sign-off books that wire into the ``BUFx4``
@@ -340,11 +372,8 @@ most 2.7 ps optimistic at SS (``scan_in[1]`` setup), 2.3 ps at TT and
   in the record View accuracy). Writing the view at the chip's transition
   changes none of these arcs (run CV1), so it does not close the
   difference. Output setup and input hold are pessimistic by
-  about that much. Output hold and input setup are optimistic, by at most 3.0 ps at SS
-  (``vec_data[476]`` hold, 2.9 ps on ``scan_in[0]`` setup), 2.2 ps at TT
-  (``scan_in[0]`` setup) and 2.2 ps at FF (``vec_data[463]`` hold). The
-  chip should keep 3 ps of hold margin on the block's outputs when it times
-  them from the view.
+  about that much. Output hold and input setup are optimistic, by at most
+  2.7 ps in HO5 (3.0 ps in HO3), as stated above.
 - The resets are not compared. Their bound (see Resets) ignores clock
   latency, which a timing model folds into its arcs, so the view shows
   ``rst_n`` 8.3 ps and ``presetn`` 213.3 ps more slack than the netlist at
@@ -514,9 +543,10 @@ domains. It is timed at the kit's three corners:
 
 The static drop within the block is budgeted at 1.5% of the supply in the
 top's grid and 1.0% in each partition, 2.5% on each rail in all. On the
-workload, sign-off measured these drops in run R2:
+workload, sign-off measured these drops in run R3 (R2: top 0.78% and
+0.80%, lane 0.57% and 0.53%, merge 0.43% and 0.34%):
 
-.. list-table:: Static drop in sign-off, run R2
+.. list-table:: Static drop in sign-off, run R3
    :header-rows: 1
 
    * - level
@@ -526,9 +556,9 @@ workload, sign-off measured these drops in run R2:
      - largest (mV)
    * - ``prs_top``
      - 1.5
-     - 0.78
-     - 0.80
-     - 5.6
+     - 0.83
+     - 1.03
+     - 7.2
    * - ``prs_lane``
      - 1.0
      - 0.57
@@ -536,17 +566,19 @@ workload, sign-off measured these drops in run R2:
      - 4.0
    * - ``prs_merge``
      - 1.0
-     - 0.43
-     - 0.34
-     - 3.0
+     - 0.41
+     - 0.35
+     - 2.9
 
-The block draws 161.3 mW on the workload in run R2, 160.1 mW of it in the
-partitions. The workload parses in 5,615 of its 17,551 cycles, so these
-figures are two-thirds reset and table load. At line rate the block is
-estimated at 362 mW on the kit's placeholder SRAM views, from runs PW1 and
-PW2 on the rebuilt release 1.0 (SRAM power of the lane, The block at line
-rate). The lanes' SRAMs take 255.8 mW of it, which run R2's SRAM power check
-gives again.
+The top's largest VSS drop lies at a buffer of its clock tree
+(``clkbuf_5_0_0_clk``), which has 502 cells in R3 against 307 in R2. The
+block draws 161.5 mW on the workload in run R3 (161.3 mW in R2), 160.05 mW
+of it in the partitions. The workload parses in 5,615 of its 17,551 cycles,
+so these figures are two-thirds reset and table load. At line rate the
+block is estimated at 362 mW on the kit's placeholder SRAM views, from runs
+PW1 and PW2 on the rebuilt release 1.0 (SRAM power of the lane, The block
+at line rate). The lanes' SRAMs take 255.8 mW of it, which run R3's SRAM
+power check gives again.
 
 Power and routing over the block
 --------------------------------
@@ -604,7 +636,7 @@ timing, energy and abstracts are not those of a real memory. The following
 figures rest on them and must be taken again with the chip's memories:
 
 - all power figures and the static drop, and with them the bump plan's
-  margin. Sign-off puts the lane's SRAMs at 22.3 mW on the workload (run R2),
+  margin. Sign-off puts the lane's SRAMs at 22.3 mW on the workload (runs R2 and R3),
   over the specification's budget of 2.0 mW per 256-word SRAM and 0.8 mW per
   smaller one, 20.4 mW for the lane. At line rate they come to 64.0 mW per
   lane (run R2). A memory meets its budget at line rate when its energy per

@@ -892,7 +892,9 @@ budget but not the 7.6 ps for a rebuilt level. The stream inputs give less
 than their budget in flat timing, and the lane's own hold slack covers the
 difference.
 
-These budgets hold for the top's clock as built in release 1.1. The top's
+These budgets hold for the top's clock as built in releases 1.1 and 1.2,
+whose flat hold timing at FF passes in both modes (+7.1 ps in run R2 and
++4.0 ps in run R3). The top's
 tree builds the partitions' clock pins with computed lags
 (``BLOCK_CLOCK_LAGS``) and its retiming registers with leads
 (``REGISTER_CLOCK_LEADS``), and the builder's own tree moves by tens of ps

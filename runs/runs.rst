@@ -620,6 +620,72 @@ second_pass.rst).
      - 0
      - 11,418
      - 1,833
+   * - R3
+     - ``36cdc93``
+     - lane
+     - routed, GDS, whole sign-off passed
+     - +44.2
+     - 0
+     - +2.7
+     - 23 (cleared by detailed routing)
+     - 0
+     - 29,556
+     - 4,670
+   * - R3
+     - ``36cdc93``
+     - merge
+     - routed, GDS, whole sign-off passed
+     - +33.2
+     - 0
+     - +4.0
+     - 14 (cleared by detailed routing)
+     - 0
+     - 31,691
+     - 6,373
+   * - R3
+     - ``36cdc93``
+     - top
+     - routed, hold ECO stage (1 cell), GDS, whole sign-off passed
+     - +80.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 11,424
+     - 1,833
+   * - R3
+     - ``36cdc93``
+     - lane ECO
+     - ECO stage on the base lane, GDS, whole sign-off passed
+     - +44.2
+     - 0
+     - +2.6
+     - not routed again
+     - 0
+     - 29,561 (6 added)
+     - 4,671
+   * - R3
+     - ``36cdc93``
+     - merge ECO
+     - ECO stage on the base merge, GDS, whole sign-off passed
+     - +33.5
+     - 0
+     - +4.0
+     - not routed again
+     - 0
+     - 31,775 (84 added, 24 resized)
+     - 6,382
+   * - R3
+     - ``36cdc93``
+     - top ECO
+     - base top on the ECO views, GDS merged again, whole sign-off passed
+     - +80.5
+     - 0
+     - +10.1
+     - not routed again
+     - 0
+     - 11,424
+     - 1,833
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -708,3 +774,9 @@ Records
 - candidate_1_2.rst: the changes after release 1.1 built together, with
   the computed block lags, cells by kind at every level against R2, the
   whole sign-off of every level and the hand-off check (K0 to K2)
+- release_1_2.rst: release 1.2's run, ``make signoff`` in one command from a
+  clean checkout, with both revisions' verdicts, every level and cells by
+  kind before and after, the clock balance from the computed lags, the own
+  checks and the hand-off of both revisions by port group (R3, HO5)
+- R3/: excerpts of the six sign-off reports of run R3, written by
+  scripts/report_excerpt.py
