@@ -34,7 +34,12 @@ set_register_policy keep
 set_clock_gating -off
 set_keep_registers
 set boxes [concat {*}[lmap box $blackboxes { list -blackbox $box }]]
-read_rtl -top $top -unit_per_file {*}$boxes {*}$sources
+# SYNTH_DEFINES: NAME=VALUE words for the sources, such as the tree depth of a derivative.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $top -unit_per_file {*}$defines {*}$boxes {*}$sources
 link_design
 read_sdc -read_dir /opt/signoff $sdc
 
