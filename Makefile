@@ -5,10 +5,35 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/outline.mk
+
+# LEVELS AND THE FIVE-LEVEL DERIVATIVE
+# The default build is the four-level design. VARIANT=5 builds the five-level derivative instead: the lane and
+# the top at TREE_LEVELS = 5 as prs_lane5 and prs_top5, with the four-level merge, whose synthesized netlist
+# is the same at both depths. A derivative level keeps its module's name, sources and constraints and adds
+# the define that sets the depth. Its flow configuration includes the four-level one of its module.
+VARIANT ?=
+ifeq ($(filter $(VARIANT),5),)
+ifneq ($(VARIANT),)
+$(error VARIANT is empty for the four-level design or 5 for the derivative, not $(VARIANT))
+endif
+endif
+LANE := prs_lane$(VARIANT)
+MERGE := prs_merge
+TOP := prs_top$(VARIANT)
+LEVELS := $(LANE) $(MERGE) $(TOP)
+ifneq ($(VARIANT),)
+include flow/outline$(VARIANT).mk
+endif
+
+MODULE_prs_lane5 = prs_lane
+MODULE_prs_top5 = prs_top
+DEFINES_prs_lane5 = PRS_TREE_LEVELS=5
+DEFINES_prs_top5 = PRS_TREE_LEVELS=5
+OUTLINE_prs_lane5 = flow/outline5.mk
+OUTLINE_prs_top5 = flow/outline5.mk
+
 include eco/sources.mk
 include $(filter-out eco/sources.mk,$(sort $(wildcard eco/*.mk)))
-
-LEVELS := prs_lane prs_merge prs_top
 
 # ============================================================================
 # IMPLEMENTATION FLOW
@@ -20,17 +45,26 @@ RTL_prs_lane = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
 RTL_prs_merge = $(COMMON_RTL) $(sort $(wildcard rtl/merge/*.sv))
 RTL_prs_top = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv rtl/merge/*.sv rtl/top/*.sv))
 BLACKBOXES_prs_top = prs_lane prs_merge
+RTL_prs_lane5 = $(RTL_prs_lane)
+RTL_prs_top5 = $(RTL_prs_top)
+BLACKBOXES_prs_top5 = $(BLACKBOXES_prs_top)
 # The top is placed against the partitions' placement views, so that it needs no routed partition. It is
 # made final against their routed views in a variant of its own (prs_top/final, in build/prs_top/final),
 # whose final DEF and GDS are then copied to build/prs_top.
-VIEWS_prs_top = build/prs_lane/views_place/list.txt build/prs_merge/views_place/list.txt
-IMAGE_LEFS_prs_top = build/prs_lane/views_place/prs_lane.lef build/prs_merge/views_place/prs_merge.lef
-VIEWS_prs_top/final = build/prs_lane/views/list.txt build/prs_merge/views/list.txt
-IMAGE_LEFS_prs_top/final = build/prs_lane/views/prs_lane.lef build/prs_merge/views/prs_merge.lef
-GDS_prs_top/final = build/prs_lane/final.gds build/prs_merge/final.gds
+VIEWS_$(TOP) = build/$(LANE)/views_place/list.txt build/$(MERGE)/views_place/list.txt
+IMAGE_LEFS_$(TOP) = build/$(LANE)/views_place/prs_lane.lef build/$(MERGE)/views_place/prs_merge.lef
+VIEWS_$(TOP)/final = build/$(LANE)/views/list.txt build/$(MERGE)/views/list.txt
+IMAGE_LEFS_$(TOP)/final = build/$(LANE)/views/prs_lane.lef build/$(MERGE)/views/prs_merge.lef
+GDS_$(TOP)/final = build/$(LANE)/final.gds build/$(MERGE)/final.gds
 
 # $(call level,STEM): the level of a stem such as prs_top/final
 level = $(firstword $(subst /, ,$(1)))
+# $(call module,STEM): the level's module, and $(call level_sdc,STEM) its constraints
+module = $(or $(MODULE_$(call level,$(1))),$(call level,$(1)))
+level_sdc = constraints/$(call module,$(1)).sdc
+# $(call base_configs,STEM): the four-level configurations that a derivative level's own includes
+base_configs = $(if $(MODULE_$(call level,$(1))),$(sort $(wildcard flow/$(call module,$(1))/*.mk \
+  $(patsubst $(call level,$(1))%,flow/$(call module,$(1))%/*.mk,$(1)))) $(OUTLINE_$(call level,$(1))))
 
 # Each stage runs again when the content of its inputs changes, not their dates. A stamp holds the sums
 # of the inputs, and the flow options set away from their defaults, and is rewritten only when they differ.
@@ -49,7 +83,7 @@ FORCE:
 # The database keeps settings that the DEF does not show, such as the routing layer adjustments that
 # the floorplan step reads from FASTROUTE_TCL for the global route. Databases of the same run repeat
 # byte for byte, so a stage whose result did not change leaves the later stages alone.
-STAGE_CONFIG = $(sort $(wildcard flow/$(call level,$*)/*.mk flow/$*/*.mk)) flow/outline.mk tools/tools.mk
+STAGE_CONFIG = $(sort $(wildcard flow/$(call level,$*)/*.mk flow/$*/*.mk)) $(call base_configs,$*) flow/outline.mk tools/tools.mk
 STAGE_REPORT = flow/report_stage.tcl flow/stage_summary.tcl
 
 # Each level's hooks, by the stage whose step sources them (the flow variables in its config.mk). The
@@ -60,6 +94,9 @@ HOOKS_floorplan_prs_merge = flow/prs_merge/pins.tcl flow/partition_pdn.tcl
 HOOKS_floorplan_prs_top = flow/prs_top/macros.tcl flow/prs_top/pins.tcl flow/prs_top/pdn.tcl flow/prs_top/fastroute.tcl
 HOOKS_place_gp_prs_merge = $(if $(PLACE_OPTIONS_prs_merge),flow/prs_merge/crossbar_padding.tcl)
 HOOKS_final_prs_top = flow/prs_top/final_rc.tcl
+HOOKS_floorplan_prs_lane5 = flow/prs_lane5/macros.tcl flow/prs_lane/macros.tcl flow/prs_lane5/pins.tcl flow/partition_pdn.tcl
+HOOKS_floorplan_prs_top5 = $(HOOKS_floorplan_prs_top)
+HOOKS_final_prs_top5 = $(HOOKS_final_prs_top)
 hooks = $(HOOKS_$(1)_$(call level,$*))
 
 # A script in a level's folder that no hook list names would be in no stamp, so every stage stamp of the
@@ -91,29 +128,29 @@ endef
 
 # SYNTHESIS
 build/%/stamps/synth.sha: FORCE
-	$(call refresh_stamp,$(RTL_$*) constraints/$*.sdc tools/synth.tcl tools/tools.mk)
+	$(call refresh_stamp,$(RTL_$*) $(call level_sdc,$*) tools/synth.tcl tools/tools.mk,$(if $(DEFINES_$*),SYNTH_DEFINES=$(DEFINES_$*)))
 
 build/%/synth.v: build/%/stamps/synth.sha
 	@mkdir -p build/$*
-	$(call synthesize,$*,build/$*,constraints/$*.sdc,$(BLACKBOXES_$*),$(RTL_$*))
+	SYNTH_DEFINES='$(DEFINES_$*)' $(call synthesize,$(call module,$*),build/$*,$(call level_sdc,$*),$(BLACKBOXES_$*),$(RTL_$*))
 	@grep -E '^(cells|registers|area|worst slack)' build/$*/synth.log
 
 # FLOORPLAN
 build/%/stamps/floorplan.sha: build/%/synth.v FORCE
-	$(call stage_stamp,build/$*/synth.v constraints/$(call level,$*).sdc flow/dont_use.tcl tools/pnr_settings.tcl \
+	$(call stage_stamp,build/$*/synth.v $(call level_sdc,$*) flow/dont_use.tcl tools/pnr_settings.tcl \
 	  flow/scan_swap.tcl flow/edge_pins.tcl flow/ci_checks.tcl $(call hooks,floorplan) $(VIEWS_$*) $$(cat /dev/null $(VIEWS_$*)))
 
-build/prs_top/stamps/floorplan.sha: $(VIEWS_prs_top)
-build/prs_top/final/stamps/floorplan.sha: $(VIEWS_prs_top/final)
+build/$(TOP)/stamps/floorplan.sha: $(VIEWS_$(TOP))
+build/$(TOP)/final/stamps/floorplan.sha: $(VIEWS_$(TOP)/final)
 
-build/prs_top/final/synth.v: build/prs_top/synth.v
+build/$(TOP)/final/synth.v: build/$(TOP)/synth.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 build/%/floorplan.def: build/%/stamps/floorplan.sha
 	@mkdir -p $(RESULTS)
 	cp build/$*/synth.v $(RESULTS)/1_2_yosys.v
-	cp constraints/$(call level,$*).sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(call level_sdc,$*) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan > build/$*/floorplan.log 2>&1 || { tail -20 build/$*/floorplan.log; exit 1; }
 	CHECK_STAGE=floorplan CHECK_ODB=2_floorplan.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl \
 	  > build/$*/floorplan_check.log 2>&1 || { grep -E 'FAIL|Error' build/$*/floorplan_check.log; exit 1; }
@@ -153,7 +190,7 @@ build/%/place.def: build/%/stamps/place.sha
 # CLOCK TREE
 # The tree, then setup repair at the slow corner and hold repair at the fast one, with the SDC read again.
 build/%/stamps/cts.sha: build/%/place.def FORCE
-	$(call stage_stamp,build/$*/place.def $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/$(call level,$*).sdc \
+	$(call stage_stamp,build/$*/place.def $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(call level_sdc,$*) \
 	  flow/cts_setup.tcl flow/cts_repair.tcl flow/port_delay.tcl flow/scan_order.tcl $(STAGE_REPORT) tools/pnr_procs.tcl $(CTS_INPUTS_$*))
 
 build/%/cts.def: build/%/stamps/cts.sha
@@ -192,7 +229,7 @@ build/%/route.def: build/%/stamps/route.sha
 # fast corner gets a delay cell ahead of its pin, routed incrementally (flow/hold_eco.tcl). The margin
 # covers the sign-off timer, which read the top's worst hold 4.0 ps below the flow's own extraction in
 # run G1 (-5.1 against -1.1 ps), and leaves 6 ps.
-HOLD_ECO_STEMS = prs_top/final
+HOLD_ECO_STEMS = $(TOP)/final
 HOLD_ECO_SETTINGS = HOLD_ECO_MARGIN=10 HOLD_ECO_CELL=BUFx2_ASAP7_75t_R HOLD_ECO_REACH=30
 hold_eco = $(filter $(1),$(HOLD_ECO_STEMS))
 
@@ -241,9 +278,12 @@ VIEW_CORNERS = WC:SS TC:TT BC:FF
 VIEW_CLOCK_SLEW_prs_lane = WC {clk 17.3} TC {clk 12.6} BC {clk 10.4}
 VIEW_CLOCK_SLEW_prs_merge = WC {clk 14.3} TC {clk 10.1} BC {clk 8.2}
 VIEW_CLOCK_SLEW_prs_top = WC {clk 51.4 pclk 14.9} TC {clk 33.5 pclk 10.0} BC {clk 23.5 pclk 7.4}
+# The derivative's lane is timed at the four-level top's leaf slews until its own top gives them.
+VIEW_CLOCK_SLEW_prs_lane5 = $(VIEW_CLOCK_SLEW_prs_lane)
+VIEW_CLOCK_SLEW_prs_top5 = $(VIEW_CLOCK_SLEW_prs_top)
 
 build/%/stamps/views_place.sha: build/%/place.def FORCE
-	$(call refresh_stamp,build/$*/place.def $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/$*.sdc $(STAGE_CONFIG) \
+	$(call refresh_stamp,build/$*/place.def $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(call level_sdc,$*) $(STAGE_CONFIG) \
 	  flow/write_views.tcl $(VIEW_TIMING))
 
 build/%/stamps/views.sha: build/%/final.def FORCE
@@ -251,7 +291,7 @@ build/%/stamps/views.sha: build/%/final.def FORCE
 	  [ -f $$file ] || { echo "views $*: missing $$file, run signoff-$* first"; exit 1; }; done
 	@cmp -s $(VIEW_RUN)/layout/final.def build/$*/final.def \
 	  || { echo "views $*: the sign-off run in $(VIEW_RUN) is of another layout than build/$*/final.def"; exit 1; }
-	$(call refresh_stamp,build/$*/final.def $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc constraints/$*.sdc $(STAGE_CONFIG) \
+	$(call refresh_stamp,build/$*/final.def $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(call level_sdc,$*) $(STAGE_CONFIG) \
 	  flow/write_views.tcl $(VIEW_TIMING) $(VIEW_RUN)/parasitics/*.spef,VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$*))
 
 # $(call write_views,SOURCE,FOLDER,PARASITICS)
@@ -277,21 +317,19 @@ build/%/views/list.txt: build/%/stamps/views.sha
 
 # LEVEL TARGETS
 STAGES := synth floorplan place cts grt route
-.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views final signoff,$(stage)-$(level)))
-$(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
-$(foreach stage,floorplan place cts grt route,$(foreach level,$(LEVELS),$(eval $(stage)-$(level): build/$(level)/$(stage).def)))
-$(foreach level,$(LEVELS),$(eval views-$(level): build/$(level)/views/list.txt))
-final-prs_lane: build/prs_lane/final.def
-final-prs_merge: build/prs_merge/final.def
-final-prs_top: build/prs_top/final.def
+.PHONY: $(foreach stem,$(LEVELS),$(foreach stage,$(STAGES) views final signoff,$(stage)-$(stem)))
+$(foreach stem,$(LEVELS),$(eval synth-$(stem): build/$(stem)/synth.v))
+$(foreach stage,floorplan place cts grt route,$(foreach stem,$(LEVELS),$(eval $(stage)-$(stem): build/$(stem)/$(stage).def)))
+$(foreach stem,$(LEVELS),$(eval views-$(stem): build/$(stem)/views/list.txt))
+$(foreach stem,$(LEVELS),$(eval final-$(stem): build/$(stem)/final.def))
 
-build/prs_top/final.def: build/prs_top/final/final.def
-	cp build/prs_top/final/final.def build/prs_top/final/final.gds build/prs_top/final/final.png build/prs_top/
+build/$(TOP)/final.def: build/$(TOP)/final/final.def
+	cp build/$(TOP)/final/final.def build/$(TOP)/final/final.gds build/$(TOP)/final/final.png build/$(TOP)/
 
 .PHONY: flow final check-floorplan
-flow: $(foreach level,$(LEVELS),place-$(level))
-final: final-prs_lane final-prs_merge final-prs_top
-check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+flow: $(foreach stem,$(LEVELS),place-$(stem))
+final: $(foreach stem,$(LEVELS),final-$(stem))
+check-floorplan: $(foreach stem,$(LEVELS),check-floorplan-$(stem))
 
 # SIGN-OFF
 # The whole sign-off of a level on its final layout. A run takes many GB: the two partitions run side by
@@ -299,16 +337,16 @@ check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv, to be committed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-signoff-prs_lane signoff-prs_merge: signoff-%: final-%
+signoff-$(LANE) signoff-$(MERGE): signoff-%: final-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$*
-signoff-prs_top: final-prs_top
-	signoff run signoff/prs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/prs_top
+signoff-$(TOP): final-$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)
 
 # RECORD PICTURES
 # A picture of each level's final layout for the run records, with its cells and signal wires. A pixel
 # must be no larger than the 0.27 um row, or the viewer draws no standard cell.
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),runs/$(level)_final.png)
+pictures: $(foreach stem,$(LEVELS),runs/$(stem)_final.png)
 
 runs/%_final.png: build/%/final.def
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< STAGE_IMAGE=$@ IMAGE_RESOLUTION=0.25 \
@@ -319,10 +357,10 @@ runs/%_final.png: build/%/final.def
 define check_floorplan_rule
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): build/$(1)/place.def
-	set -o pipefail; CHECK_LEVEL=$(1) CHECK_DEF=build/$(1)/place.def CHECK_LEFS="$(MACRO_LEFS) $(IMAGE_LEFS_$(1))" \
+	set -o pipefail; CHECK_LEVEL=$(call module,$(1)) CHECK_DEF=build/$(1)/place.def CHECK_LEFS="$(MACRO_LEFS) $(IMAGE_LEFS_$(1))" \
 	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep '^check_floorplan'
 endef
-$(foreach level,$(LEVELS),$(eval $(call check_floorplan_rule,$(level))))
+$(foreach stem,$(LEVELS),$(eval $(call check_floorplan_rule,$(stem))))
 
 # ============================================================================
 # CONTINUOUS INTEGRATION
@@ -358,20 +396,20 @@ BLOCK_CLOCK_CORNERS = SS:WC FF:BC
 
 build/%/stamps/clocks.sha: build/%/views/list.txt FORCE
 	$(call refresh_stamp,$(VIEW_RUN)/layout/final.v $(foreach pair,$(BLOCK_CLOCK_CORNERS),$(VIEW_RUN)/parasitics/$(firstword $(subst :, ,$(pair))).spef) \
-	  constraints/$*.sdc scripts/clock_report.tcl scripts/load_levels.tcl,VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$*))
+	  $(call level_sdc,$*) scripts/clock_report.tcl scripts/load_levels.tcl,VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$*))
 
 build/%/views/clocks.txt: build/%/stamps/clocks.sha $(TIMING_LIBERTY)
 	@status=0; \
 	for pair in $(BLOCK_CLOCK_CORNERS); do \
 	  corner=$${pair%:*}; \
-	  CLOCK_SLEW='$(VIEW_CLOCK_SLEW_$*)' CLOCK_VIEW_CORNER=$${pair#*:} CLOCK_LEVEL=$* CHECK_CORNER=$$corner \
-	    $(call timing_env,$* $(VIEW_RUN),build/$*/views) $(call timer,scripts/clock_report.tcl,build/$*/views/clock_$$corner.log) \
+	  CLOCK_SLEW='$(VIEW_CLOCK_SLEW_$*)' CLOCK_VIEW_CORNER=$${pair#*:} CLOCK_LEVEL=$(call module,$*) CHECK_CORNER=$$corner \
+	    $(call timing_env,$(call module,$*) $(VIEW_RUN),build/$*/views) $(call timer,scripts/clock_report.tcl,build/$*/views/clock_$$corner.log) \
 	    || status=1; \
 	  grep -h '^clock report.*\(flop\|FAIL\)' build/$*/views/clock_$$corner.log; \
 	  $(call parasitics_fit,build/$*/views/clock_$$corner.log,block clocks $* $$corner); \
 	done; \
 	[ $$status -eq 0 ] || exit 1
-	ls build/$*/views/clock_$*_*.txt > $@
+	ls build/$*/views/clock_$(call module,$*)_*.txt > $@
 
 # BLOCK CLOCK LAGS
 # The top's final tree stage lags each block's clock pin by what flow/block_lags.py computes from the
@@ -381,45 +419,92 @@ build/%/views/clocks.txt: build/%/stamps/clocks.sha $(TIMING_LIBERTY)
 # did not save stream hold buffers, since the builder's own tree moved by more (run CV2, record Clock
 # views and block lags). A change of a view, a block's clock figures or the aim reruns the tree stage.
 BLOCK_CLOCK_AIM = 0
-BLOCK_LAGS = build/prs_top/final/block_lags.txt
-BLOCK_LAG_INPUTS = $(foreach block,prs_lane prs_merge,build/$(block)/views/$(block)_WC.lib build/$(block)/views/clock_$(block)_SS.txt)
+BLOCK_LAGS = build/$(TOP)/final/block_lags.txt
+BLOCK_LAG_INPUTS = $(foreach block,$(LANE) $(MERGE),build/$(block)/views/$(call module,$(block))_WC.lib build/$(block)/views/clock_$(call module,$(block))_SS.txt)
 
-build/prs_top/final/stamps/lags.sha: build/prs_lane/views/clocks.txt build/prs_merge/views/clocks.txt FORCE
+build/$(TOP)/final/stamps/lags.sha: build/$(LANE)/views/clocks.txt build/$(MERGE)/views/clocks.txt FORCE
 	$(call refresh_stamp,flow/block_lags.py $(BLOCK_LAG_INPUTS),BLOCK_CLOCK_AIM=$(BLOCK_CLOCK_AIM))
 
-$(BLOCK_LAGS): build/prs_top/final/stamps/lags.sha
-	python3 flow/block_lags.py $(foreach block,prs_lane prs_merge,\
-	  --block $(block)=build/$(block)/views/$(block)_WC.lib,build/$(block)/views/clock_$(block)_SS.txt) \
-	  --aim $(BLOCK_CLOCK_AIM) --out $@
+$(BLOCK_LAGS): build/$(TOP)/final/stamps/lags.sha
+	python3 flow/block_lags.py $(foreach block,$(LANE) $(MERGE),\
+	  --block $(call module,$(block))=build/$(block)/views/$(call module,$(block))_WC.lib,build/$(block)/views/clock_$(call module,$(block))_SS.txt) \
+	  --aim $(BLOCK_CLOCK_AIM) --out $@ --offsets $(BLOCK_OFFSETS)
 
-CTS_INPUTS_prs_top/final = $(BLOCK_LAGS)
-build/prs_top/final/stamps/cts.sha: $(BLOCK_LAGS)
+# The five-level top drives the partitions' clock pins by a trunk of its own (flow/clock_trunk.tcl), sized
+# to the blocks' flop offsets, which flow/block_lags.py writes beside the lags.
+BLOCK_OFFSETS = build/$(TOP)/final/block_offsets.txt
+$(BLOCK_OFFSETS): $(BLOCK_LAGS) ;
+CLOCK_TRUNK_prs_top5 = $(BLOCK_OFFSETS) flow/clock_trunk_setup.tcl flow/clock_trunk.tcl
+
+CTS_INPUTS_$(TOP)/final = $(BLOCK_LAGS) $(CLOCK_TRUNK_$(TOP))
+build/$(TOP)/final/stamps/cts.sha: $(BLOCK_LAGS)
+
+# TREE STABILITY TRIAL
+# The final top's tree stage built again from its placement with every computed lag moved by each of
+# TREE_TRIAL_SHIFTS (ps), in flow variants of its own, and compared with the built one at the tree stage:
+# the span of the partitions' and the top's own mean flop arrivals, the spread of the top's own flops and
+# the hold buffers of the stage's repair (scripts/tree_trial.tcl).
+TREE_TRIAL_SHIFTS = 1 -1
+TREE_TRIAL = build/$(TOP)/final/trial
+ORFS_FINAL_TOP = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/final/config.mk \
+  $(FLOW_TOOL_ARGS)
+TRIAL_RESULTS = build/$(TOP)/final/results/asap7/$(TOP)
+TRIAL_REPORTS = build/$(TOP)/final/reports/asap7/$(TOP)
+TRIAL_ENV = TRIAL_CLOCKS="$(foreach block,$(LANE) $(MERGE),$(call module,$(block)) build/$(block)/views)" STAGE=4_cts
+
+# $(call tree_trial_report,VARIANT,LABEL,TREE STAGE LOG): the hold buffers are those of every repair pass
+# of the stage, and the port buffers made delay cells are counted apart.
+tree_trial_report = TRIAL_LABEL=$(2) $(TRIAL_ENV) $(ORFS_FINAL_TOP) FLOW_VARIANT=$(1) RUN_LOG_NAME_STEM=tree_trial run \
+  RUN_SCRIPT=$(CURDIR)/scripts/tree_trial.tcl > $(TREE_TRIAL)/$(2).log 2>&1 || { tail -5 $(TREE_TRIAL)/$(2).log; exit 1; }; \
+  grep '^tree trial' $(TREE_TRIAL)/$(2).log | tee -a $(TREE_TRIAL)/table.txt; \
+  hold=$$(grep -o 'Inserted [0-9]* hold buffers' $(3) | awk '{sum += $$2} END {print sum + 0}'); \
+  ports=$$(awk '/^port_delay_cells/ {print $$2}' $(TRIAL_REPORTS)/$(1)/4_cts_repair.txt); \
+  [ -n "$$ports" ] || { echo "tree trial $(2): FAIL, no port delay cells in $(TRIAL_REPORTS)/$(1)/4_cts_repair.txt"; exit 1; }; \
+  echo "tree trial $(2): $$hold hold buffers, $$ports port buffers made delay cells" | tee -a $(TREE_TRIAL)/table.txt
+
+.PHONY: tree-trial
+tree-trial: build/$(TOP)/final/cts.def
+	@rm -rf $(TREE_TRIAL) && mkdir -p $(TREE_TRIAL)
+	@$(call tree_trial_report,base,built,build/$(TOP)/final/cts.log)
+	@for shift in $(TREE_TRIAL_SHIFTS); do \
+	  variant=lag$$shift; \
+	  rm -rf $(TRIAL_RESULTS)/$$variant $(TRIAL_REPORTS)/$$variant && mkdir -p $(TRIAL_RESULTS)/$$variant; \
+	  cp $(TRIAL_RESULTS)/base/3_place.odb $(TRIAL_RESULTS)/base/3_place.sdc $(TRIAL_RESULTS)/$$variant/; \
+	  python3 flow/block_lags.py $(foreach block,$(LANE) $(MERGE),\
+	    --block $(call module,$(block))=build/$(block)/views/$(call module,$(block))_WC.lib,build/$(block)/views/clock_$(call module,$(block))_SS.txt) \
+	    --aim $$(echo "$(BLOCK_CLOCK_AIM) - ($$shift)" | bc) --out $(TREE_TRIAL)/lags$$shift.txt \
+	    --offsets $(TREE_TRIAL)/offsets$$shift.txt > /dev/null || exit 1; \
+	  $(ORFS_FINAL_TOP) FLOW_VARIANT=$$variant BLOCK_CLOCK_LAGS=$(CURDIR)/$(TREE_TRIAL)/lags$$shift.txt \
+	    BLOCK_CLOCK_OFFSETS=$(CURDIR)/$(TREE_TRIAL)/offsets$$shift.txt do-4_1_cts do-4_cts \
+	    > $(TREE_TRIAL)/cts$$shift.log 2>&1 || { tail -20 $(TREE_TRIAL)/cts$$shift.log; exit 1; }; \
+	  $(call tree_trial_report,$$variant,lags$$shift,$(TREE_TRIAL)/cts$$shift.log); \
+	done
 
 # VIEWS AGAINST THE PARTITIONS
 # Each view at each corner against its partition's routed netlist on sign-off's parasitics (the run in
 # CHECK_RUNS): clock insertion, clock to output and input setup and hold, within 5 ps. COMPARE_VIEWS
-# names the view folders, with % for the level. The rules stand after the checks' include, since their
+# names the view folders, with % for the level's stem (prs_lane5 for the derivative's lane). The rules stand after the checks' include, since their
 # prerequisites name its Liberty copies.
 COMPARE_VIEWS ?= build/%/views
 COMPARE_OUT ?= $(CHECKS)/views
-COMPARE_LEVELS ?= prs_lane prs_merge
+COMPARE_LEVELS ?= $(LANE) $(MERGE)
 COMPARE_CORNERS ?= SS:WC TT:TC FF:BC
 
 # $(call compare_view,LEVEL,CORNER,VIEW CORNER)
 define compare_view
-run=$$(set -- $(CHECK_RUNS); while [ $$# -gt 1 ]; do [ "$$1" = $(1) ] && echo $$2; shift 2; done); \
+run=$$(set -- $(CHECK_RUNS); while [ $$# -gt 1 ]; do [ "$$1" = $(call module,$(1)) ] && echo $$2; shift 2; done); \
 sessions=; \
 for side in partition view; do \
-  COMPARE_LEVEL=$(1) CHECK_CORNER=$(2) COMPARE_SIDE=$$side COMPARE_RUN=$${run:-none} CHECK_OUT=$(COMPARE_OUT) \
-    COMPARE_VIEW=$(subst %,$(1),$(COMPARE_VIEWS))/$(1)_$(3).lib CHECK_LIBS="$(call corner_liberty,$(2))" \
+  COMPARE_LEVEL=$(call module,$(1)) CHECK_CORNER=$(2) COMPARE_SIDE=$$side COMPARE_RUN=$${run:-none} CHECK_OUT=$(COMPARE_OUT) \
+    COMPARE_VIEW=$(subst %,$(1),$(COMPARE_VIEWS))/$(call module,$(1))_$(3).lib CHECK_LIBS="$(call corner_liberty,$(2))" \
     $(call timer,scripts/compare_views.tcl,$(COMPARE_OUT)/$(1)_$(2)_$$side.log) & \
   sessions="$$sessions $$!"; \
 done; \
 for session in $$sessions; do wait $$session || status=1; done; \
 grep -h '^views compare.*FAIL' $(COMPARE_OUT)/$(1)_$(2)_partition.log $(COMPARE_OUT)/$(1)_$(2)_view.log; \
 $(call parasitics_fit,$(COMPARE_OUT)/$(1)_$(2)_partition.log,views compare $(1) $(2)); \
-python3 scripts/compare_views.py --level $(1) --corner $(2) --partition $(COMPARE_OUT)/$(1)_$(2)_partition.tsv \
-  --view $(COMPARE_OUT)/$(1)_$(2)_view.tsv --out $(COMPARE_OUT)/$(1)_$(2).txt || status=1;
+python3 scripts/compare_views.py --level $(call module,$(1)) --corner $(2) --partition $(COMPARE_OUT)/$(call module,$(1))_$(2)_partition.tsv \
+  --view $(COMPARE_OUT)/$(call module,$(1))_$(2)_view.tsv --out $(COMPARE_OUT)/$(1)_$(2).txt || status=1;
 endef
 
 .PHONY: views-compare
@@ -427,8 +512,8 @@ views-compare: $(call corner_liberty,SS) $(call corner_liberty,TT) $(call corner
 	@mkdir -p $(COMPARE_OUT)
 	@rm -f $(COMPARE_OUT)/*.tsv
 	@status=0; \
-	$(foreach level,$(COMPARE_LEVELS),$(foreach pair,$(COMPARE_CORNERS),\
-	  $(call compare_view,$(level),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))) \
+	$(foreach stem,$(COMPARE_LEVELS),$(foreach pair,$(COMPARE_CORNERS),\
+	  $(call compare_view,$(stem),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))) \
 	cat $(COMPARE_OUT)/prs_*_??.txt > $(COMPARE_OUT)/table.txt; \
 	exit $$status
 
@@ -436,7 +521,7 @@ views-compare: $(call corner_liberty,SS) $(call corner_liberty,TT) $(call corner
 .PHONY: views-compare-selftest
 views-compare-selftest:
 	@mkdir -p $(CHECKS)
-	@if $(MAKE) --no-print-directory views-compare COMPARE_VIEWS='build/%/views_place' COMPARE_LEVELS=prs_lane \
+	@if $(MAKE) --no-print-directory views-compare COMPARE_VIEWS='build/%/views_place' COMPARE_LEVELS=$(LANE) \
 	  COMPARE_CORNERS=SS:WC COMPARE_OUT=$(CHECKS)/views_selftest > $(CHECKS)/views_selftest.log 2>&1; then \
 	  echo "views compare selftest: FAIL, the placement views passed"; exit 1; fi
 	@grep -q '^views compare prs_lane SS: FAIL' $(CHECKS)/views_selftest.log \
@@ -453,7 +538,7 @@ TOP_VIEWS_PORTS := ^u_lane[0-3]/(in_|scan_in)|^u_merge/(vec_|scan_out)
 
 # $(call top_views_session,CORNER,SIDE,VIEW CORNER)
 top_views_session = CHECK_CORNER=$(1) COMPARE_SIDE=$(2) $(call timing_env,$(CHECK_RUNS),$(TOP_VIEWS_OUT)) \
-  COMPARE_BLOCK_LIBS="$(foreach level,$(COMPARE_LEVELS),$(subst %,$(level),$(COMPARE_VIEWS))/$(level)_$(3).lib)" \
+  COMPARE_BLOCK_LIBS="$(foreach stem,$(COMPARE_LEVELS),$(subst %,$(stem),$(COMPARE_VIEWS))/$(call module,$(stem))_$(3).lib)" \
   $(call timer,scripts/compare_views_top.tcl,$(TOP_VIEWS_OUT)/$(1)_$(2).log)
 
 .PHONY: views-top-compare
@@ -501,12 +586,17 @@ ci:
 # failing level does not stop the others, and the target fails if any failed.
 .PHONY: signoff
 signoff:
-	$(MAKE) -j2 final-prs_lane final-prs_merge
+	$(MAKE) -j2 final-$(LANE) final-$(MERGE)
 	status=0; \
-	$(MAKE) -j2 signoff-prs_lane signoff-prs_merge SIGNOFF_JOBS=7 || status=1; \
-	$(MAKE) final-prs_top || exit 1; \
-	$(MAKE) -j2 -k signoff-prs_top views-compare SIGNOFF_JOBS=11 || status=1; \
+	$(MAKE) -j2 signoff-$(LANE) signoff-$(MERGE) SIGNOFF_JOBS=7 || status=1; \
+	$(MAKE) final-$(TOP) || exit 1; \
+	$(MAKE) -j2 -k signoff-$(TOP) views-compare SIGNOFF_JOBS=11 || status=1; \
 	for check in scan-sim xcheck flat-timing clock-report views-top-compare sram-power hold-buffers; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
+
+# The same for the five-level derivative, whose merge is the four-level one with its own runs.
+.PHONY: signoff5
+signoff5:
+	$(MAKE) signoff VARIANT=5

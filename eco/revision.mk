@@ -9,11 +9,11 @@
 # target fails if any step failed. The base's build is only read: the base checks come first and stop
 # the target if make would remake any stage of the base, and every later make is told that the base's
 # final layouts are current.
-ECO_BASE_HELD = -o build/prs_lane/final.def -o build/prs_merge/final.def
+ECO_BASE_HELD = -o build/$(LANE)/final.def -o build/$(MERGE)/final.def
 
 # The ECO views against the ECO partitions on their own sign-off parasitics, as views-compare judges the
-# base's.
-ECO_RUNS = prs_lane build/signoff/prs_lane_eco prs_merge build/signoff/prs_merge_eco
+# base's. The runs are keyed by module, as in CHECK_RUNS.
+ECO_RUNS = $(call module,$(LANE)) build/signoff/$(LANE)_eco $(MERGE) build/signoff/$(MERGE)_eco
 
 .PHONY: eco-views-compare
 eco-views-compare: $(ECO_LANE)/views/list.txt $(ECO_MERGE)/views/list.txt
@@ -22,23 +22,23 @@ eco-views-compare: $(ECO_LANE)/views/list.txt $(ECO_MERGE)/views/list.txt
 
 .PHONY: signoff-eco
 signoff-eco:
-	$(MAKE) -j1 eco-prs_lane-base-check eco-prs_merge-base-check
+	$(MAKE) -j1 eco-$(LANE)-base-check eco-prs_merge-base-check
 	status=0; \
-	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-prs_lane-final eco-prs_merge-final || status=1; \
-	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-prs_lane-equivalence eco-prs_merge-equivalence eco-prs_merge-paths || status=1; \
-	$(MAKE) -j2 -k $(ECO_BASE_HELD) eco-prs_lane-signoff eco-prs_merge-signoff \
+	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-$(LANE)-final eco-prs_merge-final || status=1; \
+	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-$(LANE)-equivalence eco-prs_merge-equivalence eco-prs_merge-paths || status=1; \
+	$(MAKE) -j2 -k $(ECO_BASE_HELD) eco-$(LANE)-signoff eco-prs_merge-signoff \
 	  SIGNOFF_JOBS=$$(( $(SIGNOFF_JOBS) > 1 ? $(SIGNOFF_JOBS) / 2 : 1 )) || status=1; \
-	$(MAKE) -j1 -k eco-prs_lane-slack eco-prs_merge-slack || status=1; \
-	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-prs_lane-views eco-prs_merge-views eco-prs_top-gds || status=1; \
-	$(MAKE) -j2 -k $(ECO_BASE_HELD) eco-prs_top-signoff eco-views-compare || status=1; \
+	$(MAKE) -j1 -k eco-$(LANE)-slack eco-prs_merge-slack || status=1; \
+	$(MAKE) -j1 -k $(ECO_BASE_HELD) eco-$(LANE)-views eco-prs_merge-views eco-$(TOP)-gds || status=1; \
+	$(MAKE) -j2 -k $(ECO_BASE_HELD) eco-$(TOP)-signoff eco-views-compare || status=1; \
 	exit $$status
 
 # OWN CHECKS
 # Flat timing, the clock report and the SRAM power report on the ECO revision's sign-off runs, and the scan
 # shift through every chain, with the ECO top on the ECO partitions, in a check folder of their own. The
 # reset logic is checked on the base's RTL only.
-ECO_CHECKS = build/checks/eco
-ECO_CHECK_RUNS = prs_lane build/signoff/prs_lane_eco prs_merge build/signoff/prs_merge_eco prs_top build/signoff/prs_top_eco
+ECO_CHECKS = build/checks$(VARIANT)/eco
+ECO_CHECK_RUNS = $(ECO_RUNS) $(call module,$(TOP)) build/signoff/$(TOP)_eco
 
 .PHONY: eco-checks
 eco-checks:
@@ -49,9 +49,9 @@ eco-checks:
 
 # SCAN SHIFT
 # The base's scan-sim on the ECO partitions' final databases and on the ECO top's copy of the base top's.
-# The ECO top's database is written by eco-prs_top-gds.
-ECO_SCAN = CHECKS=$(ECO_CHECKS) SCAN_DB_prs_lane=$(ECO_RESULTS)/6_final.odb SCAN_DB_prs_merge=$(ECO_MERGE_RESULTS)/6_final.odb \
-  SCAN_DB_prs_top=$(ECO_TOP_RESULTS)/6_final.odb
+# The ECO top's database is written by eco-prs_top-gds (eco-prs_top5-gds for the derivative).
+ECO_SCAN = CHECKS=$(ECO_CHECKS) SCAN_DB_$(LANE)=$(ECO_RESULTS)/6_final.odb SCAN_DB_$(MERGE)=$(ECO_MERGE_RESULTS)/6_final.odb \
+  SCAN_DB_$(TOP)=$(ECO_TOP_RESULTS)/6_final.odb
 
 .PHONY: eco-scan-sim eco-scan-sim-selftest
 eco-scan-sim:

@@ -2,6 +2,12 @@
 # ECO SOURCES
 # ============================================================================
 
+# $(call eco_config,STEM): a level's flow configuration. A derivative's also reads its further files and the
+# four-level ones of its module (derivative_config).
+eco_config = $(strip flow/$(1)/config.mk $(call derivative_config,$(1)))
+derivative_config = $(if $(MODULE_$(call level,$(1))),$(filter-out flow/$(1)/config.mk flow/$(call level,$(1))/config.mk,\
+  $(sort $(wildcard flow/$(call level,$(1))/*.mk flow/$(1)/*.mk))) $(call base_configs,$(1)))
+
 # PATCHED SOURCES
 # Copies of rtl/, tb/ and doc/ under build/eco/src with every ECO patch applied in sorted order, lane
 # before merge. The rules of both ECOs read this one copy.
@@ -32,7 +38,7 @@ define eco_views_stamp
   [ -f $$file ] || { echo "views $(1) ECO: missing $$file, run eco-$(1)-signoff first"; exit 1; }; done
 @cmp -s build/signoff/$(1)_eco/layout/final.def build/eco/$(1)/final.def \
   || { echo "views $(1) ECO: the sign-off run in build/signoff/$(1)_eco is of another layout than build/eco/$(1)/final.def"; exit 1; }
-$(call refresh_stamp,build/eco/$(1)/final.def constraints/$(1).sdc flow/$(1)/config.mk flow/outline.mk tools/tools.mk \
+$(call refresh_stamp,build/eco/$(1)/final.def $(call level_sdc,$(1)) $(call eco_config,$(1)) flow/outline.mk tools/tools.mk \
   flow/write_views.tcl $(VIEW_TIMING) build/signoff/$(1)_eco/parasitics/*.spef,VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$(1)))
 endef
 

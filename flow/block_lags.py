@@ -37,12 +37,12 @@ def view_insertion(path):
 
 # FLOP MEAN
 # The mean clk latency of the block's flops from its clock report table.
-def flop_mean(path):
+def flop_mean(path, corner="SS"):
     for line in read(path).splitlines():
         fields = line.split()
         if fields[:3] == ["own", "flop", "clk"]:
-            if fields[3:4] != ["SS"]:
-                fail(f"{path} is no table at SS: {line}")
+            if fields[3:4] != [corner]:
+                fail(f"{path} is no table at {corner}: {line}")
             try:
                 return float(fields[6])
             except (IndexError, ValueError):
@@ -56,6 +56,8 @@ def main():
                         help="NAME=VIEW,CLOCKS: the block's WC view and its SS clock table")
     parser.add_argument("--aim", type=float, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--offsets", help="also write each block's flop offsets M + A at SS and FF, for a clock "
+                        "trunk, the FF table standing beside the SS one")
     args = parser.parse_args()
 
     # LAGS
@@ -69,6 +71,7 @@ def main():
     #   M  the mean clk latency of the block's flops at SS, its pin at the top's leaf slew
     #   A  the top's own target, how far ahead of the top's own flops the blocks' flops are aimed
     lags = []
+    offsets = []
     for entry in args.block:
         name, _, files = entry.partition("=")
         view, _, clocks = files.partition(",")
@@ -80,9 +83,15 @@ def main():
         print(f"block lags: {name} view {insertion:.1f} ps, flop mean {mean:.1f} ps, aim {args.aim:.1f} ps, "
               f"lag {lag:.1f} ps")
         lags.append(f"{name} {lag:.1f}")
+        if args.offsets:
+            fast = flop_mean(re.sub(r"_SS\.txt$", "_FF.txt", clocks), "FF")
+            offsets.append(f"{name} {mean + args.aim:.1f} {fast + args.aim:.1f}")
 
     with open(args.out, "w") as out:
         out.write("\n".join(lags) + "\n")
+    if args.offsets:
+        with open(args.offsets, "w") as out:
+            out.write("\n".join(offsets) + "\n")
 
 
 if __name__ == "__main__":

@@ -2,7 +2,11 @@
 package prs_pkg;
 
   // SIZING
-  localparam int TREE_LEVELS = 4;          // 4 to 6; one 256x64 bank and two loop cycles each
+  // The tree depth is 4 unless a build defines PRS_TREE_LEVELS (the five-level derivative sets 5).
+`ifndef PRS_TREE_LEVELS
+`define PRS_TREE_LEVELS 4
+`endif
+  localparam int TREE_LEVELS = `PRS_TREE_LEVELS;  // 4 to 6; one 256x64 bank and two loop cycles each
   localparam int CONTEXTS = 32;
   localparam int LINK_CREDITS = 3;
   localparam int LOOP_CYCLES = 2 * TREE_LEVELS + 6;

@@ -8,23 +8,25 @@ in each lane's current. VSS rows are half a pitch (25 um) above the VDD rows. Ea
 pad over one M9 strap, inside the die; it is given as three feed points along the strap, at its
 centre and 6 um either side.
 
-Usage: scripts/bump_sources.py > block, then paste the block under [power].
-"""
+The five-level top is wider, and its lanes' centre line moves with it (--width, --height, --centre).
 
-DIE_WIDTH = 322.92
-DIE_HEIGHT = 484.38
+Usage: scripts/bump_sources.py [--width W --height H --centre X] > block, then paste the block under [power].
+"""
+import argparse
+
 PITCH = 50.0
-COLUMNS = {"VDD": (13.06, 25.0), "VSS": (9.86, 50.0)}
+STRAP_OFFSET = 1.6
+ROWS = {"VDD": 25.0, "VSS": 50.0}
 FEEDS = (-6.0, 0.0, 6.0)
 PAD = 16.0
 
 
-def points(x0, y0):
+def points(x0, y0, width, height):
     rows = []
     x = x0
-    while x <= DIE_WIDTH - 1.08:
+    while x <= width - 1.08:
         y = y0
-        while y + PAD / 2 <= DIE_HEIGHT:
+        while y + PAD / 2 <= height:
             if y - PAD / 2 >= 0:
                 rows.append([(x, y + d) for d in FEEDS])
             y += PITCH
@@ -33,10 +35,17 @@ def points(x0, y0):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--width", type=float, default=322.92)
+    parser.add_argument("--height", type=float, default=484.38)
+    parser.add_argument("--centre", type=float, default=161.46)
+    args = parser.parse_args()
+    columns = {"VDD": round((args.centre + STRAP_OFFSET) % PITCH, 3),
+               "VSS": round((args.centre - STRAP_OFFSET) % PITCH, 3)}
     print("# Written by scripts/bump_sources.py from the bump plan; see that script for the pattern.")
-    for net, (x0, y0) in COLUMNS.items():
+    for net, y0 in ROWS.items():
         print(f"sources.{net} = [")
-        for row in points(x0, y0):
+        for row in points(columns[net], y0, args.width, args.height):
             print("  " + ", ".join(f'["M9", {x:.2f}, {y:.1f}]' for x, y in row) + ",")
         print("]")
 

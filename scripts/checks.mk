@@ -4,24 +4,61 @@
 
 include tools/sim.mk
 
-CHECKS := build/checks
+# The derivative's results stand in a folder of their own, beside the four-level design's.
+CHECKS := build/checks$(VARIANT)
 SRAM_MODELS := $(sort $(wildcard models/*.sv))
+
+# Every simulation of the RTL takes the top's defines, such as the derivative's tree depth.
+RTL_DEFINES = $(addprefix +define+,$(DEFINES_$(TOP)))
+
+# NETLISTS BY DEPTH
+# The derivative instantiates the four-level merge's hard block, which holds only while the merge
+# synthesized with the derivative's define is the four-level netlist, byte for byte. The four-level
+# netlists must also be those that release 1.2 signed off (run R3), whose sums stand here.
+DEPTH_CHECKS = build/checks/depth
+R3_NETLISTS = prs_lane 05a81f2db86c64cc0f633dbf971f2567a287bac46446eff824f766df0324674c \
+  prs_merge 791bf4f08c9ed133fca308140924d37094431590ae400fc44b95f2ee1fc9747c \
+  prs_top bf773ca1f1a0077d440d6b2aa167646d52957be5800ceafd9b5d93717490fc2c
+
+# $(call depth_netlist,LEVEL,FOLDER): the level synthesized at five levels into FOLDER
+depth_netlist = mkdir -p $(2) && SYNTH_DEFINES='PRS_TREE_LEVELS=5' \
+  $(call synthesize,$(1),$(2),constraints/$(1).sdc,$(BLACKBOXES_$(1)),$(RTL_$(1)))
+
+.PHONY: depth-netlists depth-netlists-selftest
+depth-netlists: build/prs_lane/synth.v build/prs_merge/synth.v build/prs_top/synth.v
+	@$(call depth_netlist,prs_merge,$(DEPTH_CHECKS)/prs_merge5)
+	@status=0; \
+	set -- $(R3_NETLISTS); while [ $$# -gt 1 ]; do \
+	  if [ "$$(sha256sum < build/$$1/synth.v | cut -d' ' -f1)" = $$2 ]; then echo "depth netlists: $$1 at four levels is R3's"; \
+	  else echo "depth netlists: FAIL, $$1 at four levels is not R3's netlist"; status=1; fi; shift 2; done; \
+	if cmp -s build/prs_merge/synth.v $(DEPTH_CHECKS)/prs_merge5/synth.v; then \
+	  echo "depth netlists: prs_merge at five levels is the four-level netlist"; \
+	else echo "depth netlists: FAIL, prs_merge at five levels differs from the four-level netlist"; status=1; fi; \
+	exit $$status
+
+# The lane, whose tree grows with the depth, must be refused by the same comparison.
+depth-netlists-selftest: build/prs_lane/synth.v
+	@$(call depth_netlist,prs_lane,$(DEPTH_CHECKS)/prs_lane5)
+	@if cmp -s build/prs_lane/synth.v $(DEPTH_CHECKS)/prs_lane5/synth.v; then \
+	  echo "depth netlists selftest: FAIL, the lane at five levels passed as the four-level netlist"; exit 1; fi
+	@echo "depth netlists selftest: pass, the lane at five levels differs from the four-level netlist"
 
 # SCAN SHIFT
 # Each level's netlist is written from its latest stage database, and its chains are walked and then
 # shifted in simulation. The top's chains run through the lanes and the merge, so its run walks and
 # simulates their netlists too.
-# The top's routed database is that of its final variant (build/prs_top/final). SCAN_DB_LEVEL names
+# The top's routed database is that of its final variant (build/prs_top/final). SCAN_DB_STEM names
 # another database of a level, such as the ECO revision's (eco/revision.mk).
 SCAN_STAGES := 6_final 5_route 4_cts 3_place
 scan_stage = $(or $(SCAN_DB_$(1)),$(firstword $(wildcard $(foreach stage,$(SCAN_STAGES),build/$(1)/final/results/asap7/$(1)/base/$(stage).odb)) \
   $(wildcard $(foreach stage,$(SCAN_STAGES),build/$(1)/results/asap7/$(1)/base/$(stage).odb)) \
   build/$(1)/results/asap7/$(1)/base/3_place.odb))
-SCAN_BLOCKS_prs_top := prs_lane prs_merge
+SCAN_BLOCKS_$(TOP) := $(LANE) $(MERGE)
 
-# $(call scan_walk,LEVEL,NETLIST,FOLDER,BLOCK FOLDERS)
-scan_walk = python3 scripts/scan_chains.py --level $(1) --netlist $(2) --config flow/$(1)/config.mk \
-  --cells $(KIT_VERILOG) --models $(SRAM_MODELS) $(foreach block,$(4),--block $(notdir $(block))=$(block)) --out $(3)
+# $(call scan_walk,STEM,NETLIST,FOLDER,BLOCK FOLDERS): the walk names modules, and takes the chains from the
+# module's own configuration, which a derivative's includes
+scan_walk = python3 scripts/scan_chains.py --level $(call module,$(1)) --netlist $(2) --config flow/$(call module,$(1))/config.mk \
+  --cells $(KIT_VERILOG) --models $(SRAM_MODELS) $(foreach block,$(4),--block $(call module,$(notdir $(block)))=$(block)) --out $(3)
 
 define scan_rules
 $(CHECKS)/scan/$(1)/netlist.v: $(call scan_stage,$(1)) scripts/write_stage_netlist.tcl
@@ -45,21 +82,23 @@ scan-sim-$(1): $(CHECKS)/scan/$(1)/netlist.v $(foreach block,$(SCAN_BLOCKS_$(1))
 	grep -E '^(scan shift|FATAL|ERROR|.*error:)' $(CHECKS)/scan/$(1)/shift.log; \
 	exit $$$$status
 endef
-$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+# A loop over the levels names its variable stem, because a variable named level would stand for the
+# Makefile's $(call level) inside it, and so for $(call module).
+$(foreach stem,$(LEVELS),$(eval $(call scan_rules,$(stem))))
 
 .PHONY: scan-sim
-scan-sim: $(foreach level,$(LEVELS),scan-sim-$(level))
+scan-sim: $(foreach stem,$(LEVELS),scan-sim-$(stem))
 
 # A lane netlist with two links of chain 0 exchanged, which scan-sim-swapped must fail.
-$(CHECKS)/scan/swapped/netlist.v: $(CHECKS)/scan/prs_lane/netlist.v tests/cases/swap_scan_links.py
+$(CHECKS)/scan/swapped/netlist.v: $(CHECKS)/scan/$(LANE)/netlist.v tests/cases/swap_scan_links.py
 	@mkdir -p $(@D)
-	$(call scan_walk,prs_lane,$<,$(@D)/original)
-	python3 tests/cases/swap_scan_links.py $< $(@D)/original/chains.json prs_lane 0 $@
+	$(call scan_walk,$(LANE),$<,$(@D)/original)
+	python3 tests/cases/swap_scan_links.py $< $(@D)/original/chains.json $(call module,$(LANE)) 0 $@
 
 .PHONY: scan-sim-swapped
 scan-sim-swapped: $(CHECKS)/scan/swapped/netlist.v
 	@status=0; \
-	$(call scan_walk,prs_lane,$<,$(CHECKS)/scan/swapped/walk) || status=1; \
+	$(call scan_walk,$(LANE),$<,$(CHECKS)/scan/swapped/walk) || status=1; \
 	$(call simulate_gates,shift_tb,$(CHECKS)/scan/swapped/shift.log,$(CHECKS)/scan/swapped/walk/cell_aliases.v $(SRAM_MODELS) \
 	  $< $(CHECKS)/scan/swapped/walk/shift_tb.sv) || status=1; \
 	grep -E '^(scan shift|FATAL|ERROR|.*error:)' $(CHECKS)/scan/swapped/shift.log; \
@@ -73,14 +112,17 @@ XCHECK_ARGS ?=
 .PHONY: xcheck
 xcheck:
 	@mkdir -p $(CHECKS)/xcheck
-	@$(call simulate,xcheck_tb,$(CHECKS)/xcheck/xcheck.log,$(addprefix -v ,$(KIT_MODELS)) \
-	  $(SRAM_MODELS) $(RTL_prs_top) tests/cases/xcheck_tb.sv,$(XCHECK_ARGS)); status=$$?; \
+	@$(call simulate,xcheck_tb,$(CHECKS)/xcheck/xcheck.log,$(addprefix -v ,$(KIT_MODELS)) $(RTL_DEFINES) \
+	  $(SRAM_MODELS) $(RTL_$(TOP)) tests/cases/xcheck_tb.sv,$(XCHECK_ARGS)); status=$$?; \
 	grep -E '^(xcheck|FATAL|ERROR|.*error:)' $(CHECKS)/xcheck/xcheck.log; exit $$status
 
 # TIMING SESSIONS
 # Flat timing and the clock report read what a whole signoff run of each level leaves: its final netlist
-# and its parasitics at SS and FF. CHECK_RUNS can name other folders of the same layout.
-CHECK_RUNS ?= prs_lane build/signoff/prs_lane prs_merge build/signoff/prs_merge prs_top build/signoff/prs_top
+# and its parasitics at SS and FF. CHECK_RUNS can name other folders of the same layout. The timing
+# scripts know the levels by module, so each run folder follows its module's name. The list is expanded
+# here once, since the Makefile's own loops over a variable named level would change $(call module).
+LEVEL_RUNS := $(foreach stem,$(LEVELS),$(call module,$(stem)) build/signoff/$(stem))
+CHECK_RUNS ?= $(LEVEL_RUNS)
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBERTY := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64,$(KIT_LIBERTY)/$(macro).lib)
 
@@ -132,14 +174,14 @@ flat-timing: $(TIMING_LIBERTY)
 # among the drivers that have no wire by nature. It needs the lane's sign-off run, which CI does not make,
 # so it stands apart from checks-selftest.
 LANE_RUN = $(word 2,$(CHECK_RUNS))
-LOST_NET_RUN := $(CHECKS)/lost_net/prs_lane
+LOST_NET_RUN := $(CHECKS)/lost_net/$(LANE)
 
 $(LOST_NET_RUN)/parasitics/SS.spef: $(LANE_RUN)/parasitics/SS.spef $(LANE_RUN)/parasitics/FF.spef tests/cases/drop_spef_net.py
 	python3 tests/cases/drop_spef_net.py $(LANE_RUN) $(LOST_NET_RUN) SS FF
 
 .PHONY: flat-timing-lost-net
 flat-timing-lost-net: $(TIMING_LIBERTY) $(LOST_NET_RUN)/parasitics/SS.spef
-	$(call flat_timing,prs_lane $(LOST_NET_RUN) $(wordlist 3,$(words $(CHECK_RUNS)),$(CHECK_RUNS)),$(CHECKS)/lost_net/flat,0)
+	$(call flat_timing,$(call module,$(LANE)) $(LOST_NET_RUN) $(wordlist 3,$(words $(CHECK_RUNS)),$(CHECK_RUNS)),$(CHECKS)/lost_net/flat,0)
 
 .PHONY: flat-timing-selftest
 flat-timing-selftest:
@@ -161,11 +203,11 @@ $(CHECKS)/standin/$(1)/layout/final.v: $(call scan_stage,$(1)) scripts/estimate_
 	  || { tail -20 $(CHECKS)/standin/$(1)/estimate.log; exit 1; }
 	@echo "stand-in: $(1) from $$<"
 endef
-$(foreach level,$(LEVELS),$(eval $(call standin_rules,$(level))))
-STANDIN_RUNS := $(foreach level,$(LEVELS),$(level) $(CHECKS)/standin/$(level))
+$(foreach stem,$(LEVELS),$(eval $(call standin_rules,$(stem))))
+STANDIN_RUNS := $(foreach stem,$(LEVELS),$(call module,$(stem)) $(CHECKS)/standin/$(stem))
 
 .PHONY: flat-timing-standin
-flat-timing-standin: $(TIMING_LIBERTY) $(foreach level,$(LEVELS),$(CHECKS)/standin/$(level)/layout/final.v)
+flat-timing-standin: $(TIMING_LIBERTY) $(foreach stem,$(LEVELS),$(CHECKS)/standin/$(stem)/layout/final.v)
 	$(call flat_timing,$(STANDIN_RUNS),$(CHECKS)/standin/flat,1)
 
 # CLOCK REPORT
@@ -174,7 +216,7 @@ flat-timing-standin: $(TIMING_LIBERTY) $(foreach level,$(LEVELS),$(CHECKS)/stand
 define clock_report
 @mkdir -p $(2)
 @status=0; sessions=; \
-for level in $(LEVELS); do \
+for level in $(foreach stem,$(LEVELS),$(call module,$(stem))); do \
   for corner in SS FF; do \
     CLOCK_LEVEL=$$level CHECK_CORNER=$$corner $(call timing_env,$(1),$(2)) \
       $(call timer,scripts/clock_report.tcl,$(2)/clock_$${level}_$$corner.log) & \
@@ -192,7 +234,7 @@ endef
 clock-report: $(TIMING_LIBERTY)
 	$(call clock_report,$(CHECK_RUNS),$(CHECKS)/clocks)
 
-clock-report-standin: $(TIMING_LIBERTY) $(foreach level,$(LEVELS),$(CHECKS)/standin/$(level)/layout/final.v)
+clock-report-standin: $(TIMING_LIBERTY) $(foreach stem,$(LEVELS),$(CHECKS)/standin/$(stem)/layout/final.v)
 	$(call clock_report,$(STANDIN_RUNS),$(CHECKS)/standin/clocks)
 
 # SRAM POWER
@@ -202,34 +244,36 @@ BENCH_FILES := tb/prs_model_pkg.sv tb/prs_bench_pkg.sv tb/prs_model_test_pkg.sv 
 SRAM_ACCESSES := $(CHECKS)/sram_accesses/workload.log
 SRAM_POWER_LIBERTY ?= $(SRAM_LIBERTY)
 SRAM_ACCESS_LOG ?= $(SRAM_ACCESSES)
+# The lane's tree depth from its define. The four-level design has no such define and passes none.
+SRAM_TREE_LEVELS = $(addprefix --tree-levels ,$(patsubst PRS_TREE_LEVELS=%,%,$(filter PRS_TREE_LEVELS=%,$(DEFINES_$(LANE)))))
 
-$(SRAM_ACCESSES): $(RTL_prs_top) $(SRAM_MODELS) $(BENCH_FILES) tests/cases/sram_accesses/sram_accesses.sv
+$(SRAM_ACCESSES): $(RTL_$(TOP)) $(SRAM_MODELS) $(BENCH_FILES) tests/cases/sram_accesses/sram_accesses.sv
 	@mkdir -p $(@D)
-	@$(call simulate,prs_tb --top sram_accesses,$@.run,$(addprefix -v ,$(KIT_MODELS)) $(SRAM_MODELS) $(RTL_prs_top) \
+	@$(call simulate,prs_tb --top sram_accesses,$@.run,$(addprefix -v ,$(KIT_MODELS)) $(RTL_DEFINES) $(SRAM_MODELS) $(RTL_$(TOP)) \
 	  $(BENCH_FILES) tests/cases/sram_accesses/sram_accesses.sv,+test=workload +period_ns=0.8333)
 	@grep -q '^BENCH PASS$$' $@.run || { echo "sram accesses: FAIL, the workload test did not pass ($@.run)"; exit 1; }
 	@mv $@.run $@
 
 .PHONY: sram-power
 sram-power: $(SRAM_ACCESSES)
-	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --liberty $(SRAM_POWER_LIBERTY) --accesses $(SRAM_ACCESS_LOG) \
-	  --out $(CHECKS)/sram_power.txt
+	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" $(SRAM_TREE_LEVELS) --liberty $(SRAM_POWER_LIBERTY) \
+	  --accesses $(SRAM_ACCESS_LOG) --out $(CHECKS)/sram_power.txt
 
 # POWER AT LINE RATE
 # The sign-off power check of a partition with its activity counted only over the parse window of the
 # counted workload run, from a copy of its configuration under build/, and the block at line rate from
 # those runs and the top's own sign-off run. The partitions' final layouts must already be built.
-WINDOW_RUNS ?= prs_lane build/signoff/prs_lane_parse prs_merge build/signoff/prs_merge_parse
+WINDOW_RUNS ?= $(call module,$(LANE)) build/signoff/$(LANE)_parse $(MERGE) build/signoff/$(MERGE)_parse
 
-.PHONY: power-window-prs_lane power-window-prs_merge
-power-window-prs_lane power-window-prs_merge: power-window-%: $(SRAM_ACCESSES)
-	@python3 scripts/power_window.py --config signoff/$*.toml --accesses $(SRAM_ACCESSES) \
+.PHONY: power-window-$(LANE) power-window-$(MERGE)
+power-window-$(LANE) power-window-$(MERGE): power-window-%: $(SRAM_ACCESSES)
+	@python3 scripts/power_window.py --config signoff/$*.toml --accesses $(SRAM_ACCESSES) $(SRAM_TREE_LEVELS) \
 	  --out build/power_window/$*_parse.toml
 	signoff run build/power_window/$*_parse.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/$*_parse
 
 .PHONY: line-rate-power
 line-rate-power: $(SRAM_ACCESSES)
-	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" --window-runs "$(WINDOW_RUNS)" \
+	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" $(SRAM_TREE_LEVELS) --window-runs "$(WINDOW_RUNS)" \
 	  --liberty $(SRAM_POWER_LIBERTY) --accesses $(SRAM_ACCESS_LOG) --out $(CHECKS)/line_rate_power.txt
 
 # PORT SURVEY
@@ -240,15 +284,15 @@ line-rate-power: $(SRAM_ACCESSES)
 SURVEY_OUT ?= $(CHECKS)/ports
 SURVEY_BUILD ?= build
 SURVEY_LEVELS ?= $(LEVELS)
-SURVEY_CONFIG_prs_lane := flow/prs_lane/config.mk
-SURVEY_CONFIG_prs_merge := flow/prs_merge/config.mk
-SURVEY_CONFIG_prs_top := flow/prs_top/final/config.mk
-SURVEY_ARGS_prs_top = BLOCK_VIEWS="$(foreach block,prs_lane prs_merge,$(abspath $(SURVEY_BUILD)/$(block)/views))"
+SURVEY_CONFIG_$(LANE) := flow/$(LANE)/config.mk
+SURVEY_CONFIG_$(MERGE) := flow/$(MERGE)/config.mk
+SURVEY_CONFIG_$(TOP) := flow/$(TOP)/final/config.mk
+SURVEY_ARGS_$(TOP) = BLOCK_VIEWS="$(foreach block,$(LANE) $(MERGE),$(abspath $(SURVEY_BUILD)/$(block)/views))"
 survey_odb = $(abspath $(SURVEY_BUILD)/$(or $(HOLD_LAYOUT_$(1)),$(1))/results/asap7/$(1)/base/6_final.odb)
 
-# $(call port_survey,LEVEL)
+# $(call port_survey,STEM): the session writes its table under the module's name
 define port_survey
-run=$$(set -- $(CHECK_RUNS); while [ $$# -gt 1 ]; do [ "$$1" = $(1) ] && echo $$2; shift 2; done); \
+run=$$(set -- $(CHECK_RUNS); while [ $$# -gt 1 ]; do [ "$$1" = $(call module,$(1)) ] && echo $$2; shift 2; done); \
 for pair in FF:BC SS:WC; do \
   $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SURVEY_CONFIG_$(1)) $(FLOW_TOOL_ARGS) \
     NUM_CORES=$(CHECK_THREADS) CORNERS=$${pair#*:} $(SURVEY_ARGS_$(1)) SURVEY_CORNER=$${pair%:*} \
@@ -256,7 +300,7 @@ for pair in FF:BC SS:WC; do \
     > $(SURVEY_OUT)/$(1)_$${pair%:*}.log 2>&1 || status=1; \
   grep -h '^port survey' $(SURVEY_OUT)/$(1)_$${pair%:*}.log || { echo "port survey: $(1): FAIL, no result"; status=1; }; \
 done; \
-python3 scripts/port_survey.py --level $(1) --fast $(SURVEY_OUT)/$(1)_FF.tsv --slow $(SURVEY_OUT)/$(1)_SS.tsv \
+python3 scripts/port_survey.py --level $(1) --fast $(SURVEY_OUT)/$(call module,$(1))_FF.tsv --slow $(SURVEY_OUT)/$(call module,$(1))_SS.tsv \
   --out $(SURVEY_OUT)/$(1).txt || status=1;
 endef
 
@@ -265,7 +309,7 @@ port-survey:
 	@mkdir -p $(SURVEY_OUT)
 	@rm -f $(SURVEY_OUT)/*.tsv
 	@status=0; \
-	$(foreach level,$(SURVEY_LEVELS),$(call port_survey,$(level))) \
+	$(foreach stem,$(SURVEY_LEVELS),$(call port_survey,$(stem))) \
 	exit $$status
 
 # HOLD BUFFERS
@@ -273,16 +317,16 @@ port-survey:
 # repair buffers split by the endpoint that they serve, setup repair and port buffers by kind, and every
 # added cell that serves no timing path, which fails the target. HOLD_BUILD can name another build folder.
 HOLD_BUILD ?= build
-HOLD_LAYOUT_prs_top := prs_top/final
-HOLD_BLOCKS_prs_top := $(foreach block,prs_lane prs_merge,--block $(HOLD_BUILD)/$(block)/synth.v)
+HOLD_LAYOUT_$(TOP) := $(TOP)/final
+HOLD_BLOCKS_$(TOP) := $(foreach block,$(LANE) $(MERGE),--block $(HOLD_BUILD)/$(block)/synth.v)
 hold_stages = $(foreach stage,place cts final,--stage $(stage)=$(HOLD_BUILD)/$(1)/$(stage).def)
 
 .PHONY: hold-buffers
 hold-buffers:
 	@status=0; \
-	$(foreach level,$(LEVELS),python3 scripts/hold_buffers.py --level $(level) --synth $(HOLD_BUILD)/$(level)/synth.v \
-	  $(call hold_stages,$(or $(HOLD_LAYOUT_$(level)),$(level))) $(HOLD_BLOCKS_$(level)) --cells $(KIT_VERILOG) \
-	  --models $(SRAM_MODELS) --out $(CHECKS)/hold_buffers/$(level).txt || status=1;) \
+	$(foreach stem,$(LEVELS),python3 scripts/hold_buffers.py --level $(call module,$(stem)) --synth $(HOLD_BUILD)/$(stem)/synth.v \
+	  $(call hold_stages,$(or $(HOLD_LAYOUT_$(stem)),$(stem))) $(HOLD_BLOCKS_$(stem)) --cells $(KIT_VERILOG) \
+	  --models $(SRAM_MODELS) --out $(CHECKS)/hold_buffers/$(stem).txt || status=1;) \
 	exit $$status
 
 # CELL CASES
@@ -346,8 +390,8 @@ xcheck-mutant:
 	@rm -rf $(XCHECK_MUTANT) && mkdir -p $(XCHECK_MUTANT)
 	@sed "s/^\( *\)apb_pready <= 1'b0;/\1\/\/ no reset/" rtl/top/prs_top_apb.sv > $(XCHECK_MUTANT)/prs_top_apb.sv
 	@! cmp -s rtl/top/prs_top_apb.sv $(XCHECK_MUTANT)/prs_top_apb.sv || { echo "xcheck mutant: the reset was not found"; exit 2; }
-	@$(call simulate,xcheck_tb,$(XCHECK_MUTANT)/xcheck.log,$(addprefix -v ,$(KIT_MODELS)) \
-	  $(SRAM_MODELS) $(filter-out rtl/top/prs_top_apb.sv,$(RTL_prs_top)) $(XCHECK_MUTANT)/prs_top_apb.sv \
+	@$(call simulate,xcheck_tb,$(XCHECK_MUTANT)/xcheck.log,$(addprefix -v ,$(KIT_MODELS)) $(RTL_DEFINES) \
+	  $(SRAM_MODELS) $(filter-out rtl/top/prs_top_apb.sv,$(RTL_$(TOP))) $(XCHECK_MUTANT)/prs_top_apb.sv \
 	  tests/cases/xcheck_tb.sv,); status=$$?; \
 	grep -E '^(xcheck|FATAL|ERROR|.*error:)' $(XCHECK_MUTANT)/xcheck.log; exit $$status
 
@@ -368,7 +412,7 @@ checks-selftest: $(TIMING_LIBERTY)
 	checks="$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))"; \
 	refused scan-sim-swapped 'the chain shows a delay' $$checks scan-sim-swapped; \
 	refused xcheck-short-reset 'xcheck: FAIL' $$checks xcheck XCHECK_ARGS=+reset_ns=2; \
-	refused xcheck-mutant 'xcheck: FAIL' $$checks xcheck-mutant; \
+	refused xcheck-mutant 'xcheck: FAIL, a control output was unknown' $$checks xcheck-mutant; \
 	refused flat-timing-missing 'missing .*final.v' $$checks flat-timing CHECK_RUNS="$(EMPTY_RUNS)"; \
 	refused clock-report-missing 'missing .*SS.spef' $$checks clock-report CHECK_RUNS="$(EMPTY_RUNS)"; \
 	refused sram-power-over 'over its budget' $$checks sram-power CHECK_RUNS="prs_lane tests/cases/sram_power/over/prs_lane"; \

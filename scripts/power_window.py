@@ -4,7 +4,6 @@ import re
 import sys
 from pathlib import Path
 
-LOOP_CYCLES = 14                                   # 2 x TREE_LEVELS + 6
 PERIOD_NS = 0.8333
 
 
@@ -18,7 +17,11 @@ def main():
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
     parser.add_argument("--accesses", required=True, help="the simulator log of the counted workload run")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--tree-levels", type=int, default=4, help="the lane's TREE_LEVELS, 4 to 6")
     args = parser.parse_args()
+    if not 4 <= args.tree_levels <= 6:
+        fail(f"--tree-levels {args.tree_levels} is not 4 to 6")
+    loop_cycles = 2 * args.tree_levels + 6
 
     # PARSE WINDOW
     # From the first transition start to one loop after the last, when the last transition writes back.
@@ -29,7 +32,7 @@ def main():
     if not window:
         fail(f"{args.accesses} has no line with the transition starts")
     from_ns = float(window.group(1))
-    to_ns = float(window.group(2)) + LOOP_CYCLES * PERIOD_NS
+    to_ns = float(window.group(2)) + loop_cycles * PERIOD_NS
 
     # CONFIGURATION
     # A copy of the level's configuration under its own name, with the power check's activity window.

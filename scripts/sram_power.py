@@ -163,13 +163,17 @@ def sram_views(paths, problems):
 
 # WORKLOAD ACCESSES
 # The simulator's count of lane 0's SRAM accesses in the workload test (tests/cases/sram_accesses).
-COUNTED = {"context RAM": "u_context_ram.u_macro", "field table": "u_field_table.u_macro"}
-COUNTED.update({f"header bank {bank}": f"gen_header[{bank}].u_bank.u_macro" for bank in range(8)})
-COUNTED.update({f"tree level {level}": f"gen_tree[{level - 1}].u_level.u_macro" for level in range(1, 5)})
-COUNTED.update({f"vector bank {bank}": f"gen_vector[{bank}].u_bank.u_macro" for bank in range(4)})
+def counted_srams(tree_levels):
+    """{name in the log: instance} of every SRAM that the count must list."""
+    counted = {"context RAM": "u_context_ram.u_macro", "field table": "u_field_table.u_macro"}
+    counted.update({f"header bank {bank}": f"gen_header[{bank}].u_bank.u_macro" for bank in range(8)})
+    counted.update({f"tree level {level + 1}": f"gen_tree[{level}].u_level.u_macro" for level in range(tree_levels)})
+    counted.update({f"vector bank {bank}": f"gen_vector[{bank}].u_bank.u_macro" for bank in range(4)})
+    return counted
 
 
-def workload_accesses(path, problems):
+def workload_accesses(path, tree_levels, problems):
+    counted_names = counted_srams(tree_levels)
     if not Path(path).is_file():
         problems.append(f"missing {path}")
         return None
@@ -180,12 +184,13 @@ def workload_accesses(path, problems):
     counts = {}
     for match in re.finditer(r"^sram accesses: (.+?) +reads +(\d+) writes +(\d+), from the first start +(\d+) / +(\d+)$",
                              text, re.M):
-        if match.group(1) not in COUNTED:
+        if match.group(1) not in counted_names:
             problems.append(f"{path}: unknown SRAM {match.group(1)!r}")
             continue
-        counts[COUNTED[match.group(1)]] = tuple(int(value) for value in match.groups()[1:])
-    if not (re.search(r"^BENCH PASS$", text, re.M) and totals and window and len(counts) == len(COUNTED)):
-        problems.append(f"{path} is not a passing workload run with the cycle, window and {len(COUNTED)} SRAM lines")
+        counts[counted_names[match.group(1)]] = tuple(int(value) for value in match.groups()[1:])
+    if not (re.search(r"^BENCH PASS$", text, re.M) and totals and window and len(counts) == len(counted_names)):
+        problems.append(f"{path} is not a passing workload run with the cycle, window and {len(counted_names)} SRAM "
+                        f"lines")
         return None
     cycles, starts, packets = (int(value) for value in totals.groups())
     if not packets:
@@ -203,8 +208,12 @@ def workload_accesses(path, problems):
 # figures. The top's own cells have no such run: their dynamic power on the whole workload is scaled from
 # the workload's packets a cycle, which errs high for the parts that run in every cycle.
 PERIOD_NS = 1e3 / CLOCK_MHZ
-LOOP_CYCLES = 14                                   # from a transition's start to its write-back
 MATCH_WINDOW = 0.01                                # share of the counted window's length
+
+
+def loop_cycles(tree_levels):
+    """Cycles from a transition's start to its write-back."""
+    return 2 * tree_levels + 6
 
 
 def level_parts(folder, levels, problems):
@@ -252,7 +261,7 @@ def level_parts(folder, levels, problems):
     return parts
 
 
-def block_lines(runs, window_runs, level, sram_line_mw, counted, problems):
+def block_lines(runs, window_runs, level, sram_line_mw, counted, tree_levels, problems):
     """The block's power at line rate, as printed lines."""
     if not counted:
         return []
@@ -272,7 +281,7 @@ def block_lines(runs, window_runs, level, sram_line_mw, counted, problems):
         problems.append(f"{top}: its own cells and its partitions' runs add up to {whole:.3f} mW, and its run gives "
                         f"{tops[top]['power_mw']:.3f} mW")
     line_rate = LINE_RATE_MPPS / CLOCK_MHZ
-    window_ns = counted["last_ns"] - counted["first_ns"] + LOOP_CYCLES * PERIOD_NS
+    window_ns = counted["last_ns"] - counted["first_ns"] + loop_cycles(tree_levels) * PERIOD_NS
     lines = [f"block at line rate: partitions from their power over the parse window, {window_ns:.1f} ns from "
              f"{counted['first_ns']:.1f} ns; the top's own cells from the workload, scaled"]
     block = 0.0
@@ -318,6 +327,7 @@ def main():
     parser.add_argument("--runs", required=True, help="LEVEL FOLDER pairs, as CHECK_RUNS")
     parser.add_argument("--level", default="prs_lane", help="the level that holds the SRAMs")
     parser.add_argument("--copies", type=int, default=4, help="instances of that level in the top")
+    parser.add_argument("--tree-levels", type=int, default=4, help="the level's tree depth, as TREE_LEVELS")
     parser.add_argument("--liberty", nargs="+", required=True, help="the SRAMs' Liberty files")
     parser.add_argument("--accesses", required=True, help="the simulator log of the counted workload run")
     parser.add_argument("--window-runs", help="LEVEL FOLDER pairs of power runs over the parse window; the block "
@@ -331,6 +341,8 @@ def main():
     # INPUTS
     if args.level not in runs:
         sys.exit(f"sram power: FAIL, no run folder for {args.level}")
+    if not 4 <= args.tree_levels <= 6:
+        sys.exit(f"sram power: FAIL, a tree depth of {args.tree_levels} levels, not 4 to 6")
     folder = Path(runs[args.level])
     table_path = folder / "power" / "instances.tsv"
     netlist_path = folder / "layout" / "final.v"
@@ -400,7 +412,7 @@ def main():
     # A RAM that the parse never writes is written only by table commands, all of them before the first
     # packet in the workload, so its writes before the first start are left out of the comparison.
     views = sram_views(args.liberty, problems)
-    counted = workload_accesses(args.accesses, problems)
+    counted = workload_accesses(args.accesses, args.tree_levels, problems)
     packets_per_cycle = LINE_RATE_MPPS / CLOCK_MHZ
     line_rows = []
     for instance, cell, size, milliwatts, budget, verdict in rows:
@@ -431,10 +443,13 @@ def main():
         allowed = (budget - leakage) * 1e9 / rate
         line_rows.append((instance, cell, per_packet, workload, per_packet * packets_per_cycle, line_mw, budget,
                           allowed, energy, leakage))
+    absent = sorted(set(counted["counts"]) - set(srams)) if counted else []
+    if absent:
+        problems.append(f"{len(absent)} SRAMs of {args.accesses} are not in the layout, such as {absent[0]}")
     line_total = sum(row[5] for row in line_rows)
     window_words = (args.window_runs or "").split()
     block = block_lines(runs, dict(zip(window_words[0::2], window_words[1::2])), args.level, line_total, counted,
-                        problems) if args.window_runs else []
+                        args.tree_levels, problems) if args.window_runs else []
 
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)

@@ -1,6 +1,7 @@
 module xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
+  import prs_pkg::TREE_LEVELS;
 
   localparam int PORTS = 4;
   localparam int IDLE_PCLK = 400;
@@ -271,8 +272,8 @@ module xcheck_tb;
     apb_read(16'h0000);
     apb_read(16'h0004);
     table_command(1'b1, 4'd0, 8'd0, '0);
-    for (int level = 1; level <= 4; level++) begin
-      table_command(1'b1, 4'(level), 8'd0, level == 4 ? 128'h2100_0000_0000 : '0);
+    for (int level = 1; level <= TREE_LEVELS; level++) begin
+      table_command(1'b1, 4'(level), 8'd0, level == TREE_LEVELS ? 128'h2100_0000_0000 : '0);
     end
     table_command(1'b1, 4'd12, 8'd0, 128'd1);
 

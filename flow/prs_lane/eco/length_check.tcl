@@ -58,9 +58,10 @@ foreach inst [$block getInsts] {
 }
 
 # OBJECTS
-# Bit 18 of the tree carry is this transition's overrun compare, and stage 12 is the leaf cycle. Its
-# register, like every flop here, gives only the inverted output.
-set hit_register {u_tree.carry_q\[12\]\[18\]$_DFF_P_}
+# Bit 18 of the tree carry is this transition's overrun compare, and the leaf cycle is 2 x TREE_LEVELS + 4
+# (stage 12 at four levels). Its register, like every flop here, gives only the inverted output.
+set tree_levels [expr {[info exists ::env(ECO_TREE_LEVELS)] ? $::env(ECO_TREE_LEVELS) : 4}]
+set hit_register [format {u_tree.carry_q\[%d\]\[18\]$_DFF_P_} [expr {2 * $tree_levels + 4}]]
 set hit_n [get_nets -of_objects [get_pins $hit_register/QN]]
 
 proc driver_of {pin} {

@@ -1,12 +1,21 @@
 // Access counts of lane 0's SRAMs in a bench run, for the SRAM power report.
 module sram_accesses;
+  import prs_pkg::TREE_LEVELS;
 
-  localparam int SRAMS = 18;
+  // SRAMS IN REPORT ORDER
+  localparam int FIRST_TREE = 10;
+  localparam int FIRST_VECTOR = FIRST_TREE + TREE_LEVELS;
+  localparam int SRAMS = FIRST_VECTOR + 4;
 
-  string name [SRAMS] = '{
-    "context RAM", "header bank 0", "header bank 1", "header bank 2", "header bank 3", "header bank 4",
-    "header bank 5", "header bank 6", "header bank 7", "field table", "tree level 1", "tree level 2",
-    "tree level 3", "tree level 4", "vector bank 0", "vector bank 1", "vector bank 2", "vector bank 3"};
+  string name [SRAMS];
+
+  initial begin
+    name[0] = "context RAM";
+    for (int b = 0; b < 8; b++) name[1 + b] = $sformatf("header bank %0d", b);
+    name[9] = "field table";
+    for (int l = 0; l < TREE_LEVELS; l++) name[FIRST_TREE + l] = $sformatf("tree level %0d", l + 1);
+    for (int k = 0; k < 4; k++) name[FIRST_VECTOR + k] = $sformatf("vector bank %0d", k);
+  end
 
   wire clk = prs_tb.dut.u_lane0.clk;
 
@@ -22,13 +31,13 @@ module sram_accesses;
   end
   assign read_now[9]  = prs_tb.dut.u_lane0.u_field_table.enable && !prs_tb.dut.u_lane0.u_field_table.write;
   assign write_now[9] = prs_tb.dut.u_lane0.u_field_table.enable && prs_tb.dut.u_lane0.u_field_table.write;
-  for (genvar l = 0; l < 4; l++) begin : gen_tree
-    assign read_now[10 + l]  = prs_tb.dut.u_lane0.gen_tree[l].u_level.enable && !prs_tb.dut.u_lane0.gen_tree[l].u_level.write;
-    assign write_now[10 + l] = prs_tb.dut.u_lane0.gen_tree[l].u_level.enable && prs_tb.dut.u_lane0.gen_tree[l].u_level.write;
+  for (genvar l = 0; l < TREE_LEVELS; l++) begin : gen_tree
+    assign read_now[FIRST_TREE + l]  = prs_tb.dut.u_lane0.gen_tree[l].u_level.enable && !prs_tb.dut.u_lane0.gen_tree[l].u_level.write;
+    assign write_now[FIRST_TREE + l] = prs_tb.dut.u_lane0.gen_tree[l].u_level.enable && prs_tb.dut.u_lane0.gen_tree[l].u_level.write;
   end
   for (genvar k = 0; k < 4; k++) begin : gen_vector
-    assign read_now[14 + k]  = prs_tb.dut.u_lane0.gen_vector[k].u_bank.read_enable;
-    assign write_now[14 + k] = prs_tb.dut.u_lane0.gen_vector[k].u_bank.write_enable;
+    assign read_now[FIRST_VECTOR + k]  = prs_tb.dut.u_lane0.gen_vector[k].u_bank.read_enable;
+    assign write_now[FIRST_VECTOR + k] = prs_tb.dut.u_lane0.gen_vector[k].u_bank.write_enable;
   end
 
   // TRANSITION STARTS

@@ -1,0 +1,100 @@
+{
+  "top": "prs_top",
+  "files": [
+    "rtl/prs_pkg.sv",
+    "rtl/lib/prs_icg.sv",
+    "rtl/lib/prs_rf_64x64.sv",
+    "rtl/lib/prs_rf_32x46.sv",
+    "rtl/lib/prs_ram_256x128.sv",
+    "rtl/lib/prs_ram_256x64.sv",
+    "rtl/lib/prs_sync.sv",
+    "rtl/lib/prs_test_mux.sv",
+    "rtl/lib/prs_reset_sync.sv",
+    "rtl/lane/*.sv",
+    "rtl/merge/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "spec": "doc/spec.rst",
+  "model": "tb/prs_model_pkg.sv",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "prs_tb",
+    "files": [
+      "tb/prs_model_pkg.sv",
+      "tb/prs_bench_pkg.sv",
+      "tb/prs_model_test_pkg.sv",
+      "tb/prs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=credits",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets",
+      "+test=reset_sweep",
+      "+test=windows",
+      "+test=ends",
+      "+test=table_traffic",
+      "+test=credit_init",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": [
+      "PRS_TREE_LEVELS=5"
+    ]
+  },
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_32x46",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "prs_lane",
+    "prs_merge"
+  ],
+  "flow": {
+    "config": "flow/prs_top5/config.mk",
+    "sdc": [
+      "constraints/prs_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_mpps",
+    "claimed": null
+  },
+  "defines": [
+    "PRS_TREE_LEVELS=5"
+  ]
+}

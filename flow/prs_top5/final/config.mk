@@ -1,0 +1,20 @@
+include $(abspath $(dir $(DESIGN_CONFIG))/../../prs_top/final/config.mk)
+include $(FLOW_DIR)/prs_top5/derivative.mk
+export WORK_HOME = $(PROJECT)/build/prs_top5/final
+export ADDITIONAL_GDS = $(PROJECT)/build/prs_lane5/final.gds $(PROJECT)/build/prs_merge/final.gds
+
+# CLOCK TREE
+# The partitions' clock pins are off the tree builder's net and driven by a trunk sized to their flop
+# offsets (flow/clock_trunk.tcl), in place of lags built by the builder.
+unexport BLOCK_CLOCK_LAGS
+export BLOCK_CLOCK_OFFSETS = $(WORK_HOME)/block_offsets.txt
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_NET = clk
+export CLOCK_TRUNK_STEP = 45
+export CLOCK_TRUNK_TOLERANCE = 1
+export CLOCK_TRUNK_LIMIT = 3
+export CLOCK_TRUNK_MARGIN = 40
+export CLOCK_TRUNK_FAST_LIMIT = 6
+export CLOCK_TRUNK_EXTRA_STAGES = 2
+export CLOCK_TRUNK_MIN_PATH = 260
