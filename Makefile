@@ -353,6 +353,16 @@ runs/%_final.png: build/%/final.def
 	  IMAGE_LEFS="$(MACRO_LEFS) $(or $(IMAGE_LEFS_$*/final),$(IMAGE_LEFS_$*))" \
 	  openroad -exit -no_init flow/save_image.tcl > build/$*/picture.log 2>&1
 
+# TREE PATHS
+# The lane's placed timing at SS into and out of each tree bank (scripts/tree_paths.tcl).
+.PHONY: tree-paths
+tree-paths: build/$(LANE)/place.def
+	@mkdir -p $(CHECKS)
+	STAGE=3_place $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(LANE)/config.mk \
+	  $(FLOW_TOOL_ARGS) RUN_LOG_NAME_STEM=tree_paths run RUN_SCRIPT=$(CURDIR)/scripts/tree_paths.tcl > $(CHECKS)/tree_paths.log 2>&1 \
+	  || { tail -5 $(CHECKS)/tree_paths.log; exit 1; }
+	@grep '^tree paths' $(CHECKS)/tree_paths.log | sort -u -k3,3 | sort -k3,3n | tee $(CHECKS)/tree_paths.txt
+
 # FLOORPLAN AND SCAN CHECK
 define check_floorplan_rule
 .PHONY: check-floorplan-$(1)
@@ -388,6 +398,7 @@ ci-equivalence: build/prs_lane/place_gp.v
 # ============================================================================
 
 include scripts/checks.mk
+include scripts/budgets.mk
 
 # BLOCK CLOCKS
 # Each partition's flop latencies at SS and FF on its own sign-off run, in the clock report's session with
