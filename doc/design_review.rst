@@ -228,3 +228,64 @@ same cases as the base, with the cases below added.
      - The ``frozen`` check of each ECO configuration (ports, pins, pin
        order, outline, clock tree and placement unchanged), 6 and 84 cells
        added plus moved against at most 150 (runs R1, R2 and R3).
+
+Five-level derivative
+---------------------
+
+The derivative's part of the plan was reviewed against the budgets with the
+requirements and the four-level design's figures. Each finding is fixed in
+the plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - case
+     - severity
+     - handling
+     - covered by
+   * - D1
+     - The partitions' hold budgets were measured in flat timing at FF on
+       the four-level top. A rebuilt top with new rows and a new tree beside
+       a frozen merge can land a lane 10 ps later at FF and fail flat hold
+       while every level passes alone.
+     - high
+     - The hold budgets are derived again from flat timing of the
+       five-level top at FF (``make hold-budgets VARIANT=5``) before the
+       lanes' final build, and the frozen merge's budgets and clock-pin slew
+       are requirements on the new top.
+     - Flat timing of the five-level block at FF in both modes, and the
+       hold budget report of run DV1 (Five-level derivative record).
+   * - D2
+     - The 50 ps span between partitions came from the four-level link
+       derivation, and one four-level build at 50.1 ps failed flat setup by
+       15.3 ps. At five levels lane 0's link crosses a taller lane 1.
+     - high
+     - The span limit is derived again from the five-level top's link
+       paths (``make link-wires VARIANT=5``), and flat setup at SS in both
+       modes gates ``prs_top5``.
+     - The clock report against the derived span, and flat timing at SS in
+       both modes, run DV1.
+   * - D3
+     - The four-level macro script puts a fifth tree bank in a column whose
+       pins face the vector channel, so the level-4 select drives across two
+       macro columns and the leaf word lands far from the key in a loop of
+       exactly 16 cycles.
+     - high
+     - Every bank whose address depends on the key faces the key channel:
+       levels 2 and 3 on its west side, levels 4 and 5 on its east side.
+       Level 1, addressed from the tenant base and the state, takes the
+       third column (flow/prs_lane5/macros.tcl).
+     - The lane's placed timing at SS into and out of every tree bank
+       (``make tree-paths VARIANT=5``) and its global route, run DL3.
+   * - D4
+     - The derivative's limits held no outline, so ``prs_lane5`` and
+       ``prs_top5`` could be signed off at any size, and nothing in sign-off
+       holds the aspect or the channels.
+     - medium
+     - Die-area ceilings from the upper estimate are in the limits. The
+       utilization, the aspect and the channels are measured by the
+       project's floorplan check.
+     - The die-area goals of sign-off and ``make check-floorplan
+       VARIANT=5``, runs DL3 and DV1.

@@ -396,6 +396,43 @@ Where requests meet
      - the order between lanes is free; each lane's vectors leave in its
        packet order
 
+Five-level derivative
+---------------------
+
+The five-level derivative (``prs_top5``, built with ``TREE_LEVELS`` = 5) has
+the ports, registers, resets and outcomes of the four-level block. Only the
+tree targets and the latency of a table command change. ``ID`` reads
+0x50525301 at both depths. A read command to target 5 tells them apart,
+since the four-level block ends it with ``apb_pslverr``.
+
+.. list-table:: Tree targets at five levels
+   :header-rows: 1
+
+   * - target
+     - name
+     - where
+     - index
+     - data
+   * - 1 to 4
+     - ``TREE1`` to ``TREE4``
+     - lane
+     - node address
+     - 64-bit internal node
+   * - 5
+     - ``TREE5``
+     - lane
+     - node address
+     - 64-bit leaf
+
+The ``CMD`` fields keep their bits. The target field (11:8) takes 5 as a
+defined value, and 6 and 7 stay undefined. Note that target 4 holds internal
+nodes at five levels and leaves at four, so tables written for one depth do
+not fit the other.
+
+A field table or tree command is acknowledged in ``clk`` cycle 24
+(``2 x TREE_LEVELS + 14``) after the synchronized request. The other rows of
+the latency table and the bubble spacing do not change.
+
 ECO revision: length check
 --------------------------
 

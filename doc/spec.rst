@@ -1030,3 +1030,260 @@ The bench's workload test parses in 5,615 of its 17,550 cycles, and its
 power figures average the whole run. They are therefore two-thirds reset
 and table load, and only a figure at line rate can be held against the
 budget.
+
+Five-level derivative
+---------------------
+
+The five-level derivative is the frozen RTL built with ``TREE_LEVELS`` = 5.
+The build sets the depth with the define ``PRS_TREE_LEVELS=5``, for synthesis
+and for the testbench alike, and the lane package takes 4 where the define is
+absent. Each lane gains a fifth 256x64 tree bank and its loop two cycles. The
+rest of this document holds for the derivative as written, apart from the
+figures in this section.
+
+.. list-table:: Levels of the five-level derivative
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - SRAMs
+   * - ``prs_lane5``
+     - ``prs_lane`` at five levels
+     - the lane with five tree banks
+     - 19
+   * - ``prs_merge``
+     - ``prs_merge``
+     - the four-level merge, reused unchanged
+     - none
+   * - ``prs_top5``
+     - ``prs_top`` at five levels
+     - the top with four five-level lanes and the merge
+     - 76 in the lanes
+
+No part of the merge's RTL depends on the depth, and its synthesized netlist
+at five levels is byte-identical to the four-level one. The derivative
+therefore places the four-level merge as it stands.
+
+Pipeline and table access
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles 0 to 5 are those of the four-level table. The fifth level adds one
+read and one select cycle ahead of the leaf read, which moves from cycle 11
+to cycle 13, and the loop is 16 cycles. The lane's loop assertions take their
+length from ``LOOP_CYCLES``, so they check 16 cycles on every transition.
+
+.. list-table:: Transition pipeline, ``TREE_LEVELS`` = 5
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0 to 5
+     - as at four levels
+   * - 6
+     - container writes; level-1 select (key bit) and level-2 address
+   * - 7, 9, 11
+     - levels 2, 3 and 4 read
+   * - 8, 10, 12
+     - levels 2, 3 and 4 select and next address
+   * - 13
+     - level 5 (leaf) read
+   * - 14
+     - leaf masked compare, next state, status by priority
+   * - 15
+     - context RAM write-back, or the context's result flops and done flag;
+       the context is ready for a pick in cycle 16
+
+The status by priority and the write-back, which carry the lane ECO's length
+check in cycles 12 and 13 at four levels, are in cycles 14 and 15.
+
+A table bubble reaches tree level ``t`` (2 to 5) in cycle ``2t + 3``, so
+level 5 in cycle 13, and level 1 in cycle 3 as before. The answer leaves the
+lane 18 cycles after ``tbl_valid`` (``2 x TREE_LEVELS + 8``). The bubble
+spacing and the rate that it leaves do not depend on the depth.
+
+SRAMs and power
+~~~~~~~~~~~~~~~
+
+A lane holds 19 SRAMs: eight header banks, the context RAM, the field table,
+five tree banks and four vector banks. The block holds 76. The fifth tree
+bank is read four times for a packet of four headers, like every level, and
+has the 2.0 mW budget of a 256-word SRAM.
+
+.. list-table:: Lane SRAM budget
+   :header-rows: 1
+
+   * - depth
+     - SRAMs
+     - budget (mW)
+     - accesses per packet of four headers
+   * - four levels
+     - 18
+     - 20.4
+     - 77
+   * - five levels
+     - 19
+     - 22.4
+     - 81
+
+Outlines
+~~~~~~~~
+
+The derivative's outlines follow the four-level rules: 46% utilization in
+the lane by macros and placed cells over the core, a top of 1.5:1, the
+0.054 um site and 0.27 um row grid, and 1.08 um between die and core.
+
+- The lane's 19 macros take 7,826.7 um2, the four-level 7,124.5 um2 and a
+  fifth tree bank of 16.72 x 42 um. Its placed cells are estimated at
+  4,784 um2, the five-level lane's synthesized standard-cell area of
+  3,807 um2 times 1.2567. That factor is the four-level lane's placed area
+  over its synthesized area in run R3 (4,608.2 over 3,666.6 um2). At 46% the
+  core must then be 27,413 um2.
+- The lane's height is set by the top's aspect, not by the field table. With
+  the four-level rows, channels and strips the top is 4 x the lane's height
+  plus 130.14 um high and the lane's width plus 21.6 um wide, so 1.5:1 asks
+  for a lane core of about 89.3 um. We take 331 rows (89.37 um), and the core
+  is 306.774 um wide (5,681 sites). The lane is 308.934 x 91.53 um
+  (28,277 um2).
+- The top is 330.534 x 495.72 um (163,852 um2). Its width is the lane's plus
+  west and east strips of 10.8 um, and its 1,828 rows are 1.5 times the width
+  to within a row.
+- The merge keeps its four-level outline and stands from x = 112.32 um, as
+  far east as keeps its east strip under 12 um (11.6 um). Its link pins stay
+  where they stand against its lower left corner, and the lanes' link pins
+  move east with it by 6.912 um (link bit 0 at lane x = 192.924 um).
+- One third of the M7 tracks (33.4%) stays free in ten bands of 11.04 um at
+  the four-level pitch of 13.8 um, 110.4 of 330.534 um. That leaves 2.76 um
+  between bands for the supply straps.
+
+.. list-table:: Rows of the five-level top, north to south
+   :header-rows: 1
+
+   * - row
+     - content
+     - lower edge y (um)
+   * - north strip
+     - APB and test pins, 18.75 um high
+     - 476.97
+   * - lane 0
+     - ``prs_lane5``, R0
+     - 385.44
+   * - lane 1
+     - ``prs_lane5``, R0
+     - 283.104
+   * - middle row
+     - top logic (west), merge (east, from x = 112.32)
+     - 207.936
+   * - lane 2
+     - ``prs_lane5``, MX
+     - 104.526
+   * - lane 3
+     - ``prs_lane5``, MX
+     - 2.19
+
+The channels between the rows are 10.8, 11.88, 11.988 and 10.8 um from
+south to north, as in the four-level top. An R0 lane stands on a multiple of
+the M4 pitch (0.048 um). A lane mirrored about x has its pins on the top's
+tracks when its lower edge plus its height is an odd multiple of half that
+pitch, and the five-level height moves lane 3 up by 6 nm for that.
+
+The derivative's routed utilization, timing and power come from its own
+layout and sign-off, and are not given here.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+The five-level top does not build the partitions' clock pins into the tree
+builder's tree. The builder builds the top's own registers, and a trunk of
+buffer chains from the clock port, one in front of that tree and one to each
+partition pin, is sized by measured arrival so that each partition's flops
+meet the mean of the top's registers at SS and at FF (runs/derivative.rst,
+Clock trunk). Each chain is at least 350 um long, so that all of them carry
+about as much wire, and the registers meet a reference 40 ps after the
+earliest time that every chain can reach.
+
+The span limit between the partitions' mean latencies is derived from the
+five-level top's link and credit paths in flat timing (``make link-wires
+VARIANT=5``). For each path, its slack with the partitions' mean latencies
+made equal bounds how far those means may move apart. The limit is that
+bound, the least over all paths, less the 7.6 ps by which a rebuilt level's
+registers may move and 8 ps, rounded down to 5 ps:
+
+  limit = 5 x floor((least mean-based slack - 7.6 - 8) / 5)
+
+Setup at SS bounds the span at SS and hold at FF the span at FF.
+
+.. list-table:: Span limits of the five-level top
+   :header-rows: 1
+
+   * - corner
+     - least mean-based slack, DV2 (ps)
+     - path
+     - limit, DV2 (ps)
+     - limit, DV1 (ps)
+   * - SS
+     - 55.9
+     - lane 3's link, lane 3 after the merge
+     - 40
+     - 15 (34.2 ps)
+   * - FF
+     - 28.9
+     - lane 2's link, the merge after lane 2
+     - 10
+     - 10 (29.4 ps)
+
+The clock report of the five-level top takes the limits of run DV2, whose
+layout it judges. The link paths' slack moved by 22 ps at SS between DV1 and
+DV2, which differ only in the top's tree stage, so a rebuilt top must derive
+its limits again.
+
+The plan's own link derivation does not hold at five levels: the top's link
+wires of lanes 0 and 3 take up to 297 ps at SS, against the 100 ps that
+the link budgets leave the top's wire, and 808 - 2 x 333 - wire is negative.
+The link paths meet their timing only because each partition's side takes far
+less than its 333 ps (run DV1: 225 to 277 ps on the lane's side, 106 to 224 ps
+on the merge's).
+
+The partitions' hold budgets were derived again by the specification's rule
+from flat timing of the five-level top at FF (``make hold-budgets
+VARIANT=5``). In run DV1, with the four-level top's command retiming
+registers lagging 18 ps, two groups fell under their budgets plus the
+rule's 15.6 ps: the lanes' table inputs gave 30.5 ps against 25 ps, and the
+merge's configuration inputs 34.4 ps against 30 ps. The merge is the frozen
+four-level block, so its budget stands and the new top must meet it. Run
+DV2 rebuilt the top with its command registers lagging 32 ps, and the two
+groups stayed under (29.3 and 32.9 ps), with lane 2's reset input at
+12.2 ps under the rule's 15.6 ps as well: the top's hold repair brings each
+path into a partition to its own margin against the partition's view, so a
+later launch leaves it fewer hold cells and the same delay. Flat hold at FF
+passes in both runs (+4.0 ps). The budgets are therefore not yet met as the
+rule asks, and stay open until the lanes' table budget is derived down and
+the top's hold repair is held to the merge's configuration budget.
+
+.. list-table:: Hold budgets of the five-level top at FF (ps)
+   :header-rows: 1
+
+   * - port group
+     - budget
+     - worst equivalent input delay, DV1
+     - worst equivalent input delay, DV2
+   * - lane ``tbl_*``
+     - 25
+     - 30.5 (lane 1)
+     - 29.3 (lane 2)
+   * - lane ``link_credit``
+     - 5
+     - 75.9 (lane 1)
+     - 77.9 (lane 1)
+   * - merge ``link0_*`` to ``link3_*``
+     - 35, 15, 20, 50
+     - 76.2, 47.7, 42.1, 75.3
+     - 70.8, 43.2, 40.3, 72.1
+   * - merge ``cfg_*``
+     - 30
+     - 34.4
+     - 32.9
+   * - lane ``rst_n``
+     - 0
+     - 23.9 (lane 1)
+     - 12.2 (lane 2)

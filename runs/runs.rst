@@ -686,6 +686,50 @@ second_pass.rst).
      - 0
      - 11,424
      - 1,833
+   * - DL1
+     - 038890c without the pocket cut
+     - five-level lane
+     - routed, GDS, whole sign-off failed its drop check (1.39%)
+     - +46.2
+     - 0
+     - +8.0
+     - 5 (cleared by detailed routing)
+     - 0
+     - 30,671 placed
+     - 4,811.6
+   * - DL3
+     - ``038890c``
+     - five-level lane
+     - routed, GDS, whole sign-off passed
+     - +42.3
+     - 0
+     - +4.0
+     - 16 (cleared by detailed routing)
+     - 0
+     - 30,759
+     - 4,888.1
+   * - DV1
+     - ``ff48f27``
+     - five-level top
+     - routed, hold ECO stage, GDS, whole sign-off failed its levels check only (the merge's run older than the package's define)
+     - +44.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,994 (flow's count)
+     - 1,894.7
+   * - DV2
+     - ``7225bd8``
+     - five-level top
+     - routed, hold ECO stage (2 cells), GDS, whole sign-off passed
+     - +35.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 11,433
+     - 1,841.7
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -780,3 +824,8 @@ Records
   checks and the hand-off of both revisions by port group (R3, HO5)
 - R3/: excerpts of the six sign-off reports of run R3, written by
   scripts/report_excerpt.py
+- derivative.rst: the five-level derivative: netlists at both depths (S5),
+  the lane's floorplan and tree banks (DL1 to DL3, A), the top's floorplan,
+  the tree builder's answer to lags moved by 1 ps (TT4), the scripted clock
+  trunk and its trial (TT5), the budgets derived from flat timing and the
+  sign-off of every level (DV1, DV2)

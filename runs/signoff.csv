@@ -12,6 +12,35 @@ prs_lane,setup_slack_ns,0.044237
 prs_lane,synth_cells,25968
 prs_lane,timed_endpoints,32944
 prs_lane,wire_length_um,342019
+prs_lane5,bench_port_mpps,300.1
+prs_lane5,cell_area_um2,4888.13
+prs_lane5,core_area_um2,27416.4
+prs_lane5,die_area_um2,28276.7
+prs_lane5,excepted_endpoints,0
+prs_lane5,exceptions,2
+prs_lane5,hold_slack_ns,0.004007
+prs_lane5,period_ns,0.8333
+prs_lane5,power_mw,38.9408
+prs_lane5,setup_slack_ns,0.042263
+prs_lane5,synth_cells,26930
+prs_lane5,timed_endpoints,34674
+prs_lane5,wire_length_um,356330
+prs_lane5_eco,bench_port_mpps,299.5
+prs_lane5_eco,cell_area_um2,4888.6
+prs_lane5_eco,core_area_um2,27416.4
+prs_lane5_eco,die_area_um2,28276.7
+prs_lane5_eco,eco_cells_changed,6
+prs_lane5_eco,eco_cells_removed,1
+prs_lane5_eco,eco_cells_resized,0
+prs_lane5_eco,excepted_endpoints,0
+prs_lane5_eco,exceptions,2
+prs_lane5_eco,hold_slack_ns,0.003582
+prs_lane5_eco,period_ns,0.8333
+prs_lane5_eco,power_mw,38.9385
+prs_lane5_eco,setup_slack_ns,0.042263
+prs_lane5_eco,synth_cells,26970
+prs_lane5_eco,timed_endpoints,34676
+prs_lane5_eco,wire_length_um,356514
 prs_lane_eco,bench_port_mpps,299.5
 prs_lane_eco,cell_area_um2,4670.76
 prs_lane_eco,core_area_um2,25847.4
@@ -71,6 +100,20 @@ prs_top,setup_slack_ns,0.080527
 prs_top,synth_cells,6254
 prs_top,timed_endpoints,21853
 prs_top,wire_length_um,399780
+prs_top5,bench_port_mpps,300.1
+prs_top5,cell_area_um2,1841.72
+prs_top5,core_area_um2,162072
+prs_top5,die_area_um2,163852
+prs_top5,excepted_endpoints,1180
+prs_top5,exceptions,8
+prs_top5,hold_slack_ns,0.011094
+prs_top5,max_delays_ns,10.8333
+prs_top5,period_ns,0.8333
+prs_top5,power_mw,162.123
+prs_top5,setup_slack_ns,0.035821
+prs_top5,synth_cells,6252
+prs_top5,timed_endpoints,21853
+prs_top5,wire_length_um,403083
 prs_top_eco,bench_port_mpps,299.5
 prs_top_eco,cell_area_um2,1832.91
 prs_top_eco,core_area_um2,154677

@@ -212,13 +212,17 @@ flat-timing-standin: $(TIMING_LIBERTY) $(foreach stem,$(LEVELS),$(CHECKS)/standi
 
 # CLOCK REPORT
 # Insertion delay and skew of each level alone, and of the top with its partitions flat.
+# The five-level top's span limits between partitions at SS and FF, derived from its link paths in run
+# DV2 (Elblag-PRS specification, Five-level derivative); the four-level top keeps the clock report's 50 ps.
+CLOCK_SPAN_prs_top5 = CLOCK_SPAN_LIMIT='SS 40 FF 10'
+
 # $(call clock_report,RUNS,FOLDER)
 define clock_report
 @mkdir -p $(2)
 @status=0; sessions=; \
 for level in $(foreach stem,$(LEVELS),$(call module,$(stem))); do \
   for corner in SS FF; do \
-    CLOCK_LEVEL=$$level CHECK_CORNER=$$corner $(call timing_env,$(1),$(2)) \
+    CLOCK_LEVEL=$$level CHECK_CORNER=$$corner $(CLOCK_SPAN_$(TOP)) $(call timing_env,$(1),$(2)) \
       $(call timer,scripts/clock_report.tcl,$(2)/clock_$${level}_$$corner.log) & \
     sessions="$$sessions $$!"; \
   done; \

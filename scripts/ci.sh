@@ -42,6 +42,13 @@ step flow make flow
 step floorplan make check-floorplan
 step equivalence make ci-equivalence
 
+# FIVE-LEVEL DERIVATIVE
+# The merge's netlist at both depths, and the derivative's lane and top on the locked bench.
+step depth_netlists make depth-netlists depth-netlists-selftest
+for level in prs_lane5 prs_top5; do
+  step "function_$level" signoff_only "$level" design,bench
+done
+
 # OWN CHECKS
 # Scan shift through every chain, no unknown control output after reset, the cell cases of the
 # timing views, and each check refusing its planted bad input.

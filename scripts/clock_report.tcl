@@ -102,7 +102,10 @@ foreach check {setup hold} {
 
 # BALANCE BETWEEN PARTITIONS
 # The port budgets of the partitions leave 50 ps for the skew between partitions, so the mean clk latencies
-# of the lanes', the merge's and the top's own flops must lie within 50 ps of each other.
+# of the lanes', the merge's and the top's own flops must lie within 50 ps of each other. A top whose
+# links allow less sets CLOCK_SPAN_LIMIT from its link report, a limit (ps) for each corner.
+set span_limit 50
+if {[info exists ::env(CLOCK_SPAN_LIMIT)]} { set span_limit [dict get $::env(CLOCK_SPAN_LIMIT) $corner] }
 if {$level eq "prs_top"} {
   set partitions {own u_lane0 u_lane1 u_lane2 u_lane3 u_merge}
   if {[lsort [dict keys $means]] ne $partitions} {
@@ -111,11 +114,11 @@ if {$level eq "prs_top"} {
   }
   set values [dict values $means]
   set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-  set verdict [expr {$spread > 50.0 ? "FAIL" : "pass"}]
-  if {$spread > 50.0} { set failed 1 }
+  set verdict [expr {$spread > $span_limit ? "FAIL" : "pass"}]
+  if {$spread > $span_limit} { set failed 1 }
   puts $table [format "balance %s %.1f ps across %s" $corner $spread [dict keys $means]]
-  puts [format "clock report %s: %s mean latencies of the partitions span %.1f ps (at most 50), %s" \
-          $level $corner $spread $verdict]
+  puts [format "clock report %s: %s mean latencies of the partitions span %.1f ps (at most %s), %s" \
+          $level $corner $spread $span_limit $verdict]
 }
 close $table
 exit $failed
