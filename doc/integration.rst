@@ -673,3 +673,52 @@ figures rest on them and must be taken again with the chip's memories:
 The rates are those of 297.6 Mpps per port with four headers a packet at
 offsets 0, 14, 18 and 38 and the workload's tables. The kit's views charge
 2.69 pJ an access.
+
+Five-level derivative
+---------------------
+
+The five-level derivative (``prs_top5``, runs/derivative.rst) has the
+ports, registers, clocks, resets, port budgets, supplies and scan chains of
+the block above. Where it differs, the figures below come from its
+development build, run DV2, whose hand-off (``make handoff VARIANT=5``,
+under build/handoff5) passes the hand-off check on both revisions at every
+corner, the view within 2.6 ps of the top's sign-off.
+
+.. list-table:: Where the five-level block differs
+   :header-rows: 1
+
+   * - item
+     - four levels (R3)
+     - five levels (DV2)
+   * - outline (um)
+     - 322.92 x 484.38
+     - 330.534 x 495.72
+   * - stream pins, west edge
+     - lane rows at y 2.184, 101.544, 277.152, 376.512
+     - lane rows at y 2.19, 104.526, 283.104, 385.44
+   * - vector pins, east edge
+     - from y 201.984 + 3.036
+     - from y 207.936 + 3.036, the merge 6.912 um further east
+   * - APB and test pins
+     - north edge, x 1 to 120
+     - the same
+   * - mean arrival of the block's ``clk`` registers, SS / FF (ps)
+     - 581.4 / 334.3 (clock report)
+     - 587.5 / 357.8 (clock report)
+   * - partitions' clocks
+     - the tree builder's, with computed lags
+     - a scripted trunk from the port to each partition pin, sized to each
+       partition's flop mean at SS and FF
+   * - static IR drop in the top's grid
+     - 1.03% (budget 1.5%)
+     - 0.84%
+   * - block power at TT on the workload
+     - 161.5 mW
+     - 162.1 mW
+   * - SRAMs
+     - 72, lane budget 20.4 mW
+     - 76, lane budget 22.4 mW
+
+The chip's bumps follow the same plan of columns on a 50 um pitch, aligned
+to the lanes' centre line, which lies at x 165.267 um in the five-level top
+(signoff/prs_top5.toml, written by scripts/bump_sources.py).

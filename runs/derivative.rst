@@ -407,3 +407,53 @@ From the tree stage to sign-off the partitions drifted 1 to 26 ps later
 than the top's registers at SS (26.1 ps at most against 1.3 ps at the tree
 stage), since the trunk is sized on wires estimated from placement. DV1's
 drifted less (13.7 ps).
+
+ECO revision of run DV2
+-----------------------
+
+The ECO revision is built by the four-level scripts on the derivative's
+routed partitions (``make signoff-eco VARIANT=5``, here stage by stage). The
+lane's length check finds its leaf-stage register by the depth (stage 14 at
+five levels, 12 at four), and the merge's deepest-backlog arbiter is the
+four-level merge ECO, signed off again with the current sources. The top is
+the base top's layout on the ECO partitions' views.
+
+.. list-table:: Verdicts of the ECO revision, run DV2
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+     - cells
+   * - ``prs_lane5_eco``
+     - SIGNOFF PASS, 29 checks
+     - +42.3 / +3.6
+     - 6 added, none moved, one register bit removed; equivalent to the
+       patched RTL
+   * - ``prs_merge_eco``
+     - SIGNOFF PASS, 28 checks
+     - +33.5 / +4.0
+     - 84 added, 24 resized
+   * - ``prs_top5_eco``
+     - SIGNOFF PASS, 30 checks
+     - +35.8 / +11.1
+     - the base top's layout; block power 162.0 mW
+
+``make eco-checks VARIANT=5`` on the ECO revision: flat timing passes in
+both modes (func +36.3 / +4.0 ps, shift +596.2 / +4.0 ps), the partitions
+span 26.2 ps at SS and 7.6 ps at FF (limits 40 and 10), scan shift passes
+through every chain of every level, and the SRAM power report fails as on
+the base (12 small SRAMs over their own budget).
+
+Hand-off of run DV2
+-------------------
+
+``make handoff VARIANT=5`` collected both revisions under build/handoff5,
+36 files each, every level under its module's name, each matched to the
+sign-off run that it came from. ``make handoff-check VARIANT=5`` passes on
+both revisions, both modes, every corner: the top's own Liberty against its
+sign-off within 2.6 ps (setup ``apb_prdata[16]`` at SS), the delivered
+constraints within 2.5 ps (hold ``apb_paddr[2]`` at TT), the netlist against
+sign-off 0.00 ps on 3,446 to 3,448 port slacks, and the scan chain files as
+the manifest lists them. ``make handoff-groups VARIANT=5`` sums the tables by
+bus (build/checks5/handoff): every bus of the view lies within 2.6 ps.

@@ -828,4 +828,4 @@ Records
   the lane's floorplan and tree banks (DL1 to DL3, A), the top's floorplan,
   the tree builder's answer to lags moved by 1 ps (TT4), the scripted clock
   trunk and its trial (TT5), the budgets derived from flat timing and the
-  sign-off of every level (DV1, DV2)
+  sign-off of every level, the ECO revision and the hand-off (DV1, DV2)

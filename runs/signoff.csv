@@ -114,6 +114,20 @@ prs_top5,setup_slack_ns,0.035821
 prs_top5,synth_cells,6252
 prs_top5,timed_endpoints,21853
 prs_top5,wire_length_um,403083
+prs_top5_eco,bench_port_mpps,299.5
+prs_top5_eco,cell_area_um2,1841.72
+prs_top5_eco,core_area_um2,162072
+prs_top5_eco,die_area_um2,163852
+prs_top5_eco,excepted_endpoints,1180
+prs_top5_eco,exceptions,8
+prs_top5_eco,hold_slack_ns,0.011094
+prs_top5_eco,max_delays_ns,10.8333
+prs_top5_eco,period_ns,0.8333
+prs_top5_eco,power_mw,162.045
+prs_top5_eco,setup_slack_ns,0.035766
+prs_top5_eco,synth_cells,6252
+prs_top5_eco,timed_endpoints,21853
+prs_top5_eco,wire_length_um,403083
 prs_top_eco,bench_port_mpps,299.5
 prs_top_eco,cell_area_um2,1832.91
 prs_top_eco,core_area_um2,154677
