@@ -108,6 +108,9 @@ Clocks
      - 14.9 / 10.0 / 7.4 ps
      - asynchronous to ``clk``
 
+Either clock may run below its rated frequency, at any ratio to the other,
+and ``pclk`` may stop while no APB transfer is in progress.
+
 The transitions are those that a ``BUFx4_ASAP7_75t_R`` gives on each clock
 port's load, as sign-off drives the ports, read in a timing session of the
 top of run CV0 on its sign-off parasitics (Clock views record). We take them as the chip's clock at the

@@ -221,13 +221,17 @@ core, then ends the transfer. It ends without waiting for the core, with
 ``apb_pslverr``, when the core is in reset or the target is not defined. Nothing is then done, and the
 ``CMD`` register keeps its old value. The core itself never reports an error.
 
-The request to the core (``req``) rises one ``pclk`` cycle after the first
-edge of the access phase, and the core side sees it through a two-flop
+The request to the core (``req``) rises at the second ``pclk`` edge that
+samples ``apb_penable`` high, and the core side sees it through a two-flop
 synchronizer. From then on the access has the fixed latency below, counted in
 ``clk`` cycles from the first cycle in which the synchronized request is high.
-A field table or tree command that waits for the bubble spacing is sent that
-much later, and every later step moves with it. ``apb_pready`` rises at the
-third ``pclk`` edge after the acknowledge.
+While parsing is enabled, a field table or tree command is sent no earlier
+than 256 ``clk`` cycles after the last command that took a bubble on any lane,
+enabled or not. A write with lane mask 0 waits in the same way, takes no
+bubble and does not restart the count. While parsing is disabled, commands
+are sent at once. A command that waits is sent that much later, and every
+later step moves with it. ``apb_pready`` rises at the third ``pclk`` edge after
+the acknowledge.
 
 .. list-table:: Table access latency
    :header-rows: 1
@@ -297,8 +301,8 @@ third ``pclk`` edge after the acknowledge.
      - 0
      - bit 0: parse enable, reset 0
 
-Register data is right-aligned in ``DATA0`` and ``RDATA0``, and the other
-``RDATA`` bits read zero after a register read. Unused index values of a
+Register data is right-aligned in ``DATA0`` and ``RDATA0``. After every read
+command, the ``RDATA`` bits above the answer read zero. Unused index values of a
 register target (for example a tenant index of 16 or more) read as zero and
 ignore writes. Writes to ``ID``, ``STATUS`` and ``RDATA0`` to ``RDATA3`` are
 ignored and end without an error. A write with a lane mask of zero completes
@@ -349,6 +353,14 @@ match-action stage must be reset with ``rst_n``. A MAC that is not reset and
 resumes in the middle of a packet has its next beat taken as a first beat: the
 packet is parsed from that beat on, with that beat's tenant.
 
+Clearing the parse enable drops ``portN_ready`` from cycle 6 of its command
+and stops the vector link from cycle 8. Packets already taken are parsed and
+kept, and leave once the enable is set again.
+
+``rst_n`` reaches the APB side through a two-flop synchronizer on ``pclk``, so
+``STATUS`` bit 0 and the refusal of ``CMD`` writes follow each edge of
+``rst_n`` two to three ``pclk`` edges late.
+
 An APB reset alone ends any transfer. A command that the core has already
 taken completes there, and its answer is discarded. A command that it has
 not taken is never done. After an APB reset the next command waits until the
@@ -367,7 +379,8 @@ Where requests meet
      - each transition reads the old or the new entry, never a mix
    * - a table read or write against traffic
      - the lane skips one start; bubbles on a lane are at least 256 ``clk``
-       cycles apart while parsing is enabled
+       cycles apart while parsing is enabled, as one count for all lanes
+       spaces the commands (APB registers)
    * - a write to the tenant base or limit against traffic
      - a transition that reads the register after the write sees the new
        value; which transition is first is free

@@ -483,7 +483,9 @@ leaves the pipeline. The register targets answer two cycles after
 entry is never torn. The tenant base and limit registers are written directly.
 
 The top leaves at least 256 ``clk`` cycles between two bubbles taken from a
-lane while parsing is enabled. The lane then loses at most one start in 256,
+lane while parsing is enabled: it keeps one count for all lanes, and sends a
+field table or tree command no earlier than 256 cycles after the last command
+that took a bubble on any lane (Elblag-PRS interface, APB registers). The lane then loses at most one start in 256,
 and still parses four-header packets at 298.8 Mpps, above the 297.6 Mpps
 minimum-frame rate.
 
@@ -495,10 +497,11 @@ sits in bank ``n mod 4``, row ``2c + n/8``, half ``(n/4) mod 2``, so extractor
 ``k`` writes only bank ``k`` and the four writes of a cycle never collide. The
 valid mask marks the written containers, so the banks are never cleared.
 
-The oldest context retires once its parse is done and the lane holds a link
-credit. Its two rows are read in two cycles, and the vector (container 0 in
-bits 31:0) and the metadata are sent on the link. The context then returns to
-the free list.
+The oldest context retires once its parse is done: its two rows are read
+into the link register in two cycles and the context returns to the free
+list. The vector (container 0 in bits 31:0) and the metadata are sent when
+the lane holds a link credit, so a lane whose link stands still holds 33
+packets.
 
 .. list-table:: Metadata
    :header-rows: 1
@@ -574,7 +577,7 @@ Credit loop
    * - cycle
      - event
    * - 0
-     - lane link register loaded, lane credit count decremented
+     - vector sent (``link_valid``), lane credit count decremented
    * - 1
      - merge link register captures the vector
    * - 2
@@ -705,8 +708,9 @@ The APB slave and its registers run on ``pclk``. A table access crosses to
 stable while the request is high, and the core side captures it when it sees
 the request. The answer is held stable while the acknowledge is high.
 
-On the core side, table-access distribution sends lane commands to the lanes
-in the lane mask and merge commands to the merge, and returns the answer of
+On the core side, table-access distribution sends a lane write to the lanes
+in its lane mask and a lane read to the lane in its lane field, merge
+commands to the merge, and returns the answer of
 one selected lane. The buses to the partitions are retimed by two register
 stages each way. The parse enable register is on the core side and is
 distributed to all partitions.
@@ -974,8 +978,9 @@ Power
 
 The static IR drop is at most 2.5% of the supply on each rail, shared as
 1.0% within a partition and 1.5% in the top's grid, because the drops of the
-levels add. The grid and its drop analysis take each 256-word SRAM at 2.0 mW
-and each smaller one at 0.8 mW.
+levels add. The SRAM budget is 2.0 mW for each 256-word SRAM and 0.8 mW for
+each smaller one. The drop analysis takes the SRAMs' power from the kit's
+views at the workload's activity.
 
 Every SRAM clock is gated by a clock gate while its port is idle, and a port
 is enabled only in a cycle whose access is used. The accesses of one
