@@ -384,10 +384,10 @@ ci-flow: build/prs_lane/place_gp.def
 build/%/place_gp.v: build/%/place_gp.def
 	STAGE_ODB=$(RESULTS)/3_3_place_gp.odb STAGE_NETLIST=$@ $(call pnr_script,flow/write_netlist.tcl,build/$*/place_gp_v.log)
 
-# What the early sign-off of each level reads: the placed lane, and the netlists of the merge and the top,
-# which CI does not place.
+# What the early sign-off of each level reads: its placed DEF, and at the top the partitions' placement
+# views, which its placement was made against.
 .PHONY: ci-early
-ci-early: build/prs_lane/place_gp.def build/prs_merge/synth.v build/prs_top/synth.v
+ci-early: build/prs_lane/place.def build/prs_merge/place.def build/prs_top/place.def
 
 .PHONY: ci-equivalence
 ci-equivalence: build/prs_lane/place_gp.v

@@ -26,7 +26,8 @@ signoff_only() {
 
 signoff_early() {
   local level=$1 database=$2
-  signoff run "signoff/$level.toml" --early "$database" -j 2 --out "build/ci/early_$level"
+  shift 2
+  signoff run "signoff/$level.toml" --early "$database" "$@" -j 2 --out "build/ci/early_$level"
 }
 
 # FUNCTION
@@ -58,9 +59,10 @@ step cell_model make cell-model
 step checks_selftest make checks-selftest
 
 # EARLY SIGN-OFF
-step early_prs_lane signoff_early prs_lane build/prs_lane/place_gp.def &
-step early_prs_merge signoff_early prs_merge build/prs_merge/synth.v &
-step early_prs_top signoff_early prs_top build/prs_top/synth.v &
+# Each level on the DEF that the flow placed above; the top with its partitions' placement views.
+step early_prs_lane signoff_early prs_lane build/prs_lane/place.def &
+step early_prs_merge signoff_early prs_merge build/prs_merge/place.def &
+step early_prs_top signoff_early prs_top build/prs_top/place.def -D partition_views=views_place &
 wait
 
 passed=$(grep -c '^PASS' build/ci/results.txt)

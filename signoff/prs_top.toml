@@ -67,17 +67,22 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The partitions' views: their routed ones in a whole run, their placement ones (views_place) in the
+# early run on the placed top, with -D partition_views=views_place.
+[vars]
+partition_views = "views"
+
 [[macro]]
 name = "prs_lane"
-lef = "build/prs_lane/views/prs_lane.lef"
+lef = "build/prs_lane/$partition_views/prs_lane.lef"
 gds = "build/prs_lane/final.gds"
-lib = { slow = "build/prs_lane/views/prs_lane_WC.lib", typical = "build/prs_lane/views/prs_lane_TC.lib", fast = "build/prs_lane/views/prs_lane_BC.lib" }
+lib = { slow = "build/prs_lane/$partition_views/prs_lane_WC.lib", typical = "build/prs_lane/$partition_views/prs_lane_TC.lib", fast = "build/prs_lane/$partition_views/prs_lane_BC.lib" }
 
 [[macro]]
 name = "prs_merge"
-lef = "build/prs_merge/views/prs_merge.lef"
+lef = "build/prs_merge/$partition_views/prs_merge.lef"
 gds = "build/prs_merge/final.gds"
-lib = { slow = "build/prs_merge/views/prs_merge_WC.lib", typical = "build/prs_merge/views/prs_merge_TC.lib", fast = "build/prs_merge/views/prs_merge_BC.lib" }
+lib = { slow = "build/prs_merge/$partition_views/prs_merge_WC.lib", typical = "build/prs_merge/$partition_views/prs_merge_TC.lib", fast = "build/prs_merge/$partition_views/prs_merge_BC.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
