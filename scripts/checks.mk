@@ -263,21 +263,31 @@ sram-power: $(SRAM_ACCESSES)
 	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" $(SRAM_TREE_LEVELS) --liberty $(SRAM_POWER_LIBERTY) \
 	  --accesses $(SRAM_ACCESS_LOG) --out $(CHECKS)/sram_power.txt
 
+# POWER WINDOW
+# Every sign-off configuration of the depth counts power and drop over the parse window of the counted
+# workload run, in which the lanes start a transition in nearly every cycle: make power-window writes
+# [power] from_ns and to_ns into each, and make power-window-check fails where one differs from the run.
+# The ECO revision's configurations take the base's window, since neither ECO moves a transition. The
+# merge's configurations are the four-level design's at both depths, as its bench is.
+POWER_WINDOW_CONFIGS = $(foreach stem,$(LANE) $(TOP) $(if $(VARIANT),,$(MERGE)),signoff/$(stem).toml signoff/$(stem)_eco.toml)
+
+.PHONY: power-window power-window-check
+power-window: $(SRAM_ACCESSES)
+	python3 scripts/power_window.py --write --accesses $(SRAM_ACCESSES) $(SRAM_TREE_LEVELS) $(POWER_WINDOW_CONFIGS)
+
+power-window-check: $(SRAM_ACCESSES)
+	@python3 scripts/power_window.py --accesses $(SRAM_ACCESSES) $(SRAM_TREE_LEVELS) $(POWER_WINDOW_CONFIGS)
+
+# The derivative's, from the four-level build.
+.PHONY: power-window-check-5
+power-window-check-5:
+	@$(MAKE) --no-print-directory power-window-check VARIANT=5
+
 # POWER AT LINE RATE
-# The sign-off power check of a partition with its activity counted only over the parse window of the
-# counted workload run, from a copy of its configuration under build/, and the block at line rate from
-# those runs and the top's own sign-off run. The partitions' final layouts must already be built.
-WINDOW_RUNS ?= $(call module,$(LANE)) build/signoff/$(LANE)_parse $(MERGE) build/signoff/$(MERGE)_parse
-
-.PHONY: power-window-$(LANE) power-window-$(MERGE)
-power-window-$(LANE) power-window-$(MERGE): power-window-%: $(SRAM_ACCESSES)
-	@python3 scripts/power_window.py --config signoff/$*.toml --accesses $(SRAM_ACCESSES) $(SRAM_TREE_LEVELS) \
-	  --out build/power_window/$*_parse.toml
-	signoff run build/power_window/$*_parse.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/$*_parse
-
+# The block at line rate from the levels' sign-off runs, whose power counts the parse window.
 .PHONY: line-rate-power
 line-rate-power: $(SRAM_ACCESSES)
-	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" $(SRAM_TREE_LEVELS) --window-runs "$(WINDOW_RUNS)" \
+	@python3 scripts/sram_power.py --runs "$(CHECK_RUNS)" $(SRAM_TREE_LEVELS) --window-runs "$(CHECK_RUNS)" \
 	  --liberty $(SRAM_POWER_LIBERTY) --accesses $(SRAM_ACCESS_LOG) --out $(CHECKS)/line_rate_power.txt
 
 # PORT SURVEY
@@ -400,7 +410,7 @@ xcheck-mutant:
 	grep -E '^(xcheck|FATAL|ERROR|.*error:)' $(XCHECK_MUTANT)/xcheck.log; exit $$status
 
 .PHONY: checks-selftest
-checks-selftest: $(TIMING_LIBERTY)
+checks-selftest: $(TIMING_LIBERTY) $(SRAM_ACCESSES)
 	@mkdir -p $(CHECKS)/selftest $(CHECKS)/empty
 	@status=0; \
 	refused() { \
@@ -425,6 +435,8 @@ checks-selftest: $(TIMING_LIBERTY)
 	  SRAM_POWER_LIBERTY="tests/cases/sram_power/no_leakage.lib $(filter-out %/fakeregfile_64x64.lib,$(SRAM_LIBERTY))"; \
 	refused sram-power-accesses 'not a passing workload run' $$checks sram-power \
 	  CHECK_RUNS="prs_lane tests/cases/sram_power/within/prs_lane" SRAM_ACCESS_LOG=tests/cases/sram_power/accesses_short.log; \
+	refused power-window-moved 'the counted run.s parse window is' python3 scripts/power_window.py \
+	  --accesses $(SRAM_ACCESSES) $(SRAM_TREE_LEVELS) tests/cases/power_window/moved.toml; \
 	refused cell-model-default 'cell case .*: FAIL' $$checks cell-model VIEW_TIMING_TCL=; \
 	refused hold-buffers-no-path 'serve no path' python3 scripts/hold_buffers.py --level prs_lane \
 	  --synth tests/cases/hold_buffers/no_path/synth.v --stage final=tests/cases/hold_buffers/no_path/final.def \

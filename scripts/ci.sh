@@ -52,11 +52,13 @@ done
 
 # OWN CHECKS
 # Scan shift through every chain, no unknown control output after reset, the cell cases of the
-# timing views, and each check refusing its planted bad input.
+# timing views, each check refusing its planted bad input, and the power window of every sign-off
+# configuration at both depths.
 step scan_sim make scan-sim
 step xcheck make xcheck
 step cell_model make cell-model
 step checks_selftest make checks-selftest
+step power_window make power-window-check power-window-check-5
 
 # EARLY SIGN-OFF
 # Each level on the DEF that the flow placed above; the top with its partitions' placement views.

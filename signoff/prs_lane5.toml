@@ -82,3 +82,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after the first global placement"
+
+[power]
+# The parse window of the counted workload run, written by scripts/power_window.py (make power-window).
+from_ns = 11358.371
+to_ns = 16052.331

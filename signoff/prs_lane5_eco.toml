@@ -101,3 +101,8 @@ value = "cells_removed"
 [[goal]]
 figure = "eco_cells_resized"
 value = "cells_resized"
+
+[power]
+# The parse window of the counted workload run, written by scripts/power_window.py (make power-window).
+from_ns = 11358.371
+to_ns = 16052.331

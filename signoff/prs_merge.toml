@@ -93,3 +93,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after the first global placement"
+
+[power]
+# The parse window of the counted workload run, written by scripts/power_window.py (make power-window).
+from_ns = 9878.963
+to_ns = 14567.091

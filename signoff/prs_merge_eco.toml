@@ -110,3 +110,8 @@ value = "cells_removed"
 [[goal]]
 figure = "eco_cells_resized"
 value = "cells_resized"
+
+[power]
+# The parse window of the counted workload run, written by scripts/power_window.py (make power-window).
+from_ns = 9878.963
+to_ns = 14567.091

@@ -92,6 +92,9 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after the first global placement"
 
 [power]
+# The parse window of the counted workload run, written by scripts/power_window.py (make power-window).
+from_ns = 9878.963
+to_ns = 14567.091
 # Written by scripts/bump_sources.py from the bump plan; see that script for the pattern.
 sources.VDD = [
   ["M9", 13.06, 19.0], ["M9", 13.06, 25.0], ["M9", 13.06, 31.0],
