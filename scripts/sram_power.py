@@ -202,11 +202,11 @@ def workload_accesses(path, tree_levels, problems):
 
 
 # BLOCK AT LINE RATE
-# Each partition's power is taken from its sign-off power check with the activity counted over the parse
-# window alone. There the lanes start a transition in nearly every cycle, so the logic's dynamic power is
-# only scaled from the window's packets a cycle to line rate, and the lane's SRAMs take their line-rate
-# figures. The top's own cells have no such run: their dynamic power on the whole workload is scaled from
-# the workload's packets a cycle, which errs high for the parts that run in every cycle.
+# Each level's power is taken from its sign-off power check, with the activity counted over the run's
+# window, the parse window in the sign-off configurations. There the lanes start a transition in nearly
+# every cycle, so the logic's dynamic power is only scaled from the window's packets a cycle to line rate,
+# and the lane's SRAMs take their line-rate figures. The top's own cells are scaled alike from its run's
+# window; over a whole workload run that scale errs high for the parts that run in every cycle.
 PERIOD_NS = 1e3 / CLOCK_MHZ
 MATCH_WINDOW = 0.01                                # share of the counted window's length
 
@@ -282,8 +282,8 @@ def block_lines(runs, window_runs, level, sram_line_mw, counted, tree_levels, pr
                         f"{tops[top]['power_mw']:.3f} mW")
     line_rate = LINE_RATE_MPPS / CLOCK_MHZ
     window_ns = counted["last_ns"] - counted["first_ns"] + loop_cycles(tree_levels) * PERIOD_NS
-    lines = [f"block at line rate: partitions from their power over the parse window, {window_ns:.1f} ns from "
-             f"{counted['first_ns']:.1f} ns; the top's own cells from the workload, scaled"]
+    lines = [f"block at line rate: each level from its power over its run's window, against the parse window of "
+             f"{window_ns:.1f} ns from {counted['first_ns']:.1f} ns, scaled"]
     block = 0.0
     for name, parts in sorted(windows.items()):
         if abs(parts["workload_ns"] - window_ns) > MATCH_WINDOW * window_ns:
@@ -298,12 +298,12 @@ def block_lines(runs, window_runs, level, sram_line_mw, counted, tree_levels, pr
                      f"mW: leakage {parts['leakage']:.3f}, logic {parts['dynamic']:.3f} x {scale:.4f}, SRAMs "
                      f"{parts['sram']:.3f}" + (f", at line rate {sram:.3f}" if name == level else "") + ")")
     own = tops[top]
-    scale = line_rate / (counted["packets"] / counted["cycles"])
+    scale = line_rate / (counted["packets"] / (own["workload_ns"] / PERIOD_NS))
     top_mw = own["leakage"] + own["dynamic"] * scale + own["sram"]
     block += top_mw
-    lines.append(f"block at line rate: {top} own cells {top_mw:.3f} mW (on the workload {own['total']:.3f} mW: "
+    lines.append(f"block at line rate: {top} own cells {top_mw:.3f} mW (over its run's {own['workload_ns']:.1f} ns {own['total']:.3f} mW: "
                  f"leakage {own['leakage']:.3f}, logic {own['dynamic']:.3f} x {scale:.3f})")
-    lines.append(f"block at line rate: {block:.1f} mW, on the workload {tops[top]['power_mw']:.1f} mW "
+    lines.append(f"block at line rate: {block:.1f} mW, over the top's run's window {tops[top]['power_mw']:.1f} mW "
                  f"(estimate on the kit's SRAM views)")
     return lines
 
