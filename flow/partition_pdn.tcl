@@ -20,7 +20,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMS
-# Their supply pins are M4 bars across the whole macro, which the M5 straps over them cross.
+# Their supply pins are M4 bars across the whole macro, which the M5 straps over them cross. The straps
+# over an SRAM stand at half the core's pitch. The drop analysis feeds an SRAM's current in at its centre,
+# and at line rate, straps at the core's pitch (5.4 um) left 2.4 um of M4 bar between the context RAM's
+# centre and the nearest strap: the lane dropped 1.42% there on both rails (at most 1.0%). At 2.7 um
+# (PDN_SRAM_M5_PITCH) it dropped 0.71%, and at 1.8 um 0.68%, for half as many M5 tracks again over the
+# SRAMs (runs/drop_line_rate.rst).
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -29,8 +34,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {[llength $sram_masters]} {
+  set sram_m5_pitch [expr {[info exists ::env(PDN_SRAM_M5_PITCH)] ? $::env(PDN_SRAM_M5_PITCH) : 2.7}]
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2 2 2 2}
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_pitch -offset 0.3
   add_pdn_connect -grid sram -layers {M4 M5}
   add_pdn_connect -grid sram -layers {M5 M6}
 }
