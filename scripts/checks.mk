@@ -283,6 +283,22 @@ power-window-check: $(SRAM_ACCESSES)
 power-window-check-5:
 	@$(MAKE) --no-print-directory power-window-check VARIANT=5
 
+# TOP DROP WITH SPREAD PARTITIONS
+# The top's static drop at its sign-off power with each partition's current spread over the partition's
+# own supply straps, where its grid meets the top's, against the top's 1.5% (scripts/top_drop.py). Sign-off
+# feeds each partition in at one node at its centre; TOP_DROP_MODE=point does so too and gives sign-off's
+# figure again. It reads the top's and the partitions' runs in CHECK_RUNS. For a trial of the grid on a
+# floorplan, scripts/def_to_odb.tcl writes the floorplan's DEF as RUN/layout/final.odb beside a copy of a
+# sign-off run's power/instances.tsv.
+TOP_DROP_MODE ?= spread
+TOP_DROP_OUT ?= $(CHECKS)/top_drop
+
+.PHONY: top-drop
+top-drop:
+	python3 scripts/top_drop.py --run $(call run_of,prs_top) --config signoff/$(TOP).toml \
+	  --partition prs_lane=$(call run_of,prs_lane) --partition prs_merge=$(call run_of,prs_merge) \
+	  --set-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --mode $(TOP_DROP_MODE) --limit 1.5 --out $(TOP_DROP_OUT)
+
 # POWER AT LINE RATE
 # The block at line rate from the levels' sign-off runs, whose power counts the parse window.
 .PHONY: line-rate-power
@@ -437,6 +453,7 @@ checks-selftest: $(TIMING_LIBERTY) $(SRAM_ACCESSES)
 	  CHECK_RUNS="prs_lane tests/cases/sram_power/within/prs_lane" SRAM_ACCESS_LOG=tests/cases/sram_power/accesses_short.log; \
 	refused power-window-moved 'the counted run.s parse window is' python3 scripts/power_window.py \
 	  --accesses $(SRAM_ACCESSES) $(SRAM_TREE_LEVELS) tests/cases/power_window/moved.toml; \
+	refused top-drop-missing 'top drop: FAIL, missing' $$checks top-drop CHECK_RUNS="$(EMPTY_RUNS)"; \
 	refused cell-model-default 'cell case .*: FAIL' $$checks cell-model VIEW_TIMING_TCL=; \
 	refused hold-buffers-no-path 'serve no path' python3 scripts/hold_buffers.py --level prs_lane \
 	  --synth tests/cases/hold_buffers/no_path/synth.v --stage final=tests/cases/hold_buffers/no_path/final.def \
