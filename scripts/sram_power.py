@@ -308,13 +308,15 @@ def block_lines(runs, window_runs, level, sram_line_mw, counted, tree_levels, pr
     return lines
 
 
-def basis_lines(counted):
+def basis_lines(counted, run_ns):
     lines = []
     if counted:
-        lines.append(f"workload basis: the figures above average the workload run's {counted['cycles']} cycles of clk, "
-                     f"and the lane parses in only {counted['window']} of them (transition starts in cycles "
-                     f"{counted['first']} to {counted['last']}, {counted['first_ns']:.1f} ns to {counted['last_ns']:.1f} ns); "
-                     f"the rest is reset, table load and drain")
+        basis = (f"the figures above count the lane run's window of {run_ns:.1f} ns" if run_ns is not None
+                 else "the lane run gives no window (workload_ns)")
+        lines.append(f"workload basis: {basis}; the workload run has {counted['cycles']} cycles of clk, and the lane "
+                     f"parses in {counted['window']} of them (transition starts in cycles {counted['first']} to "
+                     f"{counted['last']}, {counted['first_ns']:.1f} ns to {counted['last_ns']:.1f} ns); the rest is "
+                     f"reset, table load and drain")
     lines.append(f"line rate: {LINE_RATE_MPPS} Mpps of {PACKET_BYTES}-byte packets with {len(HEADER_OFFSETS)} headers "
                  f"at {CLOCK_MHZ:.0f} MHz, {LINE_RATE_MPPS / CLOCK_MHZ:.3f} packets and "
                  f"{len(HEADER_OFFSETS) * LINE_RATE_MPPS / CLOCK_MHZ:.3f} transitions a cycle; each access at the "
@@ -346,6 +348,13 @@ def main():
     folder = Path(runs[args.level])
     table_path = folder / "power" / "instances.tsv"
     netlist_path = folder / "layout" / "final.v"
+    run_ns = None
+    try:
+        figures = json.loads((folder / "report.json").read_text()).get("figures", {})
+        value = figures.get("workload_ns")
+        run_ns = float(value.get("value") if isinstance(value, dict) else value)
+    except (OSError, ValueError, TypeError, AttributeError):
+        problems.append(f"{folder / 'report.json'} gives no workload_ns figure")
     for path in (table_path, netlist_path):
         if not path.is_file():
             problems.append(f"missing {path}")
@@ -461,7 +470,7 @@ def main():
             table.write(f"{instance}\t{cell}\t{size}\t{milliwatts:.3f}\t{budget:.1f}\t{verdict}\n")
         table.write(f"total\t{len(rows)} SRAMs\t\t{total:.3f}\t{budget_total:.1f}\t\n")
         table.write(f"top\t{args.copies} x {args.level}\t\t{args.copies * total:.3f}\t{args.copies * budget_total:.1f}\t\n")
-        for line in basis_lines(counted):
+        for line in basis_lines(counted, run_ns):
             table.write(f"# {line}\n")
         table.write("instance\tcell\taccesses_per_packet\tworkload_per_packet\taccesses_per_cycle\tline_rate_mw\t"
                     "budget_mw\tallowed_pj\tview_pj\tleakage_mw\n")
@@ -475,7 +484,7 @@ def main():
         print(f"sram power: {instance:32s} {cell:18s} {milliwatts:7.3f} mW of {budget:.1f} mW, {verdict} (estimate)")
     print(f"sram power: {args.level} {len(rows)} SRAMs {total:.3f} mW of {budget_total:.1f} mW; "
           f"top {args.copies * total:.3f} mW of {args.copies * budget_total:.1f} mW (estimate)")
-    for line in basis_lines(counted):
+    for line in basis_lines(counted, run_ns):
         print(f"sram power: {line}")
     for instance, cell, per_packet, workload, per_cycle, line_mw, budget, allowed, energy, leakage in line_rows:
         print(f"sram power: line rate {instance:32s} {per_packet} a packet"
