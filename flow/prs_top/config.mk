@@ -28,6 +28,14 @@ export CORE_AREA = 1.08 1.08 $(shell echo "$(TOP_WIDTH) - 1.08" | bc) $(shell ec
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prs_top/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/prs_top/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/prs_top/pdn.tcl
+# The grid for the drop at line rate (flow/prs_top/pdn.tcl): three narrow-spaced M7 pairs east of the
+# lanes' centre line, two M7 pairs at the band pitch in the table buses' gap, and M9 2.0 um wide in two
+# sets. Sign-off's drop fell from 1.60% (VDD) and 1.79% (VSS) to 1.30% and 1.44% (run TW4,
+# runs/drop_line_rate.rst).
+export TOP_M7_EAST_SETS = 3
+export TOP_M7_GAP_SETS = 2
+export TOP_M9_WIDTH = 2.0
+export TOP_M9_EXTRA = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2

@@ -24,6 +24,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 are used for power only: M8 at the layer's widest strap and half the stock pitch's spacing,
 # M9 at twice the bump column density, so that each bump column has its own strap, with one pair
 # straddling the lanes' centre line.
+#
+# For the drop at line rate a level's configuration adds (runs/drop_line_rate.rst):
+#   TOP_M7_EAST_SETS  narrow-spaced M7 pairs just east of the centre line, after the six west of it
+#   TOP_M7_GAP_SETS   M7 pairs at the band pitch in the table buses' gap east of the line, where no strap
+#                     stood for 41 um
+#   TOP_M9_WIDTH      the M9 straps' width, about the same centres (1.6 um)
+#   TOP_M9_EXTRA      1 for a second M9 set half a pitch from the first
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set lane_centre [expr {$::env(TOP_STRIP) + $::env(LANE_WIDTH) / 2.0}]
 set m7_width 0.544
@@ -50,8 +57,22 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.8 -pitch $::env(M
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_dense_spacing -pitch $m7_dense_pitch -offset $m7_dense_offset \
   -number_of_straps $m7_dense_sets
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.8 -pitch $::env(M7_BAND_PITCH) -offset $m7_resume_offset
+if {[info exists ::env(TOP_M7_EAST_SETS)] && $::env(TOP_M7_EAST_SETS) > 0} {
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_dense_spacing -pitch $m7_dense_pitch \
+    -offset [expr {$m7_dense_offset + $m7_dense_sets * $m7_dense_pitch}] -number_of_straps $::env(TOP_M7_EAST_SETS)
+}
+set m7_gap_sets [expr {[info exists ::env(TOP_M7_GAP_SETS)] ? $::env(TOP_M7_GAP_SETS) : 0}]
+if {$m7_gap_sets > 0} {
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.8 -pitch $::env(M7_BAND_PITCH) \
+    -offset [expr {$lane_centre + $::env(M7_BAND_PITCH) - $m7_step / 2.0 - $core_x}] -number_of_straps $m7_gap_sets
+}
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -offset $m9_offset
+set m9_width [expr {[info exists ::env(TOP_M9_WIDTH)] ? $::env(TOP_M9_WIDTH) : 1.6}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {3.2 - $m9_width}] -pitch $m9_pitch -offset $m9_offset
+if {[info exists ::env(TOP_M9_EXTRA)] && $::env(TOP_M9_EXTRA)} {
+  add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {3.2 - $m9_width}] -pitch $m9_pitch \
+    -offset [expr {$m9_offset + $m9_pitch / 2.0}]
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
