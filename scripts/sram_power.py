@@ -312,7 +312,7 @@ def basis_lines(counted, run_ns):
     lines = []
     if counted:
         basis = (f"the figures above count the lane run's window of {run_ns:.1f} ns" if run_ns is not None
-                 else "the lane run gives no window (workload_ns)")
+                 else "the lane run's report gives no window (workload_ns), so the figures' basis is unknown")
         lines.append(f"workload basis: {basis}; the workload run has {counted['cycles']} cycles of clk, and the lane "
                      f"parses in {counted['window']} of them (transition starts in cycles {counted['first']} to "
                      f"{counted['last']}, {counted['first_ns']:.1f} ns to {counted['last_ns']:.1f} ns); the rest is "
@@ -348,13 +348,14 @@ def main():
     folder = Path(runs[args.level])
     table_path = folder / "power" / "instances.tsv"
     netlist_path = folder / "layout" / "final.v"
+    # The run's window only labels the figures: a run without one is said so in the basis line.
     run_ns = None
     try:
         figures = json.loads((folder / "report.json").read_text()).get("figures", {})
         value = figures.get("workload_ns")
         run_ns = float(value.get("value") if isinstance(value, dict) else value)
     except (OSError, ValueError, TypeError, AttributeError):
-        problems.append(f"{folder / 'report.json'} gives no workload_ns figure")
+        pass
     for path in (table_path, netlist_path):
         if not path.is_file():
             problems.append(f"missing {path}")
