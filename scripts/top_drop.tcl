@@ -19,16 +19,22 @@ proc fail {message} {
   exit 1
 }
 
+# The database's handles and the analysed net, as globals of both stages.
+proc open_supply {} {
+  global db tech block dbu supply signal_type
+  set db [ord::get_db]
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set supply [$block findNet $::net]
+  if {$supply eq "NULL" || $supply eq ""} { fail "no net $::net in the database" }
+  set signal_type [$supply getSigType]
+}
+
 if {[catch {
   if {$::env(DROP_STAGE) eq "prepare"} {
     read_db $::odb
-    set db [ord::get_db]
-    set tech [ord::get_db_tech]
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set supply [$block findNet $::net]
-    if {$supply eq "NULL" || $supply eq ""} { fail "no net $::net in the database" }
-    set signal_type [$supply getSigType]
+    open_supply
     # PARTITIONS
     set sink_count 0
     set sink_watts {}
@@ -147,13 +153,7 @@ if {[catch {
   } else {
     read_db $::prepared
     source $::prepared.sinks.tcl
-    set db [ord::get_db]
-    set tech [ord::get_db_tech]
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set supply [$block findNet $::net]
-    if {$supply eq "NULL" || $supply eq ""} { fail "no net $::net in the database" }
-    set signal_type [$supply getSigType]
+    open_supply
     # RESISTANCES
     # The database's layers take ohms a square, a metal's figure times its minimum width, and a cut's as it is.
     dict for {name kohms} $::rc {
