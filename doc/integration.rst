@@ -8,7 +8,10 @@ rely on. The ports and registers are specified in the interface specification
 (Elblag-PRS interface). Figures come from the release 1.2 run R3 (commit
 ``36cdc93``), in which all six sign-off configurations passed, and from its
 hand-off, run HO5. A figure from any other run, such as release 1.1's run
-R2 and its hand-off HO3, names that run.
+R2 and its hand-off HO3, names that run. Since release 1.2 the lane's and
+the top's supply grids changed for the drop at line rate (runs R4 and TW4 at
+four levels, RL5 at five); those layouts are neither released nor handed
+off yet, so the hand-off figures below are still release 1.2's.
 
 Delivered views
 ---------------
@@ -203,8 +206,9 @@ the top's ``clk`` tree paths at SS were 433.7 and 625.2 ps, with a mean of
 - The project's clock report holds the mean latencies of the top's own
   flops and of the partitions' flops within 50 ps of each other, because
   the link budgets leave 50 ps for the skew between partitions (Elblag-PRS
-  specification, Timing plan). In run R3 (release 1.2) they span 28.0 ps at
-  SS and 16.6 ps at FF, and the ECO revision's 28.1 and 16.4 ps:
+  specification, Timing plan). In run TW4, the four-level top with its
+  line-rate grid, they span 30.0 ps at SS and 15.9 ps at FF (R3, release
+  1.2: 28.0 and 16.6 ps):
 
   .. list-table:: Mean ``clk`` latency of the flops (ps)
      :header-rows: 1
@@ -217,6 +221,22 @@ the top's ``clk`` tree paths at SS were 433.7 and 625.2 ps, with a mean of
        - ``u_lane3``
        - ``u_merge``
        - span
+     * - TW4, SS
+       - 538.9
+       - 515.5
+       - 508.9
+       - 518.1
+       - 526.9
+       - 519.3
+       - 30.0
+     * - TW4, FF
+       - 308.1
+       - 301.6
+       - 292.9
+       - 300.2
+       - 308.8
+       - 300.5
+       - 15.9
      * - R3, SS
        - 581.4
        - 555.6
@@ -250,9 +270,11 @@ the top's ``clk`` tree paths at SS were 433.7 and 625.2 ps, with a mean of
        - 344.7
        - 32.5
 
-  Flat timing of the three levels together on R3's layouts passes in both
-  modes: setup +44.2 ps at SS and hold +4.0 ps at FF in function, +582.7 ps
-  and +4.0 ps in shift (ECO revision: +37.6 and +4.0 ps in function). In
+  Flat timing of the three levels together on the layouts of runs R4 and
+  TW4 passes in both modes: setup +50.4 ps at SS and hold +4.0 ps at FF in
+  function, +599.8 ps and +4.0 ps in shift (R3: +44.2 and +4.0 ps, +582.7 and
+  +4.0 ps). The same top built with the old grid in run R4 spanned 49.8 ps
+  at SS and met flat setup by 10.3 ps. In
   release 1.1 (R2) the span was 51.5 ps at SS, 1.5 ps over, with lags found
   by trial against views timed from an ideal clock pin. The tree builder's
   answer to the computed lags is not stable: a build with lags within 0.8 ps
@@ -545,43 +567,39 @@ domains. It is timed at the kit's three corners:
      - 0
 
 The static drop within the block is budgeted at 1.5% of the supply in the
-top's grid and 1.0% in each partition, 2.5% on each rail in all. On the
-workload, sign-off measured these drops in run R3 (R2: top 0.78% and
-0.80%, lane 0.57% and 0.53%, merge 0.43% and 0.34%):
+top's grid and 1.0% in each partition, 2.5% on each rail in all. Sign-off
+judges it at line rate: power and drop count the workload's parse window,
+where each lane starts a transition in nearly every cycle. The figures are
+estimates, since the lanes' SRAMs draw what the kit's placeholder views give
+(Placeholder SRAM models).
 
-.. list-table:: Static drop in sign-off, run R3
+.. list-table:: Static drop at line rate in sign-off, VDD / VSS (%)
    :header-rows: 1
 
    * - level
-     - budget (%)
-     - VDD (%)
-     - VSS (%)
-     - largest (mV)
-   * - ``prs_top``
+     - budget
+     - four levels (runs R4, TW4)
+     - five levels (run RL5)
+   * - top
      - 1.5
-     - 0.83
-     - 1.03
-     - 7.2
-   * - ``prs_lane``
+     - 1.30 / 1.44
+     - 1.52 / 1.67 (over; signoff/pending)
+   * - lane
      - 1.0
-     - 0.57
-     - 0.53
-     - 4.0
-   * - ``prs_merge``
+     - 0.70 / 0.71
+     - 0.77 / 0.83
+   * - merge
      - 1.0
-     - 0.41
-     - 0.35
-     - 2.9
+     - 0.67 / 0.73
+     - 0.67 / 0.73
 
-The top's largest VSS drop lies at a buffer of its clock tree
-(``clkbuf_5_0_0_clk``), which has 502 cells in R3 against 307 in R2. The
-block draws 161.5 mW on the workload in run R3 (161.3 mW in R2), 160.05 mW
-of it in the partitions. The workload parses in 5,615 of its 17,551 cycles,
-so these figures are two-thirds reset and table load. At line rate the
-block is estimated at 362 mW on the kit's placeholder SRAM views, from runs
-PW1 and PW2 on the rebuilt release 1.0 (SRAM power of the lane, The block
-at line rate). The lanes' SRAMs take 255.8 mW of it, which run R3's SRAM
-power check gives again.
+At four levels a rail drops at most 2.15% of the 2.5% allowed (VSS, top and
+lane). The top's drop lies at the lanes' and the merge's centres, where the
+drop analysis feeds each partition's current in. Over the parse window the
+four-level block draws 361.3 mW at TT (run TW4), 345.5 mW of it in the four
+lanes, and the five-level block 380.0 mW (run RL5); the lanes' SRAMs take
+258.4 mW and 271.3 mW of it. Over the whole workload, as release 1.2 was
+judged, the block drew 161.5 mW.
 
 Power and routing over the block
 --------------------------------
@@ -589,10 +607,11 @@ Power and routing over the block
 The block's grid runs on M8 and M9 over the whole outline and is fed from the
 chip's bump array, one rail's bumps on a 50 um pitch, staggered between VDD
 and VSS. Each bump is a 16 um pad over one M9 strap of its rail. The M9 straps
-are 1.6 um wide, VSS and VDD 3.2 um apart, in pairs on a 12.5 um pitch. One M9
-pair and one bump column of each rail straddle the lanes' centre line at
-x = 161.46, 1.6 um either side of it. The drop figures above assume exactly
-this plan, and every pad lies inside the outline.
+are 2.0 um wide, VSS and VDD 3.2 um apart, in pairs on a 12.5 um pitch that
+put each bump column over a strap of its rail, with a second set of pairs
+half a pitch over (at five levels 1.6 um wide, without the second set). One M9 pair and one bump column of each rail straddle the lanes'
+centre line at x = 161.46, 1.6 um either side of it. The drop figures above
+assume exactly this plan, and every pad lies inside the outline.
 
 .. list-table:: Bump plan in the block's coordinates (um), i and j from 0
    :header-rows: 1
@@ -626,7 +645,9 @@ lane links run to the merge.
 - The top's M7 straps stand in the 3 um gaps between the bands, at the band
   pitch. Six pairs stand at the layer's narrow spacing west of the lanes'
   centre line (x 154.7 to 162.0), the last pair straddling it, because the
-  lanes draw nearly all of the block's current.
+  lanes draw nearly all of the block's current. At four levels three more
+  narrow-spaced pairs stand east of the line and two pairs at the band
+  pitch east of them (x 175.3 and 189.1), all outside the bands.
 - M8 and M9 carry power only. The chip may route over the block on M8 and M9
   only where its own grid allows.
 
@@ -682,17 +703,19 @@ Five-level derivative
 
 The five-level derivative (``prs_top5``, runs/derivative.rst) has the
 ports, registers, clocks, resets, port budgets, supplies and scan chains of
-the block above. Where it differs, the figures below come from its
-development build, run DV2, whose hand-off (``make handoff VARIANT=5``,
-under build/handoff5) passes the hand-off check on both revisions at every
-corner, the view within 2.6 ps of the top's sign-off.
+the block above. Where it differs, the figures below come from run RL5,
+``make signoff5`` from a clean checkout of commit ``bca28bf``. Its hand-off
+was last built on the development build DV2 (``make handoff VARIANT=5``,
+under build/handoff5), whose views passed the hand-off check on both
+revisions at every corner, within 2.6 ps of the top's sign-off; it has not
+been built on RL5's layouts.
 
 .. list-table:: Where the five-level block differs
    :header-rows: 1
 
    * - item
-     - four levels (R3)
-     - five levels (DV2)
+     - four levels (R4, TW4)
+     - five levels (RL5)
    * - outline (um)
      - 322.92 x 484.38
      - 330.534 x 495.72
@@ -706,18 +729,18 @@ corner, the view within 2.6 ps of the top's sign-off.
      - north edge, x 1 to 120
      - the same
    * - mean arrival of the block's ``clk`` registers, SS / FF (ps)
-     - 581.4 / 334.3 (clock report)
-     - 587.5 / 357.8 (clock report)
+     - 538.9 / 308.1 (clock report, run TW4)
+     - 546.9 / 337.9 (clock report, run RL5)
    * - partitions' clocks
      - the tree builder's, with computed lags
      - a scripted trunk from the port to each partition pin, sized to each
        partition's flop mean at SS and FF
-   * - static IR drop in the top's grid
-     - 1.03% (budget 1.5%)
-     - 0.84%
-   * - block power at TT on the workload
-     - 161.5 mW
-     - 162.1 mW
+   * - static IR drop in the top's grid at line rate
+     - 1.44% (budget 1.5%)
+     - 1.67%, over the budget (signoff/pending)
+   * - block power at TT over the parse window
+     - 361.3 mW
+     - 380.0 mW
    * - SRAMs
      - 72, lane budget 20.4 mW
      - 76, lane budget 22.4 mW

@@ -9,7 +9,9 @@ merge, its hard block and its runs) and ``prs_top5``. The runs below were
 made in one build folder from commit ``038890c`` on, each stage rebuilt when
 its inputs changed. Run DV1 is the resulting development build of the base,
 signed off level by level. It is not a release run: the release run is
-``make signoff5`` from a clean checkout.
+``make signoff5`` from a clean checkout. Run RL5 is that command at commit
+``bca28bf``, with power and drop over the parse window and the partitions'
+new SRAM straps (runs/release_1_3.rst); the figures below are DV2's.
 
 Netlists at both depths
 -----------------------

@@ -730,6 +730,193 @@ second_pass.rst).
      - 0
      - 11,433
      - 1,841.7
+   * - DR0
+     - ``b7cfb89`` with the parse window
+     - lane
+     - routed, GDS, drop only (1.42% at line rate)
+     - +32.5 (flow)
+     - 0
+     - +1.8 (flow)
+     - 23 (cleared by detailed routing)
+     - 0
+     - 29,485 (flow's count)
+     - 4,667.2
+   * - DR0
+     - ``b7cfb89`` with the parse window
+     - merge
+     - routed, GDS, drop only (0.73% at line rate)
+     - +34.7 (flow)
+     - 0
+     - +5.3 (flow)
+     - 14 (cleared by detailed routing)
+     - 0
+     - 31,691
+     - 6,373.4
+   * - DR1
+     - ``b7cfb89``, SRAM M5 straps at 2.7 um
+     - lane
+     - routed, GDS, drop only (0.71% at line rate)
+     - +41.5 (flow)
+     - 0
+     - +5.7 (flow)
+     - 11 (cleared by detailed routing)
+     - 0
+     - 30,140 (flow's count)
+     - 4,731.5
+   * - DR2
+     - ``b7cfb89``, SRAM M5 straps at 1.8 um
+     - lane
+     - routed, GDS, drop only (0.68% at line rate)
+     - +33.7 (flow)
+     - 0
+     - +6.0 (flow)
+     - 22 (cleared by detailed routing)
+     - 0
+     - 29,744 (flow's count)
+     - 4,695.4
+   * - R4
+     - ``bca28bf``
+     - lane
+     - routed, GDS, whole sign-off passed
+     - +50.4
+     - 0
+     - +7.9
+     - 11 (cleared by detailed routing)
+     - 0
+     - 30,211
+     - 4,734.7
+   * - R4
+     - ``bca28bf``
+     - merge
+     - routed, GDS, whole sign-off passed
+     - +33.2
+     - 0
+     - +4.0
+     - 14 (cleared by detailed routing)
+     - 0
+     - 31,691
+     - 6,373.4
+   * - R4
+     - ``bca28bf``
+     - lane ECO
+     - ECO on R4's routed lane, whole sign-off passed
+     - +50.4
+     - 0
+     - +7.9
+     - not routed again
+     - 0
+     - 30,216
+     - 4,735.1
+   * - R4
+     - ``bca28bf``
+     - merge ECO
+     - ECO on R4's routed merge, whole sign-off passed
+     - +33.5
+     - 0
+     - +4.0
+     - not routed again
+     - 0
+     - 31,775
+     - 6,381.5
+   * - TW4
+     - ``03daa55`` (its grid through the environment on ``bca28bf``)
+     - top
+     - routed, hold ECO stage, GDS, whole sign-off passed
+     - +76.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 11,189
+     - 1,817.9
+   * - TW4
+     - ``03daa55``
+     - top ECO
+     - base top on the ECO views, GDS merged again, whole sign-off passed
+     - +76.5
+     - 0
+     - +9.1
+     - not routed again
+     - 0
+     - 11,189
+     - 1,817.9
+   * - RL5
+     - ``bca28bf``
+     - five-level lane
+     - routed, GDS, whole sign-off passed
+     - +42.4
+     - 0
+     - +2.9
+     - 9 (cleared by detailed routing)
+     - 0
+     - 31,097
+     - 4,909.5
+   * - RL5
+     - ``bca28bf``
+     - merge
+     - R4's merge rebuilt in the clean checkout, whole sign-off passed
+     - +33.2
+     - 0
+     - +4.0
+     - 14 (cleared by detailed routing)
+     - 0
+     - 31,691
+     - 6,373.4
+   * - RL5
+     - ``bca28bf``
+     - five-level top
+     - routed, hold ECO stage, GDS, whole sign-off failed its drop check only (1.67%)
+     - +7.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 11,207
+     - 1,826.6
+   * - RL5
+     - ``bca28bf``
+     - five-level lane ECO
+     - ECO on RL5's routed lane, whole sign-off passed
+     - +39.4
+     - 0
+     - +3.2
+     - not routed again
+     - 0
+     - 31,102
+     - 4,909.9
+   * - RL5
+     - ``bca28bf``
+     - merge ECO
+     - ECO on RL5's routed merge, whole sign-off passed
+     - +33.5
+     - 0
+     - +4.0
+     - not routed again
+     - 0
+     - 31,775
+     - 6,381.5
+   * - RL5
+     - ``bca28bf``
+     - five-level top ECO
+     - base top on the ECO views, GDS merged again, whole sign-off failed its drop check only (1.66%)
+     - +7.3
+     - 0
+     - +10.0
+     - not routed again
+     - 0
+     - 11,207
+     - 1,826.6
+   * - TW5
+     - ``bca28bf`` with ``03daa55``'s four-level top grid
+     - five-level top
+     - routed; the hold ECO stage stopped on 70 slew violations
+     - -6.5 (flow, before the hold ECO)
+     -
+     - +2.2 (flow)
+     - 10 (M2 4, M5 1, M6 5)
+     -
+     -
+     -
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -829,3 +1016,14 @@ Records
   the tree builder's answer to lags moved by 1 ps (TT4), the scripted clock
   trunk and its trial (TT5), the budgets derived from flat timing and the
   sign-off of every level, the ECO revision and the hand-off (DV1, DV2)
+- drop_line_rate.rst: power and drop over the workload's parse window, the
+  lane's M5 straps over its SRAMs (DR0 to DR2), the top's drop with the
+  partitions fed in at their centres and spread over their straps, and the
+  top's grid tried on its floorplan (TG), built at four levels (TW4) and
+  tried at five (TW5)
+- release_1_3.rst: the release 1.3 candidate: the four-level partitions of
+  ``make signoff`` (R4), the four-level top with its new grid (TW4) and the
+  five-level derivative from a clean checkout (RL5), with every
+  configuration's verdict and the own checks
+- R4/, TW4/, RL5/: excerpts of those runs' sign-off reports, written by
+  scripts/report_excerpt.py
