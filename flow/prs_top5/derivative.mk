@@ -1,13 +1,12 @@
 # The five-level top's differences from the four-level one: its outline and rows, and the five-level
 # lanes' views and layouts beside the four-level merge's.
 include $(FLOW_DIR)/outline5.mk
-# The five-level top keeps the grid without the four-level top's line-rate additions. With them its floorplan
-# dropped 1.18% and 1.39% at line rate, but its routed hold left 481 endpoints under the hold ECO's 10 ps
-# margin (6 without), and the ECO stage added 70 slew violations (run TW5, runs/drop_line_rate.rst). Its
-# drop at line rate stays open (signoff/pending).
-export TOP_M7_EAST_SETS = 0
-export TOP_M7_GAP_SETS = 0
-export TOP_M9_WIDTH = 1.6
-export TOP_M9_EXTRA = 0
+# The five-level top takes the four-level top's grid for the drop at line rate (flow/prs_top/config.mk).
+# With it the routed top of run TW5 left 481 hold endpoints under the hold ECO's 10 ps margin, nearly all
+# lane stream inputs behind their port delay cells, and the ECO's cells added 70 slew violations: lane 2's
+# clock pin came 7.6 ps later and the port budgets' reference register 4.0 ps earlier than in run RL5, so
+# port paths that the delay cells had brought to 10 ps on the global routes came out as low as 2.6 ps. The
+# port delay cells aim at 20 ps here, the ECO's margin and that loss (flow/port_delay.tcl).
+export PORT_HOLD_MARGIN = 20
 export DESIGN_NICKNAME = prs_top5
 BLOCK_VIEWS = $(PROJECT)/build/prs_lane5/$(TOP_VIEWS) $(PROJECT)/build/prs_merge/$(TOP_VIEWS)
