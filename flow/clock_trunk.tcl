@@ -259,8 +259,21 @@ if {![llength $roots]} { error "clock trunk: the tree has no root on $::env(CLOC
 lassign [[lindex $roots 0] getAvgXY] found root_x root_y
 set root_path [::min_path [list [list $::port_x $::port_y] [list [expr {$root_x / $::dbu}] $::port_y] \
   [list [expr {$root_x / $::dbu}] [expr {$root_y / $::dbu}]]]]
-set count [expr {max(1, int(ceil(($reference - $tree_mean) / 25.0)))}]
-lassign [::size_chain clktrunk_root $root_path $roots $count [list $reference] ::own_slow] count error names
+# The chain takes about 25 ps a stage. A chain sized late keeps a stage that only its fastest cells
+# everywhere would give up, so both counts about that estimate are sized, and the nearer to R is built
+# again (run TW7: with the tree's own mean at 356.0 ps the rounded-up 9 stages stayed 15.7 ps late).
+set estimate [expr {($reference - $tree_mean) / 25.0}]
+set best_count 0
+set best_error Inf
+foreach count [lsort -unique -integer [list [expr {max(1, int(floor($estimate)))}] [expr {max(1, int(ceil($estimate)))}]]] {
+  lassign [::size_chain clktrunk_root $root_path $roots $count [list $reference] ::own_slow] built error names
+  puts [format "clock trunk: registers behind %d stages tried, mean %+.1f ps off R" $built $error]
+  if {abs($error) < abs($best_error)} {
+    set best_count $built
+    set best_error $error
+  }
+}
+lassign [::size_chain clktrunk_root $root_path $roots $best_count [list $reference] ::own_slow] count error names
 set trunk_cells $names
 puts [format "clock trunk: registers behind %d stages, mean %+.1f ps off R" $count $error]
 
