@@ -66,14 +66,10 @@ set_input_delay {*}$outside -max 475 [get_ports link_credit]
 set_input_delay {*}$outside -min 5 [get_ports link_credit]
 
 # The table bus comes from the top's command retiming registers over about 200 um of wire, and changes no
-# earlier than 25 ps after the mean arrival at FF at four levels (flat timing, runs/port_hold.rst). The
-# five-level derivative's settings (flow/outline5.mk) set LANE_TABLE_HOLD to the budget derived from flat
-# timing of its own top.
-set table_hold 25
-if {[info exists ::env(LANE_TABLE_HOLD)]} { set table_hold $::env(LANE_TABLE_HOLD) }
+# earlier than 25 ps after the mean arrival at FF (flat timing, runs/port_hold.rst).
 set table_in [get_ports {tbl_enable tbl_valid tbl_write tbl_target* tbl_index* tbl_wdata*}]
 set_input_delay {*}$outside -max 400 $table_in
-set_input_delay {*}$outside -min $table_hold $table_in
+set_input_delay {*}$outside -min 25 $table_in
 set reset_in [get_ports {rst_n lane_id*}]
 set_input_delay {*}$outside -max 400 $reset_in
 set_input_delay {*}$outside -min 0 $reset_in

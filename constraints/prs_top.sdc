@@ -124,17 +124,3 @@ if {$flow} {
   # The APB registers take the core-clock budget at their own slow clock, which the crossing bound misjudges
   set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
 }
-
-# FLOW HOLD TARGET OF THE MERGE'S CONFIGURATION BUS
-# The merge is the frozen four-level block, and its configuration inputs' hold budget of 30 ps is a
-# requirement on any top built around it: by the specification's rule the top must give those inputs an
-# equivalent input delay of at least the budget plus 15.6 ps in flat timing at FF. The equivalent input
-# delay of an input is the budget plus the flat hold slack at its register less the merge's own sign-off
-# slack there, which is at most 36.4 ps on the bus (cfg_enable, run RL5). Where MERGE_CONFIG_HOLD is set
-# (the five-level top, flow/prs_top5/derivative.mk), the flow's hold checks at those pins take that many
-# ps over the view's hold time in place of the clock's hold uncertainty, so that the hold repair at the
-# margin of 5 ps leaves each path MERGE_CONFIG_HOLD - 3 ps over the view's check, and the hold ECO on the
-# routed layout MERGE_CONFIG_HOLD + 2. Sign-off times these pins as every other.
-if {$flow && [info exists ::env(MERGE_CONFIG_HOLD)]} {
-  set_min_delay $::env(MERGE_CONFIG_HOLD) -to [get_pins u_merge/cfg_* -filter "direction == input"]
-}

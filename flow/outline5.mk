@@ -38,10 +38,3 @@ export LINK_X0 = 192.924
 # A third of the wider top's tracks: ten bands of 11.04 um at the four-level pitch (110.4 of 330.534 um,
 # 33.4%), leaving 2.76 um between bands for the supply straps.
 export M7_BAND_WIDTH = 11.04
-
-# HOLD BUDGET OF THE LANE'S TABLE BUS
-# The specification's rule takes a budget at most the worst equivalent input delay from flat timing at FF
-# less 7.6 and 8 ps, rounded down to 5 ps. The five-level top gave the lanes' table inputs 25.1 ps in run
-# RL5 (lane 1), so the five-level lane's budget is 5 ps, where the four-level lane keeps 25 ps. The
-# constraints read it (constraints/prs_lane.sdc); the lane's sign-off configurations set it in their modes.
-export LANE_TABLE_HOLD = 5

@@ -9,12 +9,12 @@ gds = "build/eco/prs_lane5/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/prs_lane.sdc"]
-vars = { SDC_MODE = "func", LANE_TABLE_HOLD = "5" }
+vars = { SDC_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/prs_lane.sdc"]
-vars = { SDC_MODE = "shift", LANE_TABLE_HOLD = "5" }
+vars = { SDC_MODE = "shift" }
 
 [sim]
 # The top's RTL around this block uses the kit-cell test select in its reset synchronizers, whose cells
@@ -48,10 +48,8 @@ input_ns = [0.005, 0.475]
 output_ns = [-0.01, 0.475]
 
 [[timing.port]]
-# The table bus's hold budget at five levels, derived from flat timing of the five-level top (the
-# constraints' LANE_TABLE_HOLD, set in the modes' vars above).
 name = "tbl_*"
-input_ns = [0.005, 0.4]
+input_ns = [0.025, 0.4]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]

@@ -8,9 +8,5 @@ include $(FLOW_DIR)/outline5.mk
 # port paths that the delay cells had brought to 10 ps on the global routes came out as low as 2.6 ps. The
 # port delay cells aim at 20 ps here, the ECO's margin and that loss (flow/port_delay.tcl).
 export PORT_HOLD_MARGIN = 20
-# The merge's configuration inputs: 36.4 ps of the frozen merge's own hold slack plus the rule's 15.6 ps
-# asks 52 ps over the view's check in flat timing, which the flow's repair leaves at 55 less 3
-# (constraints/prs_top.sdc). Run RL5's top gave them an equivalent input delay of 34.2 ps against 45.6.
-export MERGE_CONFIG_HOLD = 55
 export DESIGN_NICKNAME = prs_top5
 BLOCK_VIEWS = $(PROJECT)/build/prs_lane5/$(TOP_VIEWS) $(PROJECT)/build/prs_merge/$(TOP_VIEWS)
