@@ -28,6 +28,14 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def expand_vars(path, table):
+    """A configuration path with each $name or ${name} of the [vars] table put in; an unknown name stays."""
+    if path is None:
+        return None
+    return re.sub(r"\$\{(\w+)\}|\$(\w+)",
+                  lambda found: str(table.get(found.group(1) or found.group(2), found.group(0))), path)
+
+
 def read_stamp(path):
     sums = {}
     with open(path) as stamp:
@@ -140,6 +148,10 @@ class Handoff:
             named = {"gds": macro.get("gds"), "lef": macro.get("lef")}
             for corner, _, role in CORNERS:
                 named[f"{corner}.lib"] = macro.get("lib", {}).get(role)
+            # A path may name a variable of the configuration's [vars] table ($name), as the top's
+            # partition views do; it is read with the table's value, which a sign-off run keeps unless
+            # told otherwise. A run told otherwise read other files, which the sums below refuse.
+            named = {kind: expand_vars(path, self.top.config.get("vars", {})) for kind, path in named.items()}
             for kind, path in named.items():
                 if path != files[kind]:
                     self.fail(f"the top was signed off with {path} as the {kind} of {level.name}, not {files[kind]}")
