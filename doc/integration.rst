@@ -9,9 +9,11 @@ rely on. The ports and registers are specified in the interface specification
 ``36cdc93``), in which all six sign-off configurations passed, and from its
 hand-off, run HO5. A figure from any other run, such as release 1.1's run
 R2 and its hand-off HO3, names that run. Since release 1.2 the lane's and
-the top's supply grids changed for the drop at line rate (runs R4 and TW4 at
-four levels, RL5 at five); those layouts are neither released nor handed
-off yet, so the hand-off figures below are still release 1.2's.
+the top's supply grids changed for the drop at line rate (run R5 at four
+levels, RL6 at five); those layouts are not released, and the four-level
+base's hand-off on R5 (run HO6) misses its check at FF by 0.3 ps on 171 APB
+ports (signoff/pending), so the hand-off figures below are still release
+1.2's.
 
 Delivered views
 ---------------
@@ -578,12 +580,12 @@ estimates, since the lanes' SRAMs draw what the kit's placeholder views give
 
    * - level
      - budget
-     - four levels (runs R4, TW4)
-     - five levels (run RL5)
+     - four levels (run R5)
+     - five levels (run RL6)
    * - top
      - 1.5
      - 1.30 / 1.44
-     - 1.52 / 1.67 (over; signoff/pending)
+     - 1.18 / 1.39
    * - lane
      - 1.0
      - 0.70 / 0.71
@@ -596,8 +598,8 @@ estimates, since the lanes' SRAMs draw what the kit's placeholder views give
 At four levels a rail drops at most 2.15% of the 2.5% allowed (VSS, top and
 lane). The top's drop lies at the lanes' and the merge's centres, where the
 drop analysis feeds each partition's current in. Over the parse window the
-four-level block draws 361.3 mW at TT (run TW4), 345.5 mW of it in the four
-lanes, and the five-level block 380.0 mW (run RL5); the lanes' SRAMs take
+four-level block draws 361.3 mW at TT (run R5), 345.5 mW of it in the four
+lanes, and the five-level block 380.3 mW (run RL6); the lanes' SRAMs take
 258.4 mW and 271.3 mW of it. Over the whole workload, as release 1.2 was
 judged, the block drew 161.5 mW.
 
@@ -703,19 +705,19 @@ Five-level derivative
 
 The five-level derivative (``prs_top5``, runs/derivative.rst) has the
 ports, registers, clocks, resets, port budgets, supplies and scan chains of
-the block above. Where it differs, the figures below come from run RL5,
-``make signoff5`` from a clean checkout of commit ``bca28bf``. Its hand-off
+the block above. Where it differs, the figures below come from run RL6,
+``make signoff5`` from a clean checkout of commit ``666f50c``. Its hand-off
 was last built on the development build DV2 (``make handoff VARIANT=5``,
 under build/handoff5), whose views passed the hand-off check on both
 revisions at every corner, within 2.6 ps of the top's sign-off; it has not
-been built on RL5's layouts.
+been built on RL6's layouts.
 
 .. list-table:: Where the five-level block differs
    :header-rows: 1
 
    * - item
-     - four levels (R4, TW4)
-     - five levels (RL5)
+     - four levels (R5)
+     - five levels (RL6)
    * - outline (um)
      - 322.92 x 484.38
      - 330.534 x 495.72
@@ -729,18 +731,18 @@ been built on RL5's layouts.
      - north edge, x 1 to 120
      - the same
    * - mean arrival of the block's ``clk`` registers, SS / FF (ps)
-     - 538.9 / 308.1 (clock report, run TW4)
-     - 546.9 / 337.9 (clock report, run RL5)
+     - 538.9 / 308.1 (clock report, run R5)
+     - 537.5 / 331.8 (clock report, run RL6)
    * - partitions' clocks
      - the tree builder's, with computed lags
      - a scripted trunk from the port to each partition pin, sized to each
        partition's flop mean at SS and FF
    * - static IR drop in the top's grid at line rate
      - 1.44% (budget 1.5%)
-     - 1.67%, over the budget (signoff/pending)
+     - 1.39%
    * - block power at TT over the parse window
      - 361.3 mW
-     - 380.0 mW
+     - 380.3 mW
    * - SRAMs
      - 72, lane budget 20.4 mW
      - 76, lane budget 22.4 mW

@@ -1242,7 +1242,11 @@ Setup at SS bounds the span at SS and hold at FF the span at FF.
 The clock report of the five-level top takes the limits of run DV2, whose
 layout it judges. The link paths' slack moved by 22 ps at SS between DV1 and
 DV2, which differ only in the top's tree stage, so a rebuilt top must derive
-its limits again.
+its limits again. Run RL6's top, rebuilt with the line-rate grid, gives a least
+mean-based slack of 76.8 ps at SS (lane 3's link) and 32.1 ps at FF (lane
+2's link, ``make link-wires VARIANT=5``), so limits of 60 and 15 ps. Its
+clock report spans 24.9 ps at SS and 18.6 ps at FF, over both the limit of
+DV2 that the check applies and its own (signoff/pending).
 
 The plan's own link derivation does not hold at five levels: the top's link
 wires of lanes 0 and 3 take up to 297 ps at SS, against the 100 ps that
@@ -1268,7 +1272,10 @@ rule asks, and stay open until the lanes' table budget is derived down and
 the top's hold repair is held to the merge's configuration budget. Run RL5
 (``make signoff5`` from a clean checkout of commit ``bca28bf``) gives the
 table inputs 25.1 ps and the configuration inputs 34.2 ps, still under, and
-lane 2's reset 16.2 ps, which meets the rule.
+lane 2's reset 16.2 ps, which meets the rule. Run RL6 (commit ``666f50c``),
+whose top takes the line-rate grid and larger port delay cells, gives the
+table inputs 20.1 ps, the configuration inputs 38.3 ps and lane 1's reset
+14.3 ps, all three under.
 
 .. list-table:: Hold budgets of the five-level top at FF (ps)
    :header-rows: 1
@@ -1278,28 +1285,34 @@ lane 2's reset 16.2 ps, which meets the rule.
      - worst equivalent input delay, DV1
      - worst equivalent input delay, DV2
      - worst equivalent input delay, RL5
+     - worst equivalent input delay, RL6
    * - lane ``tbl_*``
      - 25
      - 30.5 (lane 1)
      - 29.3 (lane 2)
      - 25.1 (lane 1)
+     - 20.1 (lane 1)
    * - lane ``link_credit``
      - 5
      - 75.9 (lane 1)
      - 77.9 (lane 1)
      - 80.5 (lane 1)
+     - 75.2 (lane 1)
    * - merge ``link0_*`` to ``link3_*``
      - 35, 15, 20, 50
      - 76.2, 47.7, 42.1, 75.3
      - 70.8, 43.2, 40.3, 72.1
      - 74.0, 44.2, 39.1, 78.1
+     - 75.6, 49.9, 52.2, 82.3
    * - merge ``cfg_*``
      - 30
      - 34.4
      - 32.9
      - 34.2
+     - 38.3
    * - lane ``rst_n``
      - 0
      - 23.9 (lane 1)
      - 12.2 (lane 2)
      - 16.2 (lane 2)
+     - 14.3 (lane 1)
