@@ -46,6 +46,21 @@ Runs
      - ``bca28bf`` with grid TG-W set through the environment
      - the four-level and five-level final tops with grid TG-W on R4's and
        RL5's partitions, each in a build folder of its own
+   * - TW6 to TW8
+     - ``03daa55`` to ``1a3caa8``, each with the five-level top's settings of
+       its commit
+     - the five-level final top on RL5's partitions in TW5's build folder
+       (``make final-prs_top5 VARIANT=5``)
+   * - R5
+     - ``666f50c``, brought to ``282aac5`` (the five-level pending row
+       only) while it ran
+     - the four-level base and ECO revision, ``make signoff
+       SIGNOFF_ARGS=--record`` from a clean checkout (runs/release_1_3.rst)
+   * - RL6, RL6b
+     - ``666f50c``, brought to ``282aac5`` during the top's sign-off
+     - the five-level derivative, ``make signoff5 SIGNOFF_ARGS=--record``
+       from a clean checkout, and the five-level top's sign-off again on the
+       same layout (runs/release_1_3.rst)
 
 Partitions
 ----------
@@ -155,9 +170,47 @@ sign-off drop is 1.30% on VDD and 1.44% on VSS, at the merge's and lane 2's
 centres, as the floorplan gave, and ``make top-drop`` on its layout gives
 0.95% and 1.41% with the partitions spread, at the west edge of lanes 3 and
 2. Its global route had no overflow, and its sign-off setup and hold slack
-are +76.5 and +9.1 ps. The same grid on the five-level top (run TW5) is in
-runs/release_1_3.rst: its hold ECO stage stopped, so the five-level top
-keeps its grid, and its drop at line rate stays open.
+are +76.5 and +9.1 ps. Run R5, ``make signoff`` from a clean checkout with
+the grid in the committed configuration, gave the same top to the last
+digit (runs/release_1_3.rst).
+
+The five-level top
+------------------
+
+The same grid on the five-level top (run TW5, on RL5's partitions) placed,
+built its tree and routed, but its routed hold left 481 endpoints under the
+hold ECO's 10 ps margin, against 6 in RL5, and the ECO stage, which pads
+each with a delay cell, added 70 slew violations and stopped (worst 343 ps
+against 320 ps, at port input buffers and ECO cells near lane 2's west
+edge). Nearly all were lane stream inputs behind their port delay cells.
+Timed on both routed layouts with the flow's extraction at FF, lane 2's
+clock pin came 7.6 ps later and the port budgets' reference register 4.0 ps
+earlier in TW5 than in RL5, so port paths that the delay cells had brought
+to 10 ps of hold on the global routes came out as low as 2.6 ps.
+
+The five-level top's port delay cells therefore aim at 20 ps, the ECO's
+margin and that loss (``PORT_HOLD_MARGIN``, flow/prs_top5/derivative.mk,
+commit ``ed30d74``). With it, trial TW6 on the same partitions left 12
+endpoints to the hold ECO, which added no slew violation. A later trial
+(TW7, with a flow-only hold target at the merge's configuration inputs that
+this round took back out again) stopped at the tree stage: the register
+chain of the scripted clock trunk (flow/clock_trunk.tcl) took the rounded-up
+9 stages for 8.1 stages' worth of delay and stayed 15.7 ps late, and the
+merge's pin 16.0 ps off at FF against the stage's limit of 15 ps. The chain
+now sizes both counts about its estimate and keeps the nearer (commit
+``1a3caa8``); trial TW8, with TW7's settings, built it with 7 stages, 0.5 ps off, and every
+partition within 2.6 ps.
+
+Run RL6 is ``make signoff5`` from a clean checkout of commit ``666f50c``,
+which holds these changes and nothing else for the derivative since RL5.
+Its partitions are RL5's to the last digit, and its top drops 1.18% on VDD
+and 1.39% on VSS in sign-off, at lane 3's centre, as the floorplan gave;
+the hold ECO added 12 cells and no slew violation. Its ECO revision drops
+1.18% and 1.39% as well (RL6e). ``make top-drop`` on its layout gives
+0.90% and 1.43% with the partitions spread over their straps. The
+five-level top's sign-off ran first with the old pending row for its drop,
+which sign-off refuses once nothing fails under it; the row went out in commit ``282aac5`` and the same layout's
+sign-off ran again (RL6b).
 
 The floorplan trials were run as follows: the top's floorplan stage in a
 copy of the build with the grid's variables set (``TOP_M7_EAST_SETS``,

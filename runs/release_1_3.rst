@@ -1,19 +1,23 @@
-Release 1.3 candidate: runs R4, TW4 and RL5
-===========================================
+Release 1.3 candidate: runs R5 and RL6
+======================================
 
 Release 1.3 is to be the five-level derivative's first release and the
-four-level design at line-rate power and drop. Neither is released yet: the
-five-level top fails its drop check at line rate, and the four-level top's
-new grid was signed off in a build of its own rather than by ``make
-signoff`` from a clean checkout. This record gives the runs as they stand.
+four-level design at line-rate power and drop. Neither is released: the
+five-level top's clock report misses its span limit at FF, its hold
+budgets are still under the specification's rule, and the hand-off check
+misses by 0.3 ps at FF on the four-level base (signoff/pending). This record
+gives the runs as they stand.
 
 What changed since release 1.2 (run R3, commit ``36cdc93``): every sign-off
 configuration counts power and drop over the workload's parse window
 (commit ``d93f973``); the partitions' M5 straps over the SRAMs stand at
-2.7 um (commit ``bca28bf``); the four-level top's grid adds M7 pairs east of
-the lanes' centre line and in the table buses' gap, and M9 2.0 um wide in
-two sets (commit ``03daa55``). No RTL, function or bench changed. Why and
-what each gave is in runs/drop_line_rate.rst.
+2.7 um (commit ``bca28bf``); both tops' grids add M7 pairs east of the
+lanes' centre line and in the table buses' gap, and M9 2.0 um wide in two
+sets (commit ``03daa55`` for four levels, ``ed30d74`` for five); the
+five-level top's port delay cells aim at 20 ps of hold (``ed30d74``) and its
+clock trunk's register chain sizes both stage counts about its estimate
+(``1a3caa8``). No RTL, function or bench changed. Why and what each gave is
+in runs/drop_line_rate.rst.
 
 Runs
 ----
@@ -25,29 +29,40 @@ Runs
      - commit
      - command
      - what it gave
-   * - R4
-     - ``bca28bf``
-     - ``make signoff SIGNOFF_ARGS=--record`` in the development build
-     - the four-level lane and merge of both revisions, their views and own
-       checks; its top, with the old top grid, and its own checks, were
-       superseded by TW4, and the run was stopped in the ECO top's sign-off
-   * - TW4
-     - ``03daa55`` (the grid through the environment on ``bca28bf``)
-     - the top's stages from its floorplan, its sign-off and own checks, the
-       ECO top and its checks, in a build folder of its own that holds R4's
-       partitions
-     - the four-level top of both revisions
-   * - RL5
-     - ``bca28bf``
+   * - R5
+     - ``666f50c``, brought to ``282aac5`` (the five-level pending row only)
+       while it ran
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, in one
+       command, in 175 minutes
+     - the four-level design of both revisions, every level as R4 and TW4
+       gave it, to the last digit; the ECO top's sign-off and the ECO views'
+       comparison failed when the disk filled
+   * - R5e
+     - ``282aac5``
+     - ``make eco-prs_top-signoff eco-views-compare
+       SIGNOFF_ARGS=--record``, then ``make eco-checks``, on R5's build
+     - the four-level ECO top's sign-off and the ECO views' comparison again
+       on the same layouts
+   * - RL6
+     - ``666f50c``, brought to ``282aac5`` during the five-level top's
+       sign-off
      - ``make signoff5 SIGNOFF_ARGS=--record`` from a clean checkout, in one
-       command, in 225 minutes; it exits with an error, since the
-       five-level tops fail their drop check and the SRAM power report fails
-     - the five-level derivative of both revisions, with the merge and its
-       ECO rebuilt in the clean checkout (the same figures as R4's)
-   * - TW5
-     - ``03daa55``'s four-level grid through the environment on ``bca28bf``
-     - the five-level top's stages on RL5's partitions
-     - stopped at the hold ECO stage (below)
+       command, in 183 minutes
+     - the five-level derivative of both revisions; the partitions as RL5
+       gave them, the top with the line-rate grid; the top's sign-off failed
+       on its old pending row only, and the ECO top's sign-off and the ECO
+       views' comparison failed when the disk filled
+   * - RL6b, RL6e
+     - ``282aac5``
+     - ``signoff run signoff/prs_top5.toml --record`` into a folder of its
+       own; ``make eco-prs_top5-signoff eco-views-compare`` and ``make
+       eco-checks`` with ``VARIANT=5``, on RL6's build
+     - the five-level top's and ECO top's sign-off and the ECO views'
+       comparison again on the same layouts
+   * - HO6
+     - ``95b4bd9``
+     - ``make handoff handoff-check REVISION=base`` on R5's build
+     - the four-level base's hand-off; its check misses at FF (below)
 
 Verdicts
 --------
@@ -62,85 +77,82 @@ Verdicts
      - drop at line rate, VDD / VSS
      - power (mW)
    * - ``prs_lane``
-     - R4
-     - SIGNOFF PASS, 28 checks
+     - R5
+     - SIGNOFF PASS, 27 checks
      - +50.4 / +7.9
      - 0.70% / 0.71%
      - 86.4
    * - ``prs_merge``
-     - R4
-     - SIGNOFF PASS, 27 checks
+     - R5
+     - SIGNOFF PASS, 26 checks
      - +33.2 / +4.0
      - 0.67% / 0.73%
      - 13.3
    * - ``prs_top``
-     - TW4
+     - R5
      - SIGNOFF PASS, 28 checks
      - +76.5 / +9.1
      - 1.30% / 1.44%
      - 361.3 (block)
    * - ``prs_lane_eco``
-     - R4
-     - SIGNOFF PASS, 29 checks
+     - R5
+     - SIGNOFF PASS, 28 checks
      - +50.4 / +7.9
      - 0.71%
      - 86.3
    * - ``prs_merge_eco``
-     - R4
-     - SIGNOFF PASS, 28 checks
+     - R5
+     - SIGNOFF PASS, 27 checks
      - +33.5 / +4.0
      - 0.70%
      - 13.1
    * - ``prs_top_eco``
-     - TW4
+     - R5e
      - SIGNOFF PASS, 29 checks
      - +76.5 / +9.1
      - 1.28% / 1.44%
      - 361.0 (block)
    * - ``prs_lane5``
-     - RL5
+     - RL6
      - SIGNOFF PASS, 27 checks
      - +42.4 / +2.9
      - 0.77% / 0.83%
      - 91.0
    * - ``prs_merge``
-     - RL5
+     - RL6
      - SIGNOFF PASS, 26 checks
      - +33.2 / +4.0
      - 0.67% / 0.73%
      - 13.3
    * - ``prs_top5``
-     - RL5
-     - SIGNOFF FAIL, 27 checks passed, the drop check failed
-     - +7.3 / +10.0
-     - 1.52% / 1.67%
-     - 380.0 (block)
+     - RL6b
+     - SIGNOFF PASS, 28 checks
+     - +64.3 / +9.0
+     - 1.18% / 1.39%
+     - 380.3 (block)
    * - ``prs_lane5_eco``
-     - RL5
+     - RL6
      - SIGNOFF PASS, 28 checks
      - +39.4 / +3.2
      - 0.83%
      - 91.0
    * - ``prs_merge_eco``
-     - RL5
+     - RL6
      - SIGNOFF PASS, 27 checks
      - +33.5 / +4.0
      - 0.70%
      - 13.1
    * - ``prs_top5_eco``
-     - RL5
-     - SIGNOFF FAIL, 28 checks passed, the drop check failed
-     - +7.3 / +10.0
-     - 1.52% / 1.66%
-     - 379.8 (block)
+     - RL6e
+     - SIGNOFF PASS, 29 checks
+     - +64.2 / +9.0
+     - 1.18% / 1.39%
+     - 380.0 (block)
 
-RL5's runs count one check fewer than R4's at each level: a clean checkout
-has no lock to compare, so sign-off's lock check had nothing to judge there;
-``signoff lock`` in the project passes. Each run also judges its figures
-against runs/signoff.csv unless it writes them (``--record``): TW4's top,
-first run without ``--record``, failed only that comparison, since the
-recorded power was release 1.2's whole-workload 161.5 mW, and was run again
-with it.
+A clean checkout has no lock to compare, so sign-off's lock check had
+nothing to judge in these runs; ``signoff lock`` in the project passes.
+With ``--record`` each run writes its figures to runs/signoff.csv in place
+of judging them against it.
 
 Own checks
 ----------
@@ -149,23 +161,20 @@ Own checks
    :header-rows: 1
 
    * - check
-     - four levels (R4 partitions, TW4 top)
-     - five levels (RL5)
+     - four levels (R5)
+     - five levels (RL6)
    * - flat timing, func, setup SS / hold FF
      - +50.4 / +4.0 ps
-     - +7.3 / +4.0 ps
+     - +42.4 / +4.0 ps
    * - flat timing, shift
      - +599.8 / +4.0 ps
-     - +593.8 / +4.0 ps
-   * - clock report, span of the partitions' means, SS / FF
+     - +565.5 / +4.0 ps
+   * - clock report, span of the means, SS / FF
      - 30.0 / 15.9 ps (at most 50); the top's own flops spread 64.6 ps
-     - 22.3 / 9.7 ps (at most 40 / 10); own flops 76.6 ps
+     - 24.9 / 18.6 ps against 40 / 10 ps: fails at FF; own flops 72.2 ps
    * - views against the partitions, every corner
-     - within 4.5 ps (R4)
+     - within 4.5 ps
      - within 0.9 ps
-   * - views at the top, setup SS / hold FF
-     - at most 2.8 / 2.4 ps optimistic
-     - at most 0.1 / 1.4 ps optimistic
    * - scan shift, every chain
      - pass
      - pass
@@ -177,31 +186,44 @@ Own checks
      - fails: 67.8 mW against 22.4 mW
    * - hold buffers
      - lane 397, merge 17, top 87
-     - lane 26, merge 17, top 64
+     - lane 26, merge 17, top 201
+   * - top drop, partitions spread over their straps (``make top-drop``)
+     - 0.95% / 1.41%
+     - 0.90% / 1.43%
+   * - placed cells, block
+     - 163,724 (lanes 30,211, merge 31,691, top 11,189)
+     - 167,527 (lanes 31,097, merge 31,691, top 11,448)
    * - ECO revision: flat timing, clock report, SRAM power, scan shift
      - flat +37.6 / +4.0 ps (func), +599.8 / +4.0 ps (shift); span 30.0 /
        15.9 ps; scan shift passes; SRAM power fails as on the base
-     - flat +7.3 / +4.0 ps (func), +593.8 / +4.0 ps (shift); span 22.4 /
-       9.6 ps; scan shift passes; SRAM power fails as on the base
+     - flat +37.6 / +4.0 ps (func), +565.5 / +4.0 ps (shift); span 24.8 /
+       18.5 ps, failing at FF as on the base; scan shift passes; SRAM power
+       fails as on the base
 
-The four-level lane's 397 hold buffers stand on its stream inputs (387); in
-R3 the whole lane had 41. The cause is not traced.
+The four-level lane's stream inputs take 384 hold buffers: its tree clocks
+the stream port registers 35 ps after the port budgets' reference register
+at FF (23.6 ps in the five-level lane), beyond what the largest port delay
+cell covers, and the global-route stage's repair pads 209 of them.
 
-The five-level top (TW5)
-------------------------
+At five levels the clock report's span at FF includes the top's own flops,
+7.8 ps ahead of the earliest lane; the partitions alone span 10.8 ps. The
+link paths of RL6 give a limit of 15 ps at FF by the specification's rule
+(``make link-wires VARIANT=5``, least mean-based hold slack 32.1 ps, lane 2
+into the merge), so the span misses either limit. The top's hold buffers
+rose from 64 in RL5 to 201 (179 on the top's own paths).
 
-With the four-level top's grid set through the environment, the five-level
-top placed, built its tree and routed (global-route overflow 10: M2 4, M5
-1, M6 5, against 0 with its own grid), but its routed hold left 481
-endpoints under the hold ECO's 10 ps margin, against 6 in RL5, and the ECO
-stage, which pads each with a delay cell, added 70 slew violations and
-stopped (worst 343 ps against 320 ps, at port input buffers and ECO cells
-near lane 2's west edge). Its floorplan drops 1.18% and 1.39% at line rate
-(runs/drop_line_rate.rst). The five-level top keeps its grid until that
-hold is traced, and its drop stays open (signoff/pending).
+Hand-off (HO6)
+--------------
 
-Excerpts of the reports are in R4/, TW4/ and RL5/, written by
+The hand-off now reads the top's partition views through the sign-off
+configuration's variables (commit ``95b4bd9``). On R5's base, the view and
+the netlist pass at every corner and mode (the view within 4.7 ps), but at
+FF the session on the hand-off SDC times 171 APB port slacks more than
+5 ps from sign-off, at most +5.3 ps (``apb_pwdata[21]``), so the check
+fails; the ECO revision's and the derivative's hand-off were not run.
+
+Excerpts of the reports are in R5/ and RL6/, written by
 scripts/report_excerpt.py; the figures that ``--record`` wrote are in
 runs/signoff.csv. Pictures of the layouts: runs/prs_lane_final.png,
-prs_merge_final.png and prs_top_final.png (R4, TW4),
-prs_lane5_final.png and prs_top5_final.png (RL5).
+prs_merge_final.png and prs_top_final.png (R5), prs_lane5_final.png and
+prs_top5_final.png (RL6).

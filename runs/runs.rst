@@ -918,6 +918,172 @@ second_pass.rst).
      -
      -
 
+   * - TW6
+     - ``ed30d74``'s five-level top settings (grid, port delay cells at 20 ps)
+     - five-level top
+     - routed, hold ECO stage (12 cells, no slew violation added), GDS; not signed off
+     - -5.3 (flow)
+     - -18.8 (flow)
+     - +10.5 (flow)
+     -
+     -
+     - 11,442 (flow's count)
+     -
+   * - TW7
+     - ``4dc5a07``'s five-level top settings (TW6's with a flow hold target at the merge's configuration inputs, taken out again)
+     - five-level top
+     - stopped at the tree stage: the trunk's register chain 9.7 ps late at SS, the merge 16.0 ps off at FF
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - TW8
+     - TW7's settings with ``1a3caa8``'s clock trunk
+     - five-level top
+     - routed, hold ECO stage (3 cells), GDS; not signed off
+     - -4.6 (flow)
+     - -15.3 (flow)
+     - +10.1 (flow)
+     -
+     -
+     - 11,572 (flow's count)
+     -
+   * - R5
+     - ``666f50c``
+     - lane
+     - routed, GDS, whole sign-off passed
+     - +50.4
+     - 0
+     - +7.9
+     - 11 (cleared by detailed routing)
+     - 0
+     - 30,211
+     - 4,734.7
+   * - R5
+     - ``666f50c``
+     - merge
+     - routed, GDS, whole sign-off passed
+     - +33.2
+     - 0
+     - +4.0
+     - 14 (cleared by detailed routing)
+     - 0
+     - 31,691
+     - 6,373.4
+   * - R5
+     - ``666f50c``
+     - top
+     - routed, hold ECO stage, GDS, whole sign-off passed
+     - +76.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 11,189
+     - 1,817.9
+   * - R5
+     - ``666f50c``
+     - lane ECO
+     - ECO on R5's routed lane, whole sign-off passed
+     - +50.4
+     - 0
+     - +7.9
+     - not routed again
+     - 0
+     - 30,216
+     - 4,735.1
+   * - R5
+     - ``666f50c``
+     - merge ECO
+     - ECO on R5's routed merge, whole sign-off passed
+     - +33.5
+     - 0
+     - +4.0
+     - not routed again
+     - 0
+     - 31,775
+     - 6,381.5
+   * - RL6
+     - ``666f50c``
+     - five-level lane
+     - routed, GDS, whole sign-off passed
+     - +42.4
+     - 0
+     - +2.9
+     - 9 (cleared by detailed routing)
+     - 0
+     - 31,097
+     - 4,909.5
+   * - RL6
+     - ``666f50c``
+     - merge
+     - R5's merge rebuilt in the clean checkout, whole sign-off passed
+     - +33.2
+     - 0
+     - +4.0
+     - 14 (cleared by detailed routing)
+     - 0
+     - 31,691
+     - 6,373.4
+   * - RL6
+     - ``666f50c``
+     - five-level top
+     - routed, hold ECO stage, GDS, whole sign-off failed on its stale pending row only; passed again in RL6b
+     - +64.3
+     - 0
+     - +9.0
+     - 14 (M2 6, M4 7, M6 1, cleared by detailed routing)
+     - 0
+     - 11,448
+     - 1,869.8
+   * - RL6
+     - ``666f50c``
+     - five-level lane ECO
+     - ECO on RL6's routed lane, whole sign-off passed
+     - +39.4
+     - 0
+     - +3.2
+     - not routed again
+     - 0
+     - 31,102
+     - 4,909.9
+   * - RL6
+     - ``666f50c``
+     - merge ECO
+     - ECO on RL6's routed merge, whole sign-off passed
+     - +33.5
+     - 0
+     - +4.0
+     - not routed again
+     - 0
+     - 31,775
+     - 6,381.5
+   * - R5e
+     - ``282aac5``
+     - top ECO
+     - base top on the ECO views, GDS merged again, whole sign-off passed (its first run in R5 failed when the disk filled)
+     - +76.5
+     - 0
+     - +9.1
+     - not routed again
+     - 0
+     - 11,189
+     - 1,817.9
+   * - RL6e
+     - ``282aac5``
+     - five-level top ECO
+     - base top on the ECO views, GDS merged again, whole sign-off passed (its first run in RL6 failed when the disk filled)
+     - +64.2
+     - 0
+     - +9.0
+     - not routed again
+     - 0
+     - 11,448
+     - 1,869.8
+
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
 area excludes macros and taps.
@@ -1020,10 +1186,15 @@ Records
   lane's M5 straps over its SRAMs (DR0 to DR2), the top's drop with the
   partitions fed in at their centres and spread over their straps, and the
   top's grid tried on its floorplan (TG), built at four levels (TW4) and
-  tried at five (TW5)
-- release_1_3.rst: the release 1.3 candidate: the four-level partitions of
-  ``make signoff`` (R4), the four-level top with its new grid (TW4) and the
-  five-level derivative from a clean checkout (RL5), with every
-  configuration's verdict and the own checks
-- R4/, TW4/, RL5/: excerpts of those runs' sign-off reports, written by
+  tried at five (TW5 to TW8), and both depths from clean checkouts (R5,
+  RL6)
+- R4/, TW4/, RL5/: excerpts of the sign-off reports of runs R4 (the
+  four-level partitions at commit ``bca28bf``), TW4 (the four-level top with
+  its new grid) and RL5 (the five-level derivative at ``bca28bf``), written
+  by scripts/report_excerpt.py; runs/drop_line_rate.rst gives their figures
+- release_1_3.rst: the release 1.3 candidate: the four-level design (R5, R5e) and the five-level
+  derivative (RL6, RL6b, RL6e) from clean checkouts at commit ``666f50c``,
+  with every configuration's verdict, the own checks and the four-level
+  base's hand-off (HO6)
+- R5/, RL6/: excerpts of those runs' sign-off reports, written by
   scripts/report_excerpt.py
