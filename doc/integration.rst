@@ -113,8 +113,9 @@ Clocks
      - 14.9 / 10.0 / 7.4 ps
      - asynchronous to ``clk``
 
-Either clock may run below its rated frequency, at any ratio to the other,
-and ``pclk`` may stop while no APB transfer is in progress.
+Either clock may run below its rated frequency while ``clk`` runs at least
+twice as fast as ``pclk``, and ``pclk`` may stop while no APB transfer is in
+progress.
 
 The transitions are those that a ``BUFx4_ASAP7_75t_R`` gives on each clock
 port's load, as sign-off drives the ports, read in a timing session of the
