@@ -467,8 +467,9 @@ captures its work.
 
 Each added tree level inserts one read and one select cycle before the leaf
 read, so the loop is ``2 x TREE_LEVELS + 6`` cycles. The lane asserts this
-latency for every transition, and that the context RAM gets at most one read
-and one write in any cycle.
+latency for every transition picked since the last core reset, which clears
+the transitions in flight, and that the context RAM gets at most one read and
+one write in any cycle.
 
 Table access by bubble
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -241,6 +241,24 @@ clock-report: $(TIMING_LIBERTY)
 clock-report-standin: $(TIMING_LIBERTY) $(foreach stem,$(LEVELS),$(CHECKS)/standin/$(stem)/layout/final.v)
 	$(call clock_report,$(STANDIN_RUNS),$(CHECKS)/standin/clocks)
 
+# BENCH AT SIX TREE LEVELS
+# The specification allows 4 to 6 tree levels, and the sign-off configurations build 4 and 5. The bench's
+# reset tests run at 6 as well, with clk at 250 MHz, where the minimum core reset of 16 clk cycles binds
+# and the lane's loop checks look back 16 cycles. Each test must end without an error and print BENCH PASS.
+DEPTH6_TESTS := core_reset both_resets
+DEPTH6 := build/checks/depth6
+
+.PHONY: bench-depth6
+bench-depth6:
+	@mkdir -p $(DEPTH6)
+	@status=0; for test in $(DEPTH6_TESTS); do \
+	  if $(call simulate,prs_tb,$(DEPTH6)/$$test.log,$(addprefix -v ,$(KIT_MODELS)) +define+PRS_TREE_LEVELS=6 \
+	    $(SRAM_MODELS) $(RTL_prs_top) $(BENCH_FILES),+test=$$test +period_ns=4) && \
+	  grep -q '^BENCH PASS$$' $(DEPTH6)/$$test.log; then echo "bench at six levels: $$test passes"; \
+	  else echo "bench at six levels: FAIL, $$test ($(DEPTH6)/$$test.log)"; \
+	    grep -m4 -E '^(ERROR|FATAL|BENCH)|Scope:' $(DEPTH6)/$$test.log; status=1; fi; \
+	done; exit $$status
+
 # SRAM POWER
 # Every SRAM of the lane's layout against its budget, from the power table of the lane's run, then each
 # SRAM at line rate from the views' energy, checked against lane 0's accesses in the bench's workload test.

@@ -43,12 +43,14 @@ step flow make flow
 step floorplan make check-floorplan
 step equivalence make ci-equivalence
 
-# FIVE-LEVEL DERIVATIVE
-# The merge's netlist at both depths, and the derivative's lane and top on the locked bench.
+# OTHER DEPTHS
+# The merge's netlist at both depths, the derivative's lane and top on the locked bench, and the bench's
+# reset tests at six tree levels.
 step depth_netlists make depth-netlists depth-netlists-selftest
 for level in prs_lane5 prs_top5; do
   step "function_$level" signoff_only "$level" design,bench
 done
+step bench_depth6 make bench-depth6
 
 # OWN CHECKS
 # Scan shift through every chain, no unknown control output after reset, the cell cases of the

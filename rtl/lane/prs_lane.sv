@@ -575,24 +575,34 @@ module prs_lane
     .link_credit   (link_credit)
   );
 
-  // The checks wait for the first reset, because a random start state is no legal state.
+  // The checks wait for the first reset, because a random start state is no legal state. A check that
+  // looks back N cycles counts only cycles after the last reset: since_reset is N or more once the lane
+  // has left reset N cycles ago, so that the cycle N back came after the reset. It counts up to the
+  // longest look-back.
+  localparam int LOOK_BACK = LOOP_CYCLES - 2;
   logic checks_on = 1'b0;
+  logic [7:0] since_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       checks_on <= 1'b1;
+      since_reset <= 8'd0;
+    end else if (32'(since_reset) < LOOK_BACK) begin
+      since_reset <= since_reset + 8'd1;
     end
   end
 
   // CHECKS
   // A transition picked in cycle 0 writes back in cycle LOOP_CYCLES - 1, so its context can be
-  // picked again LOOP_CYCLES cycles after the first pick.
+  // picked again LOOP_CYCLES cycles after the first pick. A reset clears the transitions in flight:
+  // no write-back comes within LOOK_BACK cycles after it, and a pick before it has none.
   a_loop_latency: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
-    wb_valid |-> $past(s1_valid, LOOP_CYCLES - 2) && $past(s1_ctx, LOOP_CYCLES - 2) == wb_ctx)
+    wb_valid |-> 32'(since_reset) >= LOOK_BACK
+      && $past(s1_valid, LOOK_BACK) && $past(s1_ctx, LOOK_BACK) == wb_ctx)
     else $error("write-back of context %0d without a pick %0d cycles before", wb_ctx, LOOP_CYCLES - 1);
 
   a_loop_complete: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
-    $past(s1_valid, LOOP_CYCLES - 2) |-> wb_valid)
+    32'(since_reset) >= LOOK_BACK && $past(s1_valid, LOOK_BACK) |-> wb_valid)
     else $error("a transition did not write back %0d cycles after its pick", LOOP_CYCLES - 1);
 
   a_context_ram: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)

@@ -153,18 +153,23 @@ module prs_lane_retire
     end
   end
 
-  // The checks wait for the first reset, because a random start state is no legal state.
+  // The checks wait for the first reset, because a random start state is no legal state. The credit
+  // check looks back one cycle, which counts only after the last reset: out_of_reset is set once the
+  // retirement has left reset a cycle ago.
   logic checks_on = 1'b0;
+  logic out_of_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       checks_on <= 1'b1;
     end
+    out_of_reset <= !reset;
   end
 
   // CHECKS
+  // A send follows a cycle with a credit, and none comes in the first cycle after a reset.
   a_send_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
-    link_valid |-> $past(credits) != '0 || $past(credit_in))
+    link_valid |-> out_of_reset && ($past(credits) != '0 || $past(credit_in)))
     else $error("lane link send without a credit");
 
   a_credit_count: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
