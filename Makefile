@@ -216,10 +216,10 @@ build/%/grt.def: build/%/stamps/grt.sha
 # DETAILED ROUTE
 # Detailed routing with antenna repair, then filler cells.
 build/%/stamps/route.sha: build/%/grt.def FORCE
-	$(call stage_stamp,build/$*/grt.def $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc)
+	$(call stage_stamp,build/$*/grt.def $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(ROUTE_INPUTS_$*),$(ROUTE_SETTINGS_$*))
 
 build/%/route.def: build/%/stamps/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/$*/route.log 2>&1 \
+	$(ROUTE_SETTINGS_$*) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/$*/route.log 2>&1 \
 	  || { tail -20 build/$*/route.log; exit 1; }
 	$(call stage_outputs,5_route.odb,route)
 	@grep -E 'Total number of violations|Number of violations' $(LOGS)/5_2_route.log | tail -1
@@ -445,10 +445,17 @@ $(BLOCK_LAGS): build/$(TOP)/final/stamps/lags.sha
 # to the blocks' flop offsets, which flow/block_lags.py writes beside the lags.
 BLOCK_OFFSETS = build/$(TOP)/final/block_offsets.txt
 $(BLOCK_OFFSETS): $(BLOCK_LAGS) ;
-CLOCK_TRUNK_prs_top5 = $(BLOCK_OFFSETS) flow/clock_trunk_setup.tcl flow/clock_trunk.tcl
+CLOCK_TRUNK_prs_top5 = $(BLOCK_OFFSETS) flow/clock_trunk_setup.tcl flow/clock_trunk.tcl flow/clock_trunk_procs.tcl \
+  tools/clock_arrival.tcl
 
 CTS_INPUTS_$(TOP)/final = $(BLOCK_LAGS) $(CLOCK_TRUNK_$(TOP))
 build/$(TOP)/final/stamps/cts.sha: $(BLOCK_LAGS)
+
+# After detailed routing the trunk is sized again on the extracted wires (flow/trunk_balance.tcl, the
+# detailed route step's POST_DETAIL_ROUTE_TCL), against the clock report's span limits.
+ROUTE_TRUNK_prs_top5 = flow/trunk_balance.tcl flow/clock_trunk_procs.tcl tools/clock_arrival.tcl $(BLOCK_OFFSETS)
+ROUTE_INPUTS_$(TOP)/final = $(ROUTE_TRUNK_$(TOP))
+ROUTE_SETTINGS_prs_top5/final = CLOCK_TRUNK_SPAN_LIMITS='$(CLOCK_SPAN_LIMITS_prs_top5)'
 
 # TREE STABILITY TRIAL
 # The final top's tree stage built again from its placement with every computed lag moved by each of

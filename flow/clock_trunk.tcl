@@ -3,7 +3,7 @@
 # by script: one chain of buffers in front of that tree, and one chain to each block clock pin that
 # flow/clock_trunk_setup.tcl took off the net. The chains are sized so that the top's registers arrive on
 # average at a common reference time R, and each block's pin arrives its flop offset (the mean latency of
-# its flops plus the aim, flow/block_lags.py) before R, all early arrivals at the slow corner. R is the
+# its flops plus the aim, flow/block_lags.py) before R, all mean arrivals at the slow corner. R is the
 # earliest time that every block's chain can reach with its fastest cells, plus a margin. A lag moved by
 # 1 ps then moves its pin by 1 ps, give or take the step of one cell swap. The blocks' chains are sized
 # for the fast corner as well, against the registers' mean there and the flops' offsets at FF, since a
@@ -14,6 +14,7 @@ set ::slow [lindex $::env(CORNERS) 0]
 set ::fast [lindex $::env(CORNERS) end]
 source /opt/signoff/sdc.tcl
 source $::env(PNR_PROCS_TCL)
+source $::env(FLOW_DIR)/clock_trunk_procs.tcl
 set ::clock_tree_built 1
 if {[llength $::lead_pins]} { unset_clock_latency $::lead_pins }
 read_sdc $::env(TIMING_SDC)
@@ -25,14 +26,6 @@ set offsets {}
 set channel [open $::env(BLOCK_CLOCK_OFFSETS)]
 foreach {name slow_offset fast_offset} [read $channel] { dict set offsets $name [list $slow_offset $fast_offset] }
 close $channel
-
-# CELLS
-# Clock buffers from the slowest to the fastest.
-set ::cells {}
-foreach size {4 8 12} {
-  foreach vt {R L SL} { lappend ::cells BUFx${size}_ASAP7_75t_$vt }
-}
-set ::middle [expr {[llength $::cells] / 2}]
 
 proc ::um_point {point} { lmap value $point { expr {round($value * $::dbu)} } }
 
@@ -131,73 +124,16 @@ proc ::build_chain {prefix path loads count cell} {
   return $names
 }
 
-# The pin's early arrivals at the slow and the fast corner
-proc ::pin_arrivals {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set arrivals {}
-  foreach corner [list $::slow $::fast] {
-    lassign [::clock_pin_early_arrival $pin $corner] clock early
-    if {$clock eq ""} { error "clock trunk: no clock arrives at [get_full_name $pin] at $corner" }
-    lappend arrivals $early
-  }
-  return $arrivals
-}
-
-# The registers' mean arrivals at the slow and the fast corner
-proc ::own_means {} {
-  set sinks [::clock_arrival::sinks $::env(CLOCK_TRUNK_NET)]
-  lmap corner [list $::slow $::fast] {
-    set latencies [dict values [dict get $sinks $corner]]
-    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
-  }
-}
-proc ::own_slow {} { lindex [::own_means] 0 }
-proc ::pin_slow {iterm} { lindex [::pin_arrivals $iterm] 0 }
-
-# How far a measure lies from its targets: the errors, and their sum of magnitudes as the cost
-proc ::errors {measure targets} { lmap value [{*}$measure] target $targets { expr {$value - $target} } }
-proc ::cost {errors} { tcl::mathop::+ 0 {*}[lmap error $errors { expr {abs($error)} }] }
-
-# Sizes a chain so that measure, a command, comes nearest target: stages are swapped one at a time, from
-# the loads back, for the cell that brings it nearest. A chain that cannot reach the target with every
-# stage at the slowest or the fastest cell gains or loses a stage and is built and sized again. Returns
-# the stage count and the error.
 proc ::legal_places {} {
   detailed_placement
   estimate_parasitics -placement
 }
 
-# With same_size the swaps keep each cell's size and change its threshold only, which keeps its width.
-proc ::swap_stages {names targets measure passes {same_size 0}} {
-  set block [ord::get_db_block]
-  set error [::cost [::errors $measure $targets]]
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    foreach name [lreverse $names] {
-      set best [[[$block findInst $name] getMaster] getName]
-      set best_error $error
-      set choices $::cells
-      if {$same_size} {
-        regexp {^(BUFx\d+)_} $best -> size
-        set choices [lsearch -all -inline -glob $::cells ${size}_*]
-      }
-      foreach cell $choices {
-        replace_cell $name $cell
-        set trial [::cost [::errors $measure $targets]]
-        if {$trial < $best_error} {
-          set best $cell
-          set best_error $trial
-        }
-      }
-      replace_cell $name $best
-      set error $best_error
-    }
-  }
-  return $error
-}
-
-# The chain is legalized after it is built and after it is sized, since a swap changes a cell's width and
-# legalizing moves cells; a last pass sizes it again in its legal places. The stage count follows the
-# error at the slow corner.
+# Sizes a chain so that measure, a command, comes nearest target (::swap_stages). A chain that cannot
+# reach the target with every stage at the slowest or the fastest cell gains or loses a stage and is built
+# and sized again. Returns the stage count and the error. The chain is legalized after it is built and
+# after it is sized, since a swap changes a cell's width and legalizing moves cells; a last pass sizes it
+# again in its legal places. The stage count follows the error at the slow corner.
 proc ::size_chain {prefix path loads count targets measure} {
   set block [ord::get_db_block]
   set tolerance $::env(CLOCK_TRUNK_TOLERANCE)

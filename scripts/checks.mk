@@ -214,7 +214,8 @@ flat-timing-standin: $(TIMING_LIBERTY) $(foreach stem,$(LEVELS),$(CHECKS)/standi
 # Insertion delay and skew of each level alone, and of the top with its partitions flat.
 # The five-level top's span limits between partitions at SS and FF, derived from its link paths in run
 # DV2 (Elblag-PRS specification, Five-level derivative); the four-level top keeps the clock report's 50 ps.
-CLOCK_SPAN_prs_top5 = CLOCK_SPAN_LIMIT='SS 40 FF 10'
+CLOCK_SPAN_LIMITS_prs_top5 = SS 40 FF 10
+CLOCK_SPAN_prs_top5 = CLOCK_SPAN_LIMIT='$(CLOCK_SPAN_LIMITS_prs_top5)'
 
 # $(call clock_report,RUNS,FOLDER)
 define clock_report

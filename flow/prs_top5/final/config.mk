@@ -18,6 +18,8 @@ export CLOCK_TRUNK_MARGIN = 40
 export CLOCK_TRUNK_FAST_LIMIT = 15
 export CLOCK_TRUNK_EXTRA_STAGES = 2
 export CLOCK_TRUNK_MIN_PATH = 350
+# The chains' thresholds are set again on the routed wires.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_balance.tcl
 
 # The registers that send commands to the lanes and the merge lag 32 ps in place of the four-level 18.
 # Flat timing of the five-level top at FF gave the lanes' table inputs 30.5 ps and the merge's
