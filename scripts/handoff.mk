@@ -103,14 +103,16 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top_views,$(revisi
 # CONSTRAINTS AND CLOCK ARRIVALS
 # The level's SDC in each mode, read as sign-off reads it, one corner a session, on the final database
 # with sign-off's SPEF of the corner, and written out whole. The budgets then name a register instead of
-# calling sign-off's helper, so the chip needs neither the helper nor SDC_MODE. The mode's SDC in the
-# hand-off is the one written at SS. Each session also gives the clock arrivals of its corner. The files
-# take the level's name in the hand-off.
+# calling sign-off's helper, so the chip needs neither the helper nor SDC_MODE. Each session also gives
+# the clock arrivals of its corner, at the reference register and at every register. The mode's SDC in
+# the hand-off is the one written at SS, with each clock's budgets counted from the register nearest its
+# mean arrival at all three corners (scripts/handoff.py), since a chip times one SDC at every corner. The
+# files take the level's name in the hand-off.
 define handoff_constraints
 $(HANDOFF_WORK)/$(2)/$(1)/stamps/constraints.sha: FORCE
 	@$$(call handoff_present,$(2),$(HANDOFF_DB_$(1)_$(2)) $(call handoff_spefs,$(1),$(2)) $(call handoff_tables,$(1),$(2)) \
 	  $(if $(filter $(TOP),$(1)),$(call handoff_block_libs,$(2))))
-	$$(call refresh_stamp,$(HANDOFF_DB_$(1)_$(2)) $(call level_sdc,$(1)) scripts/handoff_sdc.tcl $(call handoff_config,$(1)) \
+	$$(call refresh_stamp,$(HANDOFF_DB_$(1)_$(2)) $(call level_sdc,$(1)) scripts/handoff_sdc.tcl tools/clock_arrival.tcl $(call handoff_config,$(1)) \
 	  $(call handoff_spefs,$(1),$(2)) $(call handoff_tables,$(1),$(2)) $(if $(filter $(TOP),$(1)),$(call handoff_block_libs,$(2))))
 
 $(HANDOFF_WORK)/$(2)/$(1)/list.txt: $(HANDOFF_WORK)/$(2)/$(1)/stamps/constraints.sha
@@ -119,6 +121,7 @@ $(HANDOFF_WORK)/$(2)/$(1)/list.txt: $(HANDOFF_WORK)/$(2)/$(1)/stamps/constraints
 	    corner=$$$${pair#*:}; \
 	    stem=$(CURDIR)/$$(@D)/$(call handoff_name,$(1))_$$$${mode}_$$$$corner; \
 	    HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$$$$corner HANDOFF_SDC=$$$$stem.sdc HANDOFF_CLOCKS=$$$${stem}_clocks.tsv \
+	      HANDOFF_ARRIVALS=$$$${stem}_arrivals.tsv \
 	      HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_RUN_$(1)_$(2))/parasitics/$$$$corner.spef \
 	      HANDOFF_SIGNOFF_TABLE=$(CURDIR)/$(HANDOFF_RUN_$(1)_$(2))/timing/$$$$mode/$$$$corner/sta.tsv \
 	      $(HANDOFF_FLOW_$(1)_$(2)) NUM_CORES=$(HANDOFF_THREADS) CORNERS=$$$${pair%:*} \
@@ -127,7 +130,7 @@ $(HANDOFF_WORK)/$(2)/$(1)/list.txt: $(HANDOFF_WORK)/$(2)/$(1)/stamps/constraints
 	    ! grep -E 'not found|\[ERROR' $$$$stem.log || { echo "handoff $(2): $(1) $$$$mode $$$$corner did not read cleanly"; exit 1; }; \
 	  done; \
 	done
-	ls $$(@D)/*.sdc $$(@D)/*_clocks.tsv > $$@
+	ls $$(@D)/*.sdc $$(@D)/*_clocks.tsv $$(@D)/*_arrivals.tsv > $$@
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach stem,$(LEVELS),\
   $(eval $(call handoff_constraints,$(stem),$(revision)))))

@@ -112,6 +112,10 @@ class Handoff:
         return [os.path.join(level.constraints, f"{level.name}_{mode}_{corner}_clocks.tsv")
                 for mode in MODES for corner, _, _ in CORNERS]
 
+    def arrival_tables(self, level):
+        return [os.path.join(level.constraints, f"{level.name}_{mode}_{corner}_arrivals.tsv")
+                for mode in MODES for corner, _, _ in CORNERS]
+
     # CHECKS
     def check_run(self, level):
         inputs = level.report.get("inputs", {})
@@ -195,6 +199,57 @@ class Handoff:
                     rows.append(fields)
         return rows
 
+    # REFERENCE REGISTERS
+    # A chip times one SDC of a mode at every corner, while sign-off takes at each corner the register
+    # nearest that corner's mean arrival. The hand-off's SDC, written at SS, names for each clock the
+    # register whose largest distance from the mean over the three corners is least (run HO6: SS's register
+    # stood 5.3 ps off the mean at FF).
+    def references(self, level, mode, clock_rows):
+        arrivals = {}
+        for corner, _, _ in CORNERS:
+            path = os.path.join(level.constraints, f"{level.name}_{mode}_{corner}_arrivals.tsv")
+            with open(path) as table:
+                for number, line in enumerate(table, 1):
+                    fields = line.rstrip("\n").split("\t")
+                    try:
+                        clock, pin, arrival = fields
+                        arrival = float(arrival)
+                    except ValueError:
+                        self.fail(f"{path}:{number} is no arrival row")
+                        continue
+                    arrivals.setdefault(clock, {}).setdefault(pin, {})[corner] = arrival
+        chosen = {}
+        for clock, pins in sorted(arrivals.items()):
+            means = {}
+            for corner, _, _ in CORNERS:
+                values = [times[corner] for times in pins.values() if corner in times]
+                if not values:
+                    self.fail(f"{level.name} {mode}: no arrival of {clock} at {corner}")
+                    break
+                means[corner] = sum(values) / len(values)
+            else:
+                complete = [(max(abs(times[corner] - means[corner]) for corner in means), pin)
+                            for pin, times in pins.items() if len(times) == len(CORNERS)]
+                if not complete:
+                    self.fail(f"{level.name} {mode}: no register of {clock} timed at every corner")
+                    continue
+                off, pin = min(complete)
+                signoff = [row[4] for row in clock_rows if row[:4] == [level.name, clock, mode, "SS"]]
+                if len(signoff) != 1:
+                    self.fail(f"{level.name} {mode}: no reference register of {clock} at SS")
+                    continue
+                chosen[clock] = (signoff[0], pin, off)
+        return chosen
+
+    def retarget(self, level, mode, text, chosen):
+        for clock, (old, new, _) in sorted(chosen.items()):
+            before = f"-reference_pin [get_pins {{{old}}}]"
+            if before not in text:
+                self.fail(f"{level.name} {mode}: the SDC has no budget of {clock} from {old}")
+                continue
+            text = text.replace(before, f"-reference_pin [get_pins {{{new}}}]")
+        return text
+
     # OUTPUT
     def origin(self, level, kind):
         layout = level.config["files"]["def"]
@@ -211,12 +266,16 @@ class Handoff:
             return f"extracted by {level.run} from {layout}"
         if kind == "scan.txt":
             return f"scan chains of the netlist written by {level.run}, from the walk named in the file"
-        return f"constraints/{level.name}.sdc in mode {stem}, as read at SS on {layout} with the parasitics of {level.run}"
+        return (f"constraints/{level.name}.sdc in mode {stem}, as read at SS on {layout} with the parasitics of {level.run}, "
+                f"its budgets from the register nearest each clock's mean arrival at every corner")
 
-    def header(self, level, mode):
-        return (f"# {level.name} in mode {mode}: constraints/{level.name}.sdc as sign-off reads it at SS, written by\n"
-                f"# scripts/handoff_sdc.tcl on {level.config['files']['def']} with the parasitics of {level.run}.\n"
-                f"# Times in ps, capacitances in fF.\n")
+    def header(self, level, mode, chosen):
+        lines = [f"# {level.name} in mode {mode}: constraints/{level.name}.sdc as sign-off reads it at SS, written by",
+                 f"# scripts/handoff_sdc.tcl on {level.config['files']['def']} with the parasitics of {level.run}.",
+                 "# The budgets of each clock count from the register nearest its mean arrival at SS, TT and FF:"]
+        lines += [f"# {clock} from {pin}, at most {off:.1f} ps off the mean" for clock, (_, pin, off) in sorted(chosen.items())]
+        lines.append("# Times in ps, capacitances in fF.")
+        return "\n".join(lines) + "\n"
 
     def assemble(self):
         if not self.load():
@@ -229,6 +288,8 @@ class Handoff:
                 self.exists(path, f"{kind} of {level.name}")
             for path in self.clock_tables(level):
                 self.exists(path, f"clock arrivals of {level.name}")
+            for path in self.arrival_tables(level):
+                self.exists(path, f"register arrivals of {level.name}")
         if self.problems:
             return
         for level in self.levels:
@@ -238,6 +299,15 @@ class Handoff:
             self.check_scan(level, files_by_level[level.name])
         self.check_macros(files_by_level)
         clocks = [row for level in self.levels for row in self.read_clocks(level)]
+        chosen = {(level.name, mode): self.references(level, mode, clocks) for level in self.levels for mode in MODES}
+        if self.problems:
+            return
+        constraints = {}
+        for level in self.levels:
+            for mode in MODES:
+                with open(files_by_level[level.name][f"{mode}.sdc"]) as text:
+                    body = self.retarget(level, mode, text.read(), chosen[(level.name, mode)])
+                constraints[(level.name, mode)] = self.header(level, mode, chosen[(level.name, mode)]) + body
         if self.problems:
             return
 
@@ -252,8 +322,8 @@ class Handoff:
                 name = f"{level.name}.{kind}" if kind in ("gds", "lef", "v") else f"{level.name}_{kind}"
                 target = os.path.join(folder, name)
                 if kind.endswith(".sdc"):
-                    with open(source) as text, open(target, "w") as copy:
-                        copy.write(self.header(level, kind.split(".")[0]) + text.read())
+                    with open(target, "w") as copy:
+                        copy.write(constraints[(level.name, kind.split(".")[0])])
                     digest = self.sum(target)
                 else:
                     shutil.copyfile(source, target)

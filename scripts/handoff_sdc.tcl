@@ -59,6 +59,36 @@ foreach line [split [string trimright $text \n] \n] {
 close $channel
 file delete $sdc.raw
 
+# REGISTER ARRIVALS
+# Every register's arrival of each clock, midway between early and late as sign-off's helper counts it, so
+# that the hand-off can name for each clock one register near its mean arrival at every corner. Their mean
+# must be the helper's.
+source [file join [file dirname $::env(PNR_PROCS_TCL)] clock_arrival.tcl]
+set table [open $::env(HANDOFF_ARRIVALS) w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set edge_time [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    lassign [::clock_pin_arrival $pin $scene] found early late
+    if {$found ne $name} continue
+    set arrival [expr {($early + $late) / 2.0 - $edge_time}]
+    puts $table [join [list $name [get_full_name $pin] [format %.3f $arrival]] \t]
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {!$count} { error "no register arrival of $name" }
+  set mean [mean_clock_arrival $name]
+  if {abs($total / $count - $mean) > 0.01} {
+    error "the registers' mean arrival of $name, [format %.3f [expr {$total / $count}]], is not the helper's $mean"
+  }
+}
+close $table
+
 # CLOCK ARRIVALS
 # For each clock: its reference register, the early and late arrival there, the mean arrival at the
 # registers here and in sign-off, and the earliest and latest arrival at every clock pin, the
