@@ -105,9 +105,9 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top_views,$(revisi
 # with sign-off's SPEF of the corner, and written out whole. The budgets then name a register instead of
 # calling sign-off's helper, so the chip needs neither the helper nor SDC_MODE. Each session also gives
 # the clock arrivals of its corner, at the reference register and at every register. The mode's SDC in
-# the hand-off is the one written at SS, with each clock's budgets counted from the register nearest its
-# mean arrival at all three corners (scripts/handoff.py), since a chip times one SDC at every corner. The
-# files take the level's name in the hand-off.
+# the hand-off is the one written at SS, with each clock's budgets counted from the register nearest
+# sign-off's reference register at all three corners (scripts/handoff.py), since a chip times one SDC at
+# every corner. The files take the level's name in the hand-off.
 define handoff_constraints
 $(HANDOFF_WORK)/$(2)/$(1)/stamps/constraints.sha: FORCE
 	@$$(call handoff_present,$(2),$(HANDOFF_DB_$(1)_$(2)) $(call handoff_spefs,$(1),$(2)) $(call handoff_tables,$(1),$(2)) \

@@ -202,8 +202,9 @@ class Handoff:
     # REFERENCE REGISTERS
     # A chip times one SDC of a mode at every corner, while sign-off takes at each corner the register
     # nearest that corner's mean arrival. The hand-off's SDC, written at SS, names for each clock the
-    # register whose largest distance from the mean over the three corners is least (run HO6: SS's register
-    # stood 5.3 ps off the mean at FF).
+    # register whose early and late arrivals lie nearest those of sign-off's register at each corner, since
+    # hold counts from the early arrival and setup from the late one (run HO6: SS's register stood 5.3 ps
+    # off at FF; run HO9: a register 2.2 ps off the mean stood 5.0 ps off in early arrival at TT).
     def references(self, level, mode, clock_rows):
         arrivals = {}
         for corner, _, _ in CORNERS:
@@ -212,33 +213,34 @@ class Handoff:
                 for number, line in enumerate(table, 1):
                     fields = line.rstrip("\n").split("\t")
                     try:
-                        clock, pin, arrival = fields
-                        arrival = float(arrival)
+                        clock, pin, early, late = fields
+                        times = (float(early), float(late))
                     except ValueError:
                         self.fail(f"{path}:{number} is no arrival row")
                         continue
-                    arrivals.setdefault(clock, {}).setdefault(pin, {})[corner] = arrival
+                    arrivals.setdefault(clock, {}).setdefault(pin, {})[corner] = times
         chosen = {}
         for clock, pins in sorted(arrivals.items()):
-            means = {}
+            signoff = {}
             for corner, _, _ in CORNERS:
-                values = [times[corner] for times in pins.values() if corner in times]
-                if not values:
-                    self.fail(f"{level.name} {mode}: no arrival of {clock} at {corner}")
+                rows = [row for row in clock_rows if row[:4] == [level.name, clock, mode, corner]]
+                if len(rows) != 1:
+                    self.fail(f"{level.name} {mode}: no reference register of {clock} at {corner}")
                     break
-                means[corner] = sum(values) / len(values)
+                try:
+                    signoff[corner] = (float(rows[0][5]), float(rows[0][6]))
+                except ValueError:
+                    self.fail(f"{level.name} {mode}: unreadable arrivals of {clock} at {corner}")
+                    break
             else:
-                complete = [(max(abs(times[corner] - means[corner]) for corner in means), pin)
+                complete = [(max(abs(times[corner][side] - signoff[corner][side]) for corner in signoff for side in (0, 1)), pin)
                             for pin, times in pins.items() if len(times) == len(CORNERS)]
                 if not complete:
                     self.fail(f"{level.name} {mode}: no register of {clock} timed at every corner")
                     continue
                 off, pin = min(complete)
-                signoff = [row[4] for row in clock_rows if row[:4] == [level.name, clock, mode, "SS"]]
-                if len(signoff) != 1:
-                    self.fail(f"{level.name} {mode}: no reference register of {clock} at SS")
-                    continue
-                chosen[clock] = (signoff[0], pin, off)
+                ss = [row[4] for row in clock_rows if row[:4] == [level.name, clock, mode, "SS"]]
+                chosen[clock] = (ss[0], pin, off)
         return chosen
 
     def retarget(self, level, mode, text, chosen):
@@ -267,13 +269,14 @@ class Handoff:
         if kind == "scan.txt":
             return f"scan chains of the netlist written by {level.run}, from the walk named in the file"
         return (f"constraints/{level.name}.sdc in mode {stem}, as read at SS on {layout} with the parasitics of {level.run}, "
-                f"its budgets from the register nearest each clock's mean arrival at every corner")
+                f"its budgets from the register nearest sign-off's reference register of each clock at every corner")
 
     def header(self, level, mode, chosen):
         lines = [f"# {level.name} in mode {mode}: constraints/{level.name}.sdc as sign-off reads it at SS, written by",
                  f"# scripts/handoff_sdc.tcl on {level.config['files']['def']} with the parasitics of {level.run}.",
-                 "# The budgets of each clock count from the register nearest its mean arrival at SS, TT and FF:"]
-        lines += [f"# {clock} from {pin}, at most {off:.1f} ps off the mean" for clock, (_, pin, off) in sorted(chosen.items())]
+                 "# The budgets of each clock count from the register whose early and late arrivals lie nearest those",
+                 "# of sign-off's reference register at SS, TT and FF:"]
+        lines += [f"# {clock} from {pin}, at most {off:.1f} ps off" for clock, (_, pin, off) in sorted(chosen.items())]
         lines.append("# Times in ps, capacitances in fF.")
         return "\n".join(lines) + "\n"
 

@@ -60,8 +60,8 @@ close $channel
 file delete $sdc.raw
 
 # REGISTER ARRIVALS
-# Every register's arrival of each clock, midway between early and late as sign-off's helper counts it, so
-# that the hand-off can name for each clock one register near its mean arrival at every corner. Their mean
+# Every register's early and late arrival of each clock, so that the hand-off can name for each clock one
+# register near sign-off's reference register at every corner. Their mean, midway between early and late,
 # must be the helper's.
 source [file join [file dirname $::env(PNR_PROCS_TCL)] clock_arrival.tcl]
 set table [open $::env(HANDOFF_ARRIVALS) w]
@@ -76,9 +76,10 @@ foreach clock [all_clocks] {
     if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
     lassign [::clock_pin_arrival $pin $scene] found early late
     if {$found ne $name} continue
-    set arrival [expr {($early + $late) / 2.0 - $edge_time}]
-    puts $table [join [list $name [get_full_name $pin] [format %.3f $arrival]] \t]
-    set total [expr {$total + $arrival}]
+    set early [expr {$early - $edge_time}]
+    set late [expr {$late - $edge_time}]
+    puts $table [join [list $name [get_full_name $pin] [format %.3f $early] [format %.3f $late]] \t]
+    set total [expr {$total + ($early + $late) / 2.0}]
     incr count
   }
   if {!$count} { error "no register arrival of $name" }
