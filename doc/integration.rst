@@ -10,10 +10,11 @@ rely on. The ports and registers are specified in the interface specification
 hand-off, run HO5. A figure from any other run, such as release 1.1's run
 R2 and its hand-off HO3, names that run. Since release 1.2 the lane's and
 the top's supply grids changed for the drop at line rate (run R5 at four
-levels, RL6 at five); those layouts are not released, and the four-level
-base's hand-off on R5 (run HO6) misses its check at FF by 0.3 ps on 171 APB
-ports (signoff/pending), so the hand-off figures below are still release
-1.2's.
+levels, RL7 at five), and the hand-off SDC counts each clock's budgets from
+one register for all three corners; those layouts are not released. The
+hand-off of R5's layouts passes its check on both revisions (runs HO7 and
+HO8), and the view and clock figures below remain release 1.2's unless a
+run is named.
 
 Delivered views
 ---------------
@@ -51,8 +52,9 @@ what it was written from.
        files are the same
    * - ``L_func.sdc``, ``L_shift.sdc``
      - the level's constraints in that mode, read at SS as sign-off reads
-       them and written out whole; each port budget names its reference
-       register, and no driving cell names a library
+       them and written out whole; each clock's port budgets name one
+       register for SS, TT and FF, which the file's header gives, and no
+       driving cell names a library
    * - ``L_scan.txt``
      - the level's scan chains, from a walk of a netlist of the same content
        as ``L.v`` (see Scan chains)
@@ -181,9 +183,17 @@ of at zero slew, which moves the ``clk`` figures by up to 0.4 ps. The ECO revisi
 gives the same figures within 0.2 ps in HO5. The mean arrival is sign-off's and
 includes the ``BUFx4`` that sign-off puts on the clock port, which adds
 about 30 ps at SS on the top's clock net. ``clocks.tsv`` gives, for every
-level, clock, mode and corner, the reference register of the budgets, its
-early and late arrival, the mean in our session and in sign-off, and the
-earliest and latest arrival. In HO5 the two means agree within 0.82 ps for
+level, clock, mode and corner, sign-off's reference register at that
+corner, its early and late arrival, the mean in our session and in
+sign-off, and the earliest and latest arrival. Sign-off takes the register
+nearest the mean at each corner. A chip times one SDC at every corner, so
+the delivered SDC names one register for each clock, the one whose early
+and late arrivals lie nearest those of sign-off's register at each corner.
+At the four-level top (run HO8) these are ``u_access.answer_q[96]`` for
+``clk``, at most 1.0 ps off, and ``u_apb.rdata_q[0][25]`` for ``pclk``,
+1.6 ps; at the five-level top (run HO9) ``lane_enable_q[3][1]``, 4.1 ps,
+and ``u_apb.rdata_q[2][9]``, 2.9 ps. With SS's register, as before, the SDC
+read the APB ports up to 5.3 ps off sign-off at FF (run HO6). In HO5 the two means agree within 0.82 ps for
 ``clk`` (at TT) and 0.04 ps for ``pclk``. In release 1.1 (runs R2 and HO3)
 the top's ``clk`` tree paths at SS were 433.7 and 625.2 ps, with a mean of
 585.9 ps.
@@ -336,12 +346,15 @@ Timing the top by its view
 ways: its routed netlist on its sign-off SPEF with the partitions' Liberty,
 its own Liberty alone with the budgets counted from a register of the chip
 clocked at the reference arrival of ``clocks.tsv``, and the netlist again
-with the delivered SDC. In run HO5 (the hand-off of release 1.2's run R3)
-the check passes on both revisions, in both modes, at every corner. The
-netlist session matches sign-off's own table on every port slack that the
-table holds (3,447 at SS, 0.00 ps), the delivered SDC agrees with it within
-3.4 ps, and the view within 4.5 ps. The ECO revision gives the base's
-differences to 0.1 ps, and mode shift gives those of mode func.
+with the delivered SDC. In run HO8 (the hand-off of R5's layouts on the
+sign-off runs of R6) the check passes on both revisions, in both modes, at
+every corner. The netlist session matches sign-off's own table on every
+port slack that the table holds (3,446 at SS, 0.00 ps), the delivered SDC
+agrees with it within 1.6 ps, and the view within 4.7 ps. Mode shift gives
+the differences of mode func. In HO5 (release 1.2) the SDC agreed within
+3.4 ps and the view within 4.5 ps. The five-level top of run RL7 passes as
+well (run HO9): the SDC within 4.1 ps (``vec_data`` hold at TT) and the view
+within 2.6 ps.
 
 .. list-table:: View against the netlist by port group, both modes, SS to FF (ps), run HO5
    :header-rows: 1
@@ -582,7 +595,7 @@ estimates, since the lanes' SRAMs draw what the kit's placeholder views give
    * - level
      - budget
      - four levels (run R5)
-     - five levels (run RL6)
+     - five levels (runs RL6 and RL7)
    * - top
      - 1.5
      - 1.30 / 1.44
@@ -600,7 +613,7 @@ At four levels a rail drops at most 2.15% of the 2.5% allowed (VSS, top and
 lane). The top's drop lies at the lanes' and the merge's centres, where the
 drop analysis feeds each partition's current in. Over the parse window the
 four-level block draws 361.3 mW at TT (run R5), 345.5 mW of it in the four
-lanes, and the five-level block 380.3 mW (run RL6); the lanes' SRAMs take
+lanes, and the five-level block 380.2 mW (run RL7); the lanes' SRAMs take
 258.4 mW and 271.3 mW of it. Over the whole workload, as release 1.2 was
 judged, the block drew 161.5 mW.
 
@@ -706,19 +719,21 @@ Five-level derivative
 
 The five-level derivative (``prs_top5``, runs/derivative.rst) has the
 ports, registers, clocks, resets, port budgets, supplies and scan chains of
-the block above. Where it differs, the figures below come from run RL6,
-``make signoff5`` from a clean checkout of commit ``666f50c``. Its hand-off
-was last built on the development build DV2 (``make handoff VARIANT=5``,
-under build/handoff5), whose views passed the hand-off check on both
-revisions at every corner, within 2.6 ps of the top's sign-off; it has not
-been built on RL6's layouts.
+the block above. Where it differs, the figures below come from run RL7:
+the derivative of run RL6 (``make signoff5`` from a clean checkout of commit
+``666f50c``) with its top laid out again, its trunk sized by mean arrivals
+and again on its routed wires, and every five-level level signed off at
+commit ``1340422``. Its
+hand-off (``make handoff VARIANT=5``, under build/handoff5) was built on
+RL7's runs and passes the hand-off check on both revisions at every corner
+(run HO9).
 
 .. list-table:: Where the five-level block differs
    :header-rows: 1
 
    * - item
      - four levels (R5)
-     - five levels (RL6)
+     - five levels (RL7)
    * - outline (um)
      - 322.92 x 484.38
      - 330.534 x 495.72
@@ -733,17 +748,18 @@ been built on RL6's layouts.
      - the same
    * - mean arrival of the block's ``clk`` registers, SS / FF (ps)
      - 538.9 / 308.1 (clock report, run R5)
-     - 537.5 / 331.8 (clock report, run RL6)
+     - 553.8 / 337.5 (clock report, run RL7)
    * - partitions' clocks
      - the tree builder's, with computed lags
      - a scripted trunk from the port to each partition pin, sized to each
-       partition's flop mean at SS and FF
+       partition's flop mean at SS and FF, and by threshold again on the
+       routed wires
    * - static IR drop in the top's grid at line rate
      - 1.44% (budget 1.5%)
      - 1.39%
    * - block power at TT over the parse window
      - 361.3 mW
-     - 380.3 mW
+     - 380.2 mW
    * - SRAMs
      - 72, lane budget 20.4 mW
      - 76, lane budget 22.4 mW

@@ -1206,9 +1206,14 @@ builder's tree. The builder builds the top's own registers, and a trunk of
 buffer chains from the clock port, one in front of that tree and one to each
 partition pin, is sized by measured arrival so that each partition's flops
 meet the mean of the top's registers at SS and at FF (runs/derivative.rst,
-Clock trunk). Each chain is at least 350 um long, so that all of them carry
-about as much wire, and the registers meet a reference 40 ps after the
-earliest time that every chain can reach.
+Clock trunk). A partition's flops arrive at the pin's mean arrival plus their
+own mean latency, the offset written by ``flow/block_lags.py``. Each chain is
+at least 350 um long, so that all of them carry about as much wire, and the
+registers meet a reference 40 ps after the earliest time that every chain
+can reach. The chains are sized on wires estimated from placement. After
+detailed routing their cells are swapped by threshold alone, which keeps
+every footprint and route, so that the spans on the extracted wires come
+nearest the limits below (``flow/trunk_balance.tcl``).
 
 The span limit between the partitions' mean latencies is derived from the
 five-level top's link and credit paths in flat timing (``make link-wires
@@ -1240,14 +1245,13 @@ Setup at SS bounds the span at SS and hold at FF the span at FF.
      - 10
      - 10 (29.4 ps)
 
-The clock report of the five-level top takes the limits of run DV2, whose
-layout it judges. The link paths' slack moved by 22 ps at SS between DV1 and
-DV2, which differ only in the top's tree stage, so a rebuilt top must derive
-its limits again. Run RL6's top, rebuilt with the line-rate grid, gives a least
-mean-based slack of 76.8 ps at SS (lane 3's link) and 32.1 ps at FF (lane
-2's link, ``make link-wires VARIANT=5``), so limits of 60 and 15 ps. Its
-clock report spans 24.9 ps at SS and 18.6 ps at FF, over both the limit of
-DV2 that the check applies and its own (signoff/pending).
+The clock report of the five-level top takes the limits of run DV2. The
+link paths' slack moved by 22 ps at SS between DV1 and DV2, which differ
+only in the top's tree stage, so a rebuilt top must derive its limits again.
+Run RL7's top gives a least mean-based slack of 66.3 ps at SS (lane 0's
+link) and 33.3 ps at FF (lane 2's link, ``make link-wires VARIANT=5``), so
+limits of 50 and 15 ps, and DV2's limits remain the tighter ones. Its clock
+report spans 9.4 ps at SS and 2.1 ps at FF.
 
 The plan's own link derivation does not hold at five levels: the top's link
 wires of lanes 0 and 3 take up to 297 ps at SS, against the 100 ps that
@@ -1276,7 +1280,10 @@ table inputs 25.1 ps and the configuration inputs 34.2 ps, still under, and
 lane 2's reset 16.2 ps, which meets the rule. Run RL6 (commit ``666f50c``),
 whose top takes the line-rate grid and larger port delay cells, gives the
 table inputs 20.1 ps, the configuration inputs 38.3 ps and lane 1's reset
-14.3 ps, all three under.
+14.3 ps, all three under. Run RL7, whose trunk puts the top's own registers
+level with the partitions, gives the table inputs 38.3 ps and the
+configuration inputs 44.8 ps, still under, and lane 2's reset 23.3 ps, which
+meets the rule.
 
 .. list-table:: Hold budgets of the five-level top at FF (ps)
    :header-rows: 1
@@ -1287,33 +1294,39 @@ table inputs 20.1 ps, the configuration inputs 38.3 ps and lane 1's reset
      - worst equivalent input delay, DV2
      - worst equivalent input delay, RL5
      - worst equivalent input delay, RL6
+     - worst equivalent input delay, RL7
    * - lane ``tbl_*``
      - 25
      - 30.5 (lane 1)
      - 29.3 (lane 2)
      - 25.1 (lane 1)
      - 20.1 (lane 1)
+     - 38.3 (lane 1)
    * - lane ``link_credit``
      - 5
      - 75.9 (lane 1)
      - 77.9 (lane 1)
      - 80.5 (lane 1)
      - 75.2 (lane 1)
+     - 84.1 (lane 1)
    * - merge ``link0_*`` to ``link3_*``
      - 35, 15, 20, 50
      - 76.2, 47.7, 42.1, 75.3
      - 70.8, 43.2, 40.3, 72.1
      - 74.0, 44.2, 39.1, 78.1
      - 75.6, 49.9, 52.2, 82.3
+     - 76.6, 43.3, 42.7, 75.9
    * - merge ``cfg_*``
      - 30
      - 34.4
      - 32.9
      - 34.2
      - 38.3
+     - 44.8
    * - lane ``rst_n``
      - 0
      - 23.9 (lane 1)
      - 12.2 (lane 2)
      - 16.2 (lane 2)
      - 14.3 (lane 1)
+     - 23.3 (lane 2)

@@ -1083,6 +1083,39 @@ second_pass.rst).
      - 0
      - 11,448
      - 1,869.8
+   * - R6
+     - ``1340422``
+     - every four-level level and ECO level
+     - whole sign-off again on R5's layouts after the RTL's checks changed, all six passed
+     - as R5
+     - 0
+     - as R5
+     - not routed again
+     - 0
+     - as R5
+     - as R5
+   * - RL7
+     - ``c8af34a``, signed off at ``1340422``
+     - five-level top
+     - trunk by mean arrivals and sized again on the routed wires, hold ECO stage, GDS, whole sign-off passed
+     - +44.2
+     - 0
+     - +8.7
+     - 14 (M2 3, M3 1, M4 5, M6 4, M7 1, cleared by detailed routing)
+     - 0
+     - 11,445
+     - 1,855.3
+   * - RL7
+     - ``1340422``
+     - five-level lane, merge and their ECO levels
+     - whole sign-off again on RL6's layouts after the RTL's checks changed, all four passed
+     - as RL6
+     - 0
+     - as RL6
+     - not routed again
+     - 0
+     - as RL6
+     - as RL6
 
 Synthesis cell counts include the clock gates and the flops that become scan
 flops; the synthesis area counts flops before the scan swap. Placed cell
@@ -1197,4 +1230,11 @@ Records
   with every configuration's verdict, the own checks and the four-level
   base's hand-off (HO6)
 - R5/, RL6/: excerpts of those runs' sign-off reports, written by
+  scripts/report_excerpt.py
+- span_handoff.rst: the lane's loop checks counted from the last core reset
+  and the bench at six tree levels (BD6), the hand-off SDC's reference
+  register for all corners (HO6, HO7), the five-level trunk's mean arrivals
+  and its threshold swaps on the routed wires (TB1, RL7), and both depths
+  signed off again with their hand-offs (R6, RL7, HO8, HO9)
+- R6/, RL7/: excerpts of those runs' sign-off reports, written by
   scripts/report_excerpt.py

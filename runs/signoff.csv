@@ -101,33 +101,33 @@ prs_top,synth_cells,6254
 prs_top,timed_endpoints,21853
 prs_top,wire_length_um,407397
 prs_top5,bench_port_mpps,300.1
-prs_top5,cell_area_um2,1869.83
+prs_top5,cell_area_um2,1855.35
 prs_top5,core_area_um2,162072
 prs_top5,die_area_um2,163852
 prs_top5,excepted_endpoints,1180
 prs_top5,exceptions,8
-prs_top5,hold_slack_ns,0.009047
+prs_top5,hold_slack_ns,0.00874
 prs_top5,max_delays_ns,10.8333
 prs_top5,period_ns,0.8333
-prs_top5,power_mw,380.296
-prs_top5,setup_slack_ns,0.064314
+prs_top5,power_mw,380.179
+prs_top5,setup_slack_ns,0.044174
 prs_top5,synth_cells,6252
 prs_top5,timed_endpoints,21853
-prs_top5,wire_length_um,409863
+prs_top5,wire_length_um,410372
 prs_top5_eco,bench_port_mpps,299.5
-prs_top5_eco,cell_area_um2,1869.83
+prs_top5_eco,cell_area_um2,1855.35
 prs_top5_eco,core_area_um2,162072
 prs_top5_eco,die_area_um2,163852
 prs_top5_eco,excepted_endpoints,1180
 prs_top5_eco,exceptions,8
-prs_top5_eco,hold_slack_ns,0.009047
+prs_top5_eco,hold_slack_ns,0.00874
 prs_top5_eco,max_delays_ns,10.8333
 prs_top5_eco,period_ns,0.8333
-prs_top5_eco,power_mw,380.022
-prs_top5_eco,setup_slack_ns,0.06425
+prs_top5_eco,power_mw,379.904
+prs_top5_eco,setup_slack_ns,0.044174
 prs_top5_eco,synth_cells,6252
 prs_top5_eco,timed_endpoints,21853
-prs_top5_eco,wire_length_um,409863
+prs_top5_eco,wire_length_um,410372
 prs_top_eco,bench_port_mpps,299.5
 prs_top_eco,cell_area_um2,1817.91
 prs_top_eco,core_area_um2,154677
